@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// fxu_clock_gate.v  Integrated clock gate with scan enable
+// ----------------------------------------------------------------------------
+`default_nettype none
+
+module fxu_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// fxu_idle_monitor.v  Unit idle after a quiet interval
+// ----------------------------------------------------------------------------
+`default_nettype none
+
+module fxu_idle_monitor #(
+    parameter WIDTH        = 8,
+    parameter QUIET_CYCLES = 8
+) (
+    input  wire             xclk,
+    input  wire             xrst,
+    input  wire [WIDTH-1:0] unit_idle,
+    output reg              idle
+);
+
+    // Units report idle from their own registers, and an ID between two
+    // units can be seen by neither for a few cycles. Idle is therefore only
+    // reported after every unit has been idle for QUIET_CYCLES in a row,
+    // which is longer than any hand-over between units.
+    localparam [3:0] QUIET_LAST = QUIET_CYCLES - 1;
+
+    reg       all_idle;
+    reg [3:0] quiet_count;
+
+    always @(posedge xclk) begin
+        if (xrst) begin
+            all_idle    <= 1'b0;
+            quiet_count <= 4'd0;
+            idle        <= 1'b0;
+        end else begin
+            all_idle <= &unit_idle;
+            if (!all_idle)
+                quiet_count <= 4'd0;
+            else if (quiet_count != QUIET_LAST)
+                quiet_count <= quiet_count + 4'd1;
+            idle <= all_idle & (quiet_count == QUIET_LAST);
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,92 @@
+// ----------------------------------------------------------------------------
+// fxu_visit_bank_queue.v  Bank queue and transport stage at the arbiter
+// ----------------------------------------------------------------------------
+`default_nettype none
+
+module fxu_visit_bank_queue (
+    input  wire        xclk,
+    input  wire        xrst,
+
+    input  wire        write_valid,
+    input  wire [14:0] write_entry,
+    output wire        room,
+
+    input  wire        bank_hold,
+    output reg         xfer_valid,
+    output reg  [7:0]  xfer_row,
+    output reg  [6:0]  xfer_bit,
+    output wire        empty
+);
+
+    localparam [1:0] PHASE_OPEN   = 2'd0;
+    localparam [1:0] PHASE_SECOND = 2'd1;
+    localparam [1:0] PHASE_WRITE  = 2'd2;
+    localparam [1:0] PHASE_LAST   = 2'd3;
+
+    // ------------------------------------------------------------------------
+    // Four-entry queue
+    // ------------------------------------------------------------------------
+    reg [14:0] storage [0:3];
+    reg [1:0]  write_pointer;
+    reg [1:0]  read_pointer;
+    reg [2:0]  count;
+
+    // Room ignores this cycle's pop to keep the grant path short.
+    assign room  = ~count[2];
+    assign empty = (count == 3'd0) & ~xfer_valid;
+
+    // ------------------------------------------------------------------------
+    // Pair schedule of the bank
+    // ------------------------------------------------------------------------
+    // A transfer sent in PHASE_OPEN is the first of a pair, and the next
+    // cycle may send the second. The bank then writes for two cycles after a
+    // full pair, or one after a single read, and takes nothing meanwhile.
+    reg       hold_seen;
+    reg [1:0] phase;
+
+    wire send = (count != 3'd0) & ~hold_seen & ((phase == PHASE_OPEN) | (phase == PHASE_SECOND));
+
+    always @(posedge xclk) begin
+        if (xrst) begin
+            hold_seen <= 1'b1;
+            phase     <= PHASE_OPEN;
+        end else begin
+            hold_seen <= bank_hold;
+            case (phase)
+                PHASE_OPEN:   phase <= send ? PHASE_SECOND : PHASE_OPEN;
+                PHASE_SECOND: phase <= send ? PHASE_WRITE : PHASE_LAST;
+                PHASE_WRITE:  phase <= PHASE_LAST;
+                default:      phase <= PHASE_OPEN;
+            endcase
+        end
+    end
+
+    always @(posedge xclk) begin
+        if (write_valid)
+            storage[write_pointer] <= write_entry;
+    end
+
+    always @(posedge xclk) begin
+        if (xrst) begin
+            write_pointer <= 2'd0;
+            read_pointer  <= 2'd0;
+            count         <= 3'd0;
+            xfer_valid    <= 1'b0;
+        end else begin
+            if (write_valid)
+                write_pointer <= write_pointer + 2'd1;
+            if (send)
+                read_pointer <= read_pointer + 2'd1;
+            count      <= count + {2'd0, write_valid} - {2'd0, send};
+            xfer_valid <= send;
+        end
+    end
+
+    always @(posedge xclk) begin
+        if (send)
+            {xfer_row, xfer_bit} <= storage[read_pointer];
+    end
+
+endmodule
+
+`default_nettype wire
