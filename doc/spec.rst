@@ -1,0 +1,1013 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst  Specification, floorplan and clocking of the exchange unit
+   ----------------------------------------------------------------------------
+
+=====================================
+Anyang-FXU specification
+=====================================
+
+1. Design overview
+==================
+
+The frontier exchange unit (FXU) sits on each of the nine accelerator chips of a
+board, which are fully connected by PHY lanes. Each chip owns a ninth of the
+vertices. The unit takes vertex IDs from eight traversal engines, sends each
+remote ID to the chip that owns it, and keeps the visited bitmap of the current
+512k-vertex slice of this chip's own vertices. IDs that the peers send, and IDs
+that this chip owns itself, are tested against the bitmap, and those whose bit
+was clear are set and returned to the engines.
+
+The unit is built in ASAP7 for an exchange clock (xclk) of 1.5625 GHz, one
+32-bit word per cycle of a 50 Gb/s lane. It has two levels. The top level
+``fxu`` holds the shared logic and all 32 SRAMs. The partition ``fxu_port``
+holds the link logic of one PHY port. It is hardened once and placed eight
+times, as ``u_port0`` to ``u_port7``. The planned size is about 300,000 placed
+instances, 33,000 in each partition and 38,000 at the top, which sets the batch
+size to 8 IDs (section 18).
+
+The ports, the register map and the behaviour seen at the pins are given in the
+interface document. This document gives the internal design, the link protocol,
+the timing bounds and the physical plan.
+
+2. IDs and owner mapping
+========================
+
+A source ID is 23 bits wide, a 4-bit owner chip (bits 22:19) and a 19-bit
+slice-local ID (bits 18:0). The register CHIP_ID holds this chip's number,
+0 to 8. Owners are mapped to ports as the following table gives.
+
+=========================  ====================================================
+Owner                      Destination
+=========================  ====================================================
+``owner == CHIP_ID``       Local queue, tested against this chip's bitmap
+``owner < CHIP_ID``        Port ``owner``
+``CHIP_ID < owner <= 8``   Port ``owner - 1``
+``owner >= 9``             Dropped and counted as invalid
+=========================  ====================================================
+
+Only the 19-bit local ID travels on a link. A slice-local ID selects visited
+bank ``id[3:0]``, row ``id[18:11]`` and bit ``id[10:4]``, so consecutive IDs
+fall on consecutive banks. A new ID of bank b is returned on stream ``b >> 1``
+as the 32-bit vertex number ``{SLICE_BASE[12:0], id[18:0]}``.
+
+3. Units and pipelines
+======================
+
+3.1 Units
+---------
+
+The data path has two directions. On the send side, IDs enter from the fabric,
+are binned by owner, wait in the bin SRAMs and are batched, coded and sent by
+the port partitions. On the receive side, each partition decodes the peer's
+batches, and the top sets the visited bits and returns new IDs. The following
+table lists the units with the first estimate of synthesized cells at a batch
+size of 16, made before synthesis. Section 18 gives the counts.
+
+========================  =========  =====================================================  =======
+Unit                      Level      Function                                               Cells
+========================  =========  =====================================================  =======
+``fxu_src_ingress`` x8    top        Asynchronous FIFO fclk to xclk, 8 beats of two IDs     5,000
+``fxu_alloc``             top        Owner decode, allocator and crossbar, two groups of    5,000
+                                     8 candidates to 8 bins and the local queue
+``fxu_bin`` x8            top        Six-ID staging row, two SRAM banks in ping-pong,       7,000
+                                     serializer to the port
+``fxu_local_queue``       top        Local IDs into the visited arbiter                     500
+``fxu_visit_arb``         top        34 candidates to 16 bank queues, one ID a bank a       6,000
+                                     cycle out
+``fxu_visit_bank`` x16    top        Read, read register, bit test, same-row merge, write   9,000
+``fxu_ret_egress`` x8     top        Two one-ID asynchronous FIFOs xclk to fclk, read as    4,000
+                                     beats of two
+``fxu_regs``              top        APB registers, counters, clear and flush control       4,000
+``port_collect``,         partition  Batch collection and sorting network                   11,000
+``port_sort``
+``port_pack``             partition  Duplicate drop, delta coding, groups, word packing     4,000
+``port_link_tx``,         partition  Asynchronous FIFOs, framing, credits, link             6,500
+``port_link_rx``                     initialization
+``port_decode``           partition  Group walk at one group per cycle, four IDs out        4,000
+========================  =========  =====================================================  =======
+
+SRAMs, clock gates, clock multiplexers and synchronizers stand behind the
+wrappers ``fxu_sram``, ``fxu_clock_gate``, ``fxu_clock_mux``, ``fxu_sync`` and
+``fxu_reset_sync``, which both levels use. Every crossing between clocks is an
+``fxu_async_fifo`` (Gray-coded pointers through a two-flop ``fxu_sync``,
+pointers that step by exactly one per transfer) or a two-flop synchronizer of a
+level or of a counter that steps by one.
+
+3.2 Send path
+-------------
+
+Each source stream enters through an eight-beat asynchronous FIFO followed by
+a two-entry head stage, so that a pop reaches only the head stage. The
+allocator serves the eight sources in two groups, even and odd, which take
+turns. A group is ranked in one cycle and its grants are applied in the next,
+so each group holds a two-cycle loop and a cycle ranks at most eight
+candidates, the two IDs of the head beats of four sources. An ID passes unless
+two IDs ahead of it in the rotating order request the same destination, which
+grants at most two to each destination (eight bins and the local queue). The
+order within a group rotates every second cycle, so that no source starves.
+Owners are decoded when a beat is taken from its head stage, and invalid owners
+are dropped then. A head beat is replaced once both of its IDs are granted or
+dropped, and a granted ID is never granted twice. The head, grant and take
+form a short loop, so the source FIFOs and the allocator sit together at the
+west end. The allocator always drains its heads, and CTRL.ENABLE stops intake
+at the source FIFOs.
+
+Eight IDs are binned in a cycle only when the eight ranked IDs hold no more
+than two for any destination. Owners spread evenly in the order of the beats
+meet this in every cycle, and random owners do not.
+
+The crossbar output is registered at the allocator and again at each bin. The
+far bins (2, 3, 6 and 7), up to 500 um away, get one more register at mid-spine.
+Spine buses get a register about every 300 um. A bin asserts room only while
+it can take two IDs a cycle for at least the next 12 cycles, and the loop from
+its room register through the allocator back to its input register is 12
+cycles or less, so the allocator never sends to a bin that cannot take the IDs
+still in flight. The local queue works the same way with a loop of 6 cycles or
+less.
+
+A bin writes its six-ID staging row to SRAM when the row is full, when the
+batch timeout expires or during a flush. A row word holds six 19-bit IDs (slot
+i at bits ``19i+18:19i``) and a count of 1 to 6 in bits 116:114, with the other
+bits zero. Rows alternate between the bin's two banks by row parity, so a write
+and a read in one cycle go to different banks, and a one-row write buffer
+absorbs the case where both fall on one bank. A bin holds 512 rows. Its read
+side serializes rows into beats of two IDs toward the port, under the send
+allowance of section 9.
+
+In the partition, ``port_collect`` gathers up to BATCH IDs, ``port_sort`` sorts
+them, and ``port_pack`` drops duplicates, codes the deltas and packs the words
+of the batch into the send FIFO. The pclk side of ``port_link_tx`` sends a
+batch when the whole batch is in the send FIFO and it holds credits for all of
+its words.
+
+3.3 Receive path
+----------------
+
+The pclk side of ``port_link_rx`` registers the PHY inputs, frames the words in
+the next cycle, takes out the control words and writes batch words into the
+receive FIFO at the second edge after the word was sampled. The FIFO holds its
+head word in a register, so that the decoder can decode it in the cycle in
+which it takes it. ``port_decode``
+reads the FIFO on xclk and walks one four-ID group per cycle. Its group walk,
+which takes the next group's position from the current class byte, is a
+one-cycle loop through one register. A stage ahead of the loop computes the
+next-group position for every byte position of the window, so that the loop
+itself is a select of small values and a short add. The decoder emits whole
+groups, so an ID leaves the receive FIFO in the cycle in which the last word
+holding a byte of its group leaves it. It reaches the ``rx_`` port register 4
+xclk cycles later.
+
+At the top each port's ``rx_`` outputs are captured by a per-port receive
+queue of groups at the visited arbiter, which sits at the middle of the spine.
+The queue's input register is the one spine register on this path, and the bank
+of each ID is decoded ahead of it.
+The arbiter grants the IDs of a port's head group one at a time into 16 bank
+queues of depth 4, so that one busy bank does not hold the others, and pops
+the group when all of its IDs are granted. One ID a bank a cycle leaves the
+arbiter through a transport register to its bank, and only when the bank can
+take it. The arbiter keeps a copy of each bank's pair schedule for this.
+
+4. Visited update
+=================
+
+4.1 Pair pipeline
+-----------------
+
+Each visited bank is one single-port 256x128 SRAM, which has no write mask, so
+every update reads the row and writes the whole row. A bank works in pairs of
+operations: read A, read B, write A, write B. The following table gives the
+pair cycle by cycle, where t is the rising xclk edge at which the SRAM takes
+A's read.
+
+=======  ==================  ==============================  ===============================
+Edge     SRAM                Registers                       Logic in the following cycle
+=======  ==================  ==============================  ===============================
+t        read row of A                                       A's mask decoded from its bit
+t+1      read row of B       A's row, A's mask               A's bit test, A's write data,
+                                                             B's mask (with A's bit if same
+                                                             row)
+t+2      write A             B's row, B's mask, A's result   B's bit test, B's write data
+t+3      write B             B's result
+t+4      next pair, read A'
+=======  ==================  ==============================  ===============================
+
+The write data is the registered row ORed with the registered mask, one OR gate
+from the read register to the SRAM. When A and B address one row, B's mask also
+carries A's bit, because B read the row before A's write. The bit test drives
+only the hit flag and the return of the ID. B is a hit when its bit was set in
+the row it read or when A set the same bit. B may be empty, and such a pair
+takes three cycles, since the next read may follow A's write. A bank takes no
+new pair while its return FIFO is closed or holds more than it can absorb from
+the pairs still in flight.
+
+A bank completes one read-modify-write every two cycles, so 16 banks set at
+most eight bits per cycle. This is the peak rate, and it is reached only when
+new IDs fall evenly on the banks.
+
+4.2 Bitmap clear
+----------------
+
+The clear writes zero to the 256 rows of every bank in 256 cycles, once the
+pairs in flight are written. It runs after every ``xrst_n`` and on CTRL.CLEAR.
+The banks take no IDs during the clear. Because the SRAM contents are not
+defined at power-up, the bitmap is valid only after the first clear.
+
+5. Link word formats
+====================
+
+Each PHY lane carries one 32-bit word per pclk cycle in each direction, with a
+valid bit. Header and control words carry their type in bits 31:28.
+
+5.1 Word types
+--------------
+
+The following table gives the header and control words bit-exact.
+
+===========  ====  ================================================  =========================
+Word         Type  Fields                                            Other bits
+===========  ====  ================================================  =========================
+BATCH        0x1   27:23 ID count (1 to 16), 22:18 payload words     17:0 zero, ignored
+                   (1 to 13)
+CREDIT       0x2   6:0 credit words (1 to 64)                        27:7 zero, ignored
+INIT         0x3                                                     27:0 zero, ignored
+INIT_ACK     0x4                                                     27:0 zero, ignored
+===========  ====  ================================================  =========================
+
+Any other type in a header position is malformed.
+
+5.2 Payload
+-----------
+
+The payload is a byte stream, placed in the words least significant byte first
+(byte 0 in bits 7:0, byte 1 in bits 15:8). The encoder sorts the batch's local
+IDs in ascending order and drops duplicates. It codes the first ID against zero
+(the delta may be 0) and each later ID against the previous one (the delta is at
+least 1). The header's ID count is the count after duplicates are dropped.
+
+The deltas go in groups of four. Each group starts with a class byte, and the
+class of ID k of the group (k = 0 to 3) is in bits 2k+1:2k. The following table
+gives the classes.
+
+=====  ============================================================
+Class  Meaning
+=====  ============================================================
+0      1-byte delta (up to 255)
+1      2-byte delta (up to 65,535)
+2      3-byte delta (up to 524,287)
+3      No ID. Only in the last group, after its last ID
+=====  ============================================================
+
+The class is the smallest byte count that holds the delta. The deltas of a
+group follow its class byte, least significant byte first. After the last group
+the payload is padded with zero bytes to a whole word.
+
+5.3 Sizes
+---------
+
+The payload word count is ``ceil(bytes / 4)``, where bytes is the number of
+groups plus the sum of the delta bytes. The largest batch of 16 IDs has 4 groups
+and 48 delta bytes, 52 bytes or 13 words, so a batch is at most 14 words with
+its header. A batch of 8 IDs is at most 2 + 24 bytes, 7 words, or 8 words with
+its header.
+
+A port sends batches of at most BATCH IDs, 8 in this design, and receives
+batches of up to 16 IDs, the largest that the format carries. Ports built with
+any BATCH from 8 to 16 therefore work together.
+
+5.4 Example
+-----------
+
+The IDs 5, 5, 300 and 70,000 form a batch of three IDs with deltas 5, 295 and
+69,700, of classes 0, 1 and 2. The class byte is ``0b11_10_01_00`` = 0xE4 and
+the payload is the bytes E4 05 27 01 44 10 01, padded with one zero byte. The
+batch is the words 0x1188_0000, 0x0127_05E4 and 0x0001_1044.
+
+5.5 Decoder checks
+------------------
+
+The decoder finds a batch malformed when a class 3 precedes a valid class, when
+a class 3 appears in a group other than the last, when a group runs past the
+payload word count, when an ID exceeds 2^19 - 1, when a delta after the first
+is zero, or when the number of IDs differs from the header's count. It then
+stops emitting IDs of that batch (IDs already emitted stay), skips to the end
+of the batch and counts one receive error. Non-zero padding is ignored.
+
+5.6 FIFO entries
+----------------
+
+Both link FIFOs are 33 bits wide, ``{marker, word}``. In the send FIFO the
+marker is 1 on a batch header. In the receive FIFO the marker is 1 on a batch
+header and on an ABORT entry, ``{1'b1, 32'hF000_0000}``. The pclk side writes
+an ABORT entry when a batch is cut by a valid-low cycle, and the decoder drops
+the rest of the batch there and counts one receive error. A cut batch was
+charged for all its words and has written fewer, so the ABORT entry always fits
+in the space that the sender was charged for. Only batch words and ABORT
+entries enter the receive FIFO. Control words never do.
+
+6. Framing and flow control
+===========================
+
+6.1 Framing
+-----------
+
+A batch, its header and its payload words, is sent in consecutive pclk cycles
+with valid high. CREDIT, INIT and INIT_ACK are sent only between batches. INIT
+and INIT_ACK are always preceded by a cycle with valid low, so that a receiver
+inside a batch that its sender abandoned sees the gap before the INIT. A CREDIT
+may follow the last word of a batch directly.
+
+The receiver frames the words on the pclk side in three states.
+
+========  ==================================================================
+State     Behaviour
+========  ==================================================================
+HUNT      Discards every valid word (counted) until a valid-low cycle, then
+          goes to IDLE. The receiver starts in HUNT after its own reset.
+IDLE      The next valid word is a header or control word. Control words
+          are recognized only here, between batches, and are handled on the
+          pclk side. A well-formed BATCH header is written to
+          the receive FIFO and the state goes to PAYLOAD(n). A malformed header
+          is counted as an error and the state goes to HUNT.
+PAYLOAD   Writes each valid word to the receive FIFO. After the n-th the state
+          goes to IDLE. A valid-low cycle writes an ABORT entry and the state
+          goes to IDLE. The decoder counts the error when it reaches the ABORT.
+========  ==================================================================
+
+A header is malformed when its type is unknown, its ID count is 0 or above 16,
+or its payload count is 0 or above 13.
+
+The framing runs in every link state. In QUIET and INIT_WAIT (section 7) it
+still follows headers and payload counts, but discards and counts the words
+that it would write to the FIFO, so a payload word is never taken for an INIT.
+Because a batch never contains a valid-low cycle, every valid-low cycle lies
+on a batch boundary, and HUNT always ends aligned.
+
+6.2 Credits
+-----------
+
+Credits are counted in words of the receiver's 64-word receive FIFO. The sender
+spends them on the pclk side. The pclk side of ``port_link_tx`` holds the credit
+count (0 to 64), starts a batch only when the whole batch is in the send FIFO
+and the count is at least the batch's word count (header and payload), and
+subtracts the word count when it sends the header. The encoder on xclk never
+sees credits, so batches that wait in the send FIFO are never charged to an old
+pool, and no credit total crosses between clocks.
+
+The pclk side of ``port_link_rx`` keeps ``limit``, a 7-bit value modulo 128 that
+gives the write-pointer position up to which the peer may write. The credit
+due is computed as follows::
+
+    due = (read pointer seen in pclk + 64) - limit   (modulo 128)
+
+While the link is UP, the receiver sends CREDIT(due) and adds due to limit when
+due is 16 or more, or when due is above 0 and no batch word has arrived for 16
+cycles. The count is computed, and limit advanced, in the pclk cycle in which
+the CREDIT word goes on the lane, and never held across an INIT. On leaving reset limit equals the write pointer (0), so the first CREDIT
+after UP grants 64. On an INIT heard while UP, limit is set to the write
+pointer, so the next CREDIT grants exactly the free space. A CREDIT that would
+take the sender's count above 64 saturates it at 64 and counts an error.
+
+6.3 FIFO depths
+---------------
+
+Credits must cover the credit round trip at the evenly spread load. With 8 IDs
+binned per cycle and owners spread over nine chips, each port carries 8/9 ID
+per xclk cycle. The credit round trip, 80 xclk cycles, is a property of the PHY
+and the peer. The following table gives the words in flight over it.
+
+=================================  ==============  ===============  ============
+Batch                              Words per ID    Words per cycle  In 80 cycles
+=================================  ==============  ===============  ============
+16 IDs, all deltas of 3 bytes      14 / 16         0.78             62
+8 IDs, all deltas of 3 bytes       8 / 8           0.89             71
+8 IDs at random over the slice     6.6 / 8         0.73             59
+=================================  ==============  ===============  ============
+
+Eight IDs drawn at random over the 512k slice have deltas of about 58,000 on
+average, so about two thirds take 2 bytes. A batch then takes about 21 payload
+bytes and 6.6 words on average with its header. The receive FIFO has 64 entries (6 address
+bits), and the credit pool is 64 words. At a batch size of 8 it covers the
+80-cycle round trip for IDs spread over the slice, and 72 cycles when every
+delta takes 3 bytes. A longer round trip, or a worse coding, lowers the rate
+but never loses data.
+
+The send FIFO has 32 entries. Because a batch is sent only when all of it is in
+the FIFO, the FIFO must hold a whole batch while the previous one is being
+sent. Two of the largest batches of the format take 28 entries, and the other
+4 cover the pointer crossings in both directions. At a batch size of 8, four
+batches fit.
+
+The following table lists the other queues and their sizes.
+
+==========================  =============  =================================================
+Queue                       Depth          Reason
+==========================  =============  =================================================
+Source FIFO                 8 beats        Covers the pointer round trip of about 4.5 ns,
+                                           5.4 fclk beats, at one beat per fclk cycle
+Receive queue at arbiter    6 groups       ``rx_ready`` falls while more than two groups
+                                           are held, which leaves room for the group of
+                                           the ready register's own cycle and the four of
+                                           the receive allowance
+Bank queue                  4 IDs          One ID a bank a cycle in, one every two cycles
+                                           out
+Return FIFO (per bank)      16 IDs         The bank stops at 9 held, which leaves room
+                                           for the pairs in flight behind the stall
+                                           register, and covers the pointer round trip at
+                                           one ID per two xclk cycles
+==========================  =============  =================================================
+
+7. Link initialization
+======================
+
+Each port runs one link state machine in its pclk domain. The following table
+gives its states.
+
+===========  ==========================================================================
+State        Behaviour
+===========  ==========================================================================
+QUIET        Entered after any reset of the port (``prst_n``, or ``xrst_n`` seen in
+             pclk). For 512 pclk cycles the port sends nothing, discards every
+             received word (counted) and holds no credits.
+INIT_WAIT    Sends INIT, with valid low in the cycle before, and repeats it every
+             1,024 pclk cycles. Takes only INIT and INIT_ACK, and discards other words
+             (counted). On INIT it replies INIT_ACK and goes to UP. On INIT_ACK it goes
+             to UP. Either way its first CREDIT (64) follows, and never ahead of the
+             INIT_ACK that it owes.
+UP           Batches flow. On INIT the port replies INIT_ACK, sets its send credits to
+             0 and sets limit to the write pointer, so a grant of its free space
+             follows. INIT_ACK is ignored.
+===========  ==========================================================================
+
+A batch being sent when INIT arrives is finished first. Control words are
+inserted between batches, INIT and INIT_ACK with one valid-low cycle ahead.
+
+The worst link round trip is the 80-cycle credit loop plus the longest time that
+the peer may take before its reply, which is one batch of 14 words and the
+valid-low cycle, about 95 pclk cycles in all. QUIET lasts 512 cycles, more than
+five times that, so every reply to an INIT sent before a reset arrives during
+QUIET and is discarded. A port that is reset twice within one round trip
+therefore never takes the reply to its first INIT as the reply to its second,
+and never holds more than 64 credits. INIT repeats after 1,024 cycles, more than
+the round trip, so a second INIT is sent only when the first was lost.
+
+A batch cut by the peer's reset was charged for words that never arrived.
+These credits stay out until the peer's INIT sets limit to the write pointer,
+which returns them. Cuts come only from a reset of the peer, which is always
+followed by an INIT.
+
+The grant rules give one grant per link initialization. When one end is reset,
+the other hears its INIT while UP and grants its free space, and the reset end
+grants 64 when it goes UP. When both ends are reset, each goes UP on the other's
+INIT and grants 64 once.
+
+8. Latency
+==========
+
+8.1 Receive to bitmap
+---------------------
+
+From the receive FIFO output cycle of the last word holding a byte of the ID's
+group to the row written takes at most 12 xclk cycles when no bank conflict
+delays the ID. The level barrier of the traversal depends on this bound. The
+following table gives the budget that the design keeps.
+
+================================================================  ======  ======
+Stage                                                             Budget  Design
+================================================================  ======  ======
+Decoder, from the receive FIFO output to the ``rx_`` register     4       4
+Spine register, the per-port queue register at the arbiter        1       1
+Arbitration and bank queue write                                  1       1
+Transport register to the bank                                    1       1
+Read, read register and write                                     4       3
+Spare                                                             1       2
+Total                                                             12      12
+================================================================  ======  ======
+
+The budget allows four cycles for the bank, as for the second of a pair. A
+conflict-free ID is never the second of a pair, because an ID is second only
+when it follows another ID of the same bank, so it takes three. The bank
+registers the result of the bit test at the edge at which it writes the row. A
+new ID then reaches its return FIFO at the west end through the FIFO's input
+register, and for the far streams (2, 3, 6 and 7) through one more register at
+mid-spine, as section 8.2 counts.
+
+8.2 Pin to pin
+--------------
+
+The testbench cannot see the receive FIFO. It checks the bound at the pins, on
+IDs that meet an otherwise quiet unit (no other ID for the same bank or return
+stream in flight, ``ret_ready`` high). The bound runs from the rising pclkN edge
+at which the port samples, at ``phyN_rx_data``, the last word holding a byte of
+the ID's group, to the first rising fclk edge at which ``ret_valid`` is sampled
+high with that vertex in the beat. The following table gives its parts, each
+counted as the worst number of edges of the clock that ends it.
+
+=====================================================  ========  ========
+Part                                                   Edges     ns
+=====================================================  ========  ========
+Framing, from the PHY input register to the receive    2 pclk    1.280
+FIFO write
+Write pointer through two flops in xclk, one edge      4 xclk    2.560
+for a near miss, and the FIFO's head register
+Receive FIFO output cycle to the row write and the     12 xclk   7.680
+bank's result register (section 8.1)
+Mid-spine register, return FIFO input register and     3 xclk    1.920
+write
+Write pointer through two flops to ``r_valid`` in      3 fclk    2.500
+fclk, one edge for a near miss
+Return beat register (``ret_valid``)                   1 fclk    0.833
+Sampling edge of ``ret_valid``                         1 fclk    0.833
+Total                                                            17.606
+=====================================================  ========  ========
+
+The testbench checks every such ID against 17.7 ns. The design takes two
+cycles (1.28 ns) less, since it spends 10 of the 12 cycles of section 8.1.
+
+9. Partition ports
+==================
+
+Every data, configuration and status port of the partition is registered
+inside it, with one flop at the pin. Only clocks, resets, ``test_mode``,
+``scan_en`` and the scan chains are not. Status events of the pclk domain reach
+xclk through an event counter that steps by one and are re-emitted as one-cycle
+strobes.
+
+Because the ready signals are registered on both sides, they are permissions
+to send with a fixed allowance:
+
+* ``tx_ready``. After ``tx_ready`` falls at the partition pins in cycle t, the
+  top may still present beats in cycles t to t+3, and none after that while
+  ``tx_ready`` stays low. The partition takes every beat with ``tx_valid`` not
+  zero, and lowers ``tx_ready`` early enough to absorb four more beats.
+* ``rx_ready``. After ``rx_ready`` falls at the partition pins in cycle t, the
+  partition may still present groups in cycles t to t+3, and none after that
+  while ``rx_ready`` stays low. The top takes every group with ``rx_valid`` not
+  zero, and its receive queue holds the four groups and those in its spine
+  registers.
+
+The xclk period is split between the levels at each port, 30% inside the
+partition and 70% at the top, as the following table gives. The PHY ports carry
+224 ps of input and output delay against pclk at the pin.
+
+==========================  ============  ===========  ============
+Ports                       Clock         Inside       Outside
+==========================  ============  ===========  ============
+``tx_``, ``rx_``,           xclk 640 ps   192 ps       448 ps
+``cfg_``, ``stat_``
+Same, shift mode            xclk 4 ns     1,200 ps     2,800 ps
+``phy_rx_``                 pclk          416 ps       224 ps
+``phy_tx_``                 pclk          416 ps       224 ps
+==========================  ============  ===========  ============
+
+The PHY inputs change 224 ps after pclk at the pin, which is less than the
+insertion delay of the partition's pclk tree at SS (about 250 ps). Their capture
+flops therefore need about 40 ps of hold delay at SS on the 33 input paths.
+
+10. Clocks and modes
+====================
+
+10.1 Clocks
+-----------
+
+The following table lists the clocks. SDC clock names equal their port names.
+In the partition the PHY clock port is ``pclk``.
+
+========================  ===========  ==========  =====================================
+Clock                     Frequency    Period      Domain
+========================  ===========  ==========  =====================================
+``xclk``                  1.5625 GHz   640 ps      Top and every partition
+``pclk0`` to ``pclk7``    1.5625 GHz   639.936 ps  Port N link and PHY lane N, timed at
+                          ±100 ppm                 the fast end
+``fclk``                  1.2 GHz      833.333 ps  Source and return streams, top only
+``aclk``                  100 MHz      10 ns       APB interface, top only
+``scan_clk``              250 MHz      4 ns        Every flop, shift mode only
+========================  ===========  ==========  =====================================
+
+The clocks are asynchronous to one another. Every path between two of them
+passes an asynchronous FIFO or a synchronizer and is constrained as a maximum
+delay without clock latency, with no hold check.
+
+10.2 Modes and clock multiplexers
+---------------------------------
+
+There are two modes, as the following table gives. Both are signed off at the
+same targets.
+
+=======  ============  =========  =============================================
+Mode     test_mode     scan_en    Clocks
+=======  ============  =========  =============================================
+func     0             0          Each domain on its own clock
+shift    1             1          Every flop on scan_clk at 250 MHz
+=======  ============  =========  =============================================
+
+The top multiplexes xclk, fclk and aclk with scan_clk under ``test_mode``, at
+their roots, in ``u_xclk_mux``, ``u_fclk_mux`` and ``u_aclk_mux``. Each pclkN
+goes straight to its partition. The partition multiplexes its pclk with its
+xclk port in ``u_pclk_mux``, and its xclk port carries scan_clk in shift mode.
+In shift mode the pclk and xclk trees of a partition therefore carry one clock,
+and the paths between them are timed as paths of one clock. The wrapper builds
+each multiplexer from kit cells (an inverter and an AO22), because a mapped
+behavioural multiplexer can gain a consensus term that passes both clocks in
+functional mode.
+
+10.3 Clock gating
+-----------------
+
+Clock gates are ASAP7 integrated clock gates behind ``fxu_clock_gate``, with
+their test enable on ``scan_en``. One gate serves each bin (its staging row,
+serializer and both SRAMs) and one each visited bank (its pipeline and its
+SRAM). A gate's enable is the unit's pending work ORed with its domain's
+synchronized reset, so that every gated flop sees the synchronous reset.
+
+11. Resets
+==========
+
+11.1 Reset domains
+------------------
+
+The resets ``xrst_n``, ``frst_n``, ``arst_n`` and ``prst0_n`` to ``prst7_n``
+(``prst_n`` in the partition) are asserted low and asynchronous at the pins.
+ASAP7 scan flops have no asynchronous reset, so each clock domain that uses a
+reset synchronizes it in ``fxu_reset_sync`` (two flops sampling the pin) and
+resets its logic synchronously. The synchronized reset rises two or three edges
+after the pin falls and falls two or three edges after the pin rises. The
+following table gives what each reset clears when it acts alone.
+
+=============  ===================================================================
+Reset          Clears
+=============  ===================================================================
+``xrst_n``     Every xclk register of the top (configuration, counters, bins,
+               arbiter, banks, the xclk sides of every FIFO), every partition in
+               both of its domains, and through the FIFOs the fclk sides of the
+               source and return FIFOs. The aclk side holds APB accesses in wait
+               states while it sees the xclk side in reset. After release the bitmap
+               clear runs and every link starts in QUIET.
+``frst_n``     The fclk sides of the source and return FIFOs, and through the FIFO
+               rule their xclk sides. Bins, banks and configuration are kept.
+``arst_n``     The aclk side of the APB interface only. Configuration and traffic
+               are kept.
+``prstN_n``    Port N in both of its domains. The partition's pclk logic is reset by
+               ``prst_n`` or ``xrst_n`` synchronized in pclk, and its xclk logic by
+               either synchronized in xclk. The link starts in QUIET.
+=============  ===================================================================
+
+11.2 Order at a crossing
+------------------------
+
+Each asynchronous FIFO has a near side, whose domain is reset, and a far side.
+Each side is in clear while its own synchronized reset, or the other side's
+synchronized reset seen through ``fxu_sync``, is high. While a side is in clear
+its port is closed (``w_ready`` low on the write side, ``r_valid`` low on the
+read side) and its pointers are held at zero. The storage is not cleared. A
+reset goes through these steps in order.
+
+#. The near side's synchronized reset rises. At that edge the near port closes,
+   and at the next edge the near logic and the near pointers are cleared.
+#. The far side sees the near reset through its synchronizer two or three far
+   edges later. Its port closes, and at its next edge its pointers are cleared.
+#. The pin rises. The near side leaves clear two or three near edges later, and
+   the far side two or three far edges after that. The near side opens first.
+
+The following table applies the steps to each crossing.
+
+==============================  ===========  ==========  ===============================
+Crossing                        Reset        Closes      Then cleared
+                                             first
+==============================  ===========  ==========  ===============================
+Source FIFO (fclk to xclk)      ``frst_n``   src_ready   xclk read side
+                                ``xrst_n``   read side   fclk write side, src_ready low
+Return FIFO (xclk to fclk)      ``xrst_n``   write side  fclk read side, ret_valid low
+                                ``frst_n``   ret_valid   xclk write side, banks wait
+Send FIFO (xclk to pclk)        either       own side    other side (both reset anyway)
+Receive FIFO (pclk to xclk)     either       own side    other side (both reset anyway)
+Event counters (pclk to xclk)   either       own side    other side
+APB handshake (aclk and xclk)   ``xrst_n``   xclk side   aclk side holds accesses
+                                ``arst_n``   aclk side   xclk side returns to idle
+==============================  ===========  ==========  ===============================
+
+No port accepts a transfer while the logic behind it is in clear. A transfer
+that a far port completes before it sees the near reset (step 2) lies in the
+FIFO storage and is lost with it. The interface document lists these losses.
+Across the APB handshake, an access that is pending when the xclk side enters
+reset, or that starts while it is in reset, is held in wait states and carried
+out once the xclk side has left reset, so it sees the reset values. A write in
+progress when ``arst_n`` is asserted is applied whole or not at all, and a write
+applied before it stays applied. The handshake is a four-phase request and
+acknowledge, which returns to idle when either side alone is reset.
+
+11.3 Minimum reset lengths
+--------------------------
+
+A reset must stay low until every side it clears has entered clear, and until
+the far pointers, cleared to zero, have been seen back on the near side. A
+synchronized reset is as long as the pin pulse to within one edge. With three
+edges for each synchronizer (one for a near miss) and one for the clear, the
+near reset must last at least three far edges and four near edges. Synchronous
+resets clear every flop, gated ones included, in one edge. The following table
+gives the derived lengths and the minimum lengths that the design specifies.
+
+=============  ==========================================  =========  =============
+Reset          Longest chain                               Derived    Minimum
+=============  ==========================================  =========  =============
+``xrst_n``     APB handshake: 3 aclk + 4 xclk              33 ns      320 ns
+                                                                      (32 aclk)
+``frst_n``     FIFOs: 3 xclk + 4 fclk                      5.3 ns     26.7 ns
+                                                                      (32 fclk)
+``arst_n``     APB handshake: 3 xclk + 4 aclk              42 ns      320 ns
+                                                                      (32 aclk)
+``prstN_n``    Port FIFOs: 3 xclk + 4 pclk                 4.5 ns     20.5 ns
+                                                                      (32 pclk)
+=============  ==========================================  =========  =============
+
+Every minimum is 32 cycles of the slowest clock whose logic the reset clears,
+which gives at least 4.6 times the derived length. Resets may be longer. After
+``xrst_n`` the unit is ready for traffic once STATUS.IDLE is high, at the end
+of the bitmap clear of about 260 xclk cycles.
+
+12. Scan
+========
+
+The block has full scan. The partition has four chains (``scan_in[3:0]`` to
+``scan_out[3:0]``), and the top has 16. Top chains 2N and 2N+1 each pass
+through two chains of partition N, as the following table gives. Top flops are
+stitched ahead of the partition chains in the layout, and the RTL ties the scan
+outputs to zero.
+
+==============================================  ==============================================
+Connection                                      Driven by
+==============================================  ==============================================
+``u_portN.scan_in[0]``                          ``scan_in[2N]`` (after the top flops)
+``u_portN.scan_in[1]``                          ``u_portN.scan_out[0]``
+``u_portN.scan_in[2]``                          ``scan_in[2N+1]`` (after the top flops)
+``u_portN.scan_in[3]``                          ``u_portN.scan_out[2]``
+``scan_out[2N]``                                ``u_portN.scan_out[1]``
+``scan_out[2N+1]``                              ``u_portN.scan_out[3]``
+==============================================  ==============================================
+
+Scan flops are swapped in after the floorplan. Shift runs at 250 MHz with every
+clock taken from scan_clk and every clock gate held on by ``scan_en``.
+
+13. Floorplan
+=============
+
+13.1 Outline and utilization
+----------------------------
+
+Utilization is the placed standard cells, taps and macros over the core, with
+each partition counted by its outline at the top. The starting targets are 62%
+in the partition and 60% at the top. The following table derives both outlines
+from the partition's first synthesis at a batch size of 8.
+
+==========================================  ==============
+Item                                        Area (um2)
+==========================================  ==============
+Partition cells at first synthesis          4,344
+Scan flops, 7,806 at 0.073 more each        570
+Taps and repair buffers, about 5%           250
+Partition placed, estimate                  5,160
+Partition core at 62%                       8,320
+Partition outline, 142.02 x 59.13 um        8,400
+Top cells (named registers alone 3,100)     6,500
+32 SRAMs of 16.72 x 84 um                   44,940
+8 partitions by outline                     67,180
+Top placed area                             118,620
+Top core at 60%                             197,700
+==========================================  ==============
+
+The partition keeps the 142-um spine edge of the first estimate, which holds its
+160 spine pins and lines four partitions up with their SRAM groups, and takes
+its height from the area. Its first placement, at 142.02 by 59.13 um (core
+140.94 by 58.05 um, 215 rows), reached 63% with 32,149 placed instances. The
+top's height is then fixed at about 298 um by the two partition rows and the
+180-um spine, so 60% needs a width of about 663 um, a rectangle of 2.2:1. The
+top cell figure is the estimate made before synthesis. The outline is derived
+again from the first synthesis and placement of the top and frozen at RTL
+freeze.
+
+13.2 Placement
+--------------
+
+The partitions ``u_port0`` to ``u_port3`` sit west to east against the north
+edge in R0, and ``u_port4`` to ``u_port7`` against the south edge in MX, so that
+each partition's PHY pins face its die edge and its ``tx_``, ``rx_``, ``cfg_``
+and ``stat_`` pins face the spine. The channels between partitions are 10 um.
+The PHY of port N abuts its partition, and the top's ``phyN_``, ``pclkN`` and
+``prstN_n`` pins lie on the die edge straight over the partition's pins.
+
+The spine is 180 um tall. It holds two rows of 16 upright SRAMs (84 um each),
+one along each partition row, and a 12-um centre channel. In the row along each
+partition lie its bin's two banks and visited banks 2N and 2N+1, as two pairs whose pin
+edges face each other across a logic channel of about 10 um that holds the bin
+or bank logic. The centre channel carries the allocator's lanes to the bins and
+the receive buses to the visited arbiter at the middle of the spine. The source
+and return FIFOs and the APB registers sit at the west end, by their pins. Every
+channel, between partitions, between SRAM groups and along the SRAM rows, is
+12 um or less.
+
+13.3 Pins
+---------
+
+The following table gives the pin sides.
+
+========================================  ==========================================
+Pins                                      Side
+========================================  ==========================================
+Source and return streams, APB,           Top, west edge (about 1,070 pins)
+fclk, aclk, frst_n, arst_n, xrst_n,
+test and scan
+xclk, scan_clk                            Top, north channel between ``u_port1`` and
+                                          ``u_port2``, over the middle of the spine
+``phyN_``, ``pclkN``, ``prstN_n``         Top, die edge over partition N
+PHY, pclk, prst_n                         Partition, outer (north) edge
+``tx_``, ``rx_``, ``cfg_``, ``stat_``,    Partition, spine (south) edge, xclk at its
+xclk, xrst_n, test and scan               middle
+========================================  ==========================================
+
+The west edge of about 298 um has about 6,200 M4 tracks, so the 1,070 pins
+there need less than a fifth of them. The partition's spine edge carries about
+160 pins on 142 um.
+
+13.4 Routing layers
+-------------------
+
+Partitions route on M1 to M5. The top routes signals on M1 to M7, with a third
+of the M7 tracks blocked over the whole die in evenly spaced vertical bands for
+the chip's mesh links. Spine buses run east to west on M2, M4 and M6, reach
+across the SRAM rows north to south on M5 and M7, and may pass over the
+partitions on M6 and on the free two thirds of M7. Most east-west bus wiring
+runs on M6 over the SRAM rows. M8 and M9 carry power.
+
+14. Power grid
+==============
+
+The partition's grid has M1 and M2 rails and M5 straps, which are its supply
+pins. The top adds M5 straps in the spine, M6 and M7 straps, and M8 and M9,
+with its supply pins on M9. The SRAM supply pins (M4) are met by M5 straps. The
+static IR drop limit of 3% per rail is shared between the levels, because their
+drops add: 2% at the top, from the supply pins to the partition's pins and the
+SRAM pins, and 1% inside the partition. Each SRAM is assumed to draw 2.5 mW,
+80 mW for the 32 in the spine.
+
+15. Clock trees
+===============
+
+The following table gives the clock tree budgets.
+
+============================  ==============  ==============  ==============
+Level                         Built to        Skew limit      Insertion limit
+============================  ==============  ==============  ==============
+Partition, per domain         about 250 ps    60 ps           380 ps
+Top, root to partition pins   about 400 ps    120 ps          650 ps in all
+============================  ==============  ==============  ==============
+
+The partition's trees are built to about 250 ps for two reasons. The PHY output
+budget leaves 640 - 224 - 20 = 396 ps from pclk at the pin to the output, of
+which about 270 ps can go to the tree. In shift mode the pclk and xclk trees
+carry one clock, so they are built alike. The top then has about 400 ps from
+its root to the partition pins, which covers the longest xclk branch of about
+460 um from the north-centre pin to a south corner partition. The total of 650
+ps meets the insertion limit with no margin, so neither level may exceed its
+share. Skew figures exclude scheduled offsets.
+
+16. Scheduled offsets
+=====================
+
+Every SRAM input has a 50 ps hold time in the typical-only model, which a
+flip-flop's clock-to-output of about 42 ps at FF does not cover with the 8 ps
+hold uncertainty. The SRAM clocks are therefore scheduled early, as the
+following table gives. Each offset is 90 ps or less.
+
+==========================  ===========  ====================================  ===========================
+SRAM clock pins             Offset       Path                                  Reason
+==========================  ===========  ====================================  ===========================
+Bin SRAMs, 16               20 to 40 ps  Bin row and write-buffer registers    SRAM input hold at FF,
+                            early        to SRAM inputs, SRAM read data to     read path setup
+                                         the serializer
+Visited SRAMs, 16           20 to 40 ps  Bank address, mask and read           SRAM input hold at FF,
+                            early        registers to SRAM inputs, SRAM read   read path setup
+                                         data to the read register
+==========================  ===========  ====================================  ===========================
+
+The visited update needs no late offset, since its write data is one OR gate
+from the read register. The decoder's group walk is a loop through one
+register, which a clock offset cannot help, and it closes with no offset. The
+slack of each offset path before and after the offset is recorded with the
+clock tree run.
+
+17. Timing targets
+==================
+
+The following table gives the sign-off targets, which hold at every level and in
+both modes.
+
+=====================================  ===========================================
+Target                                 Value
+=====================================  ===========================================
+Setup corner                           SS, 0.63 V, 100 C
+Hold corners                           SS and FF
+On-chip variation                      5%
+Setup uncertainty                      20 ps
+Hold uncertainty                       8 ps
+Fabric stream delay                    375 ps on fclk, from the mean clock arrival
+APB delay                              5 ns on aclk, from the mean clock arrival
+PHY delay                              224 ps on pclk, against the pin
+Hold buffers                           7% of cell area or less, per level
+SLVT cells                             28% of cells or less, per level
+Scheduled offsets                      90 ps or less each, each listed
+Static IR drop                         2% top, 1% partition
+=====================================  ===========================================
+
+Timing that rests on the SRAM, whose model is typical-only, is an estimate.
+
+18. Sizing
+==========
+
+The batch size BATCH is the sizing parameter, planned at 16 and allowed from 8
+to 16. It is a parameter of ``fxu`` and ``fxu_port``, and the partition is
+hardened with its own default. A BATCH of 8 takes about a third off the
+partition and costs compression on hot ports, but not binning rate. The cells
+were counted at the first synthesis of the partition, at the slow corner with
+registers kept, as the following table gives. Placement adds about 1,300 taps
+and 5 to 10% of repair buffers.
+
+=============================  ============  =============  ==============
+Count                          Partition     Top            Total
+=============================  ============  =============  ==============
+Planned placed instances       33,000        38,000         302,000
+Synthesized, BATCH = 16        41,481        to be filled   to be filled
+Synthesized, BATCH = 12        35,630
+Synthesized, BATCH = 8         29,136        to be filled   to be filled
+Placed, BATCH = 8              32,149        to be filled   to be filled
+=============================  ============  =============  ==============
+
+BATCH is set to 8, the value that comes nearest 33,000 placed instances in each
+partition, with 32,149 at the first placement. Its cost on the link is
+given in section 6.3.
+
+19. Protocol models
+===================
+
+The link protocol and the visited bank pipeline were model-checked before their
+RTL was written, with Murphi models run by ``make model``. Each model checks
+ownership of credits and FIFO space, data, order and freedom from deadlock,
+and each runs in under five minutes. The following table gives their sizes.
+
+========================  ==========================================================
+Model                     Size
+========================  ==========================================================
+Link, both ends           Receive FIFO of 3 words, batches of 1 or 2 payload words,
+                          2 batches each way, 3 words in flight each way, 2 resets,
+                          1 lost INIT or INIT_ACK
+Visited bank              2 rows of 2 bits, 4 IDs each arriving up to twice (8
+                          arrivals), bank queue of 2, return FIFO of 2, random
+                          memory at reset, one CTRL.CLEAR
+========================  ==========================================================
+
+The link model leaves out the payload coding, which the reference model
+covers, the crossings between xclk and pclk, which only delay grants, and the
+cycle counts of QUIET and the INIT repeat, which it replaces by the rule that
+QUIET ends only when nothing sent before the reset, and no reply owed by the
+peer, is still in flight. The visited model leaves out the other banks, the
+arbiter's order across ports and the return crossing.
+
+With the rules of sections 4, 6 and 7 both models find no error. Each of the
+following rules was removed in turn, and the model then failed as the table
+gives. The visited cases carry the names of the model's rule switches. Each
+counterexample is a testbench case.
+
+==================  ======================================  ======================================
+Case                Rule removed                            Failure
+==================  ======================================  ======================================
+L1                  QUIET covers the peer's owed reply      A stale INIT_ACK answers the second
+                                                            INIT, and credits exceed the FIFO
+L2                  Credits spent when the batch starts     A batch charged to the old pool is
+                                                            sent under the new grant, and credits
+                                                            exceed the FIFO
+L3                  A valid-low cycle cuts a batch          INIT is taken as a payload word
+L4                  ABORT entry on a cut                    The decoder reads the next header
+                                                            inside the cut batch
+L5                  HUNT after the receiver's own reset     A payload word is taken as a header
+L6                  INIT_ACK before any CREDIT              The peer discards the CREDIT in
+                                                            INIT_WAIT and the link deadlocks
+L7                  limit set to the write pointer on INIT  The reset peer never gets credits, and
+                                                            the link deadlocks
+CLEAR_WHEN_EMPTY    Clear waits for the open pair           The clear walk and a pair write meet
+                                                            on one SRAM edge, or B sets a bit in a
+                                                            cleared row
+MERGE_SAME_ROW      Same-row merge                          A's bit is lost
+HIT_FROM_A          B is a hit when A set the same bit      An ID that arrives twice is returned
+                                                            twice
+EGRESS_ROOM_TWO     Return room of two at read A            B's new ID meets a full return FIFO
+==================  ======================================  ======================================
+
+The models also settled these points, which the sections above state: the
+CREDIT count is computed in the cycle it is sent (section 6.2), framing runs in
+QUIET and INIT_WAIT and control words are recognized only between batches
+(section 6.1), the INIT repeat exceeds the round trip (section 7), and the
+credits of a cut batch return at the peer's INIT (section 7). In the bank, the
+transport register holds its ID while the bank cannot take it, because the
+return stall and the clear are not part of the pair schedule. The return room
+test is made on the write side's count at the edge that takes read A. B's hit
+term is a registered flag (A valid, same row, same bit) captured with B's
+merged mask, and both use only A's own mask.
