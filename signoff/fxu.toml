@@ -1,0 +1,124 @@
+# -----------------------------------------------------------------------------
+# fxu.toml  Sign-off configuration of the exchange unit top
+# -----------------------------------------------------------------------------
+include = "signoff/fxu.limits.toml"
+design  = "design.json"
+patience = 3
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/flow/fxu/synth/fxu.v"
+def   = "build/flow/fxu/results/asap7/fxu/base/6_final.def"
+gds   = "build/flow/fxu/results/asap7/fxu/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fxu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fxu.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The kit's SRAM model ORs writes into the array, so the project's own stands in.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[macro]]
+name = "fxu_port"
+lef  = "build/flow/fxu_port/abstract/fxu_port.lef"
+gds  = "build/flow/fxu_port/results/asap7/fxu_port/base/6_final.gds"
+lib  = { slow = "build/flow/fxu_port/abstract/fxu_port_slow.lib", typical = "build/flow/fxu_port/abstract/fxu_port_typical.lib", fast = "build/flow/fxu_port/abstract/fxu_port_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["xrst_n", "frst_n", "arst_n"]
+to     = ["u_xrst_sync.stage1_q", "u_frst_sync.stage1_q", "u_arst_sync.stage1_q"]
+reason = "asynchronous reset pins, each sampled by the two-flop synchronizer of its clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_xrst_tree.leaf_q", "u_frst_sync.stage2_q"]
+to     = ["g_ingress*.u_ingress.u_fifo.u_write_reset_sync.stage1_q", "g_ingress*.u_ingress.u_fifo.u_read_reset_sync.stage1_q", "g_egress*.u_egress.g_bank*.u_fifo.u_write_reset_sync.stage1_q", "g_egress*.u_egress.g_bank*.u_fifo.u_read_reset_sync.stage1_q", "g_egress*.u_egress.u_frst_sync.stage1_q"]
+reason = "each FIFO side clears on the other side's synchronized reset, taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_ingress*.u_ingress.u_fifo.write_gray", "g_ingress*.u_ingress.u_fifo.read_gray", "g_egress*.u_egress.g_bank*.u_fifo.write_gray", "g_egress*.u_egress.g_bank*.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers that step by one per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_regs.acknowledge_q", "u_regs.irq_q", "u_regs.enable_q"]
+reason = "levels: the four-phase request and acknowledge of the register interface, the interrupt and CTRL.ENABLE"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.slice_base_q"]
+to     = ["u_slice_base_sync.stage1_q"]
+reason = "SLICE_BASE, which cannot be written while the unit is enabled, so it is static whenever IDs are returned"
+
+[[crossing]]
+scheme = "other"
+from   = ["xrst_n", "prst*_n"]
+to     = ["u_port*.xrst_n", "u_port*.prst_n"]
+reason = "reset pins of the partitions, which synchronize them in both of their clocks and are signed off on their own"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_port*.scan_out"]
+to     = ["scan_out"]
+reason = "scan chain tails of the partitions, timed by their views against pclk, which shift mode holds still"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_ingress*.u_ingress.u_fifo.storage*", "g_egress*.u_egress.g_bank*.u_fifo.storage*"]
+reason = "FIFO words, read only while the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_*", "u_regs.result_*"]
+reason = "the held APB access and its result, read only after the request or acknowledge has crossed"
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The fabric, APB and PHY budgets come from the specification's limits. Scan
+# data is not captured in the functional mode, and in shift mode the tester
+# takes half of the scan clock period on every data pin.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,123 @@
+# -----------------------------------------------------------------------------
+# fxu_port.toml  Sign-off configuration of the port partition
+# -----------------------------------------------------------------------------
+include = "signoff/fxu_port.limits.toml"
+design  = "designs/fxu_port.json"
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/flow/fxu_port/synth/fxu_port.v"
+def   = "build/flow/fxu_port/results/asap7/fxu_port/base/6_final.def"
+gds   = "build/flow/fxu_port/results/asap7/fxu_port/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fxu_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fxu_port.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The SRAMs stand in the rest of the top's RTL, which the bench runs around
+# this partition. The kit's model ORs writes into the array.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["xrst_n", "prst_n"]
+to     = ["u_xclk_xrst_sync.stage1_q", "u_xclk_prst_sync.stage1_q", "u_pclk_xrst_sync.stage1_q", "u_pclk_prst_sync.stage1_q"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in both clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_xclk_xrst_sync.stage2_q", "u_xclk_prst_sync.stage2_q", "u_pclk_xrst_sync.stage2_q", "u_pclk_prst_sync.stage2_q"]
+to     = ["u_link_tx.u_send_fifo.u_write_reset_sync.stage1_q", "u_link_tx.u_send_fifo.u_read_reset_sync.stage1_q", "u_link_rx.u_receive_fifo.u_write_reset_sync.stage1_q", "u_link_rx.u_receive_fifo.u_read_reset_sync.stage1_q"]
+reason = "each FIFO side clears on the other side's synchronized reset, taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_tx.u_send_fifo.write_gray", "u_link_tx.u_send_fifo.read_gray", "u_link_rx.u_receive_fifo.write_gray", "u_link_rx.u_receive_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers that step by one per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_error_cross.count_gray", "u_discard_cross.count_gray"]
+reason = "Gray-coded pclk event counts that step by one per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_tx.state"]
+to     = ["u_link_up_sync.stage1_q"]
+reason = "link state level, read in xclk only as the status bit link_up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_tx.u_send_fifo.storage*", "u_link_rx.u_receive_fifo.storage*"]
+to     = ["u_link_tx.u_send_fifo.g_output_register.head_data", "u_link_rx.u_receive_fifo.g_output_register.head_data"]
+reason = "FIFO words, loaded only when the synchronized write pointer shows them written"
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Ports toward the top are registered on both sides, and the top takes 70% of
+# the xclk period. The PHY budgets come from the specification's limits.
+[[timing.port]]
+name      = "tx_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.448]
+output_ns = [0.0, 0.448]
+
+[[timing.port]]
+name      = "rx_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.448]
+output_ns = [0.0, 0.448]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.448]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func"]
+output_ns = [0.0, 0.448]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.448]
+output_ns = [0.0, 0.448]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
