@@ -335,12 +335,12 @@ resource.
    * - FLUSH or CLEAR written while already running
      - No effect. Writing 0 to a running FLUSH or CLEAR does not stop it.
    * - APB write while ENABLE is 1
-     - Accepted for CTRL, SLICE_BASE, BATCH_TIMEOUT, IRQ_STATUS and IRQ_ENABLE,
-       and refused with pslverr for CHIP_ID. The base is added when an ID
-       enters its return FIFO, so a new SLICE_BASE applies to every ID that
-       enters after the write completes. IDs already in the return FIFOs keep
-       the old base, and IDs in flight at the write may carry either. A new
-       BATCH_TIMEOUT applies to the next timeout decision.
+     - Accepted for CTRL, BATCH_TIMEOUT, IRQ_STATUS and IRQ_ENABLE, and
+       refused with pslverr for CHIP_ID and SLICE_BASE, which keep their
+       values. The base is added on the fclk side of the return FIFOs from a
+       static copy, which is only allowed to change while the sources are
+       closed. Software writes SLICE_BASE with ENABLE low and no returns
+       pending. A new BATCH_TIMEOUT applies to the next timeout decision.
    * - CHIP_ID write of 9 to 15
      - Refused with pslverr, the register keeps its value.
    * - IRQ event and W1C write to the same IRQ_STATUS bit in one cycle
@@ -473,7 +473,8 @@ Address      Name                 Access  Reset          Contents
 0x008        STATUS               RO      see text       Bit 0 IDLE, bit 1 CLEAR_BUSY,
                                                          bit 2 FLUSH_BUSY, bits 15:8 LINK_UP
 0x00C        CHIP_ID              RW      0x0000_0000    Bits 3:0, this chip's number (0 to 8)
-0x010        SLICE_BASE           RW      0x0000_0000    Bits 12:0, upper bits of returned vertices
+0x010        SLICE_BASE           RW      0x0000_0000    Bits 12:0, upper bits of returned vertices;
+                                                         refused while ENABLE is 1
 0x014        BATCH_TIMEOUT        RW      0x0000_0100    Bits 15:0, in xclk cycles
 0x018        IRQ_STATUS           W1C     0x0000_0000    Bit 0 FLUSH_DONE, bit 1 CLEAR_DONE,
                                                          bit 2 RX_ERROR, bit 3 LINK_DOWN

@@ -291,7 +291,8 @@ a class 3 appears in a group other than the last, when a group runs past the
 payload word count, when an ID exceeds 2^19 - 1, when a delta after the first
 is zero, or when the number of IDs differs from the header's count. It then
 stops emitting IDs of that batch (IDs already emitted stay), skips to the end
-of the batch and counts one receive error. Non-zero padding is ignored.
+of the batch and counts one receive error. Bytes and whole words after the
+last group are padding and are ignored, whatever they hold.
 
 5.6 FIFO entries
 ----------------
@@ -685,6 +686,14 @@ Event counters (pclk to xclk)   either       own side    other side
 APB handshake (aclk and xclk)   ``xrst_n``   xclk side   aclk side holds accesses
                                 ``arst_n``   aclk side   xclk side returns to idle
 ==============================  ===========  ==========  ===============================
+
+Closing an output takes longer than closing an input. After ``xrst_n`` falls,
+the top's xclk logic enters reset four or five xclk edges later, because its
+synchronized reset is spread over the die by a register tree. The fclk side of
+a return FIFO then closes within five fclk edges, three through the reset
+synchronizer, one in the FIFO's output register and one in the beat register.
+``ret_valid`` is therefore low at most 5 xclk edges plus 5 fclk edges (about
+9.4 ns) after ``xrst_n`` falls, and a beat shown before then is a valid return.
 
 No port accepts a transfer while the logic behind it is in clear. A transfer
 that a far port completes before it sees the near reset (step 2) lies in the

@@ -96,6 +96,12 @@ module fxu (
     wire xrst;
     wire frst;
     wire arst;
+    wire xrst_regs;
+    wire xrst_west;
+    wire xrst_status;
+    wire xrst_arbiter;
+    wire xrst_middle;
+    wire [7:0] xrst_column;
 
     fxu_clock_mux u_xclk_mux (
         .clk_func  (xclk),
@@ -122,6 +128,21 @@ module fxu (
         .clk         (xclk_root),
         .rst_n_async (xrst_n),
         .rst         (xrst)
+    );
+
+    // The synchronized xclk reset reaches the units through two registers,
+    // one copy per region at each level, because a single net across the
+    // die misses the cycle. Column N holds bin N and banks 2N and 2N+1, the
+    // middle holds the mid-spine registers, and the arbiter, the status
+    // monitors and the registers have copies of their own. The return
+    // streams take the synchronizer output itself, so that ret_valid still
+    // falls within the same number of fclk edges after xrst_n.
+    fxu_reset_tree #(
+        .REGIONS (13)
+    ) u_xrst_tree (
+        .xclk   (xclk_root),
+        .rst_in (xrst),
+        .rst    ({xrst_regs, xrst_west, xrst_status, xrst_arbiter, xrst_middle, xrst_column})
     );
 
     fxu_reset_sync u_frst_sync (
@@ -162,6 +183,15 @@ module fxu (
     wire [7:0]  port_rx_error;
     wire [7:0]  port_rx_discard;
 
+    wire [7:0]  status_link_up;
+    wire [7:0]  status_idle;
+    wire [7:0]  status_tx_batch;
+    wire [7:0]  status_rx_batch;
+    wire [7:0]  status_rx_error;
+    wire [7:0]  status_rx_discard;
+    wire [7:0]  status_bin_empty;
+    wire [7:0]  status_spine_empty;
+
     fxu_regs u_regs (
         .aclk              (aclk_root),
         .arst              (arst),
@@ -175,7 +205,7 @@ module fxu (
         .apb_pslverr       (apb_pslverr),
         .apb_irq           (apb_irq),
         .xclk              (xclk_root),
-        .xrst              (xrst),
+        .xrst              (xrst_regs),
         .cfg_enable        (cfg_enable),
         .cfg_flush         (cfg_flush),
         .cfg_chip_id       (cfg_chip_id),
@@ -185,16 +215,16 @@ module fxu (
         .idle              (unit_idle),
         .send_idle         (send_idle),
         .clear_busy        (clear_busy_any),
-        .link_up           (port_link_up),
+        .link_up           (status_link_up),
         .ev_binned         (ev_binned),
         .ev_local          (ev_local),
         .ev_invalid        (ev_invalid),
         .ev_new            (ev_new),
         .ev_seen           (ev_seen),
-        .port_tx_batch     (port_tx_batch),
-        .port_rx_batch     (port_rx_batch),
-        .port_rx_error     (port_rx_error),
-        .port_rx_discard   (port_rx_discard)
+        .port_tx_batch     (status_tx_batch),
+        .port_rx_batch     (status_rx_batch),
+        .port_rx_error     (status_rx_error),
+        .port_rx_discard   (status_rx_discard)
     );
 
     fxu_sync #(.WIDTH(1)) u_enable_sync (
@@ -202,6 +232,69 @@ module fxu (
         .d   (cfg_enable),
         .q   (enable_fclk)
     );
+
+    // SLICE_BASE is static while ENABLE is set (writes are refused), so the
+    // return streams apply an fclk copy of it.
+    wire [12:0] slice_base_fclk;
+
+    fxu_sync #(.WIDTH(13)) u_slice_base_sync (
+        .clk (fclk_root),
+        .d   (cfg_slice_base),
+        .q   (slice_base_fclk)
+    );
+
+    // Configuration copies
+    // Bin N and port N take the configuration from their own copy, two
+    // registers away from the registers and three for the far columns. The
+    // north and south columns at one position share the registers ahead of
+    // their own.
+    wire [7:0]   column_enable;
+    wire [7:0]   column_flush;
+    wire [127:0] column_timeout;
+
+    genvar x;
+    generate
+        for (x = 0; x < 4; x = x + 1) begin : g_config
+            wire [17:0] root_config;
+            wire [17:0] position_config;
+
+            if (x >= 2) begin : g_far
+                fxu_config_stage #(
+                    .WIDTH (18)
+                ) u_lane_stage (
+                    .xclk     (xclk_root),
+                    .in_data  ({cfg_enable, cfg_flush, cfg_batch_timeout}),
+                    .out_data (root_config)
+                );
+            end else begin : g_near
+                assign root_config = {cfg_enable, cfg_flush, cfg_batch_timeout};
+            end
+
+            fxu_config_stage #(
+                .WIDTH (18)
+            ) u_position_stage (
+                .xclk     (xclk_root),
+                .in_data  (root_config),
+                .out_data (position_config)
+            );
+
+            fxu_config_stage #(
+                .WIDTH (18)
+            ) u_north_stage (
+                .xclk     (xclk_root),
+                .in_data  (position_config),
+                .out_data ({column_enable[x], column_flush[x], column_timeout[16*x +: 16]})
+            );
+
+            fxu_config_stage #(
+                .WIDTH (18)
+            ) u_south_stage (
+                .xclk     (xclk_root),
+                .in_data  (position_config),
+                .out_data ({column_enable[x+4], column_flush[x+4], column_timeout[16*(x+4) +: 16]})
+            );
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Source ingress and allocator
@@ -223,13 +316,14 @@ module fxu (
             fxu_src_ingress u_ingress (
                 .fclk        (fclk_root),
                 .frst        (frst),
+                .scan_en     (scan_en),
                 .enable_fclk (enable_fclk),
                 .src_valid   (src_valid[s]),
                 .src_ready   (src_ready[s]),
                 .src_keep    (src_keep[2*s +: 2]),
                 .src_id      (src_id[46*s +: 46]),
                 .xclk        (xclk_root),
-                .xrst        (xrst),
+                .xrst        (xrst_west),
                 .head_valid  (head_valid[s]),
                 .head_keep   (head_keep[2*s +: 2]),
                 .head_id     (head_id[46*s +: 46]),
@@ -240,7 +334,7 @@ module fxu (
 
     fxu_alloc u_alloc (
         .xclk        (xclk_root),
-        .xrst        (xrst),
+        .xrst        (xrst_west),
         .chip_id     (cfg_chip_id),
         .head_valid  (head_valid),
         .head_keep   (head_keep),
@@ -276,16 +370,32 @@ module fxu (
             wire        room;
 
             if ((n % 4) >= 2) begin : g_far
-                wire unused_room_data;
+                wire        unused_room_data;
+                wire [1:0]  lane_valid;
+                wire [37:0] lane_id;
+
+                // A second lane register lets the allocator's output
+                // register stay beside the crossbar.
+                fxu_spine_stage #(
+                    .VALID_WIDTH (2),
+                    .DATA_WIDTH  (38)
+                ) u_lane_stage (
+                    .xclk      (xclk_root),
+                    .xrst      (xrst_middle),
+                    .in_valid  (alloc_bin_valid[2*n +: 2]),
+                    .in_data   (alloc_bin_id[38*n +: 38]),
+                    .out_valid (lane_valid),
+                    .out_data  (lane_id)
+                );
 
                 fxu_spine_stage #(
                     .VALID_WIDTH (2),
                     .DATA_WIDTH  (38)
                 ) u_spine_stage (
                     .xclk      (xclk_root),
-                    .xrst      (xrst),
-                    .in_valid  (alloc_bin_valid[2*n +: 2]),
-                    .in_data   (alloc_bin_id[38*n +: 38]),
+                    .xrst      (xrst_middle),
+                    .in_valid  (lane_valid),
+                    .in_data   (lane_id),
                     .out_valid (in_valid),
                     .out_data  (in_id)
                 );
@@ -295,14 +405,14 @@ module fxu (
                     .DATA_WIDTH  (1)
                 ) u_room_stage (
                     .xclk      (xclk_root),
-                    .xrst      (xrst),
+                    .xrst      (xrst_middle),
                     .in_valid  (room),
                     .in_data   (1'b0),
                     .out_valid (bin_room[n]),
                     .out_data  (unused_room_data)
                 );
 
-                assign bin_spine_empty[n] = ~|in_valid;
+                assign bin_spine_empty[n] = ~|lane_valid & ~|in_valid;
             end else begin : g_near
                 assign in_valid           = alloc_bin_valid[2*n +: 2];
                 assign in_id              = alloc_bin_id[38*n +: 38];
@@ -312,7 +422,7 @@ module fxu (
 
             fxu_bin u_bin (
                 .xclk              (xclk_root),
-                .xrst              (xrst),
+                .xrst              (xrst_column[n]),
                 .scan_en           (scan_en),
                 .in_valid          (in_valid),
                 .in_id             (in_id),
@@ -321,8 +431,8 @@ module fxu (
                 .tx_valid          (port_tx_valid[2*n +: 2]),
                 .tx_ready          (port_tx_ready[n]),
                 .tx_id             (port_tx_id[38*n +: 38]),
-                .cfg_batch_timeout (cfg_batch_timeout),
-                .cfg_flush         (cfg_flush)
+                .cfg_batch_timeout (column_timeout[16*n +: 16]),
+                .cfg_flush         (column_flush[n])
             );
         end
     endgenerate
@@ -352,9 +462,9 @@ module fxu (
         .rx_valid          (port_rx_valid[3:0]),
         .rx_ready          (port_rx_ready[0]),
         .rx_id             (port_rx_id[75:0]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[0]),
+        .cfg_flush         (column_flush[0]),
+        .cfg_batch_timeout (column_timeout[15:0]),
         .stat_link_up      (port_link_up[0]),
         .stat_idle         (port_idle[0]),
         .stat_tx_batch     (port_tx_batch[0]),
@@ -382,9 +492,9 @@ module fxu (
         .rx_valid          (port_rx_valid[7:4]),
         .rx_ready          (port_rx_ready[1]),
         .rx_id             (port_rx_id[151:76]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[1]),
+        .cfg_flush         (column_flush[1]),
+        .cfg_batch_timeout (column_timeout[31:16]),
         .stat_link_up      (port_link_up[1]),
         .stat_idle         (port_idle[1]),
         .stat_tx_batch     (port_tx_batch[1]),
@@ -412,9 +522,9 @@ module fxu (
         .rx_valid          (port_rx_valid[11:8]),
         .rx_ready          (port_rx_ready[2]),
         .rx_id             (port_rx_id[227:152]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[2]),
+        .cfg_flush         (column_flush[2]),
+        .cfg_batch_timeout (column_timeout[47:32]),
         .stat_link_up      (port_link_up[2]),
         .stat_idle         (port_idle[2]),
         .stat_tx_batch     (port_tx_batch[2]),
@@ -442,9 +552,9 @@ module fxu (
         .rx_valid          (port_rx_valid[15:12]),
         .rx_ready          (port_rx_ready[3]),
         .rx_id             (port_rx_id[303:228]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[3]),
+        .cfg_flush         (column_flush[3]),
+        .cfg_batch_timeout (column_timeout[63:48]),
         .stat_link_up      (port_link_up[3]),
         .stat_idle         (port_idle[3]),
         .stat_tx_batch     (port_tx_batch[3]),
@@ -472,9 +582,9 @@ module fxu (
         .rx_valid          (port_rx_valid[19:16]),
         .rx_ready          (port_rx_ready[4]),
         .rx_id             (port_rx_id[379:304]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[4]),
+        .cfg_flush         (column_flush[4]),
+        .cfg_batch_timeout (column_timeout[79:64]),
         .stat_link_up      (port_link_up[4]),
         .stat_idle         (port_idle[4]),
         .stat_tx_batch     (port_tx_batch[4]),
@@ -502,9 +612,9 @@ module fxu (
         .rx_valid          (port_rx_valid[23:20]),
         .rx_ready          (port_rx_ready[5]),
         .rx_id             (port_rx_id[455:380]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[5]),
+        .cfg_flush         (column_flush[5]),
+        .cfg_batch_timeout (column_timeout[95:80]),
         .stat_link_up      (port_link_up[5]),
         .stat_idle         (port_idle[5]),
         .stat_tx_batch     (port_tx_batch[5]),
@@ -532,9 +642,9 @@ module fxu (
         .rx_valid          (port_rx_valid[27:24]),
         .rx_ready          (port_rx_ready[6]),
         .rx_id             (port_rx_id[531:456]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[6]),
+        .cfg_flush         (column_flush[6]),
+        .cfg_batch_timeout (column_timeout[111:96]),
         .stat_link_up      (port_link_up[6]),
         .stat_idle         (port_idle[6]),
         .stat_tx_batch     (port_tx_batch[6]),
@@ -562,9 +672,9 @@ module fxu (
         .rx_valid          (port_rx_valid[31:28]),
         .rx_ready          (port_rx_ready[7]),
         .rx_id             (port_rx_id[607:532]),
-        .cfg_enable        (cfg_enable),
-        .cfg_flush         (cfg_flush),
-        .cfg_batch_timeout (cfg_batch_timeout),
+        .cfg_enable        (column_enable[7]),
+        .cfg_flush         (column_flush[7]),
+        .cfg_batch_timeout (column_timeout[127:112]),
         .stat_link_up      (port_link_up[7]),
         .stat_idle         (port_idle[7]),
         .stat_tx_batch     (port_tx_batch[7]),
@@ -584,6 +694,26 @@ module fxu (
         end
     endgenerate
 
+    // Status to the west end
+    // Port and bin status pass three registers on their way to the counters
+    // and idle monitors. Bin N and port N share one pipe, so that an ID
+    // handed from one to the other is reported without a gap between them.
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_status
+            fxu_spine_pipe #(
+                .WIDTH  (8),
+                .STAGES (3)
+            ) u_status_pipe (
+                .xclk     (xclk_root),
+                .xrst     (xrst_column[n]),
+                .in_data  ({bin_spine_empty[n], bin_empty[n], port_rx_discard[n], port_rx_error[n],
+                            port_rx_batch[n], port_tx_batch[n], port_idle[n], port_link_up[n]}),
+                .out_data ({status_spine_empty[n], status_bin_empty[n], status_rx_discard[n], status_rx_error[n],
+                            status_rx_batch[n], status_tx_batch[n], status_idle[n], status_link_up[n]})
+            );
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Local queue and visited arbiter
     // ------------------------------------------------------------------------
@@ -592,6 +722,7 @@ module fxu (
     wire [1:0]   local_ready;
     wire         local_empty;
     wire [15:0]  bank_hold;
+    wire [15:0]  bank_stall;
     wire [15:0]  xfer_valid;
     wire [127:0] xfer_row;
     wire [111:0] xfer_bit;
@@ -599,7 +730,7 @@ module fxu (
 
     fxu_local_queue u_local_queue (
         .xclk      (xclk_root),
-        .xrst      (xrst),
+        .xrst      (xrst_west),
         .in_valid  (alloc_local_valid),
         .in_id     (alloc_local_id),
         .room      (local_room),
@@ -609,16 +740,52 @@ module fxu (
         .empty     (local_empty)
     );
 
-    fxu_visit_arb u_visit_arb (
+    // The return stall bypasses the bank and joins its hold at the bank
+    // queue. One register less in that loop lets four return FIFO entries
+    // cover every ID still in flight when the stall rises.
+    // Receive groups of every port but 1 and 5, which sit beside the
+    // arbiter, pass one spine register on their way to it. The arbiter's
+    // queues for these ports count the register.
+    localparam [7:0] RX_SPINE_PORTS = 8'b1101_1101;
+
+    wire [31:0]  arb_rx_valid;
+    wire [607:0] arb_rx_id;
+
+    genvar r;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_rx
+            if (RX_SPINE_PORTS[r]) begin : g_spine
+                fxu_spine_stage #(
+                    .VALID_WIDTH (4),
+                    .DATA_WIDTH  (76)
+                ) u_rx_stage (
+                    .xclk      (xclk_root),
+                    .xrst      (xrst_middle),
+                    .in_valid  (port_rx_valid[4*r +: 4]),
+                    .in_data   (port_rx_id[76*r +: 76]),
+                    .out_valid (arb_rx_valid[4*r +: 4]),
+                    .out_data  (arb_rx_id[76*r +: 76])
+                );
+            end else begin : g_direct
+                assign arb_rx_valid[4*r +: 4] = port_rx_valid[4*r +: 4];
+                assign arb_rx_id[76*r +: 76]  = port_rx_id[76*r +: 76];
+            end
+        end
+    endgenerate
+
+    fxu_visit_arb #(
+        .SPINE_PORTS (RX_SPINE_PORTS)
+    ) u_visit_arb (
         .xclk        (xclk_root),
-        .xrst        (xrst),
-        .rx_valid    (port_rx_valid),
-        .rx_id       (port_rx_id),
+        .xrst        (xrst_arbiter),
+        .scan_en     (scan_en),
+        .rx_valid    (arb_rx_valid),
+        .rx_id       (arb_rx_id),
         .rx_ready    (port_rx_ready),
         .local_valid (local_valid),
         .local_id    (local_id),
         .local_ready (local_ready),
-        .bank_hold   (bank_hold),
+        .bank_hold   (bank_hold | bank_stall),
         .xfer_valid  (xfer_valid),
         .xfer_row    (xfer_row),
         .xfer_bit    (xfer_bit),
@@ -634,7 +801,6 @@ module fxu (
     wire         clear_start_far;
     wire         unused_clear_data;
     wire [15:0]  bank_clear_start;
-    wire [15:0]  bank_stall;
     wire [15:0]  bank_clear_busy;
     wire [15:0]  bank_idle;
     wire [15:0]  bank_new_valid;
@@ -646,7 +812,7 @@ module fxu (
         .DATA_WIDTH  (1)
     ) u_clear_stage (
         .xclk      (xclk_root),
-        .xrst      (xrst),
+        .xrst      (xrst_middle),
         .in_valid  (clear_start),
         .in_data   (1'b0),
         .out_valid (clear_start_far),
@@ -660,13 +826,12 @@ module fxu (
 
             fxu_visit_bank u_bank (
                 .xclk        (xclk_root),
-                .xrst        (xrst),
+                .xrst        (xrst_column[b/2]),
                 .scan_en     (scan_en),
                 .in_valid    (xfer_valid[b]),
                 .in_row      (xfer_row[8*b +: 8]),
                 .in_bit      (xfer_bit[7*b +: 7]),
                 .hold        (bank_hold[b]),
-                .stall       (bank_stall[b]),
                 .clear_start (bank_clear_start[b]),
                 .clear_busy  (bank_clear_busy[b]),
                 .idle        (bank_idle[b]),
@@ -704,7 +869,7 @@ module fxu (
                     .DATA_WIDTH  (30)
                 ) u_return_stage (
                     .xclk      (xclk_root),
-                    .xrst      (xrst),
+                    .xrst      (xrst_middle),
                     .in_valid  (bank_status),
                     .in_data   (bank_entry),
                     .out_valid (status),
@@ -716,7 +881,7 @@ module fxu (
                     .DATA_WIDTH  (1)
                 ) u_stall_stage (
                     .xclk      (xclk_root),
-                    .xrst      (xrst),
+                    .xrst      (xrst_middle),
                     .in_valid  (egress_stall[2*k +: 2]),
                     .in_data   (1'b0),
                     .out_valid (bank_stall[2*k +: 2]),
@@ -738,13 +903,14 @@ module fxu (
             ) u_egress (
                 .xclk       (xclk_root),
                 .xrst       (xrst),
-                .slice_base (cfg_slice_base),
+                .scan_en    (scan_en),
                 .in_valid   (status[1:0]),
                 .in_entry   (entry),
                 .stall      (egress_stall[2*k +: 2]),
                 .idle       (egress_idle[k]),
                 .fclk       (fclk_root),
                 .frst       (frst),
+                .slice_base (slice_base_fclk),
                 .ret_valid  (ret_valid[k]),
                 .ret_ready  (ret_ready[k]),
                 .ret_keep   (ret_keep[2*k +: 2]),
@@ -758,7 +924,7 @@ module fxu (
     // ------------------------------------------------------------------------
     fxu_visit_events u_visit_events (
         .xclk           (xclk_root),
-        .xrst           (xrst),
+        .xrst           (xrst_status),
         .new_valid      (egress_new_valid),
         .seen_valid     (egress_seen_valid),
         .clear_busy     (egress_clear_busy),
@@ -776,34 +942,36 @@ module fxu (
         ~|head_valid,
         ~|alloc_bin_valid,
         ~|alloc_local_valid,
-        &bin_spine_empty,
-        &bin_empty,
-        &port_idle
+        &status_spine_empty,
+        &status_bin_empty,
+        &status_idle
     };
 
-    wire [10:0] unit_idle_vector = {
+    // Bank and return status comes from along the spine and is reduced
+    // after the monitor's input registers.
+    wire [47:0] unit_idle_vector = {
         send_idle_vector,
         local_empty,
         arb_idle,
-        &egress_bank_idle,
-        &egress_idle,
-        ~|egress_clear_busy
+        egress_bank_idle,
+        egress_idle,
+        ~egress_clear_busy
     };
 
     fxu_idle_monitor #(
         .WIDTH (6)
     ) u_send_idle_monitor (
         .xclk      (xclk_root),
-        .xrst      (xrst),
+        .xrst      (xrst_status),
         .unit_idle (send_idle_vector),
         .idle      (send_idle)
     );
 
     fxu_idle_monitor #(
-        .WIDTH (11)
+        .WIDTH (48)
     ) u_idle_monitor (
         .xclk      (xclk_root),
-        .xrst      (xrst),
+        .xrst      (xrst_status),
         .unit_idle (unit_idle_vector),
         .idle      (unit_idle)
     );

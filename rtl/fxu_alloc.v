@@ -123,6 +123,9 @@ module fxu_alloc (
     // order come from copies loaded in the previous cycle, to keep the phase
     // select off this path. A candidate passes unless two candidates ahead of
     // it request the same destination.
+    // The destination copies are masked with the room of the previous
+    // cycle, which keeps room off the ranking path and adds one cycle to
+    // every room loop.
     localparam GROUP = 8;
 
     reg [GROUP-1:0]       rank_pending_q;
@@ -161,7 +164,7 @@ module fxu_alloc (
 
     always @* begin
         for (q = 0; q < GROUP; q = q + 1)
-            request[q] = rank_pending_q[q] & |(rank_dest_q[DESTS*q +: DESTS] & room_q);
+            request[q] = rank_pending_q[q] & |rank_dest_q[DESTS*q +: DESTS];
         for (q = 0; q < GROUP; q = q + 1) begin
             for (k = 0; k < GROUP; k = k + 1)
                 same_ahead[k] = ahead_q[GROUP*q + k] & request[k]
@@ -236,7 +239,7 @@ module fxu_alloc (
     always @(posedge xclk) begin
         dest_q <= dest_next;
         for (q = 0; q < GROUP; q = q + 1)
-            rank_dest_q[DESTS*q +: DESTS] <= dest_next[DESTS*(4*(q/2) + 2*apply_phase + q%2) +: DESTS];
+            rank_dest_q[DESTS*q +: DESTS] <= dest_next[DESTS*(4*(q/2) + 2*apply_phase + q%2) +: DESTS] & room_q;
         for (t = 0; t < CANDIDATES; t = t + 1)
             if (take[t/2])
                 lid_q[19*t +: 19] <= head_id[23*t +: 19];
@@ -248,7 +251,18 @@ module fxu_alloc (
     // Crossbar
     // ------------------------------------------------------------------------
     // Per destination the first grant in order takes slot 0 and the second
-    // slot 1.
+    // slot 1. The ranked group's destinations and IDs are copied at the end
+    // of its ranking cycle, so that the phase select stays off the crossbar.
+    // A granted candidate had room, so its masked destination is whole.
+    reg [GROUP*DESTS-1:0] apply_dest_q;
+    reg [GROUP*19-1:0]    apply_lid_q;
+
+    always @(posedge xclk) begin
+        apply_dest_q <= rank_dest_q;
+        for (q = 0; q < GROUP; q = q + 1)
+            apply_lid_q[19*q +: 19] <= lid_q[19*(4*(q/2) + 2*phase_q + q%2) +: 19];
+    end
+
     reg [2*DESTS-1:0]  out_valid;
     reg [38*DESTS-1:0] out_id;
     reg [2*DESTS-1:0]  out_valid_q;
@@ -256,15 +270,13 @@ module fxu_alloc (
     reg [DESTS-1:0]    apply_dest;
     reg [18:0]         apply_lid;
     integer            d;
-    integer            c;
 
     always @* begin
         out_valid = {2*DESTS{1'b0}};
         out_id    = {38*DESTS{1'b0}};
         for (q = 0; q < GROUP; q = q + 1) begin
-            c          = 4*(q/2) + 2*apply_phase + q%2;
-            apply_dest = dest_q[DESTS*c +: DESTS];
-            apply_lid  = lid_q[19*c +: 19];
+            apply_dest = apply_dest_q[DESTS*q +: DESTS];
+            apply_lid  = apply_lid_q[19*q +: 19];
             for (d = 0; d < DESTS; d = d + 1) begin
                 if (grant_q[q] & apply_dest[d] & ~second_q[q]) begin
                     out_valid[2*d]     = 1'b1;

@@ -42,18 +42,21 @@ module fxu_bin #(
     reg         empty_q;
     wire        busy;
     wire [9:0]  rows_stored;
+    reg  [9:0]  rows_stored_q;
 
     always @(posedge xclk) begin
         if (xrst) begin
-            in_valid_q <= 2'b00;
-            ready_q    <= 1'b0;
-            room_q     <= 1'b0;
-            empty_q    <= 1'b1;
+            in_valid_q    <= 2'b00;
+            ready_q       <= 1'b0;
+            rows_stored_q <= 10'd0;
+            room_q        <= 1'b0;
+            empty_q       <= 1'b1;
         end else begin
-            in_valid_q <= in_valid;
-            ready_q    <= tx_ready;
-            room_q     <= (rows_stored <= ROWS - ROOM_ROWS);
-            empty_q    <= ~busy & ~|in_valid_q;
+            in_valid_q    <= in_valid;
+            ready_q       <= tx_ready;
+            rows_stored_q <= rows_stored;
+            room_q        <= (rows_stored_q <= ROWS - ROOM_ROWS);
+            empty_q       <= ~busy & ~|in_valid_q;
         end
     end
 
@@ -153,16 +156,18 @@ module fxu_bin #(
     // A read takes its bank first. A new row that finds its bank taken waits
     // one cycle in the write buffer. Reads and writes both step through the
     // rows in order, so the buffered row never meets the next read on its
-    // bank, and the buffer always drains in the next cycle.
+    // bank, and the buffer always drains in the next cycle. The bank pins are
+    // driven from the staging logic, the buffer and the read pointer without
+    // a register of their own.
     reg          buffer_valid_q;
     reg  [8:0]   buffer_row_q;
     reg  [116:0] buffer_data_q;
 
-    reg  [1:0]   bank_ce_q;
-    reg  [1:0]   bank_we_q;
-    reg  [7:0]   bank_addr_q [0:1];
-    reg  [116:0] bank_data_q [0:1];
-    wire [127:0] bank_rdata  [0:1];
+    reg  [1:0]   bank_ce;
+    reg  [1:0]   bank_we;
+    reg  [7:0]   bank_addr  [0:1];
+    reg  [116:0] bank_wdata [0:1];
+    wire [127:0] bank_rdata [0:1];
 
     wire         read_go;
     wire         read_bank    = read_ptr_q[0];
@@ -176,31 +181,20 @@ module fxu_bin #(
 
     integer b;
 
-    always @(posedge gclk) begin
-        if (xrst) begin
-            bank_ce_q <= 2'b00;
-            bank_we_q <= 2'b00;
-        end else begin
-            for (b = 0; b < 2; b = b + 1) begin
-                bank_ce_q[b] <= (read_go & read_bank == b[0])
-                              | (buffer_write & buffer_bank == b[0])
-                              | (new_write & new_bank == b[0]);
-                bank_we_q[b] <= ~(read_go & read_bank == b[0]);
-            end
+    always @* begin
+        for (b = 0; b < 2; b = b + 1) begin
+            bank_ce[b] = ~xrst & ((read_go & read_bank == b[0])
+                                | (buffer_write & buffer_bank == b[0])
+                                | (new_write & new_bank == b[0]));
+            bank_we[b] = ~(read_go & read_bank == b[0]);
+            if (read_go & read_bank == b[0])
+                bank_addr[b] = read_ptr_q[8:1];
+            else if (buffer_write & buffer_bank == b[0])
+                bank_addr[b] = buffer_row_q[8:1];
+            else
+                bank_addr[b] = form_ptr_q[8:1];
+            bank_wdata[b] = (buffer_write & buffer_bank == b[0]) ? buffer_data_q : new_data;
         end
-    end
-
-    always @(posedge gclk) begin
-        for (b = 0; b < 2; b = b + 1)
-            if (read_go & read_bank == b[0]) begin
-                bank_addr_q[b] <= read_ptr_q[8:1];
-            end else if (buffer_write & buffer_bank == b[0]) begin
-                bank_addr_q[b] <= buffer_row_q[8:1];
-                bank_data_q[b] <= buffer_data_q;
-            end else if (new_write & new_bank == b[0]) begin
-                bank_addr_q[b] <= form_ptr_q[8:1];
-                bank_data_q[b] <= new_data;
-            end
     end
 
     always @(posedge gclk) begin
@@ -230,63 +224,52 @@ module fxu_bin #(
 
     fxu_sram u_bank0 (
         .clk   (gclk),
-        .ce    (bank_ce_q[0]),
-        .we    (bank_we_q[0]),
-        .addr  (bank_addr_q[0]),
-        .wdata ({11'd0, bank_data_q[0]}),
+        .ce    (bank_ce[0]),
+        .we    (bank_we[0]),
+        .addr  (bank_addr[0]),
+        .wdata ({11'd0, bank_wdata[0]}),
         .rdata (bank_rdata[0])
     );
 
     fxu_sram u_bank1 (
         .clk   (gclk),
-        .ce    (bank_ce_q[1]),
-        .we    (bank_we_q[1]),
-        .addr  (bank_addr_q[1]),
-        .wdata ({11'd0, bank_data_q[1]}),
+        .ce    (bank_ce[1]),
+        .we    (bank_we[1]),
+        .addr  (bank_addr[1]),
+        .wdata ({11'd0, bank_wdata[1]}),
         .rdata (bank_rdata[1])
     );
 
     // ------------------------------------------------------------------------
-    // Read pipeline
+    // Read side
     // ------------------------------------------------------------------------
-    // A read is issued only when the row queue has room for it and for every
-    // read still in flight, so the queue never overflows while tx_ready is
-    // low.
+    // The read data of each bank stays at its output until that bank is read
+    // again, so the two bank outputs hold the row queue. A read is issued
+    // only when at most one row is held, which is then on the other bank, so
+    // no row is overwritten before its last beat.
     reg          issue_valid_q;
-    reg          issue_bank_q;
-    reg          return_valid_q;
-    reg          return_bank_q;
-    reg  [116:0] queue_q [0:1];
     reg  [1:0]   queue_count_q;
-    reg          queue_write_q;
     reg          queue_read_q;
     reg  [1:0]   beat_q;
     reg  [1:0]   tx_valid_q;
     reg  [37:0]  tx_id_q;
-    wire [2:0]   queue_load = {1'b0, queue_count_q} + {2'b0, issue_valid_q} + {2'b0, return_valid_q};
+    wire [2:0]   queue_load = {1'b0, queue_count_q} + {2'b0, issue_valid_q};
 
     assign read_go = (read_ptr_q != commit_ptr_q) & (queue_load < 3'd2);
 
     always @(posedge gclk) begin
         if (xrst) begin
-            read_ptr_q     <= 10'd0;
-            issue_valid_q  <= 1'b0;
-            return_valid_q <= 1'b0;
+            read_ptr_q    <= 10'd0;
+            issue_valid_q <= 1'b0;
         end else begin
             if (read_go)
                 read_ptr_q <= read_ptr_q + 10'd1;
-            issue_valid_q  <= read_go;
-            return_valid_q <= issue_valid_q;
+            issue_valid_q <= read_go;
         end
     end
 
-    always @(posedge gclk) begin
-        issue_bank_q  <= read_bank;
-        return_bank_q <= issue_bank_q;
-    end
-
     // Serializer
-    wire [116:0] head_row   = queue_q[queue_read_q];
+    wire [116:0] head_row   = queue_read_q ? bank_rdata[1][116:0] : bank_rdata[0][116:0];
     wire [2:0]   head_count = head_row[116:114];
     wire [2:0]   sent       = {beat_q, 1'b0};
     wire         send       = ready_q & (queue_count_q != 2'd0);
@@ -294,21 +277,13 @@ module fxu_bin #(
     wire         pop_row    = send & last_beat;
 
     always @(posedge gclk) begin
-        if (return_valid_q)
-            queue_q[queue_write_q] <= return_bank_q ? bank_rdata[1][116:0] : bank_rdata[0][116:0];
-    end
-
-    always @(posedge gclk) begin
         if (xrst) begin
             queue_count_q <= 2'd0;
-            queue_write_q <= 1'b0;
             queue_read_q  <= 1'b0;
             beat_q        <= 2'd0;
             tx_valid_q    <= 2'b00;
         end else begin
-            queue_count_q <= queue_count_q + {1'b0, return_valid_q} - {1'b0, pop_row};
-            if (return_valid_q)
-                queue_write_q <= ~queue_write_q;
+            queue_count_q <= queue_count_q + {1'b0, issue_valid_q} - {1'b0, pop_row};
             if (pop_row)
                 queue_read_q <= ~queue_read_q;
             if (send)
@@ -332,8 +307,7 @@ module fxu_bin #(
     // Activity
     // ------------------------------------------------------------------------
     assign busy = (stage_count_q != 3'd0) | buffer_valid_q | (form_ptr_q != read_ptr_q)
-                | |bank_ce_q | issue_valid_q | return_valid_q
-                | (queue_count_q != 2'd0) | |tx_valid_q;
+                | issue_valid_q | (queue_count_q != 2'd0) | |tx_valid_q;
 
 endmodule
 

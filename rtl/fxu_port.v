@@ -257,7 +257,7 @@ module fxu_port #(
     // ------------------------------------------------------------------------
     // Receive path
     // ------------------------------------------------------------------------
-    wire batch_done;
+    wire header_taken;
     wire batch_error;
     wire decode_idle;
 
@@ -270,7 +270,7 @@ module fxu_port #(
         .rx_ready    (rx_ready_q),
         .rx_valid    (rx_valid),
         .rx_id       (rx_id),
-        .batch_done  (batch_done),
+        .header_taken (header_taken),
         .batch_error (batch_error),
         .idle        (decode_idle)
     );
@@ -301,9 +301,19 @@ module fxu_port #(
         .strobe      (discard_strobe)
     );
 
+    // Registered in pclk first, because link_up is a decode of the state bits
+    reg link_up_q;
+
+    always @(posedge link_clk) begin
+        if (prst)
+            link_up_q <= 1'b0;
+        else
+            link_up_q <= link_up;
+    end
+
     fxu_sync #(.WIDTH(1)) u_link_up_sync (
         .clk (xclk),
-        .d   (link_up),
+        .d   (link_up_q),
         .q   (stat_link_up)
     );
 
@@ -318,7 +328,7 @@ module fxu_port #(
             stat_idle       <= (tx_valid_q == 2'd0) & collect_idle & sort_idle
                              & pack_idle & send_empty & fifo_empty & ~fifo_valid & decode_idle;
             stat_tx_batch   <= batch_sent;
-            stat_rx_batch   <= batch_done;
+            stat_rx_batch   <= header_taken;
             stat_rx_error   <= batch_error | link_error_strobe;
             stat_rx_discard <= discard_strobe;
         end

@@ -118,8 +118,16 @@ module fxu_regs (
     // ------------------------------------------------------------------------
     // Register side (xclk)
     // ------------------------------------------------------------------------
-    wire request_seen;
-    wire serve = request_seen & ~acknowledge_q & ~xrst;
+    // The held access is copied into xclk registers one cycle before it is
+    // served, so that only plain register-to-register paths cross from aclk
+    // and the decode starts from xclk registers.
+    wire        request_seen;
+    reg         captured_q;
+    reg         access_write_q;
+    reg  [11:0] access_address_q;
+    reg  [31:0] access_wdata_q;
+    wire        capture = request_seen & ~acknowledge_q & ~captured_q;
+    wire        serve   = captured_q & ~acknowledge_q & ~xrst;
 
     fxu_sync #(.WIDTH(1)) u_request_sync (
         .clk (xclk),
@@ -127,9 +135,26 @@ module fxu_regs (
         .q   (request_seen)
     );
 
+    always @(posedge xclk) begin
+        if (xrst)
+            captured_q <= 1'b0;
+        else if (serve)
+            captured_q <= 1'b0;
+        else if (capture)
+            captured_q <= 1'b1;
+    end
+
+    always @(posedge xclk) begin
+        if (capture) begin
+            access_write_q   <= held_write_q;
+            access_address_q <= held_address_q;
+            access_wdata_q   <= held_wdata_q;
+        end
+    end
+
     reg         enable_q;
     reg         flush_busy_q;
-    reg  [3:0]  flush_wait_q;
+    reg  [4:0]  flush_wait_q;
     reg         clear_pending_q;
     reg         clear_seen_q;
     reg         clear_start_q;
@@ -152,70 +177,61 @@ module fxu_regs (
 
     // Decode
     // Word addresses: 0x000 to 0x01C are words 0 to 7, the unit counters
-    // are words 64 to 68 and port N has words 128 + 4N to 131 + 4N.
-    wire [9:0] word     = held_address_q[11:2];
-    wire       aligned  = (held_address_q[1:0] == 2'b00);
-    wire       do_write = serve & held_write_q;
-    wire       is_port  = (word[9:5] == 5'b00100);
-    wire [2:0] port     = word[4:2];
-    wire       clearing = clear_pending_q | clear_busy;
+    // are words 64 to 68 and port N has words 128 + 4N to 131 + 4N. The read
+    // selects are decoded as the access is copied, one bit per register, so
+    // that the read is an AND-OR of registered selects.
+    wire [9:0] word      = access_address_q[11:2];
+    wire [9:0] held_word = held_address_q[11:2];
+    wire       aligned   = (access_address_q[1:0] == 2'b00);
+    wire       do_write  = serve & access_write_q;
+    wire       clearing  = clear_pending_q | clear_busy;
+    reg [31:0] select_port_q;
+    reg [12:0] select_unit_q;
     reg [31:0] read_data;
-    reg        mapped;
-    reg        writable;
-    reg        refused;
+    integer    k;
+    integer    m;
 
-    always @* begin
-        read_data = 32'd0;
-        mapped    = 1'b1;
-        writable  = 1'b0;
-        refused   = 1'b0;
-        if (is_port) begin
-            case (word[1:0])
-                2'd0:    read_data = batches_sent_q[port];
-                2'd1:    read_data = batches_received_q[port];
-                2'd2:    read_data = rx_errors_q[port];
-                default: read_data = rx_discards_q[port];
-            endcase
-        end else begin
-            case (word)
-                10'd0:   read_data = IDENTITY;
-                10'd1: begin
-                    read_data = {29'd0, clearing, flush_busy_q, enable_q};
-                    writable  = 1'b1;
-                end
-                10'd2:   read_data = {16'd0, link_up, 5'd0, flush_busy_q, clearing, idle & ~clearing};
-                10'd3: begin
-                    read_data = {28'd0, chip_id_q};
-                    writable  = 1'b1;
-                    refused   = enable_q | (held_wdata_q > 32'd8);
-                end
-                10'd4: begin
-                    read_data = {19'd0, slice_base_q};
-                    writable  = 1'b1;
-                end
-                10'd5: begin
-                    read_data = {16'd0, timeout_q};
-                    writable  = 1'b1;
-                end
-                10'd6: begin
-                    read_data = {28'd0, irq_status_q};
-                    writable  = 1'b1;
-                end
-                10'd7: begin
-                    read_data = {28'd0, irq_enable_q};
-                    writable  = 1'b1;
-                end
-                10'd64:  read_data = ids_binned_q;
-                10'd65:  read_data = ids_local_q;
-                10'd66:  read_data = ids_invalid_q;
-                10'd67:  read_data = ids_new_q;
-                10'd68:  read_data = ids_seen_q;
-                default: mapped = 1'b0;
-            endcase
+    always @(posedge xclk) begin
+        if (capture) begin
+            for (k = 0; k < 32; k = k + 1)
+                select_port_q[k] <= (held_word == 10'd128 + k[9:0]);
+            for (k = 0; k < 8; k = k + 1)
+                select_unit_q[k] <= (held_word == k[9:0]);
+            for (k = 0; k < 5; k = k + 1)
+                select_unit_q[8 + k] <= (held_word == 10'd64 + k[9:0]);
         end
     end
 
-    wire error      = ~mapped | ~aligned | held_write_q & (~writable | refused);
+    always @* begin
+        read_data = ({32{select_unit_q[0]}}  & IDENTITY)
+                  | ({32{select_unit_q[1]}}  & {29'd0, clearing, flush_busy_q, enable_q})
+                  | ({32{select_unit_q[2]}}  & {16'd0, link_up, 5'd0, flush_busy_q, clearing, idle & ~clearing})
+                  | ({32{select_unit_q[3]}}  & {28'd0, chip_id_q})
+                  | ({32{select_unit_q[4]}}  & {19'd0, slice_base_q})
+                  | ({32{select_unit_q[5]}}  & {16'd0, timeout_q})
+                  | ({32{select_unit_q[6]}}  & {28'd0, irq_status_q})
+                  | ({32{select_unit_q[7]}}  & {28'd0, irq_enable_q})
+                  | ({32{select_unit_q[8]}}  & ids_binned_q)
+                  | ({32{select_unit_q[9]}}  & ids_local_q)
+                  | ({32{select_unit_q[10]}} & ids_invalid_q)
+                  | ({32{select_unit_q[11]}} & ids_new_q)
+                  | ({32{select_unit_q[12]}} & ids_seen_q);
+        for (m = 0; m < 8; m = m + 1)
+            read_data = read_data
+                      | ({32{select_port_q[4*m]}}     & batches_sent_q[m])
+                      | ({32{select_port_q[4*m + 1]}} & batches_received_q[m])
+                      | ({32{select_port_q[4*m + 2]}} & rx_errors_q[m])
+                      | ({32{select_port_q[4*m + 3]}} & rx_discards_q[m]);
+    end
+
+    // Words 1 and 3 to 7 are writable. CHIP_ID and SLICE_BASE refuse writes
+    // while ENABLE is set, and CHIP_ID a value above 8.
+    wire mapped   = |select_port_q | |select_unit_q;
+    wire writable = select_unit_q[1] | |select_unit_q[7:3];
+    wire refused  = select_unit_q[3] & (enable_q | (access_wdata_q > 32'd8))
+                  | select_unit_q[4] & enable_q;
+
+    wire error      = ~mapped | ~aligned | access_write_q & (~writable | refused);
     wire write_ok   = do_write & ~error;
     wire write_ctrl = write_ok & (word == 10'd1);
 
@@ -233,7 +249,7 @@ module fxu_regs (
     always @(posedge xclk) begin
         if (serve) begin
             result_error_q <= error;
-            result_data_q  <= error | held_write_q ? 32'd0 : read_data;
+            result_data_q  <= error | access_write_q ? 32'd0 : read_data;
         end
     end
 
@@ -247,40 +263,41 @@ module fxu_regs (
             irq_enable_q <= 4'd0;
         end else if (write_ok) begin
             case (word)
-                10'd1:   enable_q     <= held_wdata_q[0];
-                10'd3:   chip_id_q    <= held_wdata_q[3:0];
-                10'd4:   slice_base_q <= held_wdata_q[12:0];
-                10'd5:   timeout_q    <= held_wdata_q[15:0];
-                10'd7:   irq_enable_q <= held_wdata_q[3:0];
+                10'd1:   enable_q     <= access_wdata_q[0];
+                10'd3:   chip_id_q    <= access_wdata_q[3:0];
+                10'd4:   slice_base_q <= access_wdata_q[12:0];
+                10'd5:   timeout_q    <= access_wdata_q[15:0];
+                10'd7:   irq_enable_q <= access_wdata_q[3:0];
                 default: ;
             endcase
         end
     end
 
     // Flush
-    // FLUSH waits at least 15 cycles before it looks at send_idle, so that
-    // the flush level has reached every bin and port and send_idle has
-    // caught up with it.
-    wire flush_start = write_ctrl & held_wdata_q[1] & ~flush_busy_q;
-    wire flush_done  = flush_busy_q & (flush_wait_q == 4'hF) & send_idle;
+    // FLUSH waits at least 31 cycles before it looks at send_idle, so that
+    // the flush level has passed the spine registers to every bin and port
+    // and send_idle, which returns through spine registers, has caught up
+    // with it.
+    wire flush_start = write_ctrl & access_wdata_q[1] & ~flush_busy_q;
+    wire flush_done  = flush_busy_q & (flush_wait_q == 5'h1F) & send_idle;
 
     always @(posedge xclk) begin
         if (xrst) begin
             flush_busy_q <= 1'b0;
-            flush_wait_q <= 4'd0;
+            flush_wait_q <= 5'd0;
         end else if (flush_start) begin
             flush_busy_q <= 1'b1;
-            flush_wait_q <= 4'd0;
+            flush_wait_q <= 5'd0;
         end else if (flush_busy_q) begin
             if (flush_done)
                 flush_busy_q <= 1'b0;
-            if (flush_wait_q != 4'hF)
-                flush_wait_q <= flush_wait_q + 4'd1;
+            if (flush_wait_q != 5'h1F)
+                flush_wait_q <= flush_wait_q + 5'd1;
         end
     end
 
     // Bitmap clear
-    wire clear_request = write_ctrl & held_wdata_q[2] & ~clearing;
+    wire clear_request = write_ctrl & access_wdata_q[2] & ~clearing;
     wire clear_done    = clear_pending_q & clear_seen_q & ~clear_busy;
 
     always @(posedge xclk) begin
@@ -303,7 +320,7 @@ module fxu_regs (
 
     // Interrupts
     wire [3:0] irq_set   = {|(link_up_q & ~link_up), |port_rx_error, clear_done, flush_done};
-    wire [3:0] irq_clear = (write_ok & (word == 10'd6)) ? held_wdata_q[3:0] : 4'd0;
+    wire [3:0] irq_clear = (write_ok & (word == 10'd6)) ? access_wdata_q[3:0] : 4'd0;
 
     always @(posedge xclk) begin
         if (xrst) begin
@@ -320,6 +337,31 @@ module fxu_regs (
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
+    // The unit event counts are registered here before they are added, so
+    // that the wires from the allocator and the visited events end at a
+    // register and not at a 32-bit adder.
+    reg  [3:0] binned_q;
+    reg  [1:0] local_q;
+    reg  [4:0] invalid_q;
+    reg  [4:0] new_q;
+    reg  [4:0] seen_q;
+
+    always @(posedge xclk) begin
+        if (xrst) begin
+            binned_q  <= 4'd0;
+            local_q   <= 2'd0;
+            invalid_q <= 5'd0;
+            new_q     <= 5'd0;
+            seen_q    <= 5'd0;
+        end else begin
+            binned_q  <= ev_binned;
+            local_q   <= ev_local;
+            invalid_q <= ev_invalid;
+            new_q     <= ev_new;
+            seen_q    <= ev_seen;
+        end
+    end
+
     integer n;
 
     always @(posedge xclk) begin
@@ -336,11 +378,11 @@ module fxu_regs (
                 rx_discards_q[n]      <= 32'd0;
             end
         end else begin
-            ids_binned_q  <= ids_binned_q + {28'd0, ev_binned};
-            ids_local_q   <= ids_local_q + {30'd0, ev_local};
-            ids_invalid_q <= ids_invalid_q + {27'd0, ev_invalid};
-            ids_new_q     <= ids_new_q + {27'd0, ev_new};
-            ids_seen_q    <= ids_seen_q + {27'd0, ev_seen};
+            ids_binned_q  <= ids_binned_q + {28'd0, binned_q};
+            ids_local_q   <= ids_local_q + {30'd0, local_q};
+            ids_invalid_q <= ids_invalid_q + {27'd0, invalid_q};
+            ids_new_q     <= ids_new_q + {27'd0, new_q};
+            ids_seen_q    <= ids_seen_q + {27'd0, seen_q};
             for (n = 0; n < 8; n = n + 1) begin
                 batches_sent_q[n]     <= batches_sent_q[n] + {31'd0, port_tx_batch[n]};
                 batches_received_q[n] <= batches_received_q[n] + {31'd0, port_rx_batch[n]};

@@ -5,12 +5,12 @@
 
 module fxu_ret_egress #(
     parameter STREAM      = 0,
-    parameter ADDR_BITS   = 4,
-    parameter STALL_LEVEL = 9
+    parameter ADDR_BITS   = 3,
+    parameter STALL_LEVEL = 5
 ) (
     input  wire        xclk,
     input  wire        xrst,
-    input  wire [12:0] slice_base,
+    input  wire        scan_en,
     input  wire [1:0]  in_valid,
     input  wire [29:0] in_entry,
     output reg  [1:0]  stall,
@@ -18,11 +18,14 @@ module fxu_ret_egress #(
 
     input  wire        fclk,
     input  wire        frst,
+    input  wire [12:0] slice_base,
     output reg         ret_valid,
     input  wire        ret_ready,
     output reg  [1:0]  ret_keep,
-    output reg  [63:0] ret_id
+    output wire [63:0] ret_id
 );
+
+    localparam COUNT_BITS = ADDR_BITS + 1;
 
     // ------------------------------------------------------------------------
     // Input registers
@@ -54,12 +57,12 @@ module fxu_ret_egress #(
     // ------------------------------------------------------------------------
     // One FIFO per bank
     // ------------------------------------------------------------------------
-    // An entry is {SLICE_BASE, row, bit}. The bank number is fixed for each
-    // FIFO and is put back on the fclk side.
+    // The stall count takes the IDs in the input and entry registers as
+    // already written. With them, at most four IDs can still reach a FIFO
+    // after its stall is raised, so four entries are kept for them.
     wire [1:0]  read_valid;
     wire [1:0]  read_pop;
-    wire [55:0] read_entry;
-    wire [63:0] read_data;
+    wire [29:0] read_entry;
     wire [1:0]  write_valid;
     wire [1:0]  write_ready;
     reg  [1:0]  stall_next;
@@ -68,44 +71,44 @@ module fxu_ret_egress #(
     genvar j;
     generate
         for (j = 0; j < 2; j = j + 1) begin : g_bank
-            reg  [ADDR_BITS:0] write_count;
-            wire [ADDR_BITS:0] read_count;
-            wire [ADDR_BITS:0] occupancy = write_count - read_count;
-            wire [ADDR_BITS:0] unused_write_count;
+            reg  [COUNT_BITS-1:0] write_count;
+            wire [COUNT_BITS-1:0] read_count;
+            wire [COUNT_BITS-1:0] unused_write_count;
+            wire [COUNT_BITS-1:0] occupancy = write_count - read_count;
+            wire [COUNT_BITS:0]   pending   = {1'b0, occupancy}
+                                            + {{COUNT_BITS{1'b0}}, in_valid[j]}
+                                            + {{COUNT_BITS{1'b0}}, entry_valid[j]};
 
             assign write_valid[j] = entry_valid[j] & ~write_clear;
 
             always @(posedge xclk) begin
                 if (write_clear)
-                    write_count <= {(ADDR_BITS + 1){1'b0}};
+                    write_count <= {COUNT_BITS{1'b0}};
                 else if (write_valid[j] & write_ready[j])
                     write_count <= write_count + 1'b1;
             end
 
             always @(*) begin
-                stall_next[j] = write_clear | (occupancy >= STALL_LEVEL);
-                empty_seen[j] = (occupancy == {(ADDR_BITS + 1){1'b0}});
+                stall_next[j] = write_clear | (pending >= STALL_LEVEL);
+                empty_seen[j] = (occupancy == {COUNT_BITS{1'b0}});
             end
 
-            wire [3:0] bank_code = 2 * STREAM + j;
-
-            assign read_data[32*j +: 32] = {read_entry[28*j +: 28], bank_code};
-
-            fxu_async_fifo #(
-                .WIDTH     (28),
+            fxu_async_fifo_gated #(
+                .WIDTH     (15),
                 .ADDR_BITS (ADDR_BITS)
             ) u_fifo (
                 .wclk          (xclk),
                 .wrst          (xrst),
+                .scan_en       (scan_en),
                 .w_valid       (write_valid[j]),
                 .w_ready       (write_ready[j]),
-                .w_data        ({slice_base, entry_rowbit[15*j +: 15]}),
+                .w_data        (entry_rowbit[15*j +: 15]),
                 .w_read_count  (read_count),
                 .rclk          (fclk),
                 .rrst          (frst),
                 .r_valid       (read_valid[j]),
                 .r_ready       (read_pop[j]),
-                .r_data        (read_entry[28*j +: 28]),
+                .r_data        (read_entry[15*j +: 15]),
                 .r_write_count (unused_write_count)
             );
         end
@@ -127,7 +130,13 @@ module fxu_ret_egress #(
     // ------------------------------------------------------------------------
     // Beat builder (fclk)
     // ------------------------------------------------------------------------
-    wire beat_load = ~ret_valid | ret_ready;
+    // Only row and bit are taken from the FIFOs. The slice base comes from a
+    // static copy, and the bank number is fixed but for slot 0's low bit. A
+    // slot whose keep bit is low carries no defined ID.
+    wire        beat_load = ~ret_valid | ret_ready;
+    reg  [29:0] beat_rowbit;
+    reg         beat_odd_bank;
+    reg  [12:0] slice_base_q;
 
     assign read_pop = {2{beat_load}} & read_valid;
 
@@ -142,11 +151,18 @@ module fxu_ret_egress #(
     end
 
     always @(posedge fclk) begin
+        slice_base_q <= slice_base;
         if (beat_load) begin
-            ret_id[31:0]  <= read_valid[0] ? read_data[31:0] : (read_valid[1] ? read_data[63:32] : 32'd0);
-            ret_id[63:32] <= (&read_valid) ? read_data[63:32] : 32'd0;
+            beat_rowbit[14:0]  <= read_valid[0] ? read_entry[14:0] : read_entry[29:15];
+            beat_rowbit[29:15] <= read_entry[29:15];
+            beat_odd_bank      <= ~read_valid[0];
         end
     end
+
+    wire [2:0] stream_code = STREAM;
+
+    assign ret_id[31:0]  = {slice_base_q, beat_rowbit[14:0], stream_code, beat_odd_bank};
+    assign ret_id[63:32] = {slice_base_q, beat_rowbit[29:15], stream_code, 1'b1};
 
 endmodule
 

@@ -4,10 +4,12 @@
 `default_nettype none
 
 module fxu_visit_arb #(
-    parameter RX_QUEUE_DEPTH = 4
+    parameter RX_QUEUE_DEPTH = 4,
+    parameter SPINE_PORTS    = 8'b0000_0000
 ) (
     input  wire          xclk,
     input  wire          xrst,
+    input  wire          scan_en,
 
     input  wire [31:0]   rx_valid,
     input  wire [607:0]  rx_id,
@@ -41,11 +43,14 @@ module fxu_visit_arb #(
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
+            // A port behind a spine register keeps one more group
             fxu_visit_rx_queue #(
-                .QUEUE_DEPTH (RX_QUEUE_DEPTH)
+                .QUEUE_DEPTH  (SPINE_PORTS[p] ? RX_QUEUE_DEPTH + 1 : RX_QUEUE_DEPTH),
+                .SPINE_STAGES (SPINE_PORTS[p] ? 1 : 0)
             ) u_rx_queue (
                 .xclk         (xclk),
                 .xrst         (xrst),
+                .scan_en      (scan_en),
                 .rx_valid     (rx_valid[4*p +: 4]),
                 .rx_id        (rx_id[76*p +: 76]),
                 .rx_ready     (rx_ready[p]),
@@ -155,6 +160,7 @@ module fxu_visit_arb #(
             fxu_visit_bank_queue u_queue (
                 .xclk        (xclk),
                 .xrst        (xrst),
+                .scan_en     (scan_en),
                 .write_valid (|request),
                 .write_entry (entry),
                 .room        (bank_room[b]),

@@ -13,7 +13,6 @@ module fxu_visit_bank (
     input  wire [6:0]  in_bit,
     output reg         hold,
 
-    input  wire        stall,
     input  wire        clear_start,
     output wire        clear_busy,
     output reg         idle,
@@ -71,7 +70,7 @@ module fxu_visit_bank (
         if (xrst)
             hold <= 1'b1;
         else
-            hold <= stall | clear_start | (clear_state_next != CLEAR_IDLE);
+            hold <= clear_start | (clear_state_next != CLEAR_IDLE);
     end
 
     // ------------------------------------------------------------------------
@@ -92,20 +91,27 @@ module fxu_visit_bank (
     // ------------------------------------------------------------------------
     // Read stage
     // ------------------------------------------------------------------------
-    reg [7:0] op1_row;
-    reg [6:0] op1_bit;
-    reg       op1_is_b;
+    reg [7:0]  op1_row;
+    reg [6:0]  op1_bit;
+    reg [15:0] op1_low;
+    reg        op1_is_b;
+    reg        same_row;
 
+    // same_row marks a B whose A is one stage ahead on the same row. It is
+    // compared as the operations enter, to keep the compare off the mask.
     always @(posedge gclk) begin
         if (xrst) begin
             op1_valid <= 1'b0;
             op1_is_b  <= 1'b0;
+            same_row  <= 1'b0;
         end else begin
             op1_valid <= in_valid;
             op1_is_b  <= in_valid & op1_valid & ~op1_is_b;
+            same_row  <= in_valid & op1_valid & ~op1_is_b & (in_row == op1_row);
         end
         op1_row <= in_row;
         op1_bit <= in_bit;
+        op1_low <= 16'd1 << in_bit[3:0];
     end
 
     // ------------------------------------------------------------------------
@@ -118,7 +124,6 @@ module fxu_visit_bank (
     reg  [127:0] mask_q;
     wire [127:0] read_data;
     wire         zero_data = walking | drain_last;
-    wire         same_row = op1_is_b & op2_valid & (op1_row == op2_row);
     wire [127:0] own_mask = {127'd0, 1'b1} << op1_bit;
 
     always @(posedge gclk) begin
@@ -170,7 +175,26 @@ module fxu_visit_bank (
     // ------------------------------------------------------------------------
     // Bit test and new ID out
     // ------------------------------------------------------------------------
-    wire bit_seen = read_q[op2_bit] | op2_merge_seen;
+    // The test starts on the SRAM output. Each group of 16 read bits is
+    // ANDed with the decoded low bit number and registered beside the read
+    // register, so that the test after it is an 8:1 select.
+    reg  [7:0] group_seen_q;
+    reg  [7:0] group_seen;
+    integer    g;
+
+    always @(*) begin
+        for (g = 0; g < 8; g = g + 1)
+            group_seen[g] = |(read_data[16*g +: 16] & op1_low);
+    end
+
+    always @(posedge gclk) begin
+        if (xrst | zero_data)
+            group_seen_q <= 8'd0;
+        else
+            group_seen_q <= group_seen;
+    end
+
+    wire bit_seen = group_seen_q[op2_bit[6:4]] | op2_merge_seen;
 
     always @(posedge gclk) begin
         if (xrst) begin

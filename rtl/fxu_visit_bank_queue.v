@@ -6,6 +6,7 @@
 module fxu_visit_bank_queue (
     input  wire        xclk,
     input  wire        xrst,
+    input  wire        scan_en,
 
     input  wire        write_valid,
     input  wire [14:0] write_entry,
@@ -24,16 +25,22 @@ module fxu_visit_bank_queue (
     localparam [1:0] PHASE_LAST   = 2'd3;
 
     // ------------------------------------------------------------------------
-    // Four-entry queue
+    // Write stage and four-entry queue
     // ------------------------------------------------------------------------
-    reg [14:0] storage [0:3];
+    // The granted entry is registered before it is written, so that the
+    // grant and the crossbar end at a register and not at the storage
+    // enables. The stage counts against the room like a stored entry.
+    reg        stage_valid;
+    reg [14:0] stage_entry;
+    wire [14:0] storage [0:3];
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
     reg [2:0]  count;
+    reg        room_q;
 
     // Room ignores this cycle's pop to keep the grant path short.
-    assign room  = ~count[2];
-    assign empty = (count == 3'd0) & ~xfer_valid;
+    assign room  = room_q;
+    assign empty = ~stage_valid & (count == 3'd0) & ~xfer_valid;
 
     // ------------------------------------------------------------------------
     // Pair schedule of the bank
@@ -61,23 +68,51 @@ module fxu_visit_bank_queue (
         end
     end
 
+    wire [2:0] count_next = count + {2'd0, stage_valid} - {2'd0, send};
+    wire [3:0] held_next  = {1'b0, count_next} + {3'd0, write_valid};
+
     always @(posedge xclk) begin
-        if (write_valid)
-            storage[write_pointer] <= write_entry;
+        stage_entry <= write_entry;
     end
+
+    // Each entry has its own clock gate in place of a load multiplexer
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_entry
+            wire       entry_clock;
+            reg [14:0] entry_q;
+
+            fxu_clock_gate u_clock_gate (
+                .clk     (xclk),
+                .enable  (xrst | stage_valid & (write_pointer == e)),
+                .scan_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry_q <= stage_entry;
+            end
+
+            assign storage[e] = entry_q;
+        end
+    endgenerate
 
     always @(posedge xclk) begin
         if (xrst) begin
+            stage_valid   <= 1'b0;
             write_pointer <= 2'd0;
             read_pointer  <= 2'd0;
             count         <= 3'd0;
+            room_q        <= 1'b0;
             xfer_valid    <= 1'b0;
         end else begin
-            if (write_valid)
+            stage_valid <= write_valid;
+            if (stage_valid)
                 write_pointer <= write_pointer + 2'd1;
             if (send)
                 read_pointer <= read_pointer + 2'd1;
-            count      <= count + {2'd0, write_valid} - {2'd0, send};
+            count      <= count_next;
+            room_q     <= (held_next <= 4'd3);
             xfer_valid <= send;
         end
     end

@@ -4,10 +4,12 @@
 `default_nettype none
 
 module fxu_visit_rx_queue #(
-    parameter QUEUE_DEPTH = 4
+    parameter QUEUE_DEPTH  = 4,
+    parameter SPINE_STAGES = 0
 ) (
     input  wire        xclk,
     input  wire        xrst,
+    input  wire        scan_en,
 
     input  wire [3:0]  rx_valid,
     input  wire [75:0] rx_id,
@@ -22,12 +24,15 @@ module fxu_visit_rx_queue #(
 );
 
     // Groups are taken unconditionally. rx_ready is lowered while more than
-    // READY_LEVEL groups are held, which leaves room for the five groups that
-    // can still arrive: the one in the ready register's own cycle and the
-    // four that the partition may send after it sees rx_ready low.
-    localparam READY_LEVEL  = QUEUE_DEPTH - 4;
+    // READY_LEVEL groups are held, which leaves room for the groups that can
+    // still arrive: the one in the ready register's own cycle, the four that
+    // the partition may send after it sees rx_ready low, and one for each
+    // spine register between the partition and this queue.
+    localparam READY_GROUPS = QUEUE_DEPTH - 4 - SPINE_STAGES;
     localparam POINTER_BITS = (QUEUE_DEPTH > 4) ? 3 : 2;
-    localparam COUNT_BITS   = 4;
+    localparam COUNT_BITS   = POINTER_BITS + 1;
+
+    localparam [COUNT_BITS:0] READY_LEVEL = READY_GROUPS[COUNT_BITS:0];
 
     localparam [POINTER_BITS-1:0] LAST_ENTRY = QUEUE_DEPTH[POINTER_BITS-1:0] - 1'b1;
     localparam [COUNT_BITS-1:0]   FULL_COUNT = QUEUE_DEPTH[COUNT_BITS-1:0];
@@ -38,14 +43,16 @@ module fxu_visit_rx_queue #(
     // ------------------------------------------------------------------------
     // Group storage behind the head
     // ------------------------------------------------------------------------
-    reg [79:0]             storage [0:QUEUE_DEPTH-1];
+    // A stored group always has slot 0, so only valid bits 3 to 1 are kept.
+    wire [78:0]            storage [0:QUEUE_DEPTH-1];
     reg [POINTER_BITS-1:0] write_pointer;
     reg [POINTER_BITS-1:0] read_pointer;
     reg [COUNT_BITS-1:0]   queue_count;
 
     wire        in_valid    = rx_valid[0];
     wire [79:0] in_group    = {rx_valid, rx_id};
-    wire [79:0] queue_head  = storage[read_pointer];
+    wire [78:0] queue_entry = storage[read_pointer];
+    wire [79:0] queue_head  = {queue_entry[78:76], 1'b1, queue_entry[75:0]};
     wire        queue_empty = (queue_count == {COUNT_BITS{1'b0}});
 
     // ------------------------------------------------------------------------
@@ -132,16 +139,33 @@ module fxu_visit_rx_queue #(
     wire [COUNT_BITS-1:0] count_busy = queue_count + in_count;
     wire [COUNT_BITS-1:0] count_free = queue_empty ? {COUNT_BITS{1'b0}} : count_busy - 1'b1;
     wire                  ready_busy = ({1'b0, count_busy} + 1'b1 <= READY_LEVEL);
-    wire                  ready_free = (count_busy <= READY_LEVEL);
+    wire                  ready_free = ({1'b0, count_busy} <= READY_LEVEL);
     wire [COUNT_BITS-1:0] queue_count_next = head_free ? count_free : count_busy;
 
     // The entry at the write pointer is free unless the queue is full, so it
     // takes the input in every cycle and the pointer moves only when a group
-    // is kept. This keeps the input valid off the storage enables.
-    always @(posedge xclk) begin
-        if (queue_count != FULL_COUNT)
-            storage[write_pointer] <= in_group;
-    end
+    // is kept. This keeps the input valid off the storage enables. Each
+    // entry has its own clock gate in place of a load multiplexer per bit.
+    genvar e;
+    generate
+        for (e = 0; e < QUEUE_DEPTH; e = e + 1) begin : g_entry
+            wire       entry_clock;
+            reg [78:0] entry_q;
+
+            fxu_clock_gate u_clock_gate (
+                .clk     (xclk),
+                .enable  (xrst | (write_pointer == e) & (queue_count != FULL_COUNT)),
+                .scan_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry_q <= {rx_valid[3:1], rx_id};
+            end
+
+            assign storage[e] = entry_q;
+        end
+    endgenerate
 
     always @(posedge xclk) begin
         if (xrst) begin

@@ -15,7 +15,7 @@ module port_decode (
     output reg  [3:0]  rx_valid,
     output reg  [75:0] rx_id,
 
-    output reg         batch_done,
+    output reg         header_taken,
     output reg         batch_error,
     output wire        idle
 );
@@ -394,7 +394,6 @@ module port_decode (
     reg         sums_valid;
     reg         sums_bad;
     reg         sums_first;
-    reg         sums_last;
     reg  [3:0]  sums_mask;
     reg  [20:0] sums_sum   [0:3];
     reg  [20:0] sums_carry [0:3];
@@ -411,7 +410,6 @@ module port_decode (
     always @(posedge clk) begin
         sums_bad      <= malformed;
         sums_first    <= group_first;
-        sums_last     <= group_last;
         sums_mask     <= expected;
         sums_sum[0]   <= term0;
         sums_carry[0] <= 21'd0;
@@ -462,13 +460,13 @@ module port_decode (
     always @(posedge clk) begin
         if (rst) begin
             rx_valid     <= 4'd0;
-            batch_done   <= 1'b0;
+            header_taken <= 1'b0;
             batch_error  <= 1'b0;
             batch_failed <= 1'b0;
             previous     <= 19'd0;
         end else begin
             rx_valid    <= group_good ? sums_mask : 4'd0;
-            batch_done  <= group_good & sums_last;
+            header_taken <= take & is_header;
             batch_error <= sums_valid & ~failed_early & group_bad;
             if (sums_valid) begin
                 batch_failed <= failed_early | group_bad;

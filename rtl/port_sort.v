@@ -20,7 +20,8 @@ module port_sort #(
 );
 
     // Network of the next power of two, with comparators on absent
-    // positions removed. Absent keys are all ones, so they stay in place.
+    // positions removed. Entries past in_count carry a set flag above the
+    // ID, so they sort after every present entry.
     localparam SPAN   = (BATCH > 8) ? 16 : 8;
     localparam LEVELS = (SPAN == 16) ? 4 : 3;
     localparam LAYERS = LEVELS * (LEVELS + 1) / 2;
@@ -97,7 +98,9 @@ module port_sort #(
 
                 if (is_lower(layer, position) != 0) begin : g_lower
                     wire [19:0] other = keys[layer][20 * (position + STEP) +: 20];
-                    assign swap[position] = (other < own);
+                    // Compare the flags first, so that the unwritten ID of an
+                    // absent entry never decides a swap with a present one.
+                    assign swap[position] = (other[19] == own[19]) ? (other[18:0] < own[18:0]) : own[19];
                     assign result[20 * position +: 20] = swap[position] ? other : own;
                 end else if (position >= STEP && is_lower(layer, position - STEP) != 0) begin : g_upper
                     wire [19:0] other = keys[layer][20 * (position - STEP) +: 20];
