@@ -1,0 +1,141 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Project checks beside the sign-off command
+# -----------------------------------------------------------------------------
+# Included from the top Makefile, or run alone from the repository root:
+#   make -f tools/checks.mk checks
+#   make -f tools/checks.mk check-flat CHECK_TIMER=sta
+
+CHECK_ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECK_BUILD   ?= $(CHECK_ROOT)/build/checks
+CHECK_FLOW    ?= $(CHECK_ROOT)/build/flow
+CHECK_THREADS ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
+
+# The layout tool runs the OpenROAD Tcl checks, and links a hierarchy for
+# flat timing in seconds. OpenSTA (sta) gave the same slack on a test pair.
+CHECK_PNR   ?= laypnr
+CHECK_TIMER ?= $(CHECK_PNR)
+CHECK_SIM   ?= poppy
+
+CHECK_PORT_RESULTS := $(CHECK_FLOW)/fxu_port/results/asap7/fxu_port/base
+CHECK_TOP_RESULTS  := $(CHECK_FLOW)/fxu/results/asap7/fxu/base
+CHECK_PORT_LEF     := $(CHECK_FLOW)/fxu_port/abstract/fxu_port.lef
+CHECK_PORT_COPIES  := 0 1 2 3 4 5 6 7
+
+# The latest layout of each level
+CHECK_PORT_LAYOUT ?= $(firstword $(wildcard $(addprefix $(CHECK_PORT_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
+CHECK_TOP_LAYOUT  ?= $(firstword $(wildcard $(addprefix $(CHECK_TOP_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
+
+# Final netlists and parasitics
+CHECK_PORT_NETLIST ?= $(CHECK_PORT_RESULTS)/6_final.v
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_PORT_SPEF    ?= $(CHECK_PORT_RESULTS)/6_final.spef
+CHECK_TOP_SPEF     ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_FLAT_SPEF     = $(CHECK_TOP_SPEF) $(foreach copy,$(CHECK_PORT_COPIES),u_port$(copy)=$(CHECK_PORT_SPEF))
+
+# Scheduled clock offsets: pin,offset_ps,reason
+CHECK_PORT_OFFSETS ?= $(wildcard $(CHECK_ROOT)/flow/fxu_port/offsets.csv)
+CHECK_TOP_OFFSETS  ?= $(wildcard $(CHECK_ROOT)/flow/fxu/offsets.csv)
+CHECK_FLAT_OFFSETS  = $(CHECK_TOP_OFFSETS) \
+                      $(if $(CHECK_PORT_OFFSETS),$(foreach copy,$(CHECK_PORT_COPIES),u_port$(copy)=$(CHECK_PORT_OFFSETS)))
+
+.PHONY: checks check-xcheck check-xcheck-netlist check-cells check-cells-port check-cells-top \
+        check-clock check-clock-port check-clock-top check-flat
+
+checks: check-xcheck check-cells check-clock check-flat
+
+# $(call judge,log) prints the figures of a check. It fails unless the tool
+# ended with status 0 and the check printed its pass line.
+define judge
+	@grep -h '^FIGURE\|^FAIL\|^PASS\|^XCHECK [PF]' $(1) || true
+	@tail -1 $(1) | grep -q '^exit 0$$' && grep -q '^PASS\|^XCHECK PASS' $(1) \
+	    || { echo "check failed: $(1)"; exit 1; }
+endef
+
+# $(call pnr_check,script,log,settings)
+define pnr_check
+	@mkdir -p $(dir $(2))
+	cd $(CHECK_ROOT) && env $(3) $(CHECK_PNR) -no_splash -exit $(1) > $(2) 2>&1; echo "exit $$?" >> $(2)
+	$(call judge,$(2))
+endef
+
+# -----------------------------------------------------------------------------
+# Four-state simulation after reset
+# -----------------------------------------------------------------------------
+CHECK_XCHECK_DIR := $(CHECK_BUILD)/xcheck
+CHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_RTL ?= $(sort $(wildcard $(CHECK_ROOT)/rtl/*.v))
+CHECK_XCHECK_NETLISTS ?= $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
+
+check-xcheck:
+	@mkdir -p $(CHECK_XCHECK_DIR)
+	printf '%s\n' $(CHECK_ROOT)/tb/asap7_cells.v $(CHECK_RTL) $(CHECK_ROOT)/tb/fakeram_256x128.v \
+	    $(CHECK_ROOT)/tb/xcheck_tb.sv > $(CHECK_XCHECK_DIR)/rtl.f
+	cd $(CHECK_ROOT) && $(CHECK_SIM) sim -f $(CHECK_XCHECK_DIR)/rtl.f --top xcheck_tb \
+	    --threads $(CHECK_THREADS) > $(CHECK_XCHECK_DIR)/rtl.log 2>&1; echo "exit $$?" >> $(CHECK_XCHECK_DIR)/rtl.log
+	$(call judge,$(CHECK_XCHECK_DIR)/rtl.log)
+
+# The kit models are RVT only. Copies renamed for the LVT and SLVT cells are
+# made at run time in the build folder.
+check-xcheck-netlist:
+	@mkdir -p $(CHECK_XCHECK_DIR)/cells
+	@for netlist in $(CHECK_XCHECK_NETLISTS); do \
+	    test -r $$netlist || { echo "FAIL $$netlist cannot be read"; exit 1; }; \
+	done
+	for vt in R L SL; do \
+	    for model in $(CHECK_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(CHECK_CELL_MODELS)/empty.v; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CHECK_XCHECK_DIR)/cells/$${vt}_$$(basename $$model); \
+	    done; \
+	done
+	printf '%s\n' $(CHECK_XCHECK_DIR)/cells/*.v $(CHECK_ROOT)/tb/fakeram_256x128.v \
+	    $(CHECK_XCHECK_NETLISTS) $(CHECK_ROOT)/tb/xcheck_tb.sv > $(CHECK_XCHECK_DIR)/netlist.f
+	cd $(CHECK_ROOT) && $(CHECK_SIM) sim -f $(CHECK_XCHECK_DIR)/netlist.f --top xcheck_tb -nospecify \
+	    --threads $(CHECK_THREADS) > $(CHECK_XCHECK_DIR)/netlist.log 2>&1; echo "exit $$?" >> $(CHECK_XCHECK_DIR)/netlist.log
+	$(call judge,$(CHECK_XCHECK_DIR)/netlist.log)
+
+# -----------------------------------------------------------------------------
+# SLVT share and hold-buffer area
+# -----------------------------------------------------------------------------
+check-cells: check-cells-port check-cells-top
+
+check-cells-port:
+	$(call pnr_check,scripts/check_cells.tcl,$(CHECK_BUILD)/cells_fxu_port.log,\
+	    CELLS_LEVEL=fxu_port CELLS_LAYOUT=$(CHECK_PORT_LAYOUT))
+
+check-cells-top:
+	$(call pnr_check,scripts/check_cells.tcl,$(CHECK_BUILD)/cells_fxu.log,\
+	    CELLS_LEVEL=fxu CELLS_LAYOUT=$(CHECK_TOP_LAYOUT) CELLS_LEF=$(CHECK_PORT_LEF))
+
+# -----------------------------------------------------------------------------
+# Clock skew and insertion delay, slow corner, functional mode
+# -----------------------------------------------------------------------------
+check-clock: check-clock-port check-clock-top
+
+check-clock-port:
+	$(call pnr_check,scripts/check_clock_tree.tcl,$(CHECK_BUILD)/clock_fxu_port.log,\
+	    CLOCK_LEVEL=fxu_port CLOCK_OFFSETS=$(CHECK_PORT_OFFSETS) TIMING_TOP=fxu_port TIMING_CORNER=slow \
+	    TIMING_SDC=constraints/fxu_port.func.sdc TIMING_NETLISTS=$(CHECK_PORT_NETLIST) \
+	    TIMING_SPEF=$(CHECK_PORT_SPEF))
+
+# From the top's root to every register, the partitions' own included
+check-clock-top:
+	$(call pnr_check,scripts/check_clock_tree.tcl,$(CHECK_BUILD)/clock_fxu.log,\
+	    CLOCK_LEVEL=fxu CLOCK_OFFSETS="$(CHECK_FLAT_OFFSETS)" TIMING_TOP=fxu \
+	    TIMING_CORNER=slow TIMING_SDC=constraints/fxu.func.sdc \
+	    TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)")
+
+# -----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# -----------------------------------------------------------------------------
+CHECK_FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+check-flat: $(addprefix check-flat-,$(CHECK_FLAT_RUNS))
+
+check-flat-%:
+	@mkdir -p $(CHECK_BUILD)
+	cd $(CHECK_ROOT) && env TIMING_TOP=fxu TIMING_MODE=$(word 1,$(subst -, ,$*)) \
+	    TIMING_CORNER=$(word 2,$(subst -, ,$*)) TIMING_SDC=constraints/fxu.$(word 1,$(subst -, ,$*)).sdc \
+	    TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)" \
+	    $(CHECK_TIMER) -no_splash -exit scripts/check_flat_timing.tcl > $(CHECK_BUILD)/flat_$*.log 2>&1; \
+	    echo "exit $$?" >> $(CHECK_BUILD)/flat_$*.log
+	$(call judge,$(CHECK_BUILD)/flat_$*.log)

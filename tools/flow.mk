@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Synthesis and layout tools behind the make targets
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Tools
+# -----------------------------------------------------------------------------
+SYNTH_EXE ?= gatesyn
+PNR_EXE   ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_LIB   := $(KIT_DIR)/lib/NLDM
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+# Flops without a scan twin, latches and negative-edge flops are barred, so
+# that every register can be swapped to SDFH after the floorplan.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+SYNTH_DONT_USE  := $(LAYOUT_DONT_USE) SDF*
+
+SYNTH_VT   ?= R L
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2[12]*.lib*))
+RAM_LIB    := $(KIT_LIB)/fakeram_256x128.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# $(call synthesize,top,netlist,sources,sdc,macro libraries,black boxes)
+define synthesize
+	@mkdir -p $(dir $(2))
+	cd $(CURDIR) && env \
+	  SYNTH_TOP=$(1) \
+	  SYNTH_OUTPUT=$(abspath $(2)) \
+	  SYNTH_FILES='$(abspath $(3))' \
+	  SYNTH_SDC=$(abspath $(4)) \
+	  SYNTH_MACRO_LIBS='$(abspath $(5))' \
+	  SYNTH_BLACKBOXES='$(6)' \
+	  SYNTH_LIBS='$(SYNTH_LIBS)' \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	  TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	  SC_LEF=$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  SYNTH_WIRE_RC=$(KIT_DIR)/setRC.tcl \
+	  NUM_CORES=$(THREADS) \
+	  $(SYNTH_EXE) tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
+	  || { tail -30 $(dir $(2))synth.log; exit 1; }
+	@grep -h "FLOW-040\|^cells\|^area\|^worst slack\|^total negative" $(dir $(2))synth.log
+endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# The stock flow runs every step in the layout tool. Its own make rules go by
+# dates alone, so only its do- targets are called, in stage order.
+# $(call layout,work folder,config,targets)
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath $(2)) \
+	  WORK_HOME=$(abspath $(1)) \
+	  OPENROAD_EXE=$(PNR_EXE) \
+	  PNR_TOOL=laypnr \
+	  NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  PROJECT_DIR=$(CURDIR) \
+	  $(3)
+endef
+
+# $(call pnr_script,script,log) runs one of the project's own layout scripts
+define pnr_script
+	$(PNR_EXE) -exit -no_splash $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef

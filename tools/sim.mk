@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# sim.mk  Testbench builds and runs in Verilator and Poppy
+# ----------------------------------------------------------------------------
+SIM_HOME      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_ROOT      ?= $(SIM_HOME)
+SIM_BUILD     ?= $(SIM_ROOT)/build/tb
+SIM_THREADS   ?= 4
+SIM_PERIOD_NS ?= 0.64
+
+SIM_RTL       := $(sort $(wildcard $(SIM_ROOT)/rtl/*.v)) $(SIM_ROOT)/tb/fakeram_256x128.v
+SIM_CELLS     := $(SIM_ROOT)/tb/asap7_cells.v
+SIM_BENCH     := $(SIM_ROOT)/tb/fxu_tb_pkg.sv $(SIM_ROOT)/tb/fxu_peer.sv $(SIM_ROOT)/tb/fxu_tb.sv
+SIM_BINARY    := $(SIM_BUILD)/verilator/fxu_tb
+
+# Bench runs, one line each
+SIM_RUNS := \
+	+test=workload \
+	+test=random@+seed=11 \
+	+test=hotport \
+	+test=randombank \
+	+test=reset_each \
+	+test=reset_all@+verilator+rand+reset+2@+verilator+seed+5 \
+	+test=reset_crossing \
+	+test=link_init \
+	+test=rxfull \
+	+test=malformed \
+	+test=flush_clear \
+	+test=apb
+
+.PHONY: sim sim-build sim-run sim-poppy sim-poppy-random
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+$(SIM_BINARY): $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+	mkdir -p $(SIM_BUILD)/verilator
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique \
+	    --top-module fxu_tb --Mdir $(SIM_BUILD)/verilator -o fxu_tb \
+	    $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+	    || (tail -40 $(SIM_BUILD)/verilator/build.log; false)
+
+sim-build: $(SIM_BINARY)
+
+sim-run: $(SIM_BINARY)
+	cd $(SIM_ROOT) && $(SIM_BINARY) $(RUN) +period_ns=$(SIM_PERIOD_NS)
+
+sim: $(SIM_BINARY)
+	@cd $(SIM_ROOT) && status=0; total_start=$$(date +%s.%N); \
+	for run in $(SIM_RUNS); do \
+	    args=$$(echo $$run | tr '@' ' '); \
+	    log=$(SIM_BUILD)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	    start=$$(date +%s.%N); \
+	    $(SIM_BINARY) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; status=1; fi; \
+	    printf '%-60s %s %6.2f s\n' "$$args" $$result $$seconds; \
+	done; \
+	printf 'total %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Poppy, four states
+# ----------------------------------------------------------------------------
+$(SIM_BUILD)/poppy/files.f: $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+	mkdir -p $(SIM_BUILD)/poppy
+	printf '%s\n' $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) > $@
+
+sim-poppy: $(SIM_BUILD)/poppy/files.f
+	cd $(SIM_ROOT) && poppy sim --threads $(SIM_THREADS) -f $(SIM_BUILD)/poppy/files.f --top fxu_tb \
+	    $(RUN) +period_ns=$(SIM_PERIOD_NS)
+
+sim-poppy-random: $(SIM_BUILD)/poppy/files.f
+	cd $(SIM_ROOT) && poppy sim --threads $(SIM_THREADS) -f $(SIM_BUILD)/poppy/files.f --top fxu_tb \
+	    --two-state=random:$(or $(SEED),1) --two-state-module fxu \
+	    $(RUN) +period_ns=$(SIM_PERIOD_NS)
