@@ -13,9 +13,11 @@ Anyang-FXU design review
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. Findings R1 to R16 come from that review and
 R17 to R22 from a second review of the revised link and return path. Each held
-for the plan and was fixed in it. Tests are named by their testbench run
-(``test=NAME``) or by the script or flow run that covers them. The following
-table lists them.
+for the plan and was fixed in it. Findings R23 to R29 were found later, in the
+layout runs and simulations of the design, and are recorded in the same form.
+Tests are named by their testbench run (``test=NAME``), by the script that
+covers them, or by the layout run in ``runs/``. The following table lists
+them.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,7 @@ table lists them.
      - serious
      - Every clock-gate enable is forced on while its domain is in reset.
      - ``test=reset_all`` (random start state), four-state reset simulation
+       (``tb/xcheck_tb.sv``)
    * - R5
      - ``arst_n`` alone resets CHIP_ID in mid-traffic and owners go to the
        wrong ports. A CHIP_ID of 9 to 15 maps owner 8 to a port that does not
@@ -85,22 +88,24 @@ table lists them.
        earlier, so no late offset is needed. The SRAM clocks are 20 to 40 ps
        early, as listed offsets.
      - Top clock tree run with hold-buffer area and the offsets table, not yet
-       run. ``test=random`` for same-row pairs.
+       run (top-route-1 used the stock tree without offsets).
+       ``test=random`` for same-row pairs.
    * - R8
      - A clock offset cannot help the decoder's group walk, a loop through one
        register.
      - serious
      - A stage ahead computes the next-group position for every byte position.
        The loop is a small select and add, and closes with no offset.
-     - Partition placement run at SS: the loop closes at +50 ps with no
-       offset. Clock tree and routed runs not yet run.
+     - port-place-2 (the loop closes at +77 ps with no offset), port-route-1
+       (routed, +3.4 ps worst setup at SS)
    * - R9
      - The 12-cycle bound fails for the first ID of a group, which leaves the
        decoder only with the group's last word.
      - serious
      - The bound counts from the output cycle of the last word holding a byte
        of the ID's group.
-     - Pin-to-pin latency check in every run
+     - Pin-to-pin latency check (17.7 ns) in ``test=workload``,
+       ``test=random`` and ``test=reset_crossing``
    * - R10
      - A return egress that pairs the two banks' IDs by cycle sends half-empty
        beats, needs 1.0 beat per xclk cycle against 0.768 at fclk, and stalls
@@ -121,14 +126,15 @@ table lists them.
      - minor
      - Bank queues sit at the arbiter, and one ID a bank a cycle goes to the
        bank.
-     - Pin-to-pin latency check in every run, top placement run (not yet
-       run)
+     - Pin-to-pin latency check, top-place-1, top-place-2
    * - R13
      - An 18-um band between the SRAM rows is a channel wider than 12 um.
      - serious
-     - Centre channel of 12 um, spine of 180 um, east-west buses on M6 over the
-       SRAM rows.
-     - Floorplan check script in CI (``scripts/check_floorplan.tcl``)
+     - Centre channel of 12 um, SRAM rows and centre channel of 180 um,
+       east-west buses on M6 over the SRAM rows. As placed, the spine is
+       200 um with 10-um channels along the partitions.
+     - Floorplan check script in CI (``scripts/check_floorplan.tcl``), which
+       passes the centre channel and fails the gaps of R25
    * - R14
      - A clock split of 270 ps at the top and 380 ps in the partition cannot
        be built: the longest xclk branch is 460 um, and the PHY output budget
@@ -136,23 +142,23 @@ table lists them.
      - serious
      - Partition trees of about 250 ps, partition xclk pin at the middle of its
        spine edge, about 400 ps at the top.
-     - Clock tree runs at both levels with skew and insertion measured, not yet
-       run
+     - port-route-1 (xclk 214 to 225 ps, skew about 10 ps),
+       ``scripts/check_clock_tree.tcl``. The top's tree is not yet built to
+       the budget (R26).
    * - R15
      - The named top registers alone take 3,100 of the 4,560 um2 estimated for
        all top cells.
      - minor
      - Top cells estimated at 6,500 um2. The outline is derived again from the
        first synthesis of both levels.
-     - First synthesis counts in the run records (partition done, top not yet
-       run)
+     - port-synth-1, top-place-1 (the top at 19,316 um2, see R23)
    * - R16
      - The allocator to the farthest bin over 500 um in one cycle leaves no
        margin.
      - minor
      - One more register at mid-spine for bins 2, 3, 6 and 7, and a register
        about every 300 um.
-     - Top placement run at SS, not yet run
+     - top-place-1, top-place-2
    * - R17
      - A return FIFO written with two IDs a cycle moves its pointer by two. From
        1 to 3 its Gray code changes two bits and can be sampled as 0, so the
@@ -198,6 +204,78 @@ table lists them.
        beats or groups. The top's receive queue holds them and its spine
        registers.
      - ``test=rxfull``, ``test=hotport``
+   * - R23
+     - The first synthesis of the top gave 129,468 cells of its own
+       (top-place-1), above the 114,000 of the sign-off limits. The return
+       FIFOs of 16 entries of 32 bits and the arbiter's queues, all in flops,
+       took most of it.
+     - serious
+     - Return FIFOs of 8 entries holding row and bit only, with SLICE_BASE
+       applied on the fclk side from a static copy and refused while ENABLE is
+       1. Receive and bank queues cut to the receive allowance. A clock gate
+       on each queue entry in place of load multiplexers.
+     - top-place-2 (85,980 cells), ``test=apb`` (SLICE_BASE refused),
+       ``test=workload``
+   * - R24
+     - Single-cycle paths of up to 500 um between the registers at the west
+       end and the far columns (status strobes, configuration, the xclk reset
+       fan-out, the receive groups of the far ports) missed the clock by up to
+       503 ps at placement (top-place-1).
+     - serious
+     - Registers on the spine for configuration, status and the return
+       stall, a reset tree of two register levels with one copy a region, and
+       a spine register on the ``rx_`` buses of every port but 1 and 5. The
+       spine register and the bank queue's write stage take the spare cycle
+       of the 12-cycle receive bound, so six ports meet it exactly. The
+       minimum reset lengths still cover the two added reset edges.
+     - top-place-2, top-route-1 (-45.6 ps, open), pin-to-pin latency check,
+       ``test=reset_each``, ``test=reset_all``
+   * - R25
+     - The SRAM groups lean toward their neighbours and leave two gaps of
+       120.32 um at the middle of the spine for the visited arbiter, against
+       the 12-um channel rule.
+     - serious
+     - None yet. The arbiter must sit at the middle of the spine to keep the
+       receive paths within the cycle, and it needs the area. The item stands
+       in ``signoff/pending``.
+     - ``scripts/check_floorplan.tcl`` (fails)
+   * - R26
+     - The insertion budget is 400 ps at the top plus 250 ps in the partition,
+       which meets the 650-ps limit with no margin. Any growth at either level
+       breaks it.
+     - serious
+     - The partition's tree is kept near 225 ps (port-route-1), which leaves
+       about 425 ps to the top. The top's tree must be built to its budget,
+       with the partitions' insertion taken into account.
+     - port-route-1, ``scripts/check_clock_tree.tcl`` at both levels. The top
+       is not yet run (top-route-1 used the stock tree).
+   * - R27
+     - With every delta of 3 bytes, a batch of 8 takes 8 words, 0.89 words a
+       cycle at the evenly spread load, so the 64-word credit pool covers a
+       round trip of 72 cycles, below the 80 of the PHY and peer.
+     - minor
+     - None. The rate falls but no data is lost, and IDs spread over the
+       slice need 59 words in 80 cycles. The throughput conditions in the
+       interface document, section 5, state the 72 cycles.
+     - ``test=workload``, ``test=rxfull``
+   * - R28
+     - The sorting network compared 20-bit keys of flag and ID as one number.
+       Absent positions hold IDs never written since reset, so in four-state
+       simulation the compare gave X where the flags alone decide. The X
+       merged present IDs and drove ``phyN_tx_valid`` to X on every lane.
+     - minor
+     - The comparator decides by the flags alone when they differ and compares
+       the IDs only when the flags are equal. Silicon was not affected, since
+       a compare of known values is decided by the flag.
+     - Four-state runs of ``test=hotport``, ``test=random``,
+       ``test=reset_crossing`` and ``test=apb``, ``tb/xcheck_tb.sv``
+   * - R29
+     - The top's static IR drop is 4.97% on VDD in top-route-1, over the 2%
+       share of the 3% limit that the top is given.
+     - serious
+     - Open. The top's grid is to be reworked, as the partition's was when
+       its strap pitch was halved (port-route-1).
+     - top-route-1, the sign-off IR check
 
 The credit round trip of 80 xclk cycles that the 64-word pool covers at the
 evenly spread load is a property of the PHY and the peer, stated in the

@@ -62,7 +62,10 @@ A beat is transferred at a rising fclk edge at which ``ret_valid[k]`` and
 ``ret_ready[k]`` are both high. While ``ret_valid[k]`` is high and
 ``ret_ready[k]`` low, the beat of stream k holds its value. Stream k occupies
 ``ret_id[64k+63:64k]``, and slot j occupies ``ret_id[64k+32j+31:64k+32j]``. The
-vertex number is ``{SLICE_BASE[12:0], local[18:0]}``.
+vertex number is ``{SLICE_BASE[12:0], local[18:0]}``. A slot whose keep bit is
+low carries no defined value. SLICE_BASE reaches the return streams 3 or 4
+fclk edges after the register is written, so it must be written only while no
+ID is being returned (section 4).
 
 Stream k returns the new IDs of visited banks 2k and 2k+1, where the bank of an
 ID is ``local[3:0]``. A beat holds at most one ID of each bank. When both banks
@@ -340,7 +343,8 @@ resource.
        values. The base is added on the fclk side of the return FIFOs from a
        static copy, which is only allowed to change while the sources are
        closed. Software writes SLICE_BASE with ENABLE low and no returns
-       pending. A new BATCH_TIMEOUT applies to the next timeout decision.
+       pending. A new BATCH_TIMEOUT or FLUSH reaches the bins and ports 2 or 3
+       xclk cycles after the write and applies to the next decision there.
    * - CHIP_ID write of 9 to 15
      - Refused with pslverr, the register keeps its value.
    * - IRQ event and W1C write to the same IRQ_STATUS bit in one cycle
@@ -485,7 +489,7 @@ Address      Name                 Access  Reset          Contents
 0x10C        IDS_NEW              RO      0              IDs found clear, set and returned
 0x110        IDS_SEEN             RO      0              IDs found already set
 0x200+16N    BATCHES_SENT         RO      0              Port N, batches sent
-0x204+16N    BATCHES_RECEIVED     RO      0              Port N, well-formed headers received
+0x204+16N    BATCHES_RECEIVED     RO      0              Port N, batch headers taken by the decoder
 0x208+16N    RX_ERRORS            RO      0              Port N, receive errors
 0x20C+16N    RX_DISCARDS          RO      0              Port N, received words discarded
 ===========  ===================  ======  =============  =======================================
@@ -493,6 +497,15 @@ Address      Name                 Access  Reset          Contents
 Bits not listed read as 0 and are ignored on write. The counters are 32 bits
 wide and wrap. A counter that counts several events in one cycle adds them all.
 A read returns the value at the xclk cycle in which the request is seen there.
+Events reach the registers through registers along the spine, so a counter
+counts an event 2 to 6 xclk cycles after it occurs, and STATUS.LINK_UP and the
+IRQ_STATUS bits RX_ERROR and LINK_DOWN follow their ports 3 to 4 xclk cycles
+after the partition pins.
+
+BATCHES_RECEIVED counts every well-formed header that the decoder takes from
+the receive FIFO, including those of batches that are later cut or found
+malformed. A header discarded by the framing, in HUNT or while the link is not
+UP, is not counted.
 
 The CTRL bits act as follows.
 
@@ -505,13 +518,14 @@ The CTRL bits act as follows.
   clear runs, including the one after ``xrst_n``. At the end of a clear started
   here IRQ_STATUS.CLEAR_DONE is set.
 
-STATUS.IDLE is high when no ID is held anywhere in the unit (source FIFOs, bins,
-ports, queues, banks and return FIFOs), every port is idle and no clear is
-running. STATUS.CLEAR_BUSY and STATUS.FLUSH_BUSY read as CTRL.CLEAR and
-CTRL.FLUSH.
-STATUS.LINK_UP[N] is high while port N is UP. After ``xrst_n``, STATUS reads
-IDLE 0 and CLEAR_BUSY 1 while the bitmap clear runs, then IDLE 1 and
-CLEAR_BUSY 0 with all links down until they come UP.
+STATUS.IDLE is high when no ID has been held anywhere in the unit (source
+FIFOs, bins, ports, queues, banks and return FIFOs), every port has been idle
+and no clear has run for 16 consecutive xclk cycles. It therefore rises at
+least 16 xclk cycles after the last ID leaves, and falls a few xclk cycles
+after an ID is taken. STATUS.CLEAR_BUSY and STATUS.FLUSH_BUSY read as
+CTRL.CLEAR and CTRL.FLUSH. STATUS.LINK_UP[N] is high while port N is UP.
+After ``xrst_n``, STATUS reads IDLE 0 and CLEAR_BUSY 1 while the bitmap clear
+runs, then IDLE 1 and CLEAR_BUSY 0 with all links down until they come UP.
 
 The IRQ_STATUS bits are set by these events: FLUSH_DONE at the end of a flush,
 CLEAR_DONE at the end of a clear started through CTRL (not the clear that
@@ -527,7 +541,9 @@ Every access takes a setup phase and an access phase. The access phase lasts
 until ``apb_pready`` is high, which takes one or more wait states because the
 registers are in the xclk domain. An access completes with ``apb_pready`` high
 for exactly one aclk cycle, at most 12 aclk cycles after the first
-access-phase cycle, which covers the return of the previous access's handshake. ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle.
+access-phase cycle, which covers the return of the previous access's handshake
+and the xclk cycle in which the access is copied into xclk registers.
+``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle.
 
 An access completes with ``apb_pslverr`` high, writes nothing and reads 0, in
 the following cases:
@@ -535,7 +551,8 @@ the following cases:
 * the address is not in the map, or ``apb_paddr[1:0]`` is not 0,
 * a write to a read-only register (ID, STATUS or a counter),
 * a write to CHIP_ID of a value above 8, taken over the whole 32-bit word, or
-  while CTRL.ENABLE is 1.
+  while CTRL.ENABLE is 1,
+* a write to SLICE_BASE while CTRL.ENABLE is 1.
 
 An access that starts, or is pending, while the xclk domain is in reset is held
 in wait states until the xclk domain has left reset, and is then carried out on
@@ -595,7 +612,9 @@ delivered.
 A port stays closed (ready low, or APB wait states) until its own synchronized
 reset and every synchronized copy of the reset that reaches it through a
 crossing have been released. This takes at most three edges of each clock on
-the way, after the pin rises. It then opens without further delay. An access
+the way after the pin rises, and five xclk edges for the top's xclk logic,
+which takes ``xrst_n`` through a tree of registers (specification,
+section 11.1). It then opens without further delay. An access
 presented in the first cycle after the pin rises, and held as the protocol
 requires, is therefore taken once the port opens and is handled completely.
 After ``xrst_n`` the source streams stay closed until software sets

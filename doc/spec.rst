@@ -24,7 +24,8 @@ The unit is built in ASAP7 for an exchange clock (xclk) of 1.5625 GHz, one
 holds the link logic of one PHY port. It is hardened once and placed eight
 times, as ``u_port0`` to ``u_port7``. The planned size is about 300,000 placed
 instances, 33,000 in each partition and 38,000 at the top, which sets the batch
-size to 8 IDs (section 18).
+size to 8 IDs. As built, the top is larger than planned, and the unit has
+about 401,000 placed instances (section 18).
 
 The ports, the register map and the behaviour seen at the pins are given in the
 interface document. This document gives the internal design, the link protocol,
@@ -50,6 +51,13 @@ Only the 19-bit local ID travels on a link. A slice-local ID selects visited
 bank ``id[3:0]``, row ``id[18:11]`` and bit ``id[10:4]``, so consecutive IDs
 fall on consecutive banks. A new ID of bank b is returned on stream ``b >> 1``
 as the 32-bit vertex number ``{SLICE_BASE[12:0], id[18:0]}``.
+
+The return FIFOs hold only the row and bit of each new ID, 15 bits, since the
+bank follows from the FIFO. The bank bits and SLICE_BASE are added on the fclk
+side, and SLICE_BASE comes from a copy that is synchronized to fclk by two
+flops and is taken as static. CHIP_ID and SLICE_BASE are therefore written only
+while CTRL.ENABLE is 0, and SLICE_BASE only while no ID is being returned. The
+registers refuse a write to either while ENABLE is 1.
 
 3. Units and pipelines
 ======================
@@ -92,13 +100,19 @@ wrappers ``fxu_sram``, ``fxu_clock_gate``, ``fxu_clock_mux``, ``fxu_sync`` and
 ``fxu_reset_sync``, which both levels use. Every crossing between clocks is an
 ``fxu_async_fifo`` (Gray-coded pointers through a two-flop ``fxu_sync``,
 pointers that step by exactly one per transfer) or a two-flop synchronizer of a
-level or of a counter that steps by one.
+level or of a counter that steps by one. The source and return FIFOs use
+``fxu_async_fifo_gated``, the same FIFO with a clock gate on each storage
+entry.
+
+Registers that only carry signals along the spine are instances of ``fxu_spine_stage``
+(data with valid bits), ``fxu_spine_pipe`` (status bits),
+``fxu_config_stage`` (configuration) and ``fxu_reset_tree`` (the xclk reset).
 
 3.2 Send path
 -------------
 
-Each source stream enters through an eight-beat asynchronous FIFO followed by
-a two-entry head stage, so that a pop reaches only the head stage. The
+Each source stream enters through an eight-beat asynchronous FIFO whose head
+beat is held in an output register, from which the allocator takes it. The
 allocator serves the eight sources in two groups, even and odd, which take
 turns. A group is ranked in one cycle and its grants are applied in the next,
 so each group holds a two-cycle loop and a cycle ranks at most eight
@@ -106,8 +120,8 @@ candidates, the two IDs of the head beats of four sources. An ID passes unless
 two IDs ahead of it in the rotating order request the same destination, which
 grants at most two to each destination (eight bins and the local queue). The
 order within a group rotates every second cycle, so that no source starves.
-Owners are decoded when a beat is taken from its head stage, and invalid owners
-are dropped then. A head beat is replaced once both of its IDs are granted or
+Owners are decoded when a beat is taken from its head register, and invalid
+owners are dropped then. A head beat is replaced once both of its IDs are granted or
 dropped, and a granted ID is never granted twice. The head, grant and take
 form a short loop, so the source FIFOs and the allocator sit together at the
 west end. The allocator always drains its heads, and CTRL.ENABLE stops intake
@@ -118,13 +132,14 @@ than two for any destination. Owners spread evenly in the order of the beats
 meet this in every cycle, and random owners do not.
 
 The crossbar output is registered at the allocator and again at each bin. The
-far bins (2, 3, 6 and 7), up to 500 um away, get one more register at mid-spine.
-Spine buses get a register about every 300 um. A bin asserts room only while
-it can take two IDs a cycle for at least the next 12 cycles, and the loop from
-its room register through the allocator back to its input register is 12
-cycles or less, so the allocator never sends to a bin that cannot take the IDs
-still in flight. The local queue works the same way with a loop of 6 cycles or
-less.
+far bins (2, 3, 6 and 7), up to 500 um away, get two more registers, one
+beside the allocator and one at mid-spine, and their room signal one more at
+mid-spine. Spine buses get a register about every 300 um. A bin asserts room
+only while it can take two IDs a cycle for at least the next 12 cycles, and
+the loop from its room register through the allocator back to its input
+register is 12 cycles or less for every bin, so the allocator never sends to a
+bin that cannot take the IDs still in flight. The local queue works the same
+way with a loop of 6 cycles or less.
 
 A bin writes its six-ID staging row to SRAM when the row is full, when the
 batch timeout expires or during a flush. A row word holds six 19-bit IDs (slot
@@ -140,6 +155,14 @@ them, and ``port_pack`` drops duplicates, codes the deltas and packs the words
 of the batch into the send FIFO. The pclk side of ``port_link_tx`` sends a
 batch when the whole batch is in the send FIFO and it holds credits for all of
 its words.
+
+The sorting network compares 20-bit keys, a flag above the 19-bit ID. The flag
+is set on every position past the batch's count, so that these positions sort
+after every present ID. A comparator decides by the flags alone when they
+differ and compares the IDs only when the flags are equal. The ID of an absent
+position, whose storage may never have been written since reset, therefore
+never decides a swap with a present one, and no unknown value reaches the
+swap in a four-state simulation.
 
 3.3 Receive path
 ----------------
@@ -158,15 +181,57 @@ groups, so an ID leaves the receive FIFO in the cycle in which the last word
 holding a byte of its group leaves it. It reaches the ``rx_`` port register 4
 xclk cycles later.
 
-At the top each port's ``rx_`` outputs are captured by a per-port receive
-queue of groups at the visited arbiter, which sits at the middle of the spine.
-The queue's input register is the one spine register on this path, and the bank
-of each ID is decoded ahead of it.
+At the top the ``rx_`` outputs of each port reach a receive queue of groups at
+the visited arbiter, which sits at the middle of the spine. Ports 1 and 5, which
+lie beside the arbiter, reach it directly. The other six pass one spine
+register on the way. A queue holds four groups behind its head register, and
+five when a spine register lies ahead of it. It raises ``rx_ready`` only in a
+cycle after which its storage holds no group, which leaves room for the group
+of the ready register's own cycle, the four of the receive allowance and the
+one in the spine register. The bank of each ID is decoded as the group enters
+the head register.
+
 The arbiter grants the IDs of a port's head group one at a time into 16 bank
-queues of depth 4, so that one busy bank does not hold the others, and pops
-the group when all of its IDs are granted. One ID a bank a cycle leaves the
-arbiter through a transport register to its bank, and only when the bank can
-take it. The arbiter keeps a copy of each bank's pair schedule for this.
+queues of depth 4, so that one busy bank does not hold the others, and pops the
+group when all of its IDs are granted. A granted ID is registered in a write
+stage and enters its bank queue in the next cycle. One ID a bank a cycle leaves
+the bank queues through a transport register to its bank, and only when the
+bank can take it. The arbiter keeps a copy of each bank's pair schedule for
+this.
+
+3.4 Configuration, status and reset distribution
+------------------------------------------------
+
+The registers sit at the west end, and the units that they serve lie up to
+500 um away along the spine. Every signal between them passes registers on
+the spine, as the following table gives.
+
+=====================================  =================================================
+Signal                                 Registers on the way
+=====================================  =================================================
+FLUSH and BATCH_TIMEOUT to the bins,   2 for columns 0, 1, 4 and 5, 3 for columns 2, 3,
+with ENABLE to the ports               6 and 7
+Port status (``stat_``) and bin        3, then the counter or monitor register
+status to the registers and idle
+monitors
+Bank hits, misses and clear status     Input register and partial sums in
+to the counters                        ``fxu_visit_events``, then the counter input
+                                       register, and one more for banks 4 to 7 and
+                                       12 to 15
+xclk reset to each region              2, in ``fxu_reset_tree``
+=====================================  =================================================
+
+A new flush or timeout setting therefore reaches a bin 2 or 3 xclk cycles
+after the register changes, and a counter counts an event 2 to 6 xclk cycles
+after the event at its unit. STATUS.IDLE is raised only after every unit has reported
+idle for 16 consecutive xclk cycles, which is longer than any of these
+delays, so an ID passing between two units is never missed. FLUSH waits
+31 xclk cycles after it starts before it looks at the send side's idle
+report, for the same reason.
+
+An APB access is copied into xclk registers one cycle before it is decoded and
+served. This adds one xclk cycle to every access, which the access bound of
+the interface document, section 7.1, covers.
 
 4. Visited update
 =================
@@ -197,9 +262,13 @@ from the read register to the SRAM. When A and B address one row, B's mask also
 carries A's bit, because B read the row before A's write. The bit test drives
 only the hit flag and the return of the ID. B is a hit when its bit was set in
 the row it read or when A set the same bit. B may be empty, and such a pair
-takes three cycles, since the next read may follow A's write. A bank takes no
-new pair while its return FIFO is closed or holds more than it can absorb from
-the pairs still in flight.
+takes three cycles, since the next read may follow A's write.
+
+The bank queue releases no ID to a bank while the bank's return FIFO is
+closed, or while that FIFO holds five or more IDs, counting those in the
+return stream's input and entry registers. The stall goes to the bank queue
+directly and not through the bank, so at most four IDs can still reach the
+FIFO after it rises, and its eight entries hold them.
 
 A bank completes one read-modify-write every two cycles, so 16 banks set at
 most eight bits per cycle. This is the peak rate, and it is reached only when
@@ -406,16 +475,18 @@ Queue                       Depth          Reason
 ==========================  =============  =================================================
 Source FIFO                 8 beats        Covers the pointer round trip of about 4.5 ns,
                                            5.4 fclk beats, at one beat per fclk cycle
-Receive queue at arbiter    6 groups       ``rx_ready`` falls while more than two groups
-                                           are held, which leaves room for the group of
-                                           the ready register's own cycle and the four of
-                                           the receive allowance
-Bank queue                  4 IDs          One ID a bank a cycle in, one every two cycles
-                                           out
-Return FIFO (per bank)      16 IDs         The bank stops at 9 held, which leaves room
-                                           for the pairs in flight behind the stall
-                                           register, and covers the pointer round trip at
-                                           one ID per two xclk cycles
+Receive queue at arbiter    4 groups and   ``rx_ready`` is raised only when no group is
+                            the head, 5    stored after the edge, which leaves room for the
+                            behind a       group of the ready register's own cycle, the four
+                            spine          of the receive allowance and the one in the spine
+                            register       register
+Bank queue                  4 IDs and a    One ID a bank a cycle in, one every two cycles
+                            write stage    out
+Return FIFO (per bank)      8 IDs of       The bank queue stops at 5 held or on their way,
+                            {row, bit}     which leaves room for the four IDs in flight
+                                           behind the stall, and 5 cover the pointer round
+                                           trip of about 4.5 ns at one ID per two xclk
+                                           cycles
 ==========================  =============  =================================================
 
 7. Link initialization
@@ -471,27 +542,31 @@ INIT and grants 64 once.
 From the receive FIFO output cycle of the last word holding a byte of the ID's
 group to the row written takes at most 12 xclk cycles when no bank conflict
 delays the ID. The level barrier of the traversal depends on this bound. The
-following table gives the budget that the design keeps.
+following table gives the edges that a conflict-free ID passes in the design.
 
-================================================================  ======  ======
-Stage                                                             Budget  Design
-================================================================  ======  ======
-Decoder, from the receive FIFO output to the ``rx_`` register     4       4
-Spine register, the per-port queue register at the arbiter        1       1
-Arbitration and bank queue write                                  1       1
-Transport register to the bank                                    1       1
-Read, read register and write                                     4       3
-Spare                                                             1       2
-Total                                                             12      12
-================================================================  ======  ======
+===================================================  ===========  ===========
+Stage                                                Ports 1, 5   Other ports
+===================================================  ===========  ===========
+Decoder, from the receive FIFO output to ``rx_``     4            4
+Spine register ahead of the arbiter                  0            1
+Receive queue head register                          1            1
+Arbitration into the bank queue write stage          1            1
+Bank queue write                                     1            1
+Transport register to the bank                       1            1
+Read, read register and write                        3            3
+Total                                                11           12
+===================================================  ===========  ===========
 
-The budget allows four cycles for the bank, as for the second of a pair. A
-conflict-free ID is never the second of a pair, because an ID is second only
-when it follows another ID of the same bank, so it takes three. The bank
-registers the result of the bit test at the edge at which it writes the row. A
-new ID then reaches its return FIFO at the west end through the FIFO's input
-register, and for the far streams (2, 3, 6 and 7) through one more register at
-mid-spine, as section 8.2 counts.
+The bank's part is three edges, because a conflict-free ID is never the
+second of a pair: an ID is second only when it follows another ID of the same
+bank. The first budget kept four cycles for the bank and one spare. The write
+stage of the bank queue and the spine register, both added to meet the clock,
+have taken that cycle and the spare, so the six ports behind a spine register
+meet the bound with no cycle to spare. The bank registers the result of the
+bit test at the edge at which it writes the row. A new ID then reaches its
+return FIFO at the west end through the FIFO's input register, and for the far
+streams (2, 3, 6 and 7) through one more register at mid-spine, as
+section 8.2 counts.
 
 8.2 Pin to pin
 --------------
@@ -522,8 +597,9 @@ Sampling edge of ``ret_valid``                         1 fclk    0.833
 Total                                                            17.606
 =====================================================  ========  ========
 
-The testbench checks every such ID against 17.7 ns. The design takes two
-cycles (1.28 ns) less, since it spends 10 of the 12 cycles of section 8.1.
+The testbench checks every such ID against 17.7 ns. IDs received on ports 1
+and 5 take one xclk cycle less than the bound of section 8.1, and IDs
+returned on the near streams (0, 1, 4 and 5) skip the mid-spine register.
 
 9. Partition ports
 ==================
@@ -618,8 +694,10 @@ functional mode.
 Clock gates are ASAP7 integrated clock gates behind ``fxu_clock_gate``, with
 their test enable on ``scan_en``. One gate serves each bin (its staging row,
 serializer and both SRAMs) and one each visited bank (its pipeline and its
-SRAM). A gate's enable is the unit's pending work ORed with its domain's
-synchronized reset, so that every gated flop sees the synchronous reset.
+SRAM). Every entry of the source, return, receive and bank queues has a gate
+of its own, opened only when the entry is written. A gate's enable is ORed
+with its domain's synchronized reset, so that every gated flop sees the
+synchronous reset.
 
 11. Resets
 ==========
@@ -632,8 +710,17 @@ The resets ``xrst_n``, ``frst_n``, ``arst_n`` and ``prst0_n`` to ``prst7_n``
 ASAP7 scan flops have no asynchronous reset, so each clock domain that uses a
 reset synchronizes it in ``fxu_reset_sync`` (two flops sampling the pin) and
 resets its logic synchronously. The synchronized reset rises two or three edges
-after the pin falls and falls two or three edges after the pin rises. The
-following table gives what each reset clears when it acts alone.
+after the pin falls and falls two or three edges after the pin rises.
+
+At the top, one net cannot carry the synchronized ``xrst_n`` across the die in
+a cycle. It is therefore spread by a tree of two register levels, with one
+copy at each level for every region: the registers, the west end, the status
+monitors, the arbiter, the mid-spine registers and each of the eight columns
+of bin and banks. The top's xclk logic thus enters and leaves reset four or
+five xclk edges after the pin. The write sides of the return FIFOs take the
+synchronizer's output itself, and the partitions synchronize ``xrst_n``
+themselves, both at two or three edges. The following table gives what each
+reset clears when it acts alone.
 
 =============  ===================================================================
 Reset          Clears
@@ -688,12 +775,14 @@ APB handshake (aclk and xclk)   ``xrst_n``   xclk side   aclk side holds accesse
 ==============================  ===========  ==========  ===============================
 
 Closing an output takes longer than closing an input. After ``xrst_n`` falls,
-the top's xclk logic enters reset four or five xclk edges later, because its
-synchronized reset is spread over the die by a register tree. The fclk side of
-a return FIFO then closes within five fclk edges, three through the reset
-synchronizer, one in the FIFO's output register and one in the beat register.
-``ret_valid`` is therefore low at most 5 xclk edges plus 5 fclk edges (about
-9.4 ns) after ``xrst_n`` falls, and a beat shown before then is a valid return.
+the write side of a return FIFO enters reset within three xclk edges, and its
+fclk side closes within three fclk edges more through its reset synchronizer,
+after which the beat register drops ``ret_valid``. The specified bound is
+``ret_valid`` low at most 5 xclk edges plus 5 fclk edges (about 9.4 ns) after
+``xrst_n`` falls, and a beat shown before then is a valid return. A beat that
+is already shown while ``ret_ready`` is low is the one exception. It stays on
+the pins until the fabric takes it, because a valid beat is never withdrawn,
+and only ``frst_n`` clears it.
 
 No port accepts a transfer while the logic behind it is in clear. A transfer
 that a far port completes before it sees the near reset (step 2) lies in the
@@ -719,7 +808,7 @@ gives the derived lengths and the minimum lengths that the design specifies.
 =============  ==========================================  =========  =============
 Reset          Longest chain                               Derived    Minimum
 =============  ==========================================  =========  =============
-``xrst_n``     APB handshake: 3 aclk + 4 xclk              33 ns      320 ns
+``xrst_n``     APB handshake: 3 aclk + 6 xclk              34 ns      320 ns
                                                                       (32 aclk)
 ``frst_n``     FIFOs: 3 xclk + 4 fclk                      5.3 ns     26.7 ns
                                                                       (32 fclk)
@@ -729,10 +818,13 @@ Reset          Longest chain                               Derived    Minimum
                                                                       (32 pclk)
 =============  ==========================================  =========  =============
 
-Every minimum is 32 cycles of the slowest clock whose logic the reset clears,
-which gives at least 4.6 times the derived length. Resets may be longer. After
-``xrst_n`` the unit is ready for traffic once STATUS.IDLE is high, at the end
-of the bitmap clear of about 260 xclk cycles.
+The ``xrst_n`` chain counts six xclk edges, because the reset tree adds two
+register levels to the four near edges. This lengthens the derived figure by
+1.3 ns only, so the minimum is unchanged. Every minimum is 32 cycles of the
+slowest clock whose logic the reset clears, which gives at least 4.5 times the
+derived length. Resets may be longer. After ``xrst_n`` the unit is ready for
+traffic once STATUS.IDLE is high, at the end of the bitmap clear of about 260
+xclk cycles.
 
 12. Scan
 ========
@@ -766,33 +858,40 @@ clock taken from scan_clk and every clock gate held on by ``scan_en``.
 Utilization is the placed standard cells, taps and macros over the core, with
 each partition counted by its outline at the top. The starting targets are 62%
 in the partition and 60% at the top. The following table derives both outlines
-from the partition's first synthesis at a batch size of 8.
+from the partition's first synthesis at a batch size of 8 and gives the areas
+as placed, with the run that each figure comes from.
 
-==========================================  ==============
-Item                                        Area (um2)
-==========================================  ==============
-Partition cells at first synthesis          4,344
-Scan flops, 7,806 at 0.073 more each        570
-Taps and repair buffers, about 5%           250
-Partition placed, estimate                  5,160
-Partition core at 62%                       8,320
-Partition outline, 142.02 x 59.13 um        8,400
-Top cells (named registers alone 3,100)     6,500
+==========================================  ==========  ==============
+Item                                        Area (um2)  From
+==========================================  ==========  ==============
+Partition cells at first synthesis          4,344       port-synth-1
+Scan flops, 7,806 at 0.073 more each        570         estimate
+Taps and repair buffers, about 5%           250         estimate
+Partition placed                            5,146       port-place-2
+Partition core, 140.94 x 58.05 um           8,182       63% placed
+Partition outline, 142.02 x 59.13 um        8,398
+Top cells and taps                          22,200      top-route-1
 32 SRAMs of 16.72 x 84 um                   44,940
 8 partitions by outline                     67,180
-Top placed area                             118,620
-Top core at 60%                             197,700
-==========================================  ==============
+Top placed and routed                       134,322     top-route-1
+Top core, 712.692 x 318.33 um               226,870     59% routed
+==========================================  ==========  ==============
 
 The partition keeps the 142-um spine edge of the first estimate, which holds its
-160 spine pins and lines four partitions up with their SRAM groups, and takes
-its height from the area. Its first placement, at 142.02 by 59.13 um (core
-140.94 by 58.05 um, 215 rows), reached 63% with 32,149 placed instances. The
-top's height is then fixed at about 298 um by the two partition rows and the
-180-um spine, so 60% needs a width of about 663 um, a rectangle of 2.2:1. The
-top cell figure is the estimate made before synthesis. The outline is derived
-again from the first synthesis and placement of the top and frozen at RTL
-freeze.
+158 spine pins and lines four partitions up with their SRAM groups, and takes
+its height from the area, 215 rows. Run port-place-2 placed it at 63% with
+31,850 instances.
+
+The top's height is the two partition rows of 59.13 um, the 200-um spine and
+the core margins, 322.65 um in all. Its width is a 110-um area at the west end
+for the stream FIFOs and the registers, four partitions at a pitch of
+152.064 um, and the margins, 717.012 um in all, a rectangle of 2.22:1. The die
+was sized in run top-place-1 for the first synthesis of the top, whose own
+cells took 19,316 um2 against the 6,500 um2 of the estimate, and placed at
+61%. The area pass on the top then cut its cells by about a third. In the
+same die the top placed at 58% (run top-place-2) and routed at 59% (run
+top-route-1), within two points of the target, so the outline was kept. It is
+frozen at RTL freeze.
 
 13.2 Placement
 --------------
@@ -800,19 +899,25 @@ freeze.
 The partitions ``u_port0`` to ``u_port3`` sit west to east against the north
 edge in R0, and ``u_port4`` to ``u_port7`` against the south edge in MX, so that
 each partition's PHY pins face its die edge and its ``tx_``, ``rx_``, ``cfg_``
-and ``stat_`` pins face the spine. The channels between partitions are 10 um.
-The PHY of port N abuts its partition, and the top's ``phyN_``, ``pclkN`` and
-``prstN_n`` pins lie on the die edge straight over the partition's pins.
+and ``stat_`` pins face the spine. The channels between partitions are
+10.044 um. The PHY of port N abuts its partition, and the top's ``phyN_``,
+``pclkN`` and ``prstN_n`` pins lie on the die edge straight over the
+partition's pins.
 
-The spine is 180 um tall. It holds two rows of 16 upright SRAMs (84 um each),
-one along each partition row, and a 12-um centre channel. In the row along each
-partition lie its bin's two banks and visited banks 2N and 2N+1, as two pairs whose pin
-edges face each other across a logic channel of about 10 um that holds the bin
-or bank logic. The centre channel carries the allocator's lanes to the bins and
-the receive buses to the visited arbiter at the middle of the spine. The source
-and return FIFOs and the APB registers sit at the west end, by their pins. Every
-channel, between partitions, between SRAM groups and along the SRAM rows, is
-12 um or less.
+The spine is 200 um tall. It holds two rows of 16 upright SRAMs (84 um each),
+one along each partition row and 10 um from it, and a 12-um centre channel
+between the rows. In the row along each partition lie its bin's two banks and
+visited banks 2N and 2N+1, as two pairs whose pin edges face each other across
+a logic channel of 10 um that holds the bin or bank logic. The groups under
+even partitions lean east and those under odd ones west, so that neighbouring
+groups meet across the channel between their partitions. This leaves the
+middle of the spine to the visited arbiter, in two gaps of 120.32 um between
+SRAM groups, and the west end to the stream FIFOs and the registers. The
+centre channel carries the allocator's lanes to the bins and the receive buses
+to the arbiter. Every register clocked by fclk or aclk is kept by a region in
+the west area, by its pins. Every other channel, between partitions, between
+SRAM groups and along the SRAM rows, is 12 um or less. The two gaps at the
+middle of the spine break the 12-um channel rule (design review, R25).
 
 13.3 Pins
 ---------
@@ -822,27 +927,28 @@ The following table gives the pin sides.
 ========================================  ==========================================
 Pins                                      Side
 ========================================  ==========================================
-Source and return streams, APB,           Top, west edge (about 1,070 pins)
-fclk, aclk, frst_n, arst_n, xrst_n,
+Source and return streams, APB,           Top, west edge (1,064 pins, M4 and M6)
+fclk, aclk, frst_n, arst_n,
 test and scan
-xclk, scan_clk                            Top, north channel between ``u_port1`` and
+xclk, scan_clk, xrst_n                    Top, north channel between ``u_port1`` and
                                           ``u_port2``, over the middle of the spine
-``phyN_``, ``pclkN``, ``prstN_n``         Top, die edge over partition N
-PHY, pclk, prst_n                         Partition, outer (north) edge
+                                          (M5)
+``phyN_``, ``pclkN``, ``prstN_n``         Top, die edge over partition N (M3)
+PHY, pclk, prst_n                         Partition, outer (north) edge (M3)
 ``tx_``, ``rx_``, ``cfg_``, ``stat_``,    Partition, spine (south) edge, xclk at its
-xclk, xrst_n, test and scan               middle
+xclk, xrst_n, test and scan               middle (M3)
 ========================================  ==========================================
 
-The west edge of about 298 um has about 6,200 M4 tracks, so the 1,070 pins
-there need less than a fifth of them. The partition's spine edge carries about
-160 pins on 142 um.
+The west edge of 322.65 um has about 6,700 M4 tracks, so the 1,064 pins there
+need less than a sixth of them. The partition's spine edge carries 158 pins on
+142 um.
 
 13.4 Routing layers
 -------------------
 
-Partitions route on M1 to M5. The top routes signals on M1 to M7, with a third
-of the M7 tracks blocked over the whole die in evenly spaced vertical bands for
-the chip's mesh links. Spine buses run east to west on M2, M4 and M6, reach
+Partitions route signals on M2 to M5. The top routes signals on M2 to M7, with
+a third of the M7 tracks blocked over the whole die for the chip's mesh links,
+in vertical bands 10 um wide every 30 um. Spine buses run east to west on M2, M4 and M6, reach
 across the SRAM rows north to south on M5 and M7, and may pass over the
 partitions on M6 and on the free two thirds of M7. Most east-west bus wiring
 runs on M6 over the SRAM rows. M8 and M9 carry power.
@@ -850,13 +956,19 @@ runs on M6 over the SRAM rows. M8 and M9 carry power.
 14. Power grid
 ==============
 
-The partition's grid has M1 and M2 rails and M5 straps, which are its supply
-pins. The top adds M5 straps in the spine, M6 and M7 straps, and M8 and M9,
-with its supply pins on M9. The SRAM supply pins (M4) are met by M5 straps. The
-static IR drop limit of 3% per rail is shared between the levels, because their
-drops add: 2% at the top, from the supply pins to the partition's pins and the
-SRAM pins, and 1% inside the partition. Each SRAM is assumed to draw 2.5 mW,
-80 mW for the 32 in the spine.
+The partition's grid has M1 and M2 rails and M5 straps at a 2.7-um pitch,
+which are its supply pins. The top adds M5 straps at 5.4 um, M6 straps at
+10.8 um that meet the partitions' M5 straps, M7 straps between the mesh-link
+bands, and M8 and M9 straps at 40 um, with its supply pins on M9. The SRAM
+supply pins (M4) are met by M5 straps over each macro.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The top may drop 2%, from its supply pins to the partition's
+pins and the SRAM pins, and the partition 1%. Each SRAM is assumed to draw
+2.5 mW, 80 mW for the 32 in the spine. In run port-route-1 the partition
+dropped 0.69% on VDD and 0.74% on VSS, after its strap pitch was halved from
+5.4 um, at which it dropped 1.04%. In run top-route-1 the top dropped 4.97%
+on VDD and 4.18% on VSS, over its 2%, and its grid is still to be reworked.
 
 15. Clock trees
 ===============
@@ -869,6 +981,15 @@ Level                         Built to        Skew limit      Insertion limit
 Partition, per domain         about 250 ps    60 ps           380 ps
 Top, root to partition pins   about 400 ps    120 ps          650 ps in all
 ============================  ==============  ==============  ==============
+
+In run port-route-1 the partition's xclk tree has 214 to 225 ps of insertion
+and about 10 ps of skew. Its pclk registers sit behind the PHY clock
+multiplexer, whose test input is xclk, so the tree builder balanced them with
+the xclk tree. Run top-route-1 built the top's tree with the stock tree
+builder, which put the partitions' xclk pins and the SRAM clock pins on the
+register tree of xclk. The partitions' own insertion and the scheduled
+offsets are not yet designed into it, so the top's figures are not yet
+measured against these limits.
 
 The partition's trees are built to about 250 ps for two reasons. The PHY output
 budget leaves 640 - 224 - 20 = 396 ps from pclk at the pin to the output, of
@@ -890,9 +1011,9 @@ following table gives. Each offset is 90 ps or less.
 ==========================  ===========  ====================================  ===========================
 SRAM clock pins             Offset       Path                                  Reason
 ==========================  ===========  ====================================  ===========================
-Bin SRAMs, 16               20 to 40 ps  Bin row and write-buffer registers    SRAM input hold at FF,
-                            early        to SRAM inputs, SRAM read data to     read path setup
-                                         the serializer
+Bin SRAMs, 16               20 to 40 ps  Bin staging row, write buffer and     SRAM input hold at FF,
+                            early        read pointer to SRAM inputs, SRAM     read path setup
+                                         read data to the serializer
 Visited SRAMs, 16           20 to 40 ps  Bank address, mask and read           SRAM input hold at FF,
                             early        registers to SRAM inputs, SRAM read   read path setup
                                          data to the read register
@@ -900,9 +1021,11 @@ Visited SRAMs, 16           20 to 40 ps  Bank address, mask and read           S
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
-register, which a clock offset cannot help, and it closes with no offset. The
-slack of each offset path before and after the offset is recorded with the
-clock tree run.
+register, which a clock offset cannot help, and it closes with no offset, with
+77 ps to spare in run port-place-2. The routed partition of run port-route-1
+meets setup at SS with +3.4 ps. The offsets are not yet applied in the top's
+tree (section 15). The slack of each offset path before and after its offset
+is recorded with the first top run that applies them.
 
 17. Timing targets
 ==================
@@ -933,26 +1056,41 @@ Timing that rests on the SRAM, whose model is typical-only, is an estimate.
 ==========
 
 The batch size BATCH is the sizing parameter, planned at 16 and allowed from 8
-to 16. It is a parameter of ``fxu`` and ``fxu_port``, and the partition is
-hardened with its own default. A BATCH of 8 takes about a third off the
-partition and costs compression on hot ports, but not binning rate. The cells
-were counted at the first synthesis of the partition, at the slow corner with
-registers kept, as the following table gives. Placement adds about 1,300 taps
-and 5 to 10% of repair buffers.
+to 16. It is a parameter of ``fxu`` and ``fxu_port`` with a default of 8, and
+the partition is hardened with its default. A BATCH of 8 takes about a third
+off the partition and costs compression on hot ports, but not binning rate.
+Cells are counted at the slow corner with registers kept, and placed counts
+include taps and repair buffers. The following table gives the counts, with
+the run that each comes from.
 
-=============================  ============  =============  ==============
-Count                          Partition     Top            Total
-=============================  ============  =============  ==============
-Planned placed instances       33,000        38,000         302,000
-Synthesized, BATCH = 16        41,481        to be filled   to be filled
-Synthesized, BATCH = 12        35,630
-Synthesized, BATCH = 8         29,136        to be filled   to be filled
-Placed, BATCH = 8              32,149        to be filled   to be filled
-=============================  ============  =============  ==============
+==================================  ============  =============  ==============
+Count                               Partition     Top            Total
+==================================  ============  =============  ==============
+Planned placed instances            33,000        38,000         302,000
+Synthesized, BATCH = 16             41,481
+                                    port-synth-1
+Synthesized, BATCH = 12             35,630
+                                    port-synth-1
+Synthesized, BATCH = 8, first       29,136        129,468        362,556
+                                    port-synth-1  top-place-1
+Synthesized, BATCH = 8, latest      29,383        85,980         321,044
+                                    port-route-1  top-place-2
+Placed, BATCH = 8                   31,850        195,517        450,317
+                                    port-place-2  top-place-1
+Placed, BATCH = 8, latest           31,715        147,227        400,947
+                                    port-route-1  top-place-2
+==================================  ============  =============  ==============
 
 BATCH is set to 8, the value that comes nearest 33,000 placed instances in each
-partition, with 32,149 at the first placement. Its cost on the link is
-given in section 6.3.
+partition. Its cost on the link is given in section 6.3. The top is larger than
+planned, because its queues and FIFOs are held in flops. Its first synthesis
+exceeded the 114,000 cells of the sign-off limits, 1.5 times the planned
+76,000, and the area pass brought it
+to 85,980 by shortening the return FIFOs to eight entries of row and bit,
+applying SLICE_BASE on the fclk side, cutting the receive and bank queues to
+the receive allowance, and gating the clock of each queue entry in place of a
+load multiplexer. The spine registers added for timing since are part of the
+latest count.
 
 19. Protocol models
 ===================
@@ -1016,7 +1154,11 @@ QUIET and INIT_WAIT and control words are recognized only between batches
 (section 6.1), the INIT repeat exceeds the round trip (section 7), and the
 credits of a cut batch return at the peer's INIT (section 7). In the bank, the
 transport register holds its ID while the bank cannot take it, because the
-return stall and the clear are not part of the pair schedule. The return room
-test is made on the write side's count at the edge that takes read A. B's hit
-term is a registered flag (A valid, same row, same bit) captured with B's
-merged mask, and both use only A's own mask.
+return stall and the clear are not part of the pair schedule. B's hit term is
+a registered flag (A valid, same row, same bit) captured with B's merged mask,
+and both use only A's own mask.
+
+The visited model was written for the return stall as it stood before the
+return FIFOs were cut to eight entries, when the room test was made on the
+write side's count at the edge that takes read A. The stall that now holds
+the bank queue (section 4.1) is not yet in the model.

@@ -1,0 +1,319 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst  Hand-over of the exchange unit to the chip
+   ----------------------------------------------------------------------------
+
+=====================================
+Anyang-FXU chip integration
+=====================================
+
+The frontier exchange unit ``fxu`` is one hard block of the accelerator chip.
+It is built in ASAP7 for an exchange clock (xclk) of 1.5625 GHz, takes vertex
+IDs from the eight traversal engines on fclk, exchanges them with the eight
+peer chips over eight PHY lanes, and returns the IDs found new to the engines.
+It contains eight placed copies of the hardened partition ``fxu_port``
+(``u_port0`` to ``u_port7``) and 32 SRAM macros of 256 x 128 bits. The
+function and the register map are given in *Anyang-FXU ports and registers*,
+and the internal design, floorplan and clocking in the *Anyang-FXU
+specification*. This document gives what the chip needs to place, connect, time
+and power the block.
+
+1. Views handed over
+====================
+
+Every view is built by ``make`` from the repository and written under
+``build/flow``. The partition is built first, because the top reads its
+outline, timing views and GDS. The following table lists the views of each
+level and the target that builds them.
+
+=====================  ==============  ====================================================
+View                   Make target     File
+=====================  ==============  ====================================================
+Partition netlist,     synth-port      ``build/flow/fxu_port/synth/fxu_port.v``
+synthesized
+Partition GDS, DEF,    final-port      ``build/flow/fxu_port/results/asap7/fxu_port/base/``
+routed netlist, SPEF,                  ``6_final.gds``, ``.def``, ``.v``, ``.spef``, ``.sdc``
+SDC
+Partition LEF          abstract-port   ``build/flow/fxu_port/abstract/fxu_port.lef``
+Partition Liberty,     abstract-port   ``build/flow/fxu_port/abstract/fxu_port_slow.lib``,
+SS, TT and FF                          ``fxu_port_typical.lib``, ``fxu_port_fast.lib``
+Top netlist,           synth-top       ``build/flow/fxu/synth/fxu.v``
+synthesized
+Top GDS (partitions    final-top       ``build/flow/fxu/results/asap7/fxu/base/``
+merged), DEF, routed                   ``6_final.gds``, ``.def``, ``.v``, ``.spef``, ``.sdc``
+netlist, SPEF, SDC
+=====================  ==============  ====================================================
+
+``make all`` builds both levels to GDS. The partition's LEF and Liberty views
+are taken from the routed partition with its extracted wires and built clock
+trees, one corner in each session. The SPEF of each level covers that level
+alone, so a flat analysis reads the top's SPEF and the partition's SPEF once
+for each of the eight instances.
+
+The constraints are source files, one for each level and mode, as the
+following table gives. They source ``sdc.tcl`` of the sign-off installation
+for the command ``at_mean_arrival``, so a chip flow that reads them must
+provide that command.
+
+=========  ==============================  ==============================
+Mode       Top                             Partition
+=========  ==============================  ==============================
+func       ``constraints/fxu.func.sdc``    ``constraints/fxu_port.func.sdc``
+shift      ``constraints/fxu.shift.sdc``   ``constraints/fxu_port.shift.sdc``
+=========  ==============================  ==============================
+
+A LEF and a Liberty view of the top itself are not built yet. Until they are,
+the chip reads the top's routed netlist with its SPEF, and the partition views
+above.
+
+2. Placement and pins
+=====================
+
+2.1 Outline
+-----------
+
+The following table gives the outlines of both levels as routed, with the
+run that each comes from.
+
+==============  ======================  ======================  ============
+Level           Die (um)                Core (um)               Run
+==============  ======================  ======================  ============
+``fxu``         717.012 x 322.65        712.692 x 318.33        top-route-1
+``fxu_port``    142.02 x 59.13          140.94 x 58.05          port-route-1
+==============  ======================  ======================  ============
+
+The PHY of port N abuts the block's edge over partition N, so the block is
+placed with its north and south edges toward the PHYs. Ports 0 to 3 lie west
+to east along the north edge and ports 4 to 7 along the south edge, at a pitch
+of 152.064 um. The first partition begins 112.32 um from the west edge of the
+die, and each partition's edge lies 2.16 um inside the die edge.
+
+2.2 Pins
+--------
+
+The following table gives the edge of each pin group. Pin layers are those of
+the placed top.
+
+=====================================  ===========================  ========
+Pins                                   Edge                         Layer
+=====================================  ===========================  ========
+``src_``, ``ret_``, ``apb_``,          West, 1,064 pins             M4, M6
+``fclk``, ``aclk``, ``frst_n``,
+``arst_n``, ``test_mode``,
+``scan_en``, ``scan_in``,
+``scan_out``
+``xclk``, ``scan_clk``, ``xrst_n``     North, in the channel        M5
+                                       between ``u_port1`` and
+                                       ``u_port2``, 2 um apart
+``phyN_``, ``pclkN``, ``prstN_n``,     North, over ``u_portN``      M3
+N = 0 to 3
+``phyN_``, ``pclkN``, ``prstN_n``,     South, over ``u_portN``      M3
+N = 4 to 7
+``VDD``, ``VSS``                       M9 straps over the die       M9
+=====================================  ===========================  ========
+
+Each PHY pin of the top stands on the die edge at the x of the partition pin
+that it feeds, on the same M3 track, so that the wire between them is a
+straight segment across the 2.16-um core margin.
+
+3. Clocks
+=========
+
+3.1 Sources
+-----------
+
+The clocks are asynchronous to one another. The following table gives their
+sources and the pins where they enter.
+
+==================  ===========  ==========================================  =================
+Clock               Frequency    Source                                      Pin
+==================  ===========  ==========================================  =================
+``xclk``            1.5625 GHz   Chip clock generator, on the SerDes         North channel
+                                 reference
+``pclk0`` to        1.5625 GHz   PHY of port N, both directions of the lane  Over ``u_portN``
+``pclk7``           ±100 ppm
+``fclk``            1.2 GHz      Engine fabric                               West
+``aclk``            100 MHz      APB                                         West
+``scan_clk``        250 MHz      Tester, shift mode only                     North channel
+==================  ===========  ==========================================  =================
+
+The xclk pin lies over the middle of the spine, so that its tree reaches the
+two rows of partitions with branches of about equal length. Each partition
+takes xclk at the middle of its spine edge (71.01 um) and pclk on its PHY
+edge.
+
+3.2 Budgets
+-----------
+
+Insertion delay is counted from the top's clock pin to the register clock
+pins, partition registers included. The following table gives the budgets.
+
+=====================================  ============  ==============  =============
+Tree                                   Skew limit    Insertion       Built
+=====================================  ============  ==============  =============
+Partition, xclk and pclk               60 ps         about 250 ps    214 to 225 ps
+                                                                     (xclk,
+                                                                     port-route-1)
+Top, root to the partition pins        120 ps        about 400 ps    not yet built
+Top, root to every register            120 ps        650 ps          not yet built
+=====================================  ============  ==============  =============
+
+The sum of 400 and 250 ps meets the 650 ps limit with no margin. Run
+top-route-1 used the stock tree builder, which put the partitions' xclk pins
+and the SRAM clock pins on the register tree of xclk. The partitions' own
+insertion and the scheduled SRAM offsets are not yet designed into the top's
+tree, so its insertion and skew are not yet figures of the block. Skew figures
+exclude the scheduled offsets of the SRAM clocks, which are listed with their
+paths in the specification, section 16.
+
+The fabric and APB budgets count from the mean clock arrival at the block's
+registers, so the chip balances fclk and aclk to the block's registers and
+not to its pins. The PHY budgets count from pclkN at the pin, and the
+partition's own pclk insertion is spent inside its budget. In shift mode
+every clock of the block is taken from ``scan_clk``.
+
+4. Resets
+=========
+
+Every reset is asserted low, asynchronous at the pin, and may be asserted and
+released at any time. Each clock domain synchronizes it with two flops and
+resets its logic synchronously, because ASAP7 scan flops have no asynchronous
+reset. Every reset may act alone. What each clears is given in the
+specification, section 11, and what is seen at the pins in *Anyang-FXU ports
+and registers*, section 8. The following table gives the minimum lengths
+that the chip must hold.
+
+==================  ==================  =============================================
+Reset               Minimum low         Detail
+==================  ==================  =============================================
+``xrst_n``          320 ns (32 aclk)    Top xclk logic enters reset 4 or 5 xclk edges
+                                        after the pin falls, the partitions 2 or 3
+``frst_n``          26.7 ns (32 fclk)
+``arst_n``          320 ns (32 aclk)
+``prst0_n`` to      20.5 ns (32 pclk)   Port N alone
+``prst7_n``
+==================  ==================  =============================================
+
+The path from each reset pin to the first stage of its synchronizers is held
+to 600 ps inside the block. After ``xrst_n`` the block clears its bitmap for
+about 260 xclk cycles and reports STATUS.IDLE when it is ready.
+
+5. Power
+========
+
+The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide at a
+40-um pitch. M8 and M9 carry only the block's grid. The partitions take power
+on their M5 straps from the top's M6 straps, and the SRAMs on their M4 pins
+from M5 straps over each macro.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The top may drop 2% from its M9 pins to the partition and
+SRAM pins, and the partition 1% inside. The drop of the chip's grid up to the
+block's M9 pins is outside these figures. The following table gives the
+assumptions and the figures measured so far.
+
+=====================================  ==============================================
+Item                                   Value
+=====================================  ==============================================
+SRAM power, assumed                    2.5 mW each, 80 mW for the 32
+Partition drop, VDD / VSS              0.69% / 0.74% (port-route-1)
+Top drop, VDD / VSS                    4.97% / 4.18% (top-route-1), over the 2%
+=====================================  ==============================================
+
+6. Routing
+==========
+
+The partitions route signals on M2 to M5 and the top on M2 to M7. A third of
+the M7 tracks over the whole die is reserved for the chip's mesh links, as
+vertical bands 10 um wide every 30 um, the first starting 20 um from the
+west edge of the die. The bands run the full height of the die and hold no
+wire of the block, power included. The chip may route its mesh links in these
+bands. Every other track of M1 to M9 over the block belongs to the block.
+
+7. Scan
+=======
+
+The block has full scan with 16 chains, ``scan_in[15:0]`` to
+``scan_out[15:0]``. Chains 2N and 2N+1 each pass through top flops and then
+through two of the four chains of partition N. The following table gives the
+test pins and their use.
+
+=================  =============================================================
+Pin                Use
+=================  =============================================================
+``test_mode``      High in test. Every clock of the block is then taken from
+                   ``scan_clk``. Must be held low in functional operation.
+``scan_en``        High during shift. Holds every clock gate on.
+``scan_clk``       Shift clock, 250 MHz
+``scan_in``        Chain inputs, 16
+``scan_out``       Chain outputs, 16
+=================  =============================================================
+
+The scan flops are swapped in after the floorplan at both levels. The chains
+are not yet stitched in the layout, so the chain lengths are not yet known.
+
+8. Port timing
+==============
+
+The following table gives the external delays that the block is signed off
+with. The chip must meet the other side of each budget.
+
+=====================  ==========  ===========  ============  ========================
+Ports                  Clock       Input        Output        Reference
+=====================  ==========  ===========  ============  ========================
+``phyN_rx_``,          pclkN       224 ps       224 ps        pclkN at the pin
+``phyN_tx_``
+``src_``, ``ret_``     fclk        375 ps       375 ps        Mean clock arrival
+``apb_``               aclk        5 ns         5 ns          Mean clock arrival
+``scan_in``,           xclk        320 ps       320 ps        Mean clock arrival
+``scan_out`` (func)
+Every data pin         scan_clk    2,000 ps     2,000 ps      Mean clock arrival
+(shift)
+=====================  ==========  ===========  ============  ========================
+
+Every crossing between clocks lies inside the block. Outputs are checked for
+hold with zero external delay, so the chip must provide the hold margin of its
+own capturing flops.
+
+9. Chip obligations
+===================
+
+The block works as specified only when the chip keeps the following rules.
+
+* ``test_mode`` and ``scan_en`` are low in functional operation.
+* CHIP_ID and SLICE_BASE are written only while CTRL.ENABLE is 0, and
+  SLICE_BASE only while no ID is being returned. The block refuses a write to
+  either while ENABLE is 1, with ``apb_pslverr``, and applies SLICE_BASE on
+  the fclk side from a static copy.
+* ``src_valid[s]`` does not depend on ``src_ready[s]``.
+* Each reset is held low for at least its minimum length (section 4).
+* Each PHY and its link partner follow the link partner rules of *Anyang-FXU
+  ports and registers*, section 6. The round trip from a word sent at a pin to
+  the reply that it causes must stay below 512 pclk cycles. The 64-word
+  credit pool covers a round trip of 80 cycles at the evenly spread load, and
+  72 cycles when every delta takes 3 bytes. A longer round trip costs rate but
+  loses no data.
+* xclk is no faster than 1.5625 GHz, and every pclkN no faster than
+  1.5625 GHz plus 100 ppm, the periods at which the block is timed.
+
+10. Open items
+==============
+
+The block is not signed off. ``signoff/pending`` lists every open item with
+its figure, and ``runs/README.rst`` gives the table of runs and the latest
+figures of each level. The following were not yet run or not yet met:
+
+* the top's clock tree to the budgets of section 3.2, and so the top's
+  insertion and skew figures,
+* the top's timing, which missed the clock by 45.6 ps at SS in run
+  top-route-1, and its static IR drop of 4.97%, over the top's 2%,
+* the sign-off command at either level, flat timing across the levels and
+  the equivalence of the routed netlists with the RTL,
+* the scheduled offsets of the SRAM clocks, which are planned in the
+  specification, section 16, and not yet applied in a tree,
+* the stitching of the scan chains,
+* the 12-um channel rule between the SRAM groups at the middle of the spine,
+  where two gaps of 120.32 um hold the visited arbiter,
+* a LEF and a Liberty view of the top.
+
+Timing that rests on the SRAM, whose model is typical-only, is an estimate.
