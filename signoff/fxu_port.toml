@@ -68,9 +68,9 @@ reason = "Gray-coded pclk event counts that step by one per event"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link_tx.state"]
+from   = ["link_up_q"]
 to     = ["u_link_up_sync.stage1_q"]
-reason = "link state level, read in xclk only as the status bit link_up"
+reason = "registered link state level, read in xclk only as the status bit link_up"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout settings of the top fxu
+# -----------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+PORT_ABSTRACT ?= $(PROJECT_DIR)/build/flow/fxu_port/abstract
+PORT_GDS      ?= $(PROJECT_DIR)/build/flow/fxu_port/results/asap7/fxu_port/base/6_final.gds
+
+export DESIGN_NAME   = fxu
+export PLATFORM      = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/build/flow/fxu/synth/fxu.v
+export LEVEL_SDC     = $(PROJECT_DIR)/constraints/fxu.func.sdc
+export SDC_FILE      = $(LEVEL_SDC)
+
+# -----------------------------------------------------------------------------
+# Libraries, macros and corners
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT     = RVT LVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_ABSTRACT)/fxu_port.lef
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PORT_ABSTRACT)/fxu_port_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PORT_ABSTRACT)/fxu_port_fast.lib
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_ABSTRACT)/fxu_port_slow.lib
+export ADDITIONAL_GDS   = $(PORT_GDS)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export DIE_AREA           = 0 0 717.012 322.65
+export CORE_AREA          = 2.16 2.16 714.852 320.49
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export FASTROUTE_TCL      = $(FLOW_DIR)/fxu/fastroute.tcl
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/fxu/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(FLOW_DIR)/fxu/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/save_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+export PLACE_PINS_ARGS       = -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/fxu/pins.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/save_place.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Timing is repaired in the hook, after the constraints are read again on
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 5
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/save_route.tcl
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fxu/pre_final.tcl

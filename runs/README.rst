@@ -1,0 +1,69 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Table of layout runs
+.. ----------------------------------------------------------------------------
+
+===========
+Layout runs
+===========
+
+1 Table of runs
+===============
+
+Each run below was made with ``make`` from the checkout of its day, at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty.
+Slack at placement rests on estimated wires and ideal clocks, so hold is
+listed there for completeness only; routed runs give the worst hold after
+the clock tree, with both corners loaded. Area is the placed cell, tap and macro area, with each
+partition counted by its outline at the top, and its share of the core.
+Overflow is the global router's count of tracks over capacity, and DRC the
+detailed router's markers. Figures at the top rest on the partition's timing
+views and on the typical-only SRAM model and are estimates.
+
+The following table lists every run that decided something.
+
+==============  =========  =========  ===========  ========  ========  =====  ==================
+Run             Stage      WNS (ps)   TNS (ns)     Hold (ps) Overflow  DRC    Area (um2)
+==============  =========  =========  ===========  ========  ========  =====  ==================
+port-synth-1    synthesis  n/a        n/a          n/a       n/a       n/a    6,227 (BATCH 16)
+port-place-1    placement  -566       -1,012       +4.9      n/a       n/a    7,114 (63%)
+port-place-2    placement  +40.0      0            +4.9      n/a       n/a    5,146 (63%)
+top-synth-1     synthesis  n/a        n/a          n/a       n/a       n/a    19,316 own cells
+top-place-1     placement  -503       -1,098       -10.3     n/a       n/a    138,672 (61%)
+port-route-1    GDS        +3.4       0            +9.4      1         0      5,246 (64%)
+port-route-2    GDS        +1.2       0            +4.5      3         0      5,245 (64%)
+top-place-2     placement  -70.8      -0.62        -11.4     n/a       n/a    132,172 (58%)
+top-route-1     GDS        -45.6      -7.9         +7.0      552       0      134,322 (59%)
+==============  =========  =========  ===========  ========  ========  =====  ==================
+
+2 Cell counts
+=============
+
+The following table gives the instances of each level as synthesized and as
+placed, taps and repair buffers included, for runs port-route-1 and
+top-place-2. The top's first synthesis (run top-place-1) had 129,468 cells of
+its own.
+
+==================  ===========  ==========  ========  ===========
+Level               Synthesized  Registers   Taps      Placed
+==================  ===========  ==========  ========  ===========
+fxu_port (BATCH 8)  29,383       7,928       972       31,715
+fxu (own cells)     85,980       26,506      27,600    147,227
+Eight partitions    235,064      63,424      7,776     253,720
+All                 321,044      89,930      35,376    400,947
+==================  ===========  ==========  ========  ===========
+
+3 Records
+=========
+
+- ``port-synth-1.rst``: first synthesis of the partition and the batch size.
+- ``port-place-1.rst``: the clock multiplexer that passed both clocks.
+- ``port-place-2.rst``: the partition placed at BATCH 8.
+- ``top-place-1.rst``: first synthesis and placement of the top.
+- ``port-route-1.rst``: the partition routed, and its power grid (also
+  port-route-2, the same flow on later RTL).
+- ``top-place-2.rst``: the west-end region for the fabric and APB clocks.
+- ``top-route-1.rst``: the top routed.
+
+The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
+partition and top of runs port-route-1 and top-place-2, with the units in
+colour. ``make pictures`` draws them again.
