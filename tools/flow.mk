@@ -51,10 +51,12 @@ endef
 # Layout
 # -----------------------------------------------------------------------------
 # The stock flow runs every step in the layout tool. Its own make rules go by
-# dates alone, so only its do- targets are called, in stage order.
+# dates alone, so only its do- targets are called, in stage order. They are
+# run one at a time (-j 1), because under a parallel make the stages of one
+# call would otherwise start together.
 # $(call layout,work folder,config,targets)
 define layout
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  DESIGN_CONFIG=$(abspath $(2)) \
 	  WORK_HOME=$(abspath $(1)) \
