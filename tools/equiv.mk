@@ -1,0 +1,149 @@
+# -----------------------------------------------------------------------------
+# equiv.mk  Equivalence of flow netlists with the RTL
+# -----------------------------------------------------------------------------
+
+EQUIV_EXE     ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 1800
+
+# Enough ticks for the reset to pass the synchronizers and the reset tree
+EQUIV_RESET_CYCLES ?= 8
+
+comma := ,
+
+# The checker refuses paths through a symbolic link, and build/ is one.
+EQUIV_ROOT := $(realpath build)/equiv
+
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) $(RAM_LIB)
+
+# A netlist other than the flow's own, such as a test copy
+EQUIV_PORT_NETLIST ?=
+EQUIV_TOP_NETLIST  ?=
+
+.PHONY: equiv equiv-port equiv-top
+
+equiv: equiv-port equiv-top
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+equiv-port: EQUIV_LEVEL    = fxu_port
+equiv-port: EQUIV_RESULTS  = $(PORT_RESULTS)
+equiv-port: EQUIV_RTL      = $(PORT_RTL)
+equiv-port: EQUIV_BOXES    =
+equiv-port: EQUIV_CLOCKS   = xclk pclk
+equiv-port: EQUIV_RESETS   = xrst_n prst_n
+equiv-port: EQUIV_NETLIST  = $(EQUIV_PORT_NETLIST)
+
+# The partitions are proved at their own level, so the top compares them at
+# their pins.
+equiv-top: EQUIV_LEVEL    = fxu
+equiv-top: EQUIV_RESULTS  = $(TOP_RESULTS)
+equiv-top: EQUIV_RTL      = $(TOP_RTL) rtl/fxu_port.v
+equiv-top: EQUIV_BOXES    = fxu_port
+equiv-top: EQUIV_CLOCKS   = xclk pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7 fclk aclk scan_clk
+equiv-top: EQUIV_RESETS   = xrst_n frst_n arst_n prst0_n prst1_n prst2_n prst3_n prst4_n prst5_n prst6_n prst7_n
+equiv-top: EQUIV_NETLIST  = $(EQUIV_TOP_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Netlist from a layout database
+# -----------------------------------------------------------------------------
+# Used where the level has no 6_final.v yet. Cells without signal pins (taps,
+# fill, decaps) are left out, as in the flow's final netlist.
+define EQUIV_WRITE_NETLIST
+read_db $$::env(EQUIV_DATABASE)
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$$library getMasters] {
+    set signals 0
+    foreach mterm [$$master getMTerms] {
+      if { [$$mterm getSigType] ni {POWER GROUND} } { incr signals }
+    }
+    if { $$signals == 0 } { lappend physical [$$master getName] }
+  }
+}
+write_verilog -remove_cells $$physical $$::env(EQUIV_OUTPUT)
+endef
+export EQUIV_WRITE_NETLIST
+
+EQUIV_WORK     = $(EQUIV_ROOT)/$(EQUIV_LEVEL)
+EQUIV_FINAL    = $(firstword $(EQUIV_NETLIST) $(wildcard $(EQUIV_RESULTS)/6_final.v))
+EQUIV_DATABASE = $(firstword $(wildcard $(addprefix $(EQUIV_RESULTS)/,5_route.odb 4_cts.odb 3_place.odb)))
+
+# -----------------------------------------------------------------------------
+# Check
+# -----------------------------------------------------------------------------
+# Scan is stitched in the layout, so scan_out is taken off both sides and
+# scan_en and test_mode are held at 0. With several clocks the pulse rule is
+# off: glitches and clock crossings are left to the crossing check. Both
+# sides start from the reset, because unreset state of the netlist need not
+# match any state of the RTL.
+equiv-port equiv-top:
+	@test "$(EQUIV_ROOT)" != /equiv || { echo "$@: build/ does not resolve"; exit 1; }
+	rm -rf $(EQUIV_WORK)
+	mkdir -p $(EQUIV_WORK)/inputs
+
+# Netlist
+	@if [ -n "$(EQUIV_FINAL)" ]; then \
+	  echo "$@: netlist $(EQUIV_FINAL)"; \
+	  cp $(EQUIV_FINAL) $(EQUIV_WORK)/flow.v; \
+	elif [ -n "$(EQUIV_DATABASE)" ]; then \
+	  echo "$@: netlist written from $(EQUIV_DATABASE)"; \
+	  printf '%s\n' "$$EQUIV_WRITE_NETLIST" > $(EQUIV_WORK)/write_netlist.tcl; \
+	  env EQUIV_DATABASE=$(EQUIV_DATABASE) EQUIV_OUTPUT=$(EQUIV_WORK)/flow.v \
+	    $(PNR_EXE) -exit -no_splash -threads $(EQUIV_THREADS) $(EQUIV_WORK)/write_netlist.tcl \
+	    > $(EQUIV_WORK)/write_netlist.log 2>&1 || { tail -20 $(EQUIV_WORK)/write_netlist.log; exit 1; }; \
+	else \
+	  echo "$@: no netlist in $(EQUIV_RESULTS)"; exit 1; \
+	fi
+
+# Scan outputs off the netlist copy
+	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(\[[0-9:]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
+	  $(EQUIV_WORK)/flow.v > $(EQUIV_WORK)/inputs/netlist.v
+	@grep -q '^ *wire \(\[[0-9:]*\] \)\{0,1\}scan_out;' $(EQUIV_WORK)/inputs/netlist.v \
+	  || { echo "$@: scan_out was not taken off the netlist"; exit 1; }
+
+# Reference
+	$(SYNTH_EXE) ref --top $(EQUIV_LEVEL) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix --blackbox ,$(EQUIV_BOXES)) --remove-port scan_out \
+	  --findings $(EQUIV_WORK)/inputs/reference.findings -o $(EQUIV_WORK)/inputs/reference.v \
+	  $(abspath $(EQUIV_RTL)) > $(EQUIV_WORK)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_WORK)/reference.log; exit 1; }
+	@touch $(EQUIV_WORK)/inputs/reference.v.boxes
+
+# Job
+# An x of the RTL (a read past the end of an array) may take any value in
+# the netlist, so such findings make the reference's x a don't-care.
+	@cd $(EQUIV_WORK) && { \
+	  if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' inputs/reference.findings; \
+	  then golden_x=dont_care; else golden_x=free; fi; \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(EQUIV_LEVEL)'"; \
+	  echo "verilog_design2_top: '$(EQUIV_LEVEL)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "reset: {$(subst :0,: 0,$(subst $() ,$(comma) ,$(addsuffix :0,$(EQUIV_RESETS))))}"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > job.yaml
+
+# Run
+	@cd $(EQUIV_WORK) && start=$$(date +%s); \
+	  $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  tail -5 run.log; \
+	  if [ $$status -eq 0 ]; then echo "$@: PASS in $$seconds s"; \
+	  elif [ $$status -eq 2 ] && grep -q '^equiv/$(EQUIV_LEVEL)[[:space:]]' $(CURDIR)/signoff/pending; then \
+	    echo "$@: OPEN, no answer in $$seconds s, listed in signoff/pending"; \
+	  else echo "$@: FAIL, exit $$status in $$seconds s (2 is no answer)"; exit 1; fi
+
