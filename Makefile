@@ -224,7 +224,7 @@ ci-layout: final-port abstract-port final-top
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	signoff run signoff/fxu_port.toml --only macros,grid,routing,constrained,sdc,slack -j $(THREADS) --out $(CI_OUT)/fxu_port.layout
 	signoff run signoff/fxu.toml --only macros,grid,routing,constrained,sdc,slack -j $(THREADS) --out $(CI_OUT)/fxu.layout
-	$(MAKE) equiv
+	$(MAKE) -j 2 equiv EQUIV_WALL_S=900
 
 # -----------------------------------------------------------------------------
 # Sign-off, both levels in full

@@ -63,6 +63,10 @@ All                 321,044      89,930      35,376    400,947
   port-route-2, the same flow on later RTL).
 - ``top-place-2.rst``: the west-end region for the fabric and APB clocks.
 - ``top-route-1.rst``: the top routed.
+- ``signoff-port-1.rst``: the first sign-off run of the partition, and its
+  mutant check.
+- ``ci-1.rst``: the first full CI run on a clean checkout, and the top's
+  layout checks.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of runs port-route-1 and top-place-2, with the units in

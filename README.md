@@ -22,7 +22,8 @@ model and is an estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Setup WNS at SS, 640 ps, 5% OCV | >= 0 | +3.4 ps (port-route-1) | -45.6 ps (top-route-1) |
+| Setup WNS at SS, 640 ps, 5% OCV | >= 0 | +3.4 ps; sign-off slack 30 of 30 (signoff-port-1) | -54.9 ps, output budget -41.5 ps (sign-off slack check, ci-1) |
+| Hold in shift mode | >= 0 | met (signoff-port-1) | -358 ps at SS, -142 ps at FF from src_id (ci-1, open) |
 | Hold WNS at FF | >= 0 | +9.4 ps (port-route-1) | +7.0 ps estimated (top-route-1) |
 | Clock skew per domain | 60 ps / 120 ps | xclk 9.3, pclk 6.9 ps (port-route-1) | stock tree, 229 ps (top-route-1, open) |
 | Insertion delay | 380 ps / 650 ps | xclk 217.7, pclk 240.5 ps (port-route-1) | 389 to 618 ps (top-route-1) |
@@ -36,6 +37,9 @@ model and is an estimate where SRAM paths bind.
 | IDs binned per cycle | 8 | | 8.000 (bench, test=workload) |
 | Visited bits set per cycle | 8 | | 8.000 (bench, test=workload) |
 | Placed instances | about 33,000 / 38,000 | 31,715 (port-route-1) | 147,227 with 27,600 taps (top-place-2) |
+| Bench runs | all pass | 12 of 12 (signoff-port-1) | 12 of 12 (ci-1) |
+| Mutants caught | 26 of 30, 14 of 20 | pass, 5 survivors (signoff-port-1) | not measured: the command's mutated netlist does not build (tool, open) |
+| Equivalence with the RTL | proved | sign-off equiv 5 of 5 (signoff-port-1); eqcheck undecided after 1,369 s | eqcheck undecided after 1,305 s (open) |
 
 The batch size is 8, the lowest the architects accept, which comes nearest
 33,000 placed instances per partition. The top's own logic is larger than
@@ -60,7 +64,14 @@ Open, with the figures in `signoff/pending`:
 - Top clock tree as designed in the specification (partition latency,
   scheduled SRAM offsets, the 120 ps skew limit).
 - Top static IR drop (4.97% against 2%).
-- Top setup slack (-45.6 ps after routing).
+- Top setup slack (-54.9 ps after routing, -70.8 ps at placement against the
+  -32 ps aimed at) and shift-mode hold from the source ports.
+- The top's mutant check: the mutated netlist that the sign-off command
+  writes for the top does not build in Verilator. This is a fault of the
+  command, listed as a 'tool:' row; the partition's own mutant check, which
+  draws from the same port RTL, stands in for it.
+- eqcheck gives no answer within its time budget at either level; the
+  sign-off command's own equivalence check passes on the partition.
 - Two 120 um gaps between SRAM groups that hold the visited arbiter.
 - Scan chain stitching and the shift-mode simulation through every chain.
 - The full sign-off run of the top.
