@@ -39,7 +39,7 @@ model and is an estimate where SRAM paths bind.
 | Placed instances | about 33,000 / 38,000 | 31,715 (port-route-1) | 147,227 with 27,600 taps (top-place-2) |
 | Bench runs | all pass | 12 of 12 (signoff-port-1) | 12 of 12 (ci-1) |
 | Mutants caught | 26 of 30, 14 of 20 | pass, 5 survivors (signoff-port-1) | not measured: the command's mutated netlist does not build (tool, open) |
-| Equivalence with the RTL | proved | sign-off equiv 5 of 5 (signoff-port-1); eqcheck undecided after 1,369 s | eqcheck undecided after 1,305 s (open) |
+| Equivalence with the RTL | proved | sign-off equiv 5 of 5 (signoff-port-1); equivalence checker undecided after 1,369 s | equivalence checker undecided after 1,305 s (open) |
 
 The batch size is 8, the lowest the architects accept, which comes nearest
 33,000 placed instances per partition. The top's own logic is larger than
@@ -70,7 +70,7 @@ Open, with the figures in `signoff/pending`:
   writes for the top does not build in Verilator. This is a fault of the
   command, listed as a 'tool:' row; the partition's own mutant check, which
   draws from the same port RTL, stands in for it.
-- eqcheck gives no answer within its time budget at either level; the
+- The equivalence checker gives no answer within its time budget at either level; the
   sign-off command's own equivalence check passes on the partition.
 - Two 120 um gaps between SRAM groups that hold the visited arbiter.
 - Scan chain stitching and the shift-mode simulation through every chain.
