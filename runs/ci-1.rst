@@ -25,7 +25,7 @@ Top to GDS                             done        about 14 min
 Early checks, both placed layouts      PARTIAL     2 min      every judged item passes
 Floorplan and scan check, both levels  pass        1 min      the 120 um gaps are listed
 fxu_port layout checks                 PARTIAL     5 min      routing, grid, slack 30 of 30
-fxu layout checks                      FAIL        38 min     slack 31 of 36, routing 6 of 6 in 24 min
+fxu layout checks                      FAIL        79 min     slack 31 of 36, routing 6 of 6 in 24 min
 Equivalence, both levels at once       OPEN        13 min     no answer within 900 s, listed
 =====================================  ==========  =========  ==========================================
 
@@ -45,7 +45,14 @@ that the sign-off command writes (``BLKANDNBLK``: nets of the popcount of
 builds and passes unmutated, and the partition's mutant check, which draws
 from the same port RTL, passes. It is listed as a fault of the command.
 
+The top's constrained and sdc checks, which this run also made on the routed
+top, ran for 66 minutes in one thread each and found 16 unconstrained
+endpoints, the top's constant scan outputs. They are listed until the chains
+are stitched, and CI now judges the top's constraints by the early check on
+the placed top, which takes two minutes (commit bfe81ab).
+
 The placed top read -70.8 ps at placement and -33.1 ps after routing in the
 flow's own report, against -54.9 ps in the sign-off command's extracted
-timing. The run took about 75 minutes in all, above the 30 minutes aimed
-at, mostly in the top's routing check and the two mutant checks.
+timing. The run took about two hours, above the 30 minutes aimed at, mostly
+in the top's constraint, routing and mutant checks; without the routed
+top's constraint checks it is expected near 80 minutes.
