@@ -122,3 +122,20 @@ output_ns = [0.0, 2.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# -----------------------------------------------------------------------------
+# Allowed structures
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = [
+            "ret_id[1]", "ret_id[2]", "ret_id[3]", "ret_id[32]", "ret_id[33]", "ret_id[34]", "ret_id[35]",
+            "ret_id[65]", "ret_id[66]", "ret_id[67]", "ret_id[96]", "ret_id[97]", "ret_id[98]", "ret_id[99]",
+            "ret_id[129]", "ret_id[130]", "ret_id[131]", "ret_id[160]", "ret_id[161]", "ret_id[162]", "ret_id[163]",
+            "ret_id[193]", "ret_id[194]", "ret_id[195]", "ret_id[224]", "ret_id[225]", "ret_id[226]", "ret_id[227]",
+            "ret_id[257]", "ret_id[258]", "ret_id[259]", "ret_id[288]", "ret_id[289]", "ret_id[290]", "ret_id[291]",
+            "ret_id[321]", "ret_id[322]", "ret_id[323]", "ret_id[352]", "ret_id[353]", "ret_id[354]", "ret_id[355]",
+            "ret_id[385]", "ret_id[386]", "ret_id[387]", "ret_id[416]", "ret_id[417]", "ret_id[418]", "ret_id[419]",
+            "ret_id[449]", "ret_id[450]", "ret_id[451]", "ret_id[480]", "ret_id[481]", "ret_id[482]", "ret_id[483]"
+]
+reason = "the bank bits of a returned vertex number: stream k carries banks 2k and 2k+1 only, slot 1 always bank 2k+1, so bits [3:1] of slot 0 and [3:0] of slot 1 are the stream's constant bank number (the specification, section 2)"
