@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 EQUIV_EXE     ?= eqcheck
-EQUIV_THREADS ?= 4
+EQUIV_THREADS ?= 2
 EQUIV_WALL_S  ?= 1800
 
 # Enough ticks for the reset to pass the synchronizers and the reset tree
@@ -20,7 +20,10 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)
 EQUIV_PORT_NETLIST ?=
 EQUIV_TOP_NETLIST  ?=
 
-.PHONY: equiv equiv-port equiv-top
+# Set for a netlist with a known fault, where only a difference passes
+EQUIV_EXPECT_DIFFERENCE ?=
+
+.PHONY: equiv equiv-port equiv-top equiv-fault
 
 equiv: equiv-port equiv-top
 
@@ -34,6 +37,7 @@ equiv-port: EQUIV_BOXES    =
 equiv-port: EQUIV_CLOCKS   = xclk pclk
 equiv-port: EQUIV_RESETS   = xrst_n prst_n
 equiv-port: EQUIV_NETLIST  = $(EQUIV_PORT_NETLIST)
+equiv-port: EQUIV_STAGES   = $(PORT_WORK)/synth/stages
 
 # The partitions are proved at their own level, so the top compares them at
 # their pins.
@@ -44,6 +48,7 @@ equiv-top: EQUIV_BOXES    = fxu_port
 equiv-top: EQUIV_CLOCKS   = xclk pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7 fclk aclk scan_clk
 equiv-top: EQUIV_RESETS   = xrst_n frst_n arst_n prst0_n prst1_n prst2_n prst3_n prst4_n prst5_n prst6_n prst7_n
 equiv-top: EQUIV_NETLIST  = $(EQUIV_TOP_NETLIST)
+equiv-top: EQUIV_STAGES   = $(TOP_WORK)/synth/stages
 
 # -----------------------------------------------------------------------------
 # Netlist from a layout database
@@ -111,6 +116,13 @@ equiv-port equiv-top:
 	  || { tail -20 $(EQUIV_WORK)/reference.log; exit 1; }
 	@touch $(EQUIV_WORK)/inputs/reference.v.boxes
 
+# Stages of synthesis
+# They lead the checker from the RTL to the synthesized netlist, whose
+# registers the layout keeps by name. Without them no relation between the
+# registers is found within the budget.
+	@test -f $(EQUIV_STAGES)/hints.lec || { echo "$@: no stages in $(EQUIV_STAGES), synthesize again"; exit 1; }
+	cp -rL $(EQUIV_STAGES) $(EQUIV_WORK)/inputs/stages
+
 # Job
 # An x of the RTL (a read past the end of an array) may take any value in
 # the netlist, so such findings make the reference's x a don't-care.
@@ -128,6 +140,7 @@ equiv-port equiv-top:
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
 	  echo "control_rule: off"; \
+	  echo "hints: ['inputs/stages']"; \
 	  echo "reset: {$(subst :0,: 0,$(subst $() ,$(comma) ,$(addsuffix :0,$(EQUIV_RESETS))))}"; \
 	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
@@ -142,8 +155,27 @@ equiv-port equiv-top:
 	  $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  tail -5 run.log; \
-	  if [ $$status -eq 0 ]; then echo "$@: PASS in $$seconds s"; \
+	  if [ -n "$(EQUIV_EXPECT_DIFFERENCE)" ]; then \
+	    if [ $$status -eq 1 ]; then echo "$@: PASS, the fault was found in $$seconds s"; \
+	    else echo "$@: FAIL, exit $$status in $$seconds s where a difference was expected"; exit 1; fi; \
+	  elif [ $$status -eq 0 ]; then echo "$@: PASS in $$seconds s"; \
 	  elif [ $$status -eq 2 ] && grep -q '^equiv/$(EQUIV_LEVEL)[[:space:]]' $(CURDIR)/signoff/pending; then \
 	    echo "$@: OPEN, no answer in $$seconds s, listed in signoff/pending"; \
 	  else echo "$@: FAIL, exit $$status in $$seconds s (2 is no answer)"; exit 1; fi
 
+
+# -----------------------------------------------------------------------------
+# Check on a known fault
+# -----------------------------------------------------------------------------
+# The first XOR gate of the routed partition becomes an XNOR, and the check
+# must then end in a difference. An undecided result fails here as well.
+EQUIV_FAULT := $(EQUIV_ROOT)/fault
+
+equiv-fault:
+	@test -f $(PORT_RESULTS)/6_final.v || { echo "$@: no routed partition"; exit 1; }
+	mkdir -p $(EQUIV_FAULT)
+	sed '0,/^ *XOR2x/s/^\( *\)XOR2x/\1XNOR2x/' $(PORT_RESULTS)/6_final.v > $(EQUIV_FAULT)/fxu_port.v
+	@! cmp -s $(PORT_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu_port.v || { echo "$@: no XOR gate to change"; exit 1; }
+	@diff $(PORT_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu_port.v | grep '^>'
+	$(MAKE) --no-print-directory equiv-port EQUIV_ROOT=$(EQUIV_FAULT) \
+	  EQUIV_PORT_NETLIST=$(EQUIV_FAULT)/fxu_port.v EQUIV_EXPECT_DIFFERENCE=1

@@ -55,7 +55,10 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-synthesize -effort [setting SYNTH_EFFORT medium]
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stages [setting SYNTH_STAGES [file join [file dirname $output] stages]]
+file delete -force $stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $stages
 
 report_results
 report_cell_usage > $reports/cell_usage.txt
