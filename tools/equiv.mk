@@ -34,17 +34,20 @@ equiv-port: EQUIV_LEVEL    = fxu_port
 equiv-port: EQUIV_RESULTS  = $(PORT_RESULTS)
 equiv-port: EQUIV_RTL      = $(PORT_RTL)
 equiv-port: EQUIV_BOXES    =
+equiv-port: EQUIV_BOX_LIBS =
 equiv-port: EQUIV_CLOCKS   = xclk pclk
 equiv-port: EQUIV_RESETS   = xrst_n prst_n
 equiv-port: EQUIV_NETLIST  = $(EQUIV_PORT_NETLIST)
 equiv-port: EQUIV_STAGES   = $(PORT_WORK)/synth/stages
 
 # The partitions are proved at their own level, so the top compares them at
-# their pins.
+# their pins. They are given by their slow timing view, as in synthesis,
+# because the stages of synthesis name them and define them nowhere.
 equiv-top: EQUIV_LEVEL    = fxu
 equiv-top: EQUIV_RESULTS  = $(TOP_RESULTS)
 equiv-top: EQUIV_RTL      = $(TOP_RTL) rtl/fxu_port.v
 equiv-top: EQUIV_BOXES    = fxu_port
+equiv-top: EQUIV_BOX_LIBS = $(PORT_ABSTRACT)/fxu_port_slow.lib
 equiv-top: EQUIV_CLOCKS   = xclk pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7 fclk aclk scan_clk
 equiv-top: EQUIV_RESETS   = xrst_n frst_n arst_n prst0_n prst1_n prst2_n prst3_n prst4_n prst5_n prst6_n prst7_n
 equiv-top: EQUIV_NETLIST  = $(EQUIV_TOP_NETLIST)
@@ -114,7 +117,7 @@ equiv-port equiv-top:
 	  --findings $(EQUIV_WORK)/inputs/reference.findings -o $(EQUIV_WORK)/inputs/reference.v \
 	  $(abspath $(EQUIV_RTL)) > $(EQUIV_WORK)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_WORK)/reference.log; exit 1; }
-	@touch $(EQUIV_WORK)/inputs/reference.v.boxes
+	$(foreach lib,$(EQUIV_BOX_LIBS),cp -L $(lib) $(EQUIV_WORK)/inputs/$(notdir $(lib)) &&) true
 
 # Stages of synthesis
 # They lead the checker from the RTL to the synthesized netlist, whose
@@ -130,11 +133,11 @@ equiv-port equiv-top:
 	  if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' inputs/reference.findings; \
 	  then golden_x=dont_care; else golden_x=free; fi; \
 	  echo "input_paths:"; \
-	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - 'inputs/reference.v'"; \
+	  echo "  - 'inputs/netlist.v'"; \
 	  echo "verilog_design1_top: '$(EQUIV_LEVEL)'"; \
 	  echo "verilog_design2_top: '$(EQUIV_LEVEL)'"; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS) $(addprefix inputs/,$(notdir $(EQUIV_BOX_LIBS))),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
