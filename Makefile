@@ -206,6 +206,8 @@ runs/fxu_place.png: $(TOP_RESULTS)/3_place.odb
 # fails here. The top's constraints are judged by the early check on its
 # placed layout, because the same check on the routed top takes over an
 # hour in one thread.
+# The equivalence check is also run on a copy of the routed partition with
+# one gate changed, and passes there only on the difference.
 CI_OUT     := build/ci
 PORT_PLACED = $(PORT_RESULTS)/3_place.def
 TOP_PLACED  = $(TOP_RESULTS)/3_place.def
@@ -226,7 +228,7 @@ ci-layout: final-port abstract-port final-top
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	signoff run signoff/fxu_port.toml --only macros,grid,routing,constrained,sdc,slack -j $(THREADS) --out $(CI_OUT)/fxu_port.layout
 	signoff run signoff/fxu.toml --only macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/fxu.layout
-	$(MAKE) -j 2 equiv EQUIV_WALL_S=900
+	$(MAKE) -j 2 equiv equiv-fault EQUIV_WALL_S=600
 
 # -----------------------------------------------------------------------------
 # Sign-off, both levels in full
