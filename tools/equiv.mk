@@ -117,7 +117,7 @@ equiv-port equiv-top:
 	  --findings $(EQUIV_WORK)/inputs/reference.findings -o $(EQUIV_WORK)/inputs/reference.v \
 	  $(abspath $(EQUIV_RTL)) > $(EQUIV_WORK)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_WORK)/reference.log; exit 1; }
-	$(foreach lib,$(EQUIV_BOX_LIBS),cp -L $(lib) $(EQUIV_WORK)/inputs/$(notdir $(lib)) &&) true
+	$(if $(EQUIV_BOX_LIBS),cp -L $(EQUIV_BOX_LIBS) $(EQUIV_WORK)/inputs/)
 
 # Stages of synthesis
 # They lead the checker from the RTL to the synthesized netlist, whose
@@ -165,7 +165,6 @@ equiv-port equiv-top:
 	  elif [ $$status -eq 2 ] && grep -q '^equiv/$(EQUIV_LEVEL)[[:space:]]' $(CURDIR)/signoff/pending; then \
 	    echo "$@: OPEN, no answer in $$seconds s, listed in signoff/pending"; \
 	  else echo "$@: FAIL, exit $$status in $$seconds s (2 is no answer)"; exit 1; fi
-
 
 # -----------------------------------------------------------------------------
 # Check on a known fault
