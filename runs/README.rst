@@ -67,6 +67,9 @@ All                 321,044      89,930      35,376    400,947
   mutant check.
 - ``ci-1.rst``: the first full CI run on a clean checkout, and the top's
   layout checks.
+- ``equiv-1.rst``: the routed netlists of both levels proved equal to the
+  RTL, with the stages of synthesis as hints, and the check on a known
+  fault.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of runs port-route-1 and top-place-2, with the units in
