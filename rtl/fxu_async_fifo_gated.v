@@ -21,7 +21,8 @@ module fxu_async_fifo_gated #(
     output wire                 r_valid,
     input  wire                 r_ready,
     output wire [WIDTH-1:0]     r_data,
-    output wire [ADDR_BITS:0]   r_write_count
+    output wire [ADDR_BITS:0]   r_write_count,
+    output wire                 r_clear
 );
 
     localparam DEPTH = 1 << ADDR_BITS;
@@ -133,6 +134,7 @@ module fxu_async_fifo_gated #(
 
     assign read_clear = rrst | write_reset_seen;
     assign read_next  = read_binary + 1'b1;
+    assign r_clear    = read_clear;
 
     always @(posedge rclk) begin
         if (read_clear) begin

@@ -62,6 +62,7 @@ module fxu_ret_egress #(
     // after its stall is raised, so four entries are kept for them.
     wire [1:0]  read_valid;
     wire [1:0]  read_pop;
+    wire [1:0]  read_clear;
     wire [29:0] read_entry;
     wire [1:0]  write_valid;
     wire [1:0]  write_ready;
@@ -73,8 +74,9 @@ module fxu_ret_egress #(
         for (j = 0; j < 2; j = j + 1) begin : g_bank
             reg  [COUNT_BITS-1:0] write_count;
             wire [COUNT_BITS-1:0] read_count;
+            reg  [COUNT_BITS-1:0] read_count_q;
             wire [COUNT_BITS-1:0] unused_write_count;
-            wire [COUNT_BITS-1:0] occupancy = write_count - read_count;
+            wire [COUNT_BITS-1:0] occupancy = write_count - read_count_q;
             wire [COUNT_BITS:0]   pending   = {1'b0, occupancy}
                                             + {{COUNT_BITS{1'b0}}, in_valid[j]}
                                             + {{COUNT_BITS{1'b0}}, entry_valid[j]};
@@ -86,6 +88,13 @@ module fxu_ret_egress #(
                     write_count <= {COUNT_BITS{1'b0}};
                 else if (write_valid[j] & write_ready[j])
                     write_count <= write_count + 1'b1;
+            end
+
+            // The read count is decoded from Gray a cycle ahead of its use.
+            // The count then lags by one cycle, so the stall can only rise
+            // early and fall late.
+            always @(posedge xclk) begin
+                read_count_q <= read_count;
             end
 
             always @(*) begin
@@ -109,7 +118,8 @@ module fxu_ret_egress #(
                 .r_valid       (read_valid[j]),
                 .r_ready       (read_pop[j]),
                 .r_data        (read_entry[15*j +: 15]),
-                .r_write_count (unused_write_count)
+                .r_write_count (unused_write_count),
+                .r_clear       (read_clear[j])
             );
         end
     endgenerate
@@ -133,29 +143,50 @@ module fxu_ret_egress #(
     // Only row and bit are taken from the FIFOs. The slice base comes from a
     // static copy, and the bank number is fixed but for slot 0's low bit. A
     // slot whose keep bit is low carries no defined ID.
+    wire [1:0]  head_keep     = {&read_valid, |read_valid};
+    wire [29:0] head_rowbit   = {read_entry[29:15], read_valid[0] ? read_entry[14:0] : read_entry[29:15]};
+    wire        head_odd_bank = ~read_valid[0];
+
+    // ret_ready loads only the beat register. The FIFOs are popped while
+    // the skid register is empty, so the fabric's 375-ps input budget does
+    // not reach the FIFO read pointers. A beat held in the skid register
+    // when either FIFO side enters clear is dropped with the FIFO contents.
     wire        beat_load = ~ret_valid | ret_ready;
+    reg         skid_valid;
+    reg  [1:0]  skid_keep;
+    reg  [29:0] skid_rowbit;
+    reg         skid_odd_bank;
+    wire        skid_live = skid_valid & ~|read_clear;
     reg  [29:0] beat_rowbit;
     reg         beat_odd_bank;
     reg  [12:0] slice_base_q;
 
-    assign read_pop = {2{beat_load}} & read_valid;
+    assign read_pop = {2{~skid_valid}} & read_valid;
 
     always @(posedge fclk) begin
         if (frst) begin
-            ret_valid <= 1'b0;
-            ret_keep  <= 2'b00;
+            ret_valid  <= 1'b0;
+            ret_keep   <= 2'b00;
+            skid_valid <= 1'b0;
         end else if (beat_load) begin
-            ret_valid <= |read_valid;
-            ret_keep  <= {&read_valid, |read_valid};
+            ret_valid  <= skid_live | (|read_valid);
+            ret_keep   <= skid_live ? skid_keep : head_keep;
+            skid_valid <= 1'b0;
+        end else begin
+            skid_valid <= skid_live | (|read_valid);
         end
     end
 
     always @(posedge fclk) begin
         slice_base_q <= slice_base;
         if (beat_load) begin
-            beat_rowbit[14:0]  <= read_valid[0] ? read_entry[14:0] : read_entry[29:15];
-            beat_rowbit[29:15] <= read_entry[29:15];
-            beat_odd_bank      <= ~read_valid[0];
+            beat_rowbit   <= skid_live ? skid_rowbit : head_rowbit;
+            beat_odd_bank <= skid_live ? skid_odd_bank : head_odd_bank;
+        end
+        if (~skid_valid) begin
+            skid_keep     <= head_keep;
+            skid_rowbit   <= head_rowbit;
+            skid_odd_bank <= head_odd_bank;
         end
     end
 

@@ -52,7 +52,8 @@ module fxu_src_ingress #(
         .r_valid       (head_valid),
         .r_ready       (pop),
         .r_data        (head_data),
-        .r_write_count ()
+        .r_write_count (),
+        .r_clear       ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
