@@ -221,9 +221,10 @@ to the counters                        ``fxu_visit_events``, then the counter in
 xclk reset to each region              2, in ``fxu_reset_tree``
 =====================================  =================================================
 
-A new flush or timeout setting therefore reaches a bin 2 or 3 xclk cycles
-after the register changes, and a counter counts an event 2 to 6 xclk cycles
-after the event at its unit. STATUS.IDLE is raised only after every unit has reported
+A new flush setting therefore reaches a bin 2 or 3 xclk cycles after the
+register changes, and a new timeout setting one cycle later, because each bin
+makes its timeout test a cycle ahead. A counter counts an event 2 to 6 xclk
+cycles after the event at its unit. STATUS.IDLE is raised only after every unit has reported
 idle for 16 consecutive xclk cycles, which is longer than any of these
 delays, so an ID passing between two units is never missed. FLUSH waits
 31 xclk cycles after it starts before it looks at the send side's idle

@@ -110,7 +110,19 @@ module fxu_bin #(
                 merged[19*i +: 19] = 19'd0;
     end
 
-    assign due = cfg_flush | (stage_count_q != 3'd0 & age_q >= cfg_batch_timeout);
+    // The timeout test is made a cycle ahead, on the age and count that the
+    // row will hold, so that only the registered result reaches the row
+    // decision. Both outcomes are formed before form_row selects one. The
+    // next age is also held ready (age_plus_q, with a carry bit for the
+    // saturated age), so that the test is one compare behind a select.
+    reg         timed_out_q;
+    reg  [16:0] age_plus_q;
+    wire        age_steps  = (stage_count_q != 3'd0) & ~age_plus_q[16];
+    wire [15:0] age_step   = age_steps ? age_plus_q[15:0] : age_q;
+    wire        kept_due   = (total != 3'd0) & (age_step >= cfg_batch_timeout);
+    wire        formed_due = (total == 3'd7) & (cfg_batch_timeout == 16'd0);
+
+    assign due = cfg_flush | timed_out_q;
 
     always @* begin
         form_full    = (total >= 3'd6);
@@ -123,13 +135,18 @@ module fxu_bin #(
         if (xrst) begin
             stage_count_q <= 3'd0;
             age_q         <= 16'd0;
+            age_plus_q    <= 17'd1;
+            timed_out_q   <= 1'b0;
         end else if (form_row) begin
             stage_count_q <= (total == 3'd7) ? 3'd1 : 3'd0;
             age_q         <= 16'd0;
+            age_plus_q    <= 17'd1;
+            timed_out_q   <= formed_due;
         end else begin
             stage_count_q <= total;
-            if (stage_count_q != 3'd0 && age_q != 16'hFFFF)
-                age_q <= age_q + 16'd1;
+            age_q         <= age_step;
+            age_plus_q    <= {1'b0, age_step} + 17'd1;
+            timed_out_q   <= kept_due;
         end
     end
 
