@@ -65,8 +65,12 @@ module fxu_local_queue #(
     end
 
     wire [ADDR_BITS:0] read_next  = read_ptr_q + {{(ADDR_BITS-1){1'b0}}, reads};
-    wire [ADDR_BITS:0] count_next = write_next - read_next;
     wire [1:0]         slot_next  = held | fill;
+
+    // Room and empty are judged before this cycle's reads, so that the
+    // arbiter's ready, which comes from mid-spine, reaches only the slots
+    // and the read pointer. Both then err on the safe side for one cycle.
+    wire [ADDR_BITS:0] count_before_reads = write_next - read_ptr_q;
 
     always @(posedge xclk) begin
         if (xrst) begin
@@ -79,8 +83,8 @@ module fxu_local_queue #(
             write_ptr_q  <= write_next;
             read_ptr_q   <= read_next;
             slot_valid_q <= slot_next;
-            room_q       <= (DEPTH - count_next >= ROOM_FREE);
-            empty_q      <= (count_next == {(ADDR_BITS+1){1'b0}}) & (slot_next == 2'b00);
+            room_q       <= (DEPTH - count_before_reads >= ROOM_FREE);
+            empty_q      <= (count_before_reads == {(ADDR_BITS+1){1'b0}}) & (slot_valid_q == 2'b00);
         end
     end
 
