@@ -19,18 +19,25 @@ module fxu_idle_monitor #(
     // been idle for QUIET_CYCLES in a row, which is longer than any
     // hand-over between units. Each report passes two registers before the
     // reports are combined, since they come from both ends of the spine.
+    // The second register already holds the AND of a group of eight, so the
+    // reports from the whole die meet in two short steps and not in one.
     localparam [4:0] QUIET_LAST = QUIET_CYCLES - 1;
+    localparam       GROUPS     = (WIDTH + 7) / 8;
 
-    reg [WIDTH-1:0] arrival_q;
-    reg [WIDTH-1:0] unit_idle_q;
-    reg             all_idle;
-    reg [4:0]       quiet_count;
+    reg  [WIDTH-1:0]      arrival_q;
+    wire [8*GROUPS-1:0]   arrival_padded = {{(8*GROUPS-WIDTH){1'b1}}, arrival_q};
+    reg  [GROUPS-1:0]     group_idle_q;
+    reg                   all_idle;
+    reg  [4:0]            quiet_count;
 
     // The input registers need no reset: idle is held low through the
     // reset and for the quiet interval after it.
+    integer g;
+
     always @(posedge xclk) begin
-        arrival_q   <= unit_idle;
-        unit_idle_q <= arrival_q;
+        arrival_q <= unit_idle;
+        for (g = 0; g < GROUPS; g = g + 1)
+            group_idle_q[g] <= &arrival_padded[8*g +: 8];
     end
 
     always @(posedge xclk) begin
@@ -39,7 +46,7 @@ module fxu_idle_monitor #(
             quiet_count <= 5'd0;
             idle        <= 1'b0;
         end else begin
-            all_idle    <= &unit_idle_q;
+            all_idle    <= &group_idle_q;
             if (!all_idle)
                 quiet_count <= 5'd0;
             else if (quiet_count != QUIET_LAST)
