@@ -110,3 +110,94 @@ dict for { name inst } $members {
 utl::info FLW 911 "Region west_end holds $registers registers and clock gates and [expr {[dict size $members] - $registers}] gates; $free gates that also drive xclk registers stay free."
 
 
+# -----------------------------------------------------------------------------
+# Mid-spine registers of the far columns
+# -----------------------------------------------------------------------------
+# The spine registers of the far columns (2 and 3 in each row) cut the path
+# between the west end and their SRAM groups in two. A register between two
+# far points costs the same wire anywhere on the line between them, and the
+# placer left them at one end, so the other hop ran 400 um in one cycle.
+# They are therefore placed here, in the centre channel halfway between the
+# west area and the column's SRAM group, and kept there as FIRM cells. A
+# region would not serve: the repair adds the buffers on a register's output
+# to its group, and the detailed placer then dragged them into the region
+# from up to 350 um away.
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set west_edge [expr {$core_x0 + 110.16}]
+set group_width [expr {4 * 16.72 + 2 * 10.0}]
+set block_width 12.0
+
+set ram_rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+    lappend ram_rows [[$inst getBBox] yMin]
+  }
+}
+set ram_rows [lsort -integer -unique $ram_rows]
+set channel_y0 [expr {[lindex $ram_rows 0] + [ord::microns_to_dbu 86.0]}]
+set channel_y1 [expr {[lindex $ram_rows end] - [ord::microns_to_dbu 2.0]}]
+
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1 } {
+    lappend channel_rows $row
+  }
+}
+set channel_rows [lsort -command { apply { { a b } { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} } } } $channel_rows]
+
+foreach column {2 3} {
+  set partition_x [expr {$west_edge + $column * 152.064}]
+  if { $column % 2 == 0 } {
+    set group_x [expr {$partition_x + 142.02 - $group_width}]
+  } else {
+    set group_x $partition_x
+  }
+  set middle [expr {($west_edge + $group_x + $group_width / 2) / 2}]
+
+  set south [expr {$column + 4}]
+  set pattern "^(g_bin\\\[($column|$south)\\\]\\.g_far\\.u_(spine|room)_stage|g_egress\\\[($column|$south)\\\]\\.g_far|g_config\\\[$column\\\]\\.g_far)\\."
+  set stage_insts {}
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential] } {
+      lappend stage_insts $inst
+    }
+  }
+
+  # Rows are filled from the middle row outward, each from the block's
+  # west end, on the row's own site grid and orientation.
+  set order {}
+  set centre_row [expr {[llength $channel_rows] / 2}]
+  for { set step 0 } { $step < [llength $channel_rows] } { incr step } {
+    set index [expr {$centre_row + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+    if { $index >= 0 && $index < [llength $channel_rows] } {
+      lappend order [lindex $channel_rows $index]
+    }
+  }
+
+  set block_x0 [ord::microns_to_dbu [expr {$middle - $block_width / 2}]]
+  set block_x1 [ord::microns_to_dbu [expr {$middle + $block_width / 2}]]
+  set placed 0
+  foreach row $order {
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + (($block_x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set y [[$row getBBox] yMin]
+    while { $placed < [llength $stage_insts] } {
+      set inst [lindex $stage_insts $placed]
+      set width [[$inst getMaster] getWidth]
+      if { $x + $width > $block_x1 } {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $width}]
+      incr placed
+    }
+  }
+  if { $placed < [llength $stage_insts] } {
+    utl::error FLW 913 "Column $column: only $placed of [llength $stage_insts] mid-spine registers fit the centre channel."
+  }
+  utl::info FLW 912 "Column $column: $placed mid-spine registers placed at x [format %.1f $middle] um."
+}
