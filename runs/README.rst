@@ -33,6 +33,8 @@ port-route-1    GDS        +3.4       0            +9.4      1         0      5,
 port-route-2    GDS        +1.2       0            +4.5      3         0      5,245 (64%)
 top-place-2     placement  -70.8      -0.62        -11.4     n/a       n/a    132,172 (58%)
 top-route-1     GDS        -45.6      -7.9         +7.0      552       0      134,322 (59%)
+top-place-3     placement  -95.9      -0.68        -8.3      n/a       n/a    132,399 (58%)
+top-place-4     placement  +29.4      0            -8.3      n/a       n/a    132,594 (58%)
 ==============  =========  =========  ===========  ========  ========  =====  ==================
 
 2 Cell counts
@@ -63,6 +65,11 @@ All                 321,044      89,930      35,376    400,947
   port-route-2, the same flow on later RTL).
 - ``top-place-2.rst``: the west-end region for the fabric and APB clocks.
 - ``top-route-1.rst``: the top routed.
+- ``top-place-3.rst``: the west-end band that holds the fabric gates, and the
+  return streams' skid register. Its fclk paths met, and its worst paths
+  were then xclk ones.
+- ``top-place-4.rst``: the xclk paths of the placed top, and the far
+  columns' mid-spine registers.
 - ``signoff-port-1.rst``: the first sign-off run of the partition, and its
   mutant check.
 - ``ci-1.rst``: the first full CI run on a clean checkout, and the top's
