@@ -62,7 +62,7 @@ PORT_FLOORPLAN := $(PORT_CONFIG) $(PORT_SDC) flow/fxu_port/floorplan.tcl flow/fx
                   flow/fxu_port/pdn.tcl flow/scripts/pre_floorplan.tcl flow/scripts/scan_swap.tcl \
                   flow/scripts/save_floorplan.tcl
 PORT_PLACE     := $(PORT_CONFIG) $(PORT_SDC) flow/fxu_port/pins.tcl flow/scripts/place_repair.tcl \
-                  flow/scripts/save_place.tcl
+                  flow/scripts/save_place.tcl flow/scripts/scan_stitch.tcl
 PORT_CTS       := $(PORT_CONFIG) $(PORT_SDC) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 PORT_ROUTE     := $(PORT_CONFIG) flow/scripts/save_route.tcl
 
@@ -135,7 +135,7 @@ TOP_FLOORPLAN := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/floorplan.tcl flow/fxu/macros
                  flow/fxu/routing.tcl flow/fxu/regions.tcl flow/fxu/fastroute.tcl flow/fxu/pdn.tcl \
                  flow/scripts/pre_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/save_floorplan.tcl
 TOP_PLACE     := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/pins.tcl flow/scripts/place_repair.tcl \
-                 flow/scripts/save_place.tcl
+                 flow/scripts/save_place.tcl flow/scripts/scan_stitch.tcl
 TOP_CTS       := $(TOP_CONFIG) $(TOP_SDC) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 TOP_ROUTE     := $(TOP_CONFIG) flow/fxu/fastroute.tcl flow/fxu/pre_final.tcl flow/scripts/save_route.tcl
 

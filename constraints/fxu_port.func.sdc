@@ -59,6 +59,20 @@ set_output_delay {*}$xclk_outside -max 448 $top_outputs
 set_output_delay {*}$xclk_outside -min   0 $top_outputs
 
 # -----------------------------------------------------------------------------
+# Scan chains between clocks
+# -----------------------------------------------------------------------------
+# The lockup latches exist once the chains are stitched in the layout.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups] > 0} {
+    # A chain passes from one clock tree to another only through a lockup
+    # latch. Its data is used in shift mode alone, where scan_clk drives both
+    # trees and the shift constraints time it, so here it is bounded like a
+    # crossing.
+    set_max_delay 640 -ignore_clock_latency -from $scan_lockups
+    set_false_path -hold -from $scan_lockups
+}
+
+# -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # Both reset pins are asynchronous and reach only the first stages of the four
