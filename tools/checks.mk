@@ -40,9 +40,10 @@ CHECK_FLAT_OFFSETS  = $(CHECK_TOP_OFFSETS) \
                       $(if $(CHECK_PORT_OFFSETS),$(foreach copy,$(CHECK_PORT_COPIES),u_port$(copy)=$(CHECK_PORT_OFFSETS)))
 
 .PHONY: checks check-xcheck check-xcheck-netlist check-cells check-cells-port check-cells-top \
-        check-clock check-clock-port check-clock-top check-flat
+        check-clock check-clock-port check-clock-top check-flat check-scan check-scan-port \
+        check-scan-top check-scan-cases
 
-checks: check-xcheck check-cells check-clock check-flat
+checks: check-xcheck check-cells check-clock check-flat check-scan
 
 # $(call judge,log) prints the figures of a check. It fails unless the tool
 # ended with status 0 and the check printed its pass line.
@@ -139,3 +140,75 @@ check-flat-%:
 	    $(CHECK_TIMER) -no_splash -exit scripts/check_flat_timing.tcl > $(CHECK_BUILD)/flat_$*.log 2>&1; \
 	    echo "exit $$?" >> $(CHECK_BUILD)/flat_$*.log
 	$(call judge,$(CHECK_BUILD)/flat_$*.log)
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+# Gate-level runs with the kit's cell models, in zero delay. The chain lengths
+# come from the stitching stage's reports. A placed top has no netlist of its
+# own, so one is written from its database.
+CHECK_SCAN_DIR    := $(CHECK_BUILD)/scan
+CHECK_SCAN_SCRIPT := python3 $(CHECK_ROOT)/scripts/check_scan.py
+CHECK_PORT_CHAINS ?= $(CHECK_PORT_RESULTS)/scan_chains.txt
+CHECK_TOP_CHAINS  ?= $(CHECK_TOP_RESULTS)/scan_chains.txt
+CHECK_SCAN_PORT_NETLIST ?= $(CHECK_PORT_NETLIST)
+CHECK_SCAN_TOP_NETLIST  ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),$(CHECK_SCAN_DIR)/fxu_place.v)
+CHECK_SCAN_CASES  ?= $(sort $(wildcard $(CHECK_ROOT)/tests/scan/*.txt))
+
+$(CHECK_SCAN_DIR)/fxu_place.v: $(CHECK_TOP_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' > $(@D)/write_netlist.tcl
+	$(CHECK_PNR) -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+$(CHECK_SCAN_DIR)/cells.f:
+	@mkdir -p $(@D)/cells
+	for vt in R L SL; do \
+	    for model in $(CHECK_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(CHECK_CELL_MODELS)/empty.v; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/cells/$${vt}_$$(basename $$model); \
+	    done; \
+	done
+	printf '%s\n' $(@D)/cells/*.v $(CHECK_ROOT)/tb/fakeram_256x128.v > $@
+
+# $(call scan_shift,level,folder,prepare options) prepares, simulates and
+# judges one level. The judge's log ends with its exit status.
+define scan_shift
+	$(CHECK_SCAN_SCRIPT) prepare --level $(1) --out $(2) $(3)
+	cd $(2) && cat $(CHECK_SCAN_DIR)/cells.f netlists.f > files.f && echo $(2)/scan_tb.sv >> files.f \
+	    && $(CHECK_SIM) sim -f files.f --top scan_tb -nospecify --threads $(CHECK_THREADS) > sim.log 2>&1; \
+	    echo "simulator exit $$?" >> $(2)/sim.log
+	$(CHECK_SCAN_SCRIPT) judge --out $(2) > $(2)/judge.log 2>&1; echo "exit $$?" >> $(2)/judge.log
+endef
+
+check-scan: check-scan-port check-scan-top check-scan-cases
+
+check-scan-port: $(CHECK_SCAN_DIR)/cells.f
+	$(call scan_shift,fxu_port,$(CHECK_SCAN_DIR)/fxu_port,--port-chains $(CHECK_PORT_CHAINS) \
+	    --port-netlist $(CHECK_SCAN_PORT_NETLIST))
+	$(call judge,$(CHECK_SCAN_DIR)/fxu_port/judge.log)
+
+check-scan-top: $(CHECK_SCAN_DIR)/cells.f $(CHECK_SCAN_TOP_NETLIST)
+	$(call scan_shift,fxu,$(CHECK_SCAN_DIR)/fxu,--port-chains $(CHECK_PORT_CHAINS) --top-chains $(CHECK_TOP_CHAINS) \
+	    --port-netlist $(CHECK_SCAN_PORT_NETLIST) --top-netlist $(CHECK_SCAN_TOP_NETLIST))
+	$(call judge,$(CHECK_SCAN_DIR)/fxu/judge.log)
+
+# Each case under tests/scan holds a broken or miscounted chain of the
+# partition, and its run must fail.
+check-scan-cases: $(CHECK_SCAN_DIR)/cells.f
+	@test -n "$(CHECK_SCAN_CASES)" || { echo "FAIL no scan test case"; exit 1; }
+	@for case in $(CHECK_SCAN_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    $(MAKE) --no-print-directory -f $(CHECK_ROOT)/tools/checks.mk check-scan-case CHECK_SCAN_CASE=$$case \
+	        CHECK_SCAN_CASE_DIR=$(CHECK_SCAN_DIR)/case_$$name > /dev/null 2>&1; \
+	    if tail -1 $(CHECK_SCAN_DIR)/case_$$name/judge.log | grep -q '^exit 1$$' \
+	            && grep -q '^FAIL scan chain' $(CHECK_SCAN_DIR)/case_$$name/judge.log; then \
+	        echo "PASS scan case $$name fails as it must"; \
+	        grep '^FAIL scan chain' $(CHECK_SCAN_DIR)/case_$$name/judge.log; \
+	    else \
+	        echo "FAIL scan case $$name was not caught"; exit 1; \
+	    fi; \
+	done
+
+check-scan-case:
+	$(call scan_shift,fxu_port,$(CHECK_SCAN_CASE_DIR),--port-chains $(CHECK_PORT_CHAINS) \
+	    --port-netlist $(CHECK_SCAN_PORT_NETLIST) --case $(CHECK_SCAN_CASE))
