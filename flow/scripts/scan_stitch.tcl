@@ -59,9 +59,9 @@ proc scan_flop_root {inst} {
     return [scan_clock_root [[$inst findITerm CLK] getNet]]
 }
 
-# The first stage of a synchronizer takes its D from an input port or from a
-# flop of another clock root. Its output must feed only the second stage, so
-# it never ends a chain or feeds a lockup latch.
+# The first stage of a synchronizer is the wrappers' stage1_q, or any flop
+# that takes its D from a flop of another clock root. Its output must feed
+# only the second stage, so it never ends a chain or feeds a lockup latch.
 proc scan_is_first_stage {inst} {
     if {[info exists ::scan_first_stage($inst)]} {
         return $::scan_first_stage($inst)
@@ -80,9 +80,6 @@ proc scan_is_first_stage {inst} {
             set first [expr {[scan_flop_root $source] ne [scan_flop_root $inst]}]
         }
         break
-    }
-    if {$driver ne "" && [string match "*dbBTerm" $driver]} {
-        set first 1
     }
     set ::scan_first_stage($inst) $first
     return $first
@@ -146,27 +143,30 @@ proc scan_split {items count} {
     return $parts
 }
 
-# The runs of one chain. Every chain starts and ends on the entry root, because
-# its scan ports, or the partition pins that it enters, are timed on that
-# clock in the functional mode. The flops of other roots lie between the two
-# halves of the entry root's run.
-proc scan_runs {part entry_root other_roots band along direction} {
+# The runs of one chain: its first flops on the entry root, the flops of the
+# other roots one run each, and its last flops on the entry root. Every chain
+# starts and ends on the entry root, because its scan ports, or the partition
+# pins that it enters, are timed on that clock in the functional mode.
+proc scan_chain_runs {first middle last band along direction} {
+    if {$first eq {} || $last eq {}} {
+        utl::error FLW 919 "Scan stitch: a chain has no flop of the entry root at one end."
+    }
     array set by_root {}
-    foreach flop $part {
+    foreach flop $middle {
         lappend by_root([scan_flop_root $flop]) $flop
     }
-    if {![info exists by_root($entry_root)] || [llength $by_root($entry_root)] < 2} {
-        utl::error FLW 919 "Scan stitch: a chain holds fewer than two flops on $entry_root."
+    set runs [list [scan_fix_run_end [scan_snake $first $band $along $direction]]]
+    foreach root [lsort [array names by_root]] {
+        lappend runs [scan_fix_run_end [scan_snake $by_root($root) $band $along $direction]]
     }
-    lassign [scan_split [scan_snake $by_root($entry_root) $band $along $direction] 2] first last
-    set runs [list [scan_fix_run_end $first]]
-    foreach root $other_roots {
-        if {[info exists by_root($root)]} {
-            lappend runs [scan_fix_run_end [scan_snake $by_root($root) $band $along $direction]]
-        }
-    }
-    lappend runs [scan_fix_run_end $last]
+    lappend runs [scan_fix_run_end [scan_snake $last $band $along $direction]]
     return $runs
+}
+
+# Flops sorted by one coordinate, 0 for x and 1 for y
+proc scan_sort {flops axis} {
+    set keyed [lmap flop $flops {list $flop [lindex [scan_center $flop] $axis]}]
+    return [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
 }
 
 # -----------------------------------------------------------------------------
@@ -306,10 +306,19 @@ if {$partition_master eq ""} {
     # -------------------------------------------------------------------------
     # The flops are cut into four parts from west to east, one for each chain,
     # and each part is taken in columns.
-    set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [scan_center $flop] 0]}]]
     set chain 0
-    foreach part [scan_split [lmap item $by_x {lindex $item 0}] 4] {
-        set runs [scan_runs $part $entry_root $other_roots $band y 1]
+    foreach part [scan_split [scan_sort $flops 0] 4] {
+        set entry  {}
+        set others {}
+        foreach flop $part {
+            if {[scan_flop_root $flop] eq $entry_root} {
+                lappend entry $flop
+            } else {
+                lappend others $flop
+            }
+        }
+        lassign [scan_split [scan_sort $entry 0] 2] first last
+        set runs [scan_chain_runs $first $others $last $band y 1]
 
         # The scan output is tied low until its chain is stitched, and the tie
         # gives way to a buffer from the chain's end.
@@ -342,11 +351,14 @@ if {$partition_master eq ""} {
     # -------------------------------------------------------------------------
     # Top: sixteen chains, each through its top flops into a partition
     # -------------------------------------------------------------------------
-    # Every partition input that the top's scan input drives starts a chain of
-    # top flops. Flops are split into a north and a south half, and each half
-    # into parts from west to east, one for each chain in the order of its
-    # partition. Each part is taken in rows, ending on the side nearest its
-    # partition.
+    # Every partition input that the top's scan input drives ends a chain of
+    # top flops. The scan inputs and the flops of the fclk and aclk roots lie
+    # at the west end, so each chain takes a few xclk flops there, then a
+    # share of the other roots' flops, and then its part of the remaining
+    # xclk flops. Those are split into a north and a south half, and each
+    # half into parts from west to east, one for each chain in the order of
+    # its partition. Each part is taken in rows, ending on the side nearest
+    # its partition.
     set entries {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -381,31 +393,75 @@ if {$partition_master eq ""} {
     }
     set north [lsort -integer -index 2 [lsort -integer -index 0 $north]]
     set south [lsort -integer -index 2 [lsort -integer -index 0 $south]]
+    set ordered [concat $south $north]
 
-    set by_height [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [scan_center $flop] 1]}]]
-    set split_at  [expr {[llength $flops] * [llength $south] / $chain_count}]
-    set halves    [list [lrange $by_height 0 [expr {$split_at - 1}]] $south -1 \
-                        [lrange $by_height $split_at end] $north 1]
+    set entry  [scan_sort $by_root($entry_root) 0]
+    set others {}
+    foreach root $other_roots {
+        set others [concat $others [scan_sort $by_root($root) 1]]
+    }
 
-    foreach {half half_entries direction} $halves {
-        set by_x  [lsort -integer -index 1 [lmap item $half {
-            set flop [lindex $item 0]
-            list $flop [lindex [scan_center $flop] 0]
-        }]]
-        set parts [scan_split [lmap item $by_x {lindex $item 0}] [llength $half_entries]]
-        foreach entry $half_entries part $parts {
-            lassign $entry chain iterm
-            set runs [scan_runs $part $entry_root $other_roots $band x $direction]
-            set head_net [$iterm getNet]
-            set target "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            lassign [scan_stitch_chain $chain $runs $head_net [list $iterm]] count lockups end_net
-            lappend chains [list $chain "scan_in\[$chain\]" $target $count $lockups \
-                                [[lindex [lindex $runs 0] 0] getName] [[lindex [lindex $runs end] end] getName]]
+    # West-end flops, from south to north in the order of the chains. Those
+    # that start a chain are no synchronizer stages.
+    set head_count [expr {4 * $chain_count}]
+    set heads      {}
+    set rest       {}
+    foreach flop $entry {
+        if {[llength $heads] < $head_count && ![scan_is_first_stage $flop]} {
+            lappend heads $flop
+        } else {
+            lappend rest $flop
         }
+    }
+    set heads   [scan_split [scan_sort $heads 1] $chain_count]
+    # The other roots follow one another, so that each root's flops take
+    # neighbouring chains. A share that holds only synchronizer first stages
+    # joins its neighbour's share of the same root.
+    set middles [scan_split $others $chain_count]
+    for {set i 0} {$i < $chain_count} {incr i} {
+        foreach root $other_roots {
+            set share [lmap flop [lindex $middles $i] {
+                expr {[scan_flop_root $flop] eq $root ? $flop : [continue]}
+            }]
+            if {$share eq {} || [lsearch -exact -not [lmap flop $share {scan_is_first_stage $flop}] 1] >= 0} {
+                continue
+            }
+            foreach neighbour [list [expr {$i - 1}] [expr {$i + 1}]] {
+                set next [lindex $middles $neighbour]
+                if {$neighbour >= 0 && [lsearch -exact [lmap flop $next {scan_flop_root $flop}] $root] >= 0} {
+                    set kept [lmap flop [lindex $middles $i] {expr {$flop in $share ? [continue] : $flop}}]
+                    lset middles $i $kept
+                    lset middles $neighbour [concat $next $share]
+                    break
+                }
+            }
+        }
+    }
+    set entry   [scan_sort $rest 1]
+
+    set split_at [expr {[llength $entry] * [llength $south] / $chain_count}]
+    set tails    [concat \
+        [scan_split [scan_sort [lrange $entry 0 [expr {$split_at - 1}]] 0] [llength $south]] \
+        [scan_split [scan_sort [lrange $entry $split_at end] 0] [llength $north]]]
+
+    foreach item $ordered head $heads others $middles tail $tails {
+        lassign $item chain iterm
+        set direction [expr {$item in $north ? 1 : -1}]
+        set runs [scan_chain_runs $head $others $tail $band x $direction]
+        set target "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [scan_stitch_chain $chain $runs [$iterm getNet] [list $iterm]] count lockups end_net
+        lappend chains [list $chain "scan_in\[$chain\]" $target $count $lockups \
+                            [[lindex [lindex $runs 0] 0] getName] [[lindex [lindex $runs end] end] getName]]
     }
 }
 
 global_connect
+
+# The later placement steps read the floorplan's constraints, which were
+# written before the lockup latches existed. They are read again and written
+# over that copy, so that the latches' exceptions hold from here on.
+read_sdc $::env(LEVEL_SDC)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/2_floorplan.sdc
 
 # -----------------------------------------------------------------------------
 # Chain report
