@@ -63,10 +63,6 @@ export HOLD_SLACK_MARGIN      = 5
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
-# The tree builder spends skew on data paths unless it is bounded. Half of
-# the 120 ps limit is left to the routed wires and the macro taps.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 60
-
 # SRAM and partition clock pins are tapped into the built tree at their
 # planned arrival, with the scheduled offsets of the table.
 export CTS_TAP_MACROS         = 1
