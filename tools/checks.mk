@@ -40,10 +40,10 @@ CHECK_FLAT_OFFSETS  = $(CHECK_TOP_OFFSETS) \
                       $(if $(CHECK_PORT_OFFSETS),$(foreach copy,$(CHECK_PORT_COPIES),u_port$(copy)=$(CHECK_PORT_OFFSETS)))
 
 .PHONY: checks check-xcheck check-xcheck-netlist check-cells check-cells-port check-cells-top \
-        check-clock check-clock-port check-clock-top check-flat check-scan check-scan-port \
+        check-clock check-clock-port check-clock-top check-offsets check-flat check-scan check-scan-port \
         check-scan-top check-scan-cases
 
-checks: check-xcheck check-cells check-clock check-flat check-scan
+checks: check-xcheck check-cells check-clock check-offsets check-flat check-scan
 
 # $(call judge,log) prints the figures of a check. It fails unless the tool
 # ended with status 0 and the check printed its pass line.
@@ -123,6 +123,17 @@ check-clock-top:
 	$(call pnr_check,scripts/check_clock_tree.tcl,$(CHECK_BUILD)/clock_fxu.log,\
 	    CLOCK_LEVEL=fxu CLOCK_OFFSETS="$(CHECK_FLAT_OFFSETS)" TIMING_TOP=fxu \
 	    TIMING_CORNER=slow TIMING_SDC=constraints/fxu.func.sdc \
+	    TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)")
+
+# -----------------------------------------------------------------------------
+# Scheduled offsets against the routed tree, with their slack
+# -----------------------------------------------------------------------------
+check-offsets: check-offsets-slow check-offsets-fast
+
+check-offsets-%:
+	$(call pnr_check,scripts/check_clock_offsets.tcl,$(CHECK_BUILD)/offsets_fxu_$*.log,\
+	    CLOCK_OFFSETS=$(CHECK_TOP_OFFSETS) TIMING_TOP=fxu TIMING_CORNER=$* \
+	    TIMING_SDC=constraints/fxu.func.sdc \
 	    TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)")
 
 # -----------------------------------------------------------------------------
