@@ -10,6 +10,8 @@
 
 source [file join [file dirname [info script]] load_timing.tcl]
 
+# The table gives each offset at the slow corner, where it is held to
+# within the tolerance. The fast corner gives the hold slack.
 set offset_limit     90.0
 set offset_tolerance 10.0
 
@@ -157,7 +159,7 @@ foreach row $rows {
               [shifted $hold_in $measured] [shifted $hold_in 0.0] "" \
               [shifted $setup_out $measured] [shifted $setup_out 0.0]]
 
-    if {abs($measured - $offset) > $offset_tolerance} {
+    if {$corner eq "slow" && abs($measured - $offset) > $offset_tolerance} {
         puts [format "FAIL %s offset %.1f ps on the tree, %.1f ps in the table" $name $measured $offset]
         incr failures
     }
