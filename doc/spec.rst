@@ -959,18 +959,41 @@ runs on M6 over the SRAM rows. M8 and M9 carry power.
 ==============
 
 The partition's grid has M1 and M2 rails and M5 straps at a 2.7-um pitch,
-which are its supply pins. The top adds M5 straps at 5.4 um, M6 straps at
-10.8 um that meet the partitions' M5 straps, M7 straps between the mesh-link
-bands, and M8 and M9 straps at 40 um, with its supply pins on M9. The SRAM
-supply pins (M4) are met by M5 straps over each macro.
+which are its supply pins. The top's grid is given in the following table.
+Each strap layer carries VDD and VSS straps side by side at the pitch given,
+and every crossing of two strap layers is joined by vias.
+
+=========  ==========  ===================  ==============================================
+Layer      Width (um)  Pitch (um)           Role
+=========  ==========  ===================  ==============================================
+M1, M2     0.018       one row              Cell rails
+M5         0.12        5.4                  Straps over the logic
+M5         0.12        2.16                 Straps over each SRAM, meeting its M4 pins
+M6         0.288       10.8                 Meet the M5 straps and the partitions' M5 pins
+M7         0.544       two pairs per 30     In the free 20 um of each mesh-link period
+M8         1.6         20                   Join M7 and M9
+M9         1.6         20                   Supply pins of the top
+=========  ==========  ===================  ==============================================
+
+The M7 straps stay out of the vertical bands that are reserved for the
+chip's mesh links (10 um in every 30 um), so the reserved third of the M7
+tracks holds no power. The four M7 straps of a period take 7% of the M7
+tracks.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The top may drop 2%, from its supply pins to the partition's
 pins and the SRAM pins, and the partition 1%. Each SRAM is assumed to draw
 2.5 mW, 80 mW for the 32 in the spine. In run port-route-1 the partition
-dropped 0.69% on VDD and 0.74% on VSS, after its strap pitch was halved from
-5.4 um, at which it dropped 1.04%. In run top-route-1 the top dropped 4.97%
-on VDD and 4.18% on VSS, over its 2%, and its grid is still to be reworked.
+dropped 0.69% on VDD and 0.74% on VSS.
+
+The current of the spine, where the SRAMs and nearly all of the top's own
+logic sit, runs down from the M9 pins. With M8 and M9 at a 40-um pitch and
+one M7 pair in each period, the top dropped 2.89% on VDD in the sign-off
+analysis, evenly over the whole spine, because each M7 strap carried its
+current up to 20 um to the next M8 strap and each M8 strap up to 20 um to
+the next M9 strap. Halving both pitches cuts each of those runs to a quarter
+of its drop, and the second M7 pair halves the current of each M7 strap.
+The top then drops 1.01% on VDD and 1.53% on VSS (run top-route-2).
 
 15. Clock trees
 ===============
@@ -984,15 +1007,6 @@ Partition, per domain         about 250 ps    60 ps           380 ps
 Top, root to partition pins   about 400 ps    120 ps          650 ps in all
 ============================  ==============  ==============  ==============
 
-In run port-route-1 the partition's xclk tree has 214 to 225 ps of insertion
-and about 10 ps of skew. Its pclk registers sit behind the PHY clock
-multiplexer, whose test input is xclk, so the tree builder balanced them with
-the xclk tree. Run top-route-1 built the top's tree with the stock tree
-builder, which put the partitions' xclk pins and the SRAM clock pins on the
-register tree of xclk. The partitions' own insertion and the scheduled
-offsets are not yet designed into it, so the top's figures are not yet
-measured against these limits.
-
 The partition's trees are built to about 250 ps for two reasons. The PHY output
 budget leaves 640 - 224 - 20 = 396 ps from pclk at the pin to the output, of
 which about 270 ps can go to the tree. In shift mode the pclk and xclk trees
@@ -1002,32 +1016,94 @@ its root to the partition pins, which covers the longest xclk branch of about
 ps meets the insertion limit with no margin, so neither level may exceed its
 share. Skew figures exclude scheduled offsets.
 
+The top's xclk tree starts at ``u_xclk_mux`` in the north channel over the
+middle of the spine. The tree builder builds it over the top's registers and
+clock gates, with its own skew bounded at 60 ps, so that half of the limit
+is left to the routed wires and to the macro taps. The SRAM and partition
+clock pins are held off the tree while it is built, because the tree builder
+would balance them with the registers, and the clock tree hooks tap them in
+afterwards, each at its planned arrival:
+
+- Each SRAM gets a copy of its bin or bank clock gate, with the same enable
+  and test enable, beside its clock pin. The copy is fed from the ungated
+  tree at the point that puts the SRAM at the mean clock arrival of its
+  input registers plus its scheduled offset (section 16). The gated net
+  itself arrives too late for an early offset, since the registers behind a
+  gate hang one or two buffers below it.
+- The eight partition xclk pins get a branch of their own from the root: a
+  buffer at the root, a tree balanced over the eight pins, and delay stages
+  ahead of the buffer that place the pins at the mean arrival of the top's
+  xclk registers less the partition's own tree latency. That latency is read
+  from the partition's slow timing view (209 ps at a 20 ps input slew).
+
+The fclk and aclk trees are built by the tree builder alone, over their
+registers in the west area. Each pclkN runs from its pin straight to its
+partition, with no tree at the top.
+
+The following table gives the routed trees of run top-route-2 at SS, from
+each root to every register and macro clock pin, those of the partitions
+included. The skew leaves the scheduled offsets out. The pclkN trees lie
+inside the partitions, and their limit is the partition's.
+
+===========  ==========  ===============  ==========  ==========
+Clock        Clock pins  Insertion (ps)   Skew (ps)   Limit (ps)
+===========  ==========  ===============  ==========  ==========
+``xclk``     66,693      623.5            93.0        120
+``fclk``     3,910       554.9            143.4       120
+``aclk``     87          184.7            15.3        120
+``pclkN``    2,409       256.1            10.5        60
+===========  ==========  ===============  ==========  ==========
+
 16. Scheduled offsets
 =====================
 
 Every SRAM input has a 50 ps hold time in the typical-only model, which a
 flip-flop's clock-to-output of about 42 ps at FF does not cover with the 8 ps
 hold uncertainty. The SRAM clocks are therefore scheduled early, as the
-following table gives. Each offset is 90 ps or less.
+following table gives. Each offset is 90 ps or less. The table of the flow
+(``flow/fxu/offsets.csv``) lists each of the 32 clock pins with its offset
+and reason, and the clock tree hooks build the tree from it.
 
 ==========================  ===========  ====================================  ===========================
 SRAM clock pins             Offset       Path                                  Reason
 ==========================  ===========  ====================================  ===========================
-Bin SRAMs, 16               20 to 40 ps  Bin staging row, write buffer and     SRAM input hold at FF,
+Bin SRAMs, 16               30 ps        Bin staging row, write buffer and     SRAM input hold at FF,
                             early        read pointer to SRAM inputs, SRAM     read path setup
                                          read data to the serializer
-Visited SRAMs, 16           20 to 40 ps  Bank address, mask and read           SRAM input hold at FF,
+Visited SRAMs, 16           30 ps        Bank address, mask and read           SRAM input hold at FF,
                             early        registers to SRAM inputs, SRAM read   read path setup
                                          data to the read register
 ==========================  ===========  ====================================  ===========================
+
+An offset is measured as the SRAM's clock arrival less the mean clock
+arrival of the registers that launch into its inputs, and must lie within
+10 ps of the table. The slack without the offset is the slack on the built
+tree moved by the measured offset, because only the SRAM's own clock moves:
+an early clock takes setup time from the paths into the SRAM and gives it
+to the paths out of it, and gives hold time to the paths into it. The run
+record top-route-2 gives each pin's offset with its slack before and after.
+
+The following table gives the offsets of the routed tree at SS (run
+top-route-2), by group.
+
+===================  ===============  ========================  =======================
+SRAM clock pins      Planned (ps)     Measured (ps)             Within 10 ps of plan
+===================  ===============  ========================  =======================
+Visited SRAMs, 16    -30              -57.9 to +8.9             7
+Bin SRAMs, 16        -30              -77.9 to -29.4            8
+===================  ===============  ========================  =======================
+
+The taps are set on the estimated wires of the tree stage, where they land
+within -20 to -40 ps, and the routed wires move them by up to 40 ps. The
+offsets raise the worst SRAM input hold slack at FF from -17.9 ps to
++16.9 ps and lower the worst input setup slack at SS from +10.4 ps to
+-18.9 ps.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
 register, which a clock offset cannot help, and it closes with no offset, with
 77 ps to spare in run port-place-2. The routed partition of run port-route-1
-meets setup at SS with +3.4 ps. The offsets are not yet applied in the top's
-tree (section 15). The slack of each offset path before and after its offset
-is recorded with the first top run that applies them.
+meets setup at SS with +3.4 ps.
 
 17. Timing targets
 ==================

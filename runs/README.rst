@@ -35,6 +35,7 @@ top-place-2     placement  -70.8      -0.62        -11.4     n/a       n/a    13
 top-route-1     GDS        -45.6      -7.9         +7.0      552       0      134,322 (59%)
 top-place-3     placement  -95.9      -0.68        -8.3      n/a       n/a    132,399 (58%)
 top-place-4     placement  +29.4      0            -8.3      n/a       n/a    132,594 (58%)
+top-route-2     GDS        -57.7      -8.9         +13.6     439       0      135,148 (60%)
 ==============  =========  =========  ===========  ========  ========  =====  ==================
 
 2 Cell counts
@@ -70,6 +71,9 @@ All                 321,044      89,930      35,376    400,947
   were then xclk ones.
 - ``top-place-4.rst``: the xclk paths of the placed top, and the far
   columns' mid-spine registers.
+- ``top-cts-1.rst``: the top's clock tree around its SRAMs and partitions.
+- ``top-route-2.rst``: the top routed with its own clock tree and power
+  grid, its scheduled offsets, and its sign-off slack and drop.
 - ``signoff-port-1.rst``: the first sign-off run of the partition, and its
   mutant check.
 - ``ci-1.rst``: the first full CI run on a clean checkout, and the top's
