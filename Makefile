@@ -215,8 +215,8 @@ TOP_PLACED  = $(TOP_RESULTS)/3_place.def
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/fxu_port.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/fxu_port.function
-	signoff run signoff/fxu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/fxu.function
+	signoff run signoff/fxu_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu_port.function
+	signoff run signoff/fxu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu.function
 
 ci-layout: final-port abstract-port final-top
 	signoff run signoff/fxu_port.toml --early $(PORT_PLACED) --out $(CI_OUT)/fxu_port.early
