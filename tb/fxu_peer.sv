@@ -213,6 +213,41 @@ module fxu_peer #(
             peer_queue[LANE].push_back({(i == 0), 1'b0, words[i]});
     endfunction
 
+    // A batch of fresh IDs that takes exactly the given number of words, or
+    // an empty queue when no ID count and delta width fit
+    function automatic word_q_t sized_batch(int target, output int_q_t ids);
+        word_q_t words;
+        for (int n = 1; n <= BATCH_MAX; n++)
+            for (int wide = 0; wide <= n; wide++) begin
+                int id;
+                int base;
+                ids.delete();
+                base = int'(fresh_next % 400000);
+                id = base;
+                for (int i = 0; i < n; i++) begin
+                    id += (i < wide) ? 300 : 1;
+                    ids.push_back(id);
+                end
+                words = encode_batch(ids);
+                if (words.size() == target) begin
+                    fresh_next += id - base + 1;
+                    return words;
+                end
+            end
+        ids.delete();
+        words.delete();
+        return words;
+    endfunction
+
+    // Filler that leaves no credit, or at least two for the next one
+    function automatic void queue_filler();
+        int_q_t  ids;
+        word_q_t words;
+        words = sized_batch((credits <= 10) ? credits : ((credits - 10 == 1) ? 9 : 10), ids);
+        for (int i = words.size() - 1; i >= 0; i--)
+            peer_queue[LANE].push_front({(i == 0), 1'b0, words[i]});
+    endfunction
+
     // ------------------------------------------------------------------------
     // Received word handling
     // ------------------------------------------------------------------------
@@ -421,6 +456,26 @@ module fxu_peer #(
             limit = (limit + due) & 127;
             return {1'b1, TYPE_CREDIT, 21'd0, 7'(due)};
         end
+
+        // a batch sent with no credit must find the receive FIFO full, so its
+        // IDs are never offered and every word counts as a discard
+        if (peer_overrun[LANE] > 0 && credits == 0) begin
+            int_q_t  ids;
+            word_q_t words;
+            for (int i = 0; i < peer_overrun[LANE]; i++)
+                ids.push_back(fresh_id());
+            words = encode_batch(ids);
+            for (int i = words.size() - 1; i >= 0; i--)
+                peer_queue[LANE].push_front({(i == 0), 1'b0, words[i]});
+            peer_overrun_words[LANE] += words.size();
+            expected_rx_discards[LANE] += words.size();
+            peer_overrun[LANE] = 0;
+            unit_ids.delete();
+            sending = 1;
+            return unit_word();
+        end
+        if (peer_fill[LANE] && credits >= 2)
+            queue_filler();
 
         if (peer_gen_mode[LANE] != 0 && peer_queue[LANE].size() == 0)
             generate_batch();

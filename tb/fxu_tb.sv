@@ -1609,6 +1609,44 @@ module fxu_tb;
         if (words_before != 0)
             fail($sformatf("peers sent %0d batches while every return stream was held", -words_before));
 
+        // the peer of lane 3 spends its last credits, then sends a batch with
+        // none, which the full receive FIFO must discard and count word by word
+        begin
+            logic [31:0] discards_before;
+            logic [31:0] discards_after;
+            int          tries;
+            int          words;
+            peer_gen_mode[3] = 0;
+            peer_fill[3] = 1;
+            wait_xclk(300);
+            tries = 0;
+            while (peer_credits[3] != 0 && tries < 6) begin
+                // a single credit fits no batch, so the decoder takes a few words
+                ret_mode = 0;
+                wait_xclk(12);
+                ret_mode = 2;
+                wait_xclk(700);
+                tries++;
+            end
+            if (peer_credits[3] != 0)
+                fail($sformatf("lane 3 still holds %0d credits with every return stream held", peer_credits[3]));
+            apb_read(REG_PORT_BASE + 12'(16 * 3 + 12), discards_before);
+            words = peer_overrun_words[3];
+            peer_overrun[3] = 5;
+            while (peer_overrun[3] != 0 || peer_sending[3])
+                @(posedge pclk[3]);
+            words = peer_overrun_words[3] - words;
+            wait_xclk(100);
+            apb_read(REG_PORT_BASE + 12'(16 * 3 + 12), discards_after);
+            $display("lane 3: %0d words sent with no credit after %0d tries, RX_DISCARDS rose by %0d",
+                     words, tries, discards_after - discards_before);
+            if (discards_after - discards_before != 32'(words))
+                fail($sformatf("port 3: RX_DISCARDS rose by %0d for %0d words sent into a full receive FIFO",
+                     discards_after - discards_before, words));
+            peer_fill[3] = 0;
+            peer_gen_mode[3] = 1;
+        end
+
         // another peer reset while everything is full
         pulse_peer_reset(5, 40);
         while (peer_state[5] != LINK_UP && $realtime - start < 6_000_000.0)
@@ -1694,6 +1732,15 @@ module fxu_tb;
         // class 3 in a group that is not the last
         push_unit(2, raw_batch(6, 3, '{8'b11_00_00_00, 8'(base), 8'd1, 8'd1, 8'b00_00_00_00, 8'd1, 8'd1, 8'd1, 8'd1, 8'd0}), -1);
         push_good(2, 9);
+        // a fault in the first word of the longest payload
+        begin
+            logic [7:0] bytes [$];
+            bytes.push_back(8'b00_11_00_00);
+            for (int i = 1; i < 52; i++)
+                bytes.push_back(8'(i));
+            push_unit(2, raw_batch(16, 13, bytes), -1);
+        end
+        push_good(2, 6);
         // a group past the payload count
         push_unit(3, raw_batch(4, 1, '{8'b01_01_01_01, 8'(base), 8'd0, 8'd1}), -1);
         push_good(3, 6);
@@ -2076,6 +2123,7 @@ module fxu_tb;
     // ------------------------------------------------------------------------
     task automatic run_apb();
         logic [31:0] data;
+        logic [31:0] port_counts [4];
         logic [11:0] unmapped [8] = '{12'h020, 12'h0FC, 12'h114, 12'h1FC, 12'h280, 12'h300, 12'h800, 12'hFFC};
         start_unit(0, 256);
 
@@ -2149,6 +2197,8 @@ module fxu_tb;
         apb_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS before a port reset");
         if (apb_irq)
             fail("apb_irq high with IRQ_STATUS clear");
+        for (int r = 0; r < 4; r++)
+            apb_read(REG_PORT_BASE + 12'(16 * 6 + 4 * r), port_counts[r]);
         pulse_port_reset(6, PRST_MIN_PS);
         repeat (20) @(posedge aclk);
         apb_read(REG_STATUS, data);
@@ -2167,6 +2217,10 @@ module fxu_tb;
         apb_expect(REG_IRQ_STATUS, 32'h8, "IRQ_STATUS after writing 1 to other bits");
         apb_write(REG_IRQ_STATUS, 32'h8);
         apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing LINK_DOWN");
+
+        // a port reset alone counts nothing, and only xrst_n clears the counters
+        for (int r = 0; r < 4; r++)
+            apb_expect(REG_PORT_BASE + 12'(16 * 6 + 4 * r), port_counts[r], "port 6 counter across prst6_n");
         wait_links_up(8'hFF);
 
         // CLEAR sets CLEAR_DONE

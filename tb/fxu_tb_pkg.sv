@@ -276,6 +276,8 @@ package fxu_tb_pkg;
     int          peer_rate_den   [PORTS] = '{default: 0};
     int          peer_drop_init_out [PORTS] = '{default: 0}; // INIT or INIT_ACK words lost toward the unit
     int          peer_drop_init_in  [PORTS] = '{default: 0}; // INIT words from the unit lost
+    bit          peer_fill       [PORTS] = '{default: 1'b0}; // batches sized to spend every credit
+    int          peer_overrun    [PORTS] = '{default: 0};    // IDs of one batch sent with no credit left
     logic [33:0] peer_queue      [PORTS][$];
     logic [32:0] peer_expect     [PORTS][$];   // batches the unit must send, bit 32 on headers
     int          unit_batch      = 8;          // BATCH of the unit's partitions
@@ -290,6 +292,7 @@ package fxu_tb_pkg;
     int          peer_batch_words      [PORTS] = '{default: 0};   // batch words in any state
     int          peer_inits_received   [PORTS] = '{default: 0};
     int          peer_cut_batches      [PORTS] = '{default: 0};
+    int          peer_overrun_words    [PORTS] = '{default: 0};   // sent with no credit
     real         peer_up_ps            [PORTS] = '{default: 0.0};
 
     // A port whose far side is resetting may lose what it sends or receives
