@@ -27,7 +27,7 @@ SIM_RUNS := \
 	+test=flush_clear \
 	+test=apb
 
-.PHONY: sim sim-build sim-run sim-poppy sim-poppy-random
+.PHONY: sim sim-build sim-run sim-poppy sim-poppy-all sim-poppy-random
 
 # ----------------------------------------------------------------------------
 # Verilator
@@ -69,6 +69,22 @@ $(SIM_BUILD)/poppy/files.f: $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 sim-poppy: $(SIM_BUILD)/poppy/files.f
 	cd $(SIM_ROOT) && poppy sim --threads $(SIM_THREADS) -f $(SIM_BUILD)/poppy/files.f --top fxu_tb \
 	    $(RUN) +period_ns=$(SIM_PERIOD_NS)
+
+# Every run in four states, each judged by its last line as in sim
+sim-poppy-all: $(SIM_BUILD)/poppy/files.f
+	@cd $(SIM_ROOT) && status=0; total_start=$$(date +%s.%N); \
+	for run in $(SIM_RUNS); do \
+	    args=$$(echo $$run | tr '@' ' '); \
+	    log=$(SIM_BUILD)/poppy/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	    start=$$(date +%s.%N); \
+	    poppy sim --threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache -f $(SIM_BUILD)/poppy/files.f \
+	        --top fxu_tb $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if [ "$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; status=1; fi; \
+	    printf '%-60s %s %6.2f s\n' "$$args" $$result $$seconds; \
+	done; \
+	printf 'total %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$status
 
 sim-poppy-random: $(SIM_BUILD)/poppy/files.f
 	cd $(SIM_ROOT) && poppy sim --threads $(SIM_THREADS) -f $(SIM_BUILD)/poppy/files.f --top fxu_tb \
