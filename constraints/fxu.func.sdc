@@ -92,12 +92,15 @@ set_input_delay  {*}$xclk_outside -min   0 [get_ports {scan_in[*]}]
 set_output_delay {*}$xclk_outside -max 320 [get_ports {scan_out[*]}]
 set_output_delay {*}$xclk_outside -min   0 [get_ports {scan_out[*]}]
 
-# A scan output carries the last flop of a partition chain, and the chip reads
-# it in shift mode alone. The chains of the east partitions reach the west
-# edge over about 600 um, so in this mode the outputs get two cycles for setup
-# and keep their hold check at the launching edge.
+# A scan output carries the last flop of a partition chain, and a scan input
+# feeds the first flop of a top chain. The chip uses both in shift mode alone.
+# The chains of the east partitions reach the west edge over about 600 um, and
+# a chain's first flop may lie 150 um from its pin, so in this mode the scan
+# ports get two cycles for setup and keep their hold check at the first edge.
 set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold  1 -to [get_ports {scan_out[*]}]
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold  1 -from [get_ports {scan_in[*]}]
 
 # -----------------------------------------------------------------------------
 # Scan chains between clocks

@@ -47,6 +47,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, added in the layout where a scan chain passes from one clock tree to another"
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
@@ -85,12 +90,6 @@ to     = ["u_port*.xrst_n", "u_port*.prst_n"]
 reason = "reset pins of the partitions, which synchronize them in both of their clocks and are signed off on their own"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_port*.scan_out"]
-to     = ["scan_out"]
-reason = "scan chain tails of the partitions, timed by their views against pclk, which shift mode holds still"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["g_ingress*.u_ingress.u_fifo.storage*", "g_egress*.u_egress.g_bank*.u_fifo.storage*"]
 reason = "FIFO words, read only while the synchronized write pointer shows them written"
@@ -104,8 +103,9 @@ reason = "the held APB access and its result, read only after the request or ack
 # Port budgets
 # -----------------------------------------------------------------------------
 # The fabric, APB and PHY budgets come from the specification's limits. Scan
-# data is not captured in the functional mode, and in shift mode the tester
-# takes half of the scan clock period on every data pin.
+# data is not captured in the functional mode. In shift mode the tester drives
+# every input half a scan period after the clock and strobes every output at
+# the end of the period.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -115,7 +115,7 @@ output_ns = [0.0, 0.32]
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [2.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
