@@ -41,6 +41,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, added in the layout where a scan chain passes from one clock tree to another"
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
