@@ -249,8 +249,65 @@ Pin                Use
 ``scan_out``       Chain outputs, 16
 =================  =============================================================
 
-The scan flops are swapped in after the floorplan at both levels. The chains
-are not yet stitched in the layout, so the chain lengths are not yet known.
+Every register of both levels is a scan flop (SDFH), swapped in after the
+floorplan. The chains are stitched by location in the layout, after the first
+global placement of each level. The kit's scan flop has only an inverting
+output, so the data is inverted once for each flop of a chain. A chain passes
+from one clock tree to another only through a lockup latch (DLLx1), which is
+transparent while the clock of the flop before it is low, and every chain
+starts and ends on the xclk tree. The lockup latches are the only latches of
+the block.
+
+In shift mode ``test_mode`` and ``scan_en`` are high, and the chip drives
+``scan_clk`` at 250 MHz. The tester drives every input half a scan period
+after the rising edge of ``scan_clk`` and strobes every output at the end of
+the period. After the chain's length in shifts, ``scan_out`` shows the bit
+shifted in, inverted when the length is odd. In functional operation the
+scan outputs follow the last flop of a partition chain and must not be read,
+so they are timed there with two xclk cycles.
+
+The following table gives the chains of one partition in the current layout.
+
+======  ===========  ============  =====  ===============
+Chain   Input        Output        Flops  Lockup latches
+======  ===========  ============  =====  ===============
+0       scan_in[0]   scan_out[0]   1,982  0
+1       scan_in[1]   scan_out[1]   1,982  2
+2       scan_in[2]   scan_out[2]   1,982  2
+3       scan_in[3]   scan_out[3]   1,982  2
+======  ===========  ============  =====  ===============
+
+The top's flops are shared out over its 16 chains, ahead of the partition
+chains, as the following table gives. Each top chain takes a few xclk flops at
+the west end by the scan pins, then its share of the fclk and aclk flops, and
+then xclk flops on the way to its partition.
+
+===========  ============================  ==========  ============  ===========
+Top chain    Partition chains              Top flops   Flops in all  Lockup
+                                                                     latches
+===========  ============================  ==========  ============  ===========
+0            ``u_port0`` 0 and 1           1,656       5,620         4
+1            ``u_port0`` 2 and 3           1,657       5,621         6
+2            ``u_port1`` 0 and 1           1,656       5,620         4
+3            ``u_port1`` 2 and 3           1,657       5,621         6
+4            ``u_port2`` 0 and 1           1,657       5,621         4
+5            ``u_port2`` 2 and 3           1,657       5,621         6
+6            ``u_port3`` 0 and 1           1,657       5,621         4
+7            ``u_port3`` 2 and 3           1,657       5,621         6
+8            ``u_port4`` 0 and 1           1,655       5,619         5
+9            ``u_port4`` 2 and 3           1,657       5,621         6
+10           ``u_port5`` 0 and 1           1,657       5,621         4
+11           ``u_port5`` 2 and 3           1,657       5,621         6
+12           ``u_port6`` 0 and 1           1,656       5,620         4
+13           ``u_port6`` 2 and 3           1,656       5,620         6
+14           ``u_port7`` 0 and 1           1,657       5,621         4
+15           ``u_port7`` 2 and 3           1,657       5,621         6
+===========  ============================  ==========  ============  ===========
+
+``make check-scan`` simulates the shift through every chain of both levels on
+the gate-level netlists and fails on a broken chain or on a length other than
+the one that the stitching reported (``scan_chains.txt`` beside each level's
+layout).
 
 8. Port timing
 ==============
