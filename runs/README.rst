@@ -36,6 +36,8 @@ top-route-1     GDS        -45.6      -7.9         +7.0      552       0      13
 top-place-3     placement  -95.9      -0.68        -8.3      n/a       n/a    132,399 (58%)
 top-place-4     placement  +29.4      0            -8.3      n/a       n/a    132,594 (58%)
 top-route-2     GDS        -57.7      -8.9         +13.6     439       0      135,148 (60%)
+scan-1 port     GDS        +0.14      0            +5.2      1         0      5,161 (63%)
+scan-1 top      GDS        -115.0     -11.6        +2.3      350       0      132,243 (58%)
 ==============  =========  =========  ===========  ========  ========  =====  ==================
 
 2 Cell counts
@@ -81,6 +83,8 @@ All                 321,044      89,930      35,376    400,947
 - ``equiv-1.rst``: the routed netlists of both levels proved equal to the
   RTL, with the stages of synthesis as hints, and the check on a known
   fault.
+- ``scan-1.rst``: the scan chains stitched at both levels, the shift
+  simulation, and the cause of the shift-mode hold misses.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of runs port-route-1 and top-place-2, with the units in
