@@ -113,5 +113,11 @@ any longer. At the top the structure check passes for scan, and the crossings ch
 finds no crossing in the chains. The top's slack check was run on the routed
 layout with the constraints of this commit, whose functional constraints
 differ from those the layout was built with only by the two cycles on the
-scan inputs. The top's constrained and sdc checks ran on the placed layout
-alone (the early check), and the partition's slack was not run again.
+scan inputs. The top's constrained, exceptions and sdc checks passed on the placed
+layout (the early check, 642 s), and were not run on the routed top.
+
+The early check asks for a proof of the exceptions inside one clock. The
+scan ports' two cycles rest on the chip's obligation to use them in shift
+mode alone. The shift-mode bounds on the crossings' D pins rest on scan_en
+holding every flop on its scan input, which the shift simulation shows:
+every one of the 89,930 flops passed the burst on, so every one took SI.
