@@ -2,16 +2,10 @@
 # -----------------------------------------------------------------------------
 # check_scan.py  Shift simulation of every scan chain
 # -----------------------------------------------------------------------------
-"""Prepare and judge a gate-level shift simulation of one level's chains.
+"""Shift simulation of one level's scan chains, prepared and then judged.
 
-  check_scan.py prepare --level fxu_port --port-chains FILE --port-netlist V --out DIR
-  check_scan.py prepare --level fxu --top-chains FILE --top-netlist V ... --out DIR
-  check_scan.py judge --out DIR
-
-prepare writes DIR/scan_tb.sv, DIR/netlists.f and DIR/expected.json; the
-simulator then runs scan_tb.sv with the kit's cell models and writes
-DIR/sim.log, which judge reads. A test case (--case) cuts one chain link in a
-copy of a netlist or changes one expected count.
+A test case (--case) cuts one chain link in a copy of a netlist or changes
+one expected count, and its run must fail.
 """
 
 import argparse
