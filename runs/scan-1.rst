@@ -109,7 +109,8 @@ too high, both fail as they must.
 
 The partition's structure, crossings, constrained and sdc checks pass on the
 routed partition, apart from the two pending rows that nothing fails under
-any longer. At the top the structure check passes for scan, and the crossings check
+any longer. Its slack check passes setup (+0.9 ps) and misses hold by 2.9 ps
+at FF on two endpoints, from ``scan_in[3]`` to the first flop of chain 3. At the top the structure check passes for scan, and the crossings check
 finds no crossing in the chains. The top's slack check was run on the routed
 layout with the constraints of this commit, whose functional constraints
 differ from those the layout was built with only by the two cycles on the
