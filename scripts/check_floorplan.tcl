@@ -578,13 +578,14 @@ proc check_scan {block level} {
     puts "FIGURE scan_flops $scan"
     judge scan_flops [expr {[llength $plain] == 0 && $scan > 0}] "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2]"
 
-    # Walk each chain from its scan input to a scan output
+    # Walk each chain back from its scan output to a scan input. Every net has
+    # one driver, so the walk cannot stray into the functional logic.
     set heads    0
     set complete 0
     set chained  0
     set lengths  {}
     foreach bterm [$block getBTerms] {
-        if {![string match "scan_in*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        if {![string match "scan_out*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
             continue
         }
         lassign [walk_chain [$bterm getNet]] length ending
@@ -594,7 +595,7 @@ proc check_scan {block level} {
         incr heads
         incr chained $length
         lappend lengths $length
-        if {[string match "scan_out*" $ending]} {
+        if {[string match "scan_in*" $ending]} {
             incr complete
         }
     }
@@ -604,39 +605,47 @@ proc check_scan {block level} {
     }
     puts "FIGURE scan_chain_lengths [join $lengths ,]"
     set chains $chain_count($level)
-    judge scan_chains [expr {$heads == $chains && $complete == $chains}] "$heads of $chains scan inputs start a chain, $complete end on a scan output"
+    judge scan_chains [expr {$heads == $chains && $complete == $chains}] "$heads of $chains scan outputs end a chain, $complete reach a scan input"
     judge scan_coverage [expr {$chained == $scan}] "$chained of $scan scan flops lie on a chain"
 }
 
-# Scan flops on a chain from this net, and where the chain ends
+# Scan flops on a chain that ends on this net, and the scan input it starts
+# from. A partition's own chains are counted at its level.
 proc walk_chain {net} {
     set length 0
     set seen {}
     while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
         dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
-            if {[string match "scan_out*" [$bterm getName]]} {
+            if {[string match "scan_in*" [$bterm getName]]} {
                 return [list $length [$bterm getName]]
             }
         }
-        set next "NULL"
+        set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin    [[$iterm getMTerm] getName]
-            if {[regexp {^SDF} $master] && $pin eq "SI"} {
-                incr length
-                set next [output_net $inst]
+                set driver $iterm
                 break
             }
-            if {[regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
-                set next [output_net $inst]
-            }
         }
-        set net $next
+        if {$driver eq ""} {
+            break
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            incr length
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^(DLL|DHL)} $master]} {
+            set net [[$inst findITerm D] getNet]
+        } elseif {[[$inst getMaster] isBlock] \
+                      && [regexp {^scan_out\[([0-9]+)\]$} [[$driver getMTerm] getName] -> index]} {
+            set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+        } else {
+            break
+        }
     }
     return [list $length ""]
 }
