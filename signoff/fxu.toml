@@ -63,7 +63,7 @@ reason = "asynchronous reset pins, each sampled by the two-flop synchronizer of 
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_xrst_tree.leaf_q", "u_frst_sync.stage2_q"]
+from   = ["u_xrst_tree.leaf_q", "u_xrst_sync.stage2_q", "u_frst_sync.stage2_q"]
 to     = ["g_ingress*.u_ingress.u_fifo.u_write_reset_sync.stage1_q", "g_ingress*.u_ingress.u_fifo.u_read_reset_sync.stage1_q", "g_egress*.u_egress.g_bank*.u_fifo.u_write_reset_sync.stage1_q", "g_egress*.u_egress.g_bank*.u_fifo.u_read_reset_sync.stage1_q", "g_egress*.u_egress.u_frst_sync.stage1_q"]
 reason = "each FIFO side clears on the other side's synchronized reset, taken through a two-flop synchronizer"
 
