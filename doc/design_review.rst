@@ -36,8 +36,9 @@ them.
      - Credits are held and spent on the pclk side, so no credit total crosses
        clocks. The only crossing is the receive FIFO's read pointer, which
        steps by one.
-     - ``make model`` (link model), ``test=rxfull``, ``test=reset_crossing``,
-       sign-off crossing check
+     - ``make model`` (link model), ``test=rxfull`` (a batch sent with no
+       credit into the full receive FIFO is discarded and counted),
+       ``test=reset_crossing``, sign-off crossing check
    * - R2
      - The end that sends INIT never grants credits, so after a reset at one
        end the peer's traffic stops for good. A naive fix grants 128 when both
@@ -47,7 +48,8 @@ them.
        and on any INIT while UP. INIT repeats every 1,024 pclk cycles until
        answered.
      - ``make model`` (one end, both ends, lost INIT), ``test=link_init``,
-       ``test=reset_each``
+       ``test=reset_each``, ``test=apb`` (port counters unchanged across
+       ``prst6_n``)
    * - R3
      - INIT passes through the credited receive FIFO. With the FIFO full and
        ``ret_ready`` low it waits behind 64 words or is lost.

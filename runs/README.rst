@@ -38,6 +38,7 @@ top-place-4     placement  +29.4      0            -8.3      n/a       n/a    13
 top-route-2     GDS        -57.7      -8.9         +13.6     439       0      135,148 (60%)
 scan-1 port     GDS        +0.14      0            +5.2      1         0      5,161 (63%)
 scan-1 top      GDS        -115.0     -11.6        +2.3      350       0      132,243 (58%)
+verif-1         RTL        n/a        n/a          n/a       n/a       n/a    n/a (coverage, mutants)
 ==============  =========  =========  ===========  ========  ========  =====  ==================
 
 2 Cell counts
@@ -85,6 +86,8 @@ All                 321,044      89,930      35,376    400,947
   fault.
 - ``scan-1.rst``: the scan chains stitched at both levels, the shift
   simulation, and the cause of the shift-mode hold misses.
+- ``verif-1.rst``: coverage of both levels, the answers to the partition's
+  mutant survivors, and the top's mutant check under version 1.6d.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of runs port-route-1 and top-place-2, with the units in
