@@ -486,9 +486,8 @@ Bank queue                  4 IDs and a    One ID a bank a cycle in, one every t
 Return FIFO (per bank)      8 IDs of       The bank queue stops at 5 held or on their way,
                             {row, bit}     which leaves room for the four IDs in flight
                                            behind the stall, and 5 cover the pointer round
-                                           trip of about 5.1 ns (the read count is
-                                           registered once more in xclk) at one ID per two
-                                           xclk cycles
+                                           trip of about 4.5 ns at one ID per two xclk
+                                           cycles
 ==========================  =============  =================================================
 
 7. Link initialization

@@ -74,9 +74,8 @@ module fxu_ret_egress #(
         for (j = 0; j < 2; j = j + 1) begin : g_bank
             reg  [COUNT_BITS-1:0] write_count;
             wire [COUNT_BITS-1:0] read_count;
-            reg  [COUNT_BITS-1:0] read_count_q;
             wire [COUNT_BITS-1:0] unused_write_count;
-            wire [COUNT_BITS-1:0] occupancy = write_count - read_count_q;
+            wire [COUNT_BITS-1:0] occupancy = write_count - read_count;
             wire [COUNT_BITS:0]   pending   = {1'b0, occupancy}
                                             + {{COUNT_BITS{1'b0}}, in_valid[j]}
                                             + {{COUNT_BITS{1'b0}}, entry_valid[j]};
@@ -88,13 +87,6 @@ module fxu_ret_egress #(
                     write_count <= {COUNT_BITS{1'b0}};
                 else if (write_valid[j] & write_ready[j])
                     write_count <= write_count + 1'b1;
-            end
-
-            // The read count is decoded from Gray a cycle ahead of its use.
-            // The count then lags by one cycle, so the stall can only rise
-            // early and fall late.
-            always @(posedge xclk) begin
-                read_count_q <= read_count;
             end
 
             always @(*) begin
