@@ -58,3 +58,11 @@ as planned, but after routing they spread from 78 ps early to 9 ps late
 differ from the extracted ones by up to 40 ps at a tap. The fclk skew
 varies from 65 to 209 ps between runs, always with the source FIFO storage
 registers latest, behind their one-entry clock gates. Both are open.
+
+The late fclk registers sit behind a one-drive clock gate whose routed
+output net reached its first tree buffer with 181 ps of slew and 128 ps of
+delay, against 48 ps at its neighbours. A run that doubled every such gate
+before the tree (318 gates, ICGx2) brought the xclk tree to 517 to 545 ps at
+the tree stage, but its global route then stopped on congestion (GRT-0232,
+156% demand near the west corner of the south SRAM row), so the change was
+not kept.

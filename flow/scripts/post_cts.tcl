@@ -187,16 +187,17 @@ proc tap_offsets {file} {
 # own clock gate beside it, fed from the ungated tree, because the gated net
 # itself comes too late for an early offset. The tree net is chosen so that
 # the SRAM sees the mean clock arrival of the registers that launch into its
-# inputs, plus its scheduled offset. Each choice is measured and the best of eight is kept,
-# and a tap that still comes early gets delay stages ahead of its gate.
+# inputs, plus its scheduled offset. Each choice is measured and the best of
+# eight is kept, and a tap that still comes early gets delay stages ahead of
+# its gate.
 # Partition clock pins are only collected here.
 if {[info exists ::cts_detached] && [llength $::cts_detached] > 0} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  set block   [ord::get_db_block]
+  set block        [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster $::env(CTS_TAP_DELAY)]
-  set offsets [dict create]
+  set offsets      [dict create]
   if {[info exists ::env(CTS_OFFSETS)] && $::env(CTS_OFFSETS) ne ""} {
     set offsets [tap_offsets $::env(CTS_OFFSETS)]
   }
