@@ -11,6 +11,10 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR   := $(FLOW_HOME)/platforms/asap7
 KIT_LIB   := $(KIT_DIR)/lib/NLDM
 
+# Synthesis and layout run on a fixed number of threads, whatever THREADS
+# the checks are given, so that a rebuild repeats the same netlist and layout.
+FLOW_THREADS := 4
+
 # -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
@@ -41,7 +45,7 @@ define synthesize
 	  TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	  SC_LEF=$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  SYNTH_WIRE_RC=$(KIT_DIR)/setRC.tcl \
-	  NUM_CORES=$(THREADS) \
+	  NUM_CORES=$(FLOW_THREADS) \
 	  $(SYNTH_EXE) tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
 	  || { tail -30 $(dir $(2))synth.log; exit 1; }
 	@grep -h "FLOW-040\|^cells\|^area\|^worst slack\|^total negative" $(dir $(2))synth.log
@@ -62,7 +66,7 @@ define layout
 	  WORK_HOME=$(abspath $(1)) \
 	  OPENROAD_EXE=$(PNR_EXE) \
 	  PNR_TOOL=laypnr \
-	  NUM_CORES=$(THREADS) \
+	  NUM_CORES=$(FLOW_THREADS) \
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  PROJECT_DIR=$(CURDIR) \
 	  $(3)
