@@ -129,5 +129,13 @@ The following failed or stay open:
 - The offsets check at SS: 17 of 32 pins off the table.
 - Shift-mode hold from ``src_id``, as listed before.
 
+The sign-off clocks check did not finish: the run was stopped at its
+90-minute limit, after the constraint audit at func SS alone had taken 58
+minutes in one thread, so the tree's slew and port-register figures are
+unmeasured by the command. The flat timing check reads the partitions
+without their own constraints, and its hold misses (-304 ps at SS) are the
+partitions' pclk to xclk synchronizer inputs, which those constraints
+exempt.
+
 Not run: drc, lvs, the function checks and the whole sign-off run, which
 the integration makes.
