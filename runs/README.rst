@@ -34,7 +34,7 @@ port-route-2  GDS        +1.2      0         +4.5       3         0    5,245 (64
 top-place-2   placement  -70.8     -0.62     -11.4      n/a       n/a  132,172 (58%)
 top-route-1   GDS        -45.6     -7.9      +7.0       552       0    134,322 (59%)
 top-place-3   placement  -95.9     -0.68     -8.3       n/a       n/a  132,399 (58%)
-top-place-4   placement  +29.4     0         -8.3       n/a       n/a  132,594 (58%)
+top-place-4   placement  +31.6     0         -11.0      n/a       n/a  132,535 (58%)
 top-route-2   GDS        -57.7     -8.9      +13.6      439       0    135,148 (60%)
 scan-1 port   GDS        +0.14     0         +5.2       1         0    5,161 (63%)
 scan-1 top    GDS        -115.0    -11.6     +2.3       350       0    132,243 (58%)

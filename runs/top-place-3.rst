@@ -56,7 +56,7 @@ Region of registers over the west area         -70.8           slice_base_q to r
 Gates in the region, west strip of 4.32 um      -53.4           ret_ready to read_gray
 Skid register behind ret_ready                  +1.8            read FIFO head to ret_keep
 Band of 25.92 um, gates in it                   +35.2           src_ready
-Same, with the changes of run top-place-4      +60.0           slice_base_q to ret_id
+Same, with the changes of run top-place-4      +94.8           slice_base_q to ret_id
 =============================================  ==============  ==================================
 
 The strip of 4.32 um let xclk registers of the allocator stand at the pins
