@@ -92,13 +92,14 @@ set_input_delay  {*}$xclk_outside -min   0 [get_ports {scan_in[*]}]
 set_output_delay {*}$xclk_outside -max 320 [get_ports {scan_out[*]}]
 set_output_delay {*}$xclk_outside -min   0 [get_ports {scan_out[*]}]
 
-# A scan output carries the last flop of a partition chain, and a scan input
-# feeds the first flop of a top chain. The chip uses both in shift mode alone.
-# The chains of the east partitions reach the west edge over about 600 um, and
-# a chain's first flop may lie 150 um from its pin, so in this mode the scan
-# ports get two cycles for setup and keep their hold check at the first edge.
-set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold  1 -to [get_ports {scan_out[*]}]
+# A scan input feeds the scan input pin of the first flop of a top chain and
+# nothing else, and here scan_en holds every scan flop on its D input, so no
+# register takes its value in this mode. The floorplan check walks every
+# chain back from its scan output to its scan input, which shows that
+# structure on each layout. The first flop may lie 150 um from the west edge,
+# so the scan inputs get two cycles for setup and keep their hold check at
+# the first edge. The scan outputs stand over their partitions and keep one
+# cycle.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold  1 -from [get_ports {scan_in[*]}]
 
@@ -109,10 +110,11 @@ set_multicycle_path -hold  1 -from [get_ports {scan_in[*]}]
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups] > 0} {
     # A chain passes from one clock tree to another only through a lockup
-    # latch. Its data is used in shift mode alone, where scan_clk drives both
-    # trees and the shift constraints time it, so here it is bounded like a
-    # crossing.
-    set_max_delay 640 -ignore_clock_latency -from $scan_lockups
+    # latch, whose output reaches scan input pins alone. Here scan_en holds
+    # every scan flop on its D input, so the data is used in shift mode only,
+    # where the shift constraints time it. It is bounded here by the scan
+    # clock period, the time that the chain has in shift mode.
+    set_max_delay 4000 -ignore_clock_latency -from $scan_lockups
     set_false_path -hold -from $scan_lockups
 }
 

@@ -286,10 +286,13 @@ proc run_checks {} {
         lappend rules {src_* west} {ret_* west} {apb_* west}
         foreach port {0 1 2 3} {
             lappend rules [list phy${port}_* north] [list pclk$port north]
+            lappend rules [list "scan_out\\\[[expr {2 * $port}]\\\]" north] [list "scan_out\\\[[expr {2 * $port + 1}]\\\]" north]
         }
         foreach port {4 5 6 7} {
             lappend rules [list phy${port}_* south] [list pclk$port south]
+            lappend rules [list "scan_out\\\[[expr {2 * $port}]\\\]" south] [list "scan_out\\\[[expr {2 * $port + 1}]\\\]" south]
         }
+        lappend rules {scan_in* west}
         lappend rules {xclk north} {scan_clk north}
     }
     set wrong {}
