@@ -133,7 +133,7 @@ average was about 9. The sign-off bench check of the top (``--only
 design,bench``, 857 s with its build) passed 26 of 26 items, and its twelve
 runs took 27.1 s together, under the 40 s bar. ``test=workload`` still prints
 ``binned_per_cycle`` and ``visited_per_cycle`` of 8.000. All twelve also pass
-in the four-state simulator (``make sim-poppy-all``, a new target), in 14.7 s
+in the four-state simulator (the all-run four-state target of tools/sim.mk), in 14.7 s
 together. In ``test=rxfull`` the peer of lane 3 needed no retry to reach zero
 credits, and its batch of 3 words with no credit raised RX_DISCARDS by 3.
 

@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
 # check_clock_offsets.tcl  Scheduled offsets against the built tree
 # -----------------------------------------------------------------------------
-# Run from the project's root with the settings of load_timing.tcl and
-# CLOCK_OFFSETS (the table, pin,offset_ps,reason), for example:
+# Run from the project's root by the layout tool (tools/checks.mk,
+# check-offsets) with the settings of load_timing.tcl and CLOCK_OFFSETS (the
+# table, pin,offset_ps,reason), for example:
 #   TIMING_TOP=fxu TIMING_CORNER=slow TIMING_SDC=constraints/fxu.func.sdc
 #   TIMING_NETLISTS="TOP.v PORT.v" TIMING_SPEF="TOP.spef u_port0=PORT.spef ..."
 #   CLOCK_OFFSETS=flow/fxu/offsets.csv
-#   laypnr -no_splash -exit scripts/check_clock_offsets.tcl
 
 source [file join [file dirname [info script]] load_timing.tcl]
 
