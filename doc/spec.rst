@@ -860,7 +860,7 @@ Utilization is the placed standard cells, taps and macros over the core, with
 each partition counted by its outline at the top. The starting targets are 62%
 in the partition and 60% at the top. The following table derives both outlines
 from the partition's first synthesis at a batch size of 8 and gives the areas
-as placed, with the run that each figure comes from.
+as placed and routed in run top-route-3, the pass that closed the RTL.
 
 ==========================================  ==========  ==============
 Item                                        Area (um2)  From
@@ -868,20 +868,21 @@ Item                                        Area (um2)  From
 Partition cells at first synthesis          4,344       port-synth-1
 Scan flops, 7,806 at 0.073 more each        570         estimate
 Taps and repair buffers, about 5%           250         estimate
-Partition placed                            5,146       port-place-2
+Partition placed                            5,161       top-route-3
+Partition routed                            5,279       top-route-3
 Partition core, 140.94 x 58.05 um           8,182       63% placed
 Partition outline, 142.02 x 59.13 um        8,398
-Top cells and taps                          22,200      top-route-1
+Top cells and taps placed                   20,441      top-route-3
 32 SRAMs of 16.72 x 84 um                   44,940
 8 partitions by outline                     67,180
-Top placed and routed                       134,322     top-route-1
-Top core, 712.692 x 318.33 um               226,870     59% routed
+Top placed                                  132,561     58% placed
+Top routed                                  135,657     60% routed
+Top core, 712.692 x 318.33 um               226,870
 ==========================================  ==========  ==============
 
 The partition keeps the 142-um spine edge of the first estimate, which holds its
 158 spine pins and lines four partitions up with their SRAM groups, and takes
-its height from the area, 215 rows. Run port-place-2 placed it at 63% with
-31,850 instances.
+its height from the area, 215 rows.
 
 The top's height is the two partition rows of 59.13 um, the 200-um spine and
 the core margins, 322.65 um in all. Its width is a 110-um area at the west end
@@ -889,10 +890,19 @@ for the stream FIFOs and the registers, four partitions at a pitch of
 152.064 um, and the margins, 717.012 um in all, a rectangle of 2.22:1. The die
 was sized in run top-place-1 for the first synthesis of the top, whose own
 cells took 19,316 um2 against the 6,500 um2 of the estimate, and placed at
-61%. The area pass on the top then cut its cells by about a third. In the
-same die the top placed at 58% (run top-place-2) and routed at 59% (run
-top-route-1), within two points of the target, so the outline was kept. It is
-frozen at RTL freeze.
+61%. The area pass on the top then cut its cells by about a third, and in the
+same die the top placed at 58% in every later run.
+
+The outline is frozen with the RTL. The following table gives it as measured
+on the layouts of run top-route-3 (die and core corners in um, from the
+floorplan settings of each level).
+
+=========  =================================  =================================  ===========  ===========
+Level      Die                                Core                               Placed       Routed
+=========  =================================  =================================  ===========  ===========
+fxu_port   0 0 142.02 59.13                   0.54 0.54 141.48 58.59             63%          65%
+fxu        0 0 717.012 322.65                 2.16 2.16 714.852 320.49           58%          60%
+=========  =================================  =================================  ===========  ===========
 
 13.2 Placement
 --------------
