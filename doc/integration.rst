@@ -97,11 +97,10 @@ the placed top.
 =====================================  ===========================  ========
 Pins                                   Edge                         Layer
 =====================================  ===========================  ========
-``src_``, ``ret_``, ``apb_``,          West, 1,064 pins             M4, M6
+``src_``, ``ret_``, ``apb_``,          West, 1,048 pins             M4, M6
 ``fclk``, ``aclk``, ``frst_n``,
 ``arst_n``, ``test_mode``,
-``scan_en``, ``scan_in``,
-``scan_out``
+``scan_en``, ``scan_in``
 ``xclk``, ``scan_clk``, ``xrst_n``     North, in the channel        M5
                                        between ``u_port1`` and
                                        ``u_port2``, 2 um apart
@@ -109,6 +108,10 @@ Pins                                   Edge                         Layer
 N = 0 to 3
 ``phyN_``, ``pclkN``, ``prstN_n``,     South, over ``u_portN``      M3
 N = 4 to 7
+``scan_out[2N]``, ``scan_out[2N+1]``   Over ``u_portN``, north for  M5
+                                       N = 0 to 3 and south for
+                                       N = 4 to 7, 2 and 3 um east
+                                       of its west corner
 ``VDD``, ``VSS``                       M9 straps over the die       M9
 =====================================  ===========================  ========
 
@@ -263,8 +266,10 @@ In shift mode ``test_mode`` and ``scan_en`` are high, and the chip drives
 after the rising edge of ``scan_clk`` and strobes every output at the end of
 the period. After the chain's length in shifts, ``scan_out`` shows the bit
 shifted in, inverted when the length is odd. In functional operation the
-scan outputs follow the last flop of a partition chain and must not be read,
-so they are timed there with two xclk cycles.
+scan outputs follow the last flop of a partition chain. They stand on the die
+edge over their partition, so they are timed there in one xclk cycle. The
+scan inputs reach scan input pins alone, which ``scan_en`` deselects in
+functional operation, so they are timed there with two xclk cycles.
 
 The following table gives the chains of one partition in the current layout.
 
@@ -286,22 +291,22 @@ then xclk flops on the way to its partition.
 Top chain    Partition chains              Top flops   Flops in all  Lockup
                                                                      latches
 ===========  ============================  ==========  ============  ===========
-0            ``u_port0`` 0 and 1           1,656       5,620         4
-1            ``u_port0`` 2 and 3           1,657       5,621         6
-2            ``u_port1`` 0 and 1           1,656       5,620         4
-3            ``u_port1`` 2 and 3           1,657       5,621         6
-4            ``u_port2`` 0 and 1           1,657       5,621         4
-5            ``u_port2`` 2 and 3           1,657       5,621         6
-6            ``u_port3`` 0 and 1           1,657       5,621         4
-7            ``u_port3`` 2 and 3           1,657       5,621         6
-8            ``u_port4`` 0 and 1           1,655       5,619         5
-9            ``u_port4`` 2 and 3           1,657       5,621         6
-10           ``u_port5`` 0 and 1           1,657       5,621         4
-11           ``u_port5`` 2 and 3           1,657       5,621         6
-12           ``u_port6`` 0 and 1           1,656       5,620         4
-13           ``u_port6`` 2 and 3           1,656       5,620         6
-14           ``u_port7`` 0 and 1           1,657       5,621         4
-15           ``u_port7`` 2 and 3           1,657       5,621         6
+0            ``u_port0`` 0 and 1           1,679       5,643         4
+1            ``u_port0`` 2 and 3           1,680       5,644         6
+2            ``u_port1`` 0 and 1           1,679       5,643         4
+3            ``u_port1`` 2 and 3           1,680       5,644         6
+4            ``u_port2`` 0 and 1           1,680       5,644         4
+5            ``u_port2`` 2 and 3           1,680       5,644         6
+6            ``u_port3`` 0 and 1           1,680       5,644         4
+7            ``u_port3`` 2 and 3           1,680       5,644         6
+8            ``u_port4`` 0 and 1           1,678       5,642         5
+9            ``u_port4`` 2 and 3           1,680       5,644         6
+10           ``u_port5`` 0 and 1           1,680       5,644         4
+11           ``u_port5`` 2 and 3           1,680       5,644         6
+12           ``u_port6`` 0 and 1           1,680       5,644         4
+13           ``u_port6`` 2 and 3           1,679       5,643         6
+14           ``u_port7`` 0 and 1           1,680       5,644         4
+15           ``u_port7`` 2 and 3           1,680       5,644         6
 ===========  ============================  ==========  ============  ===========
 
 ``make check-scan`` simulates the shift through every chain of both levels on
@@ -323,7 +328,7 @@ Ports                  Clock       Input        Output        Reference
 ``src_``, ``ret_``     fclk        375 ps       375 ps        Mean clock arrival
 ``apb_``               aclk        5 ns         5 ns          Mean clock arrival
 ``scan_in``,           xclk        320 ps       320 ps        Mean clock arrival
-``scan_out`` (func)
+``scan_out`` (func)                                          (inputs two cycles)
 Every data pin         scan_clk    2,000 ps     2,000 ps      Mean clock arrival
 (shift)
 =====================  ==========  ===========  ============  ========================
