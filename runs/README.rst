@@ -39,24 +39,27 @@ top-route-2   GDS        -57.7     -8.9      +13.6      439       0    135,148 (
 scan-1 port   GDS        +0.14     0         +5.2       1         0    5,161 (63%)
 scan-1 top    GDS        -115.0    -11.6     +2.3       350       0    132,243 (58%)
 verif-1       RTL        n/a       n/a       n/a        n/a       n/a  n/a (coverage, mutants)
+top-route-3   placement  +18.9     0         n/a        n/a       n/a  132,561 (58%)
+top-route-3   GDS        -56.0     -13.9     +6.6       64        0    135,657 (60%)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
 =============
 
-The following table gives the instances of each level as synthesized and as
-placed, taps and repair buffers included, for runs port-route-1 and
-top-place-2. The top's first synthesis (run top-place-1) had 129,468 cells of
-its own.
+The following table gives the instances of each level as synthesized, as
+placed and as routed (fill and decaps aside), taps and repair buffers
+included, for run top-route-3. The top's first synthesis (run top-place-1)
+had 129,468 cells of its own, and the area pass took it to 85,980 (run
+top-place-2). Routing adds the clock trees and the hold buffers.
 
-==================  ===========  ==========  ========  ===========
-Level               Synthesized  Registers   Taps      Placed
-==================  ===========  ==========  ========  ===========
-fxu_port (BATCH 8)  29,383       7,928       972       31,715
-fxu (own cells)     85,980       26,506      27,600    147,227
-Eight partitions    235,064      63,424      7,776     253,720
-All                 321,044      89,930      35,376    400,947
-==================  ===========  ==========  ========  ===========
+==================  ===========  ==========  ========  ===========  ===========
+Level               Synthesized  Registers   Taps      Placed       Routed
+==================  ===========  ==========  ========  ===========  ===========
+fxu_port (BATCH 8)  29,383       7,928       972       31,841       32,726
+fxu (own cells)     87,443       26,875      27,600    150,167      182,376
+Eight partitions    235,064      63,424      7,776     254,728      261,808
+All                 322,507      90,299      35,376    404,895      444,184
+==================  ===========  ==========  ========  ===========  ===========
 
 3 Records
 =========
@@ -77,6 +80,8 @@ All                 321,044      89,930      35,376    400,947
 - ``top-cts-1.rst``: the top's clock tree around its SRAMs and partitions.
 - ``top-route-2.rst``: the top routed with its own clock tree and power
   grid, its scheduled offsets, and its sign-off slack and drop.
+- ``top-route-3.rst``: both levels with the scan chains, the clock tree and
+  the RTL fixes together, and the scan outputs moved over their partitions.
 - ``signoff-port-1.rst``: the first sign-off run of the partition, and its
   mutant check.
 - ``ci-1.rst``: the first full CI run on a clean checkout, and the top's
