@@ -52,6 +52,7 @@ equiv-top: EQUIV_CLOCKS   = xclk pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7
 equiv-top: EQUIV_RESETS   = xrst_n frst_n arst_n prst0_n prst1_n prst2_n prst3_n prst4_n prst5_n prst6_n prst7_n
 equiv-top: EQUIV_NETLIST  = $(EQUIV_TOP_NETLIST)
 equiv-top: EQUIV_STAGES   = $(TOP_WORK)/synth/stages
+equiv-top: EQUIV_BOX_SCAN = 8
 
 # -----------------------------------------------------------------------------
 # Netlist from a layout database
@@ -110,6 +111,17 @@ equiv-port equiv-top:
 	  $(EQUIV_WORK)/flow.v > $(EQUIV_WORK)/inputs/netlist.v
 	@grep -q '^ *wire \(\[[0-9:]*\] \)\{0,1\}scan_out;' $(EQUIV_WORK)/inputs/netlist.v \
 	  || { echo "$@: scan_out was not taken off the netlist"; exit 1; }
+
+# Partition scan inputs from the ports, as in the RTL
+# The top's chains run through top flops ahead of each partition, so scan
+# inputs 0 and 2 of u_portN take the last top flop of a chain in the netlist
+# and scan_in[2N] and scan_in[2N+1] in the RTL. With scan_en held at 0 no
+# register takes them, and the partition's own proof holds with scan_en at 0,
+# so the copy takes them from the ports as the RTL does.
+	@if [ -n "$(EQUIV_BOX_SCAN)" ]; then \
+	  perl -0pi -e '$$n += s/(fxu_port u_port(\d+) \(.*?\.scan_in\(\{)([^,]+),\s*([^,]+),\s*([^,]+),\s*([^}]+)\}\)/$$1.$$3.", scan_in[".(2*$$2+1)."], ".$$5.", scan_in[".(2*$$2)."]})"/gse; END { print "$@: partition scan inputs taken from the ports: $$n\n"; exit($$n != $(EQUIV_BOX_SCAN)) }' \
+	    $(EQUIV_WORK)/inputs/netlist.v || { echo "$@: not $(EQUIV_BOX_SCAN) partitions with scan inputs"; exit 1; }; \
+	fi
 
 # Reference
 	$(SYNTH_EXE) ref --top $(EQUIV_LEVEL) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
