@@ -8,42 +8,53 @@ SRAM banks, and returns the IDs whose visited bit was clear. The top `fxu`
 holds the shared logic and 32 SRAMs and places eight copies of the hardened
 port partition `fxu_port`.
 
-![Top level after placement (run top-place-2)](runs/fxu_place.png)
+![Top level after placement (run top-route-3)](runs/fxu_place.png)
 
-**Status: not signed off.** Both levels reach GDS at full size. The open
-items stand in `signoff/pending` with their figures and are summarized
-below.
+**Status: not signed off.** Both levels reach GDS at full size with their
+scan chains stitched, their own clock trees and a power grid that meets its
+drop limit. The partition meets timing in every mode and corner but for two
+scan-input hold misses of 2.9 ps; the top misses setup at SS. Every open
+item stands in `signoff/pending` with its figure and is summarized below.
+
+**RTL freeze.** The RTL of commit a712b2a is frozen. Every later change to
+the design is an ECO. The measured outline of both levels, which joins the
+targets at this freeze, is given in the specification, section 13.1.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/README.rst](runs/README.rst). Timing rests on the typical-only SRAM
-model and is an estimate where SRAM paths bind.
+[runs/README.rst](runs/README.rst). Timing at the top rests on the
+partition's timing views and on the typical-only SRAM model, and is an
+estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Setup WNS at SS, 640 ps, 5% OCV | >= 0 | +3.4 ps; sign-off slack 30 of 30 (signoff-port-1) | -54.9 ps, output budget -41.5 ps (sign-off slack check, ci-1) |
-| Hold in shift mode | >= 0 | met (signoff-port-1) | -358 ps at SS, -142 ps at FF from src_id (ci-1, open) |
-| Hold WNS at FF | >= 0 | +9.4 ps (port-route-1) | +7.0 ps estimated (top-route-1) |
-| Clock skew per domain | 60 ps / 120 ps | xclk 9.3, pclk 6.9 ps (port-route-1) | stock tree, 229 ps (top-route-1, open) |
-| Insertion delay | 380 ps / 650 ps | xclk 217.7, pclk 240.5 ps (port-route-1) | 389 to 618 ps (top-route-1) |
-| Scheduled offsets | 90 ps each | none applied | none applied (open) |
-| Hold-buffer area | 7% | 0.54% (port-route-1) | 0.01% at placement (top-place-2) |
-| SLVT cells | 28% | 0% (port-route-1) | 0% (top-place-2) |
-| Starting utilization | 62% / 60% | 62.9% (port-place-2) | 59.4% (top-place-2) |
+| Setup WNS at SS, 640 ps, 5% OCV (func) | >= 0 | +0.9 ps (top-route-3, sign-off slack check) | -47.3 ps, 410 endpoints, TNS -3.50 ns (top-route-3, sign-off slack check) |
+| Output budget at SS (PHY pins) | >= 0 | +46.0 ps (top-route-3) | -44.1 ps, 261 endpoints (top-route-3) |
+| Hold WNS at FF (func) | >= 0 | -2.9 ps on 2 scan-input endpoints (top-route-3, open) | +6.6 ps (top-route-3) |
+| Hold WNS in shift mode | >= 0 | -2.4 ps at FF on the same 2 endpoints (top-route-3, open) | +6.6 ps at FF, +16.8 ps at SS (top-route-3) |
+| Placed WNS at SS (flow report) | -32 ps | +37.0 ps (top-route-3) | +18.9 ps, TNS 0 (top-route-3) |
+| Clock skew per domain | 60 ps / 120 ps | xclk about 10 ps, pclk 10.5 ps (top-route-2) | xclk 93.0 ps, fclk 143.4 ps, aclk 15.3 ps (top-route-2) |
+| Insertion delay | 380 ps / 650 ps | xclk 209 ps from its view (top-cts-1) | xclk 500.5 to 623.5 ps (top-route-2) |
+| Scheduled SRAM offsets | 90 ps each | none planned | -77.9 to +8.9 ps against -30 ps planned, 15 of 32 within 10 ps (top-route-2) |
+| Hold-buffer area | 7% | 0.54% (port-route-1) | 4.95% (top-route-2) |
+| SLVT cells | 28% | 0% | 0% |
+| Starting utilization | 62% / 60% | 63% (top-route-3) | 58% (top-route-3) |
 | Channels between macros | 12 um | n/a | 10 to 12 um, two 120 um gaps (open) |
-| Static IR drop | 1% / 2% | 0.69% VDD, 0.74% VSS (port-route-1) | 4.97% VDD, 4.18% VSS (top-route-1, open) |
-| Router DRC markers | 0 | 0 (port-route-1) | 0 (top-route-1) |
+| Static IR drop | 1% / 2% | 0.79% VDD, 0.78% VSS (top-route-3, flow) | 1.01% VDD, 1.53% VSS by sign-off (top-route-2); 1.98% VDD by the flow (top-route-3) |
+| Router DRC markers | 0 | 0 (top-route-3) | 0 (top-route-3) |
 | IDs binned per cycle | 8 | | 8.000 (bench, test=workload) |
 | Visited bits set per cycle | 8 | | 8.000 (bench, test=workload) |
-| Placed instances | about 33,000 / 38,000 | 31,715 (port-route-1) | 147,227 with 27,600 taps (top-place-2) |
-| Bench runs | all pass | 12 of 12 (signoff-port-1) | 12 of 12 (ci-1) |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 5 survivors (signoff-port-1) | not measured: the command's mutated netlist does not build (tool, open) |
-| Equivalence with the RTL | proved | sign-off equiv 5 of 5 (signoff-port-1); equivalence checker undecided after 1,369 s | equivalence checker undecided after 1,305 s (open) |
+| Placed instances | about 33,000 / 300,000 in all | 31,841 (top-route-3) | 150,167 with 27,600 taps; 404,895 in all (top-route-3) |
+| Bench runs | all pass, 40 s | 12 of 12 (signoff-2) | 12 of 12 (ci-2); 27.1 s together (verif-1) |
+| Line and branch coverage | 90% | 100% / 99.65% (signoff-2) | 100% / 99.83% (ci-2) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (signoff-2) | not measured: the command's mutated netlist does not build (tool, open) |
+| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (scan-1) | 16 of 16, 5,642 to 5,644 flops (scan-1) |
+| Equivalence with the RTL | proved | proved in 6 s (ci-2) | no answer in 600 s on the stitched netlist (ci-2, open); proved in 24 s before stitching (equiv-1) |
 
-The batch size is 8, the lowest the architects accept, which comes nearest
+The batch size is 8, the lowest that the architecture allows, which comes nearest
 33,000 placed instances per partition. The top's own logic is larger than
-planned, so the whole design holds about 400,000 placed instances against
+planned, so the whole design holds about 405,000 placed instances against
 the planned 300,000 (runs/README.rst, section 2).
 
 ## Closed and open
@@ -54,27 +65,40 @@ Closed in this state:
   integration notes (`doc/`).
 - Reference model and Murphi models of the link protocol and of the visited
   bank pipeline (`model/`, `make model`).
-- RTL of both levels at full size (`rtl/`), the top-level testbench with
-  twelve runs, all passing (`tb/`).
+- RTL of both levels at full size (`rtl/`), frozen at commit a712b2a, and the
+  top-level testbench with twelve runs, all passing, with line and branch
+  coverage over 99% at both levels (`tb/`).
 - Constraints for the func and shift modes of both levels (`constraints/`).
-- Flow to GDS at both levels from committed files (`make`).
+- Flow to GDS at both levels from committed files (`make`), with scan chains
+  stitched by location, the top's clock tree built around its SRAMs and
+  partitions with scheduled SRAM offsets, and the top's power grid.
+- Equivalence of the partition's routed netlist with the RTL, and a known
+  fault that the check must find.
+- The top's placed timing at SS: +18.9 ps, TNS 0.
 
 Open, with the figures in `signoff/pending`:
 
-- Top clock tree as designed in the specification (partition latency,
-  scheduled SRAM offsets, the 120 ps skew limit).
-- Top static IR drop (4.97% against 2%).
-- Top setup slack (-54.9 ps after routing, -70.8 ps at placement against the
-  -32 ps aimed at) and shift-mode hold from the source ports.
+- Top setup at SS after routing, and the PHY output budget, whose cause is
+  the partition's own pclk-to-output arc and the wire to a port buffer that
+  sits beyond the partition.
+- Two hold misses in the partition, 2.9 ps at FF in the functional mode and
+  2.4 ps in shift mode, from `scan_in[3]` to the first flop of its chain.
+  Hold at the top is met at every corner in both modes.
+- The top's fclk skew (143.4 ps against 120 ps) and the scheduled SRAM
+  offsets, which move by up to 40 ps between the clock tree stage and
+  routing.
+- Two 120 um gaps between SRAM groups that hold the visited arbiter.
 - The top's mutant check: the mutated netlist that the sign-off command
   writes for the top does not build in Verilator. This is a fault of the
   command, listed as a 'tool:' row; the partition's own mutant check, which
-  draws from the same port RTL, stands in for it.
-- The equivalence checker gives no answer within its time budget at either level; the
-  sign-off command's own equivalence check passes on the partition.
-- Two 120 um gaps between SRAM groups that hold the visited arbiter.
-- Scan chain stitching and the shift-mode simulation through every chain.
-- The full sign-off run of the top.
+  draws from the same port RTL, stands in for it. Partition mutants 31 and
+  94 survive (run signoff-2) and are listed as misses in run verif-1.
+- The equivalence check of the stitched top, which gives no answer within
+  600 s (the unstitched top was proved in 24 s).
+- The partition's full sign-off run is open on slack alone (run signoff-2).
+  The top's full run outgrew the machine's memory beside the other runs, so
+  its checks were run in groups; its DRC, LVS, rtl, clocks and gate-level
+  simulation checks were not run in this pass (run signoff-2).
 
 ## Building and testing
 
@@ -82,11 +106,12 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at
-both levels, the flow at full size through routing at both levels with the
-router's and the timer's results held to `signoff/pending`, the early
-sign-off checks on each placed layout, the floorplan and scan check, and the
-equivalence of the last netlists with the RTL. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the flow at full size through routing at both levels
+with the router's and the timer's results held to `signoff/pending`, the
+early sign-off checks on each placed layout, the floorplan and scan check,
+and the equivalence of the last netlists with the RTL, with a known fault
+that it must find. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -94,8 +119,11 @@ equivalence of the last netlists with the RTL. Other targets:
 | `make` | Both levels to GDS, and the pictures |
 | `make final-port`, `make final-top` | One level to GDS |
 | `make abstract-port` | The partition's LEF and Liberty views for the top |
-| `make checks` | Four-state simulation, cell shares, clock tree and flat timing checks |
-| `make signoff` | The sign-off command in full at both levels |
+| `make checks` | Four-state simulation, cell shares, clock tree, scheduled offsets, flat timing and the scan shift simulation |
+| `make signoff` | The sign-off command in full at both levels, then the checks |
+
+Synthesis and layout run on four threads whatever `THREADS` is, so that a
+rebuild gives the same netlists and layouts.
 
 ## Tools
 
@@ -103,7 +131,13 @@ The project needs the sign-off command `signoff`, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools named
 in [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and its
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Debian's
-`rumur` for the protocol models.
+`rumur` for the protocol models. Where the sign-off command cannot judge an
+item, a 'tool:' row in `signoff/pending` says so and the smallest own check
+stands in: for the top's mutants, whose mutated netlist does not build, the
+partition's own mutant check; for the top's equivalence at the partitions'
+scan inputs, which the stitched chains drive by design and which the
+command's list of inserted ports cannot name, the floorplan check's walk of
+every chain and the partition's own proof with scan_en at 0.
 
 ## Layout of the repository
 
@@ -113,9 +147,9 @@ ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Debian's
 | `rtl/` | Verilog of both levels, one module per file |
 | `tb/` | Testbench, link peer model, SRAM model |
 | `model/` | Reference model and Murphi models |
-| `tests/cases/` | Vectors written by the model, bad inputs for the checks |
+| `tests/` | Vectors written by the model, bad inputs for the checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Floorplan, pins, macros, power grid, clock and routing scripts |
+| `flow/` | Floorplan, pins, macros, power grid, scan, clock and routing scripts |
 | `scripts/` | Project checks for targets the sign-off command does not measure |
 | `signoff/` | Sign-off configurations, locked limits, open items |
 | `tools/` | Everything that names a particular tool |
