@@ -249,8 +249,9 @@ them.
      - The partition's tree is kept near 225 ps (port-route-1), which leaves
        about 425 ps to the top. The top's tree must be built to its budget,
        with the partitions' insertion taken into account.
-     - port-route-1, ``scripts/check_clock_tree.tcl`` at both levels. The top
-       is not yet run (top-route-1 used the stock tree).
+     - port-route-1 and top-route-2, ``scripts/check_clock_tree.tcl`` at both
+       levels: the top's xclk insertion is 500.5 to 623.5 ps from the root,
+       partitions included, within the 650 ps.
    * - R27
      - With every delta of 3 bytes, a batch of 8 takes 8 words, 0.89 words a
        cycle at the evenly spread load, so the 64-word credit pool covers a

@@ -93,7 +93,10 @@ All                 322,507      90,299      35,376    404,895      444,184
   simulation, and the cause of the shift-mode hold misses.
 - ``verif-1.rst``: coverage of both levels, the answers to the partition's
   mutant survivors, and the top's mutant check under version 1.6d.
+- ``ci-2.rst``: CI on a clean checkout after the full pass, whose layouts
+  equal those of run top-route-3.
+- ``signoff-2.rst``: the partition's whole sign-off run and the top's checks
+  in groups, on the layouts of run top-route-3.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
-partition and top of runs port-route-1 and top-place-2, with the units in
-colour. ``make pictures`` draws them again.
+partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
