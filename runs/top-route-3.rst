@@ -53,7 +53,15 @@ and 32,726 routed, placed WNS +37.0 ps, routed WNS 0, drop 0.79% VDD and
 
 The floorplan check passed on the third pass (17 items, the SRAM channel
 gaps open as listed), with every one of the 26,875 top scan flops on one of
-16 chains of 1,678 to 1,680 top flops.
+16 chains of 1,678 to 1,680 top flops. The shift simulation
+(``make -f tools/checks.mk check-scan-port check-scan-top``) passed on the
+routed netlists of both levels:
+
+::
+
+  PASS scan shift fxu_port: 4 chains, 7928 flops
+  PASS scan shift fxu: 16 chains, 90299 flops
+  FIGURE scan_longest_fxu 5644
 
 The routed top still misses setup at SS. Its worst classes after routing are
 the far return stages into the egress stall, the PHY output budget, and the

@@ -41,7 +41,7 @@ estimate where SRAM paths bind.
 | SLVT cells | 28% | 0% | 0% |
 | Starting utilization | 62% / 60% | 63% (top-route-3) | 58% (top-route-3) |
 | Channels between macros | 12 um | n/a | 10 to 12 um, two 120 um gaps (open) |
-| Static IR drop | 1% / 2% | 0.79% VDD, 0.78% VSS (top-route-3, flow) | 1.01% VDD, 1.53% VSS by sign-off (top-route-2); 1.98% VDD by the flow (top-route-3) |
+| Static IR drop | 1% / 2% | sign-off ir passes (signoff-2); 0.79% VDD, 0.78% VSS by the flow (top-route-3) | 1.86% VDD, 1.74% VSS by sign-off (signoff-2) |
 | Router DRC markers | 0 | 0 (top-route-3) | 0 (top-route-3) |
 | IDs binned per cycle | 8 | | 8.000 (bench, test=workload) |
 | Visited bits set per cycle | 8 | | 8.000 (bench, test=workload) |
@@ -49,7 +49,7 @@ estimate where SRAM paths bind.
 | Bench runs | all pass, 40 s | 12 of 12 (signoff-2) | 12 of 12 (ci-2); 27.1 s together (verif-1) |
 | Line and branch coverage | 90% | 100% / 99.65% (signoff-2) | 100% / 99.83% (ci-2) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (signoff-2) | not measured: the command's mutated netlist does not build (tool, open) |
-| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (scan-1) | 16 of 16, 5,642 to 5,644 flops (scan-1) |
+| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (top-route-3) | 16 of 16, 5,642 to 5,644 flops, 90,299 in all (top-route-3) |
 | Equivalence with the RTL | proved | proved in 6 s (ci-2) | no answer in 600 s on the stitched netlist (ci-2, open); proved in 24 s before stitching (equiv-1) |
 
 The batch size is 8, the lowest that the architecture allows, which comes nearest
