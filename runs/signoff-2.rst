@@ -121,5 +121,8 @@ clocks         not run     took over 90 minutes on run top-route-2
 gatesim        not run     not reached in the time of this pass
 =============  ==========  ===================================================
 
-The top is not signed off. Its timing at SS and its open rows are the
+The group of electrical, ir, power, parasitics, corners, equiv and
+exceptions ran for 72 minutes with two threads; its exceptions audit on the
+routed top had not ended then and was stopped, so that group recorded no
+figures. The top is not signed off. Its timing at SS and its open rows are the
 misses that CI holds it to.
