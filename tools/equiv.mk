@@ -23,7 +23,7 @@ EQUIV_TOP_NETLIST  ?=
 # Set for a netlist with a known fault, where only a difference passes
 EQUIV_EXPECT_DIFFERENCE ?=
 
-.PHONY: equiv equiv-port equiv-top equiv-fault
+.PHONY: equiv equiv-port equiv-top equiv-fault equiv-fault-port equiv-fault-top equiv-cases
 
 equiv: equiv-port equiv-top
 
@@ -53,6 +53,9 @@ equiv-top: EQUIV_RESETS   = xrst_n frst_n arst_n prst0_n prst1_n prst2_n prst3_n
 equiv-top: EQUIV_NETLIST  = $(EQUIV_TOP_NETLIST)
 equiv-top: EQUIV_STAGES   = $(TOP_WORK)/synth/stages
 equiv-top: EQUIV_BOX_SCAN = 8
+
+# One clock gate copy for each SRAM
+equiv-top: EQUIV_GATE_COPIES = 32
 
 # -----------------------------------------------------------------------------
 # Netlist from a layout database
@@ -123,6 +126,21 @@ equiv-port equiv-top:
 	    $(EQUIV_WORK)/inputs/netlist.v || { echo "$@: not $(EQUIV_BOX_SCAN) partitions with scan inputs"; exit 1; }; \
 	fi
 
+# SRAM clock gate copies merged into their originals
+# The clock tree hooks clock each SRAM from a copy of its bin or bank clock
+# gate, with the same enable, test enable and ungated clock, and the checker
+# finds no partner for such a copy (no answer within 600 s). A copy gives the
+# same clock as its original in every mode, so the job's netlist copy clocks
+# each SRAM from the original again. The second script fails unless exactly
+# the copies went and only their loads moved.
+	@if [ -n "$(EQUIV_GATE_COPIES)" ]; then \
+	  mv $(EQUIV_WORK)/inputs/netlist.v $(EQUIV_WORK)/stitched.v; \
+	  python3 tools/equiv_gate_copies.py $(EQUIV_WORK)/stitched.v $(EQUIV_WORK)/inputs/netlist.v \
+	    --prefix clock_tap_ --report $(EQUIV_WORK)/gate_copies.txt || exit 1; \
+	  python3 scripts/check_gate_merge.py $(EQUIV_WORK)/stitched.v $(EQUIV_WORK)/inputs/netlist.v \
+	    --prefix clock_tap_ --count $(EQUIV_GATE_COPIES) || exit 1; \
+	fi
+
 # Reference
 	$(SYNTH_EXE) ref --top $(EQUIV_LEVEL) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --blackbox ,$(EQUIV_BOXES)) --remove-port scan_out \
@@ -179,13 +197,18 @@ equiv-port equiv-top:
 	  else echo "$@: FAIL, exit $$status in $$seconds s (2 is no answer)"; exit 1; fi
 
 # -----------------------------------------------------------------------------
-# Check on a known fault
+# Checks on known faults
 # -----------------------------------------------------------------------------
-# The first XOR gate of the routed partition becomes an XNOR, and the check
+# The first XOR gate of each routed level becomes an XNOR, and the check
 # must then end in a difference. An undecided result fails here as well.
 EQUIV_FAULT := $(EQUIV_ROOT)/fault
 
-equiv-fault:
+# The top's difference took 459 s on 2 threads, against 38 s for its proof.
+EQUIV_FAULT_TOP_WALL_S ?= 900
+
+equiv-fault: equiv-cases equiv-fault-port equiv-fault-top
+
+equiv-fault-port:
 	@test -f $(PORT_RESULTS)/6_final.v || { echo "$@: no routed partition"; exit 1; }
 	mkdir -p $(EQUIV_FAULT)
 	sed '0,/^ *XOR2x/s/^\( *\)XOR2x/\1XNOR2x/' $(PORT_RESULTS)/6_final.v > $(EQUIV_FAULT)/fxu_port.v
@@ -193,3 +216,36 @@ equiv-fault:
 	@diff $(PORT_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu_port.v | grep '^>'
 	$(MAKE) --no-print-directory equiv-port EQUIV_ROOT=$(EQUIV_FAULT) \
 	  EQUIV_PORT_NETLIST=$(EQUIV_FAULT)/fxu_port.v EQUIV_EXPECT_DIFFERENCE=1
+
+equiv-fault-top:
+	@test -f $(TOP_RESULTS)/6_final.v || { echo "$@: no routed top"; exit 1; }
+	mkdir -p $(EQUIV_FAULT)
+	sed '0,/^ *XOR2x/s/^\( *\)XOR2x/\1XNOR2x/' $(TOP_RESULTS)/6_final.v > $(EQUIV_FAULT)/fxu.v
+	@! cmp -s $(TOP_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu.v || { echo "$@: no XOR gate to change"; exit 1; }
+	@diff $(TOP_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu.v | grep '^>'
+	$(MAKE) --no-print-directory equiv-top EQUIV_ROOT=$(EQUIV_FAULT) \
+	  EQUIV_TOP_NETLIST=$(EQUIV_FAULT)/fxu.v EQUIV_EXPECT_DIFFERENCE=1 EQUIV_WALL_S=$(EQUIV_FAULT_TOP_WALL_S)
+
+# -----------------------------------------------------------------------------
+# Gate merge on small cases
+# -----------------------------------------------------------------------------
+# A good merge passes. An SRAM moved to another bank's gate must fail the
+# check, and a copy with an enable of its own must stop the merge.
+EQUIV_CASES := tests/cases/gate_merge
+EQUIV_CASE_WORK = $(EQUIV_FAULT)/cases
+
+equiv-cases:
+	rm -rf $(EQUIV_CASE_WORK)
+	mkdir -p $(EQUIV_CASE_WORK)
+	python3 tools/equiv_gate_copies.py $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/merged.v \
+	  --prefix clock_tap_ --report $(EQUIV_CASE_WORK)/merged.txt
+	python3 scripts/check_gate_merge.py $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/merged.v \
+	  --prefix clock_tap_ --count 2
+	@python3 scripts/check_gate_merge.py $(EQUIV_CASES)/stitched.v $(EQUIV_CASES)/wrong_gate.v \
+	  --prefix clock_tap_ --count 2 > $(EQUIV_CASE_WORK)/wrong_gate.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL gate merge: .*u_bank1.u_ram/clk: moved from copy net' $(EQUIV_CASE_WORK)/wrong_gate.log; \
+	  then echo "$@: wrong_gate fails as it must"; else echo "$@: FAIL, wrong_gate was not caught (exit $$status)"; exit 1; fi
+	@python3 tools/equiv_gate_copies.py $(EQUIV_CASES)/stray_copy.v $(EQUIV_CASE_WORK)/stray_copy.v \
+	  --prefix clock_tap_ --report $(EQUIV_CASE_WORK)/stray_copy.txt > $(EQUIV_CASE_WORK)/stray_copy.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL copy clock_tap_1 .* matches 0 original gates' $(EQUIV_CASE_WORK)/stray_copy.log; \
+	  then echo "$@: stray_copy fails as it must"; else echo "$@: FAIL, stray_copy was merged (exit $$status)"; exit 1; fi
