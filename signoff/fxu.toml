@@ -47,6 +47,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"
 
+# The layout stitches top flops ahead of partition scan inputs 0 and 2,
+# which synthesis leaves on the scan ports. The partition's RTL does not read
+# scan_in, and its own proofs hold its netlist to that with scan_en at 0, so
+# both netlists here compare these pins held low.
+[[inserted]]
+hold   = { "u_port*/scan_in[0]" = 0, "u_port*/scan_in[2]" = 0 }
+stage  = "layout"
+reason = "partition scan inputs 0 and 2 take the end of a top chain in the layout and a scan port in synthesis, and the partition reads them only in shift"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
