@@ -97,6 +97,9 @@ All                 322,507      90,299      35,376    404,895      444,184
   equal those of run top-route-3.
 - ``signoff-2.rst``: the partition's whole sign-off run and the top's checks
   in groups, on the layouts of run top-route-3.
+- ``equiv-3.rst``: the stitched top proved equal to the RTL once the SRAM
+  clock gate copies are merged in the checker's netlist copy, a known fault
+  at the top, and the sign-off check of the partitions' scan inputs.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
