@@ -40,13 +40,18 @@ Netlist copy and job                          Result                  Time
 ============================================  ======================  =======
 As stitched, as in run ci-2                   no answer (exit 2)      584 s
 As stitched, clock gates read as enables      no answer (exit 2)      299 s
+As stitched, paired, gate copies allowed      no answer (exit 2)      59 s
 Latches and gate copies removed               equivalent (exit 0)     36 s
 Gate copies merged, latches kept              equivalent (exit 0)     35 s
 ============================================  ======================  =======
 
 The checker's option that reads every library clock gate as an enable
-gave no answer within a budget of 300 s. The lockup latches need no edit,
-since the checker settles them once the gate copies are gone.
+gave no answer within a budget of 300 s. Its option that lets paired
+registers take copies of clock gates needs registers paired one to one,
+which the job's treatment of the RTL's x values refuses. With those values
+taken as they are, 44,421 registers found no partner by name, and the
+check ended without an answer. The lockup latches need no edit, since the
+checker settles them once the gate copies are gone.
 
 2 Fix
 =====
