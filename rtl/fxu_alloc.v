@@ -32,7 +32,7 @@ module fxu_alloc (
     localparam CANDIDATES = 16;
     localparam DESTS      = 9;
 
-    function [3:0] count8;
+    function automatic [3:0] count8;
         input [7:0] bits;
         reg   [1:0] pair [0:3];
         reg   [2:0] quad [0:1];
@@ -46,7 +46,7 @@ module fxu_alloc (
         end
     endfunction
 
-    function [4:0] count16;
+    function automatic [4:0] count16;
         input [15:0] bits;
         begin
             count16 = {1'b0, count8(bits[7:0])} + {1'b0, count8(bits[15:8])};
