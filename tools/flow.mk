@@ -76,3 +76,47 @@ endef
 define pnr_script
 	$(PNR_EXE) -exit -no_splash $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
+
+# -----------------------------------------------------------------------------
+# Hold ECO on the routed partition
+# -----------------------------------------------------------------------------
+# The ECO reads the router's own result (5_3_fillcell.odb), writes the
+# repaired layout and puts it in place of 5_route.odb, from which the final
+# stage takes it. Its hold slacks are timed one mode and corner a session,
+# before the repair and again after it, where every endpoint must keep 5 ps.
+ECO_PORT_WORK    := $(BUILD)/fxu_port
+ECO_PORT_RESULTS := $(ECO_PORT_WORK)/results/asap7/fxu_port/base
+ECO_PORT_DIR     := $(ECO_PORT_WORK)/eco
+ECO_PORT_SDCS    := constraints/fxu_port.func.sdc constraints/fxu_port.shift.sdc
+ECO_PORT_INPUTS  := flow/scripts/eco_hold.tcl flow/scripts/eco_hold_slack.tcl $(ECO_PORT_SDCS)
+ECO_SCENES       := func_slow func_fast shift_slow shift_fast
+
+# $(call eco_hold_slack,layout,scene,folder,check)
+define eco_hold_slack
+	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DB=$(1) \
+	  ECO_CORNER=$(lastword $(subst _, ,$(2))) ECO_SDC=constraints/fxu_port.$(firstword $(subst _, ,$(2))).sdc \
+	  ECO_SLACKS=$(3)/$(2).tsv ECO_CHECK=$(4) \
+	  $(call pnr_script,flow/scripts/eco_hold_slack.tcl,$(3)/$(2).log)
+
+endef
+
+$(ECO_PORT_WORK)/stamps/eco: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_PORT_INPUTS) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(ECO_PORT_RESULTS)/5_4_eco_hold.odb: $(ECO_PORT_RESULTS)/5_route.odb $(ECO_PORT_WORK)/stamps/eco
+	rm -rf $(ECO_PORT_DIR)
+	mkdir -p $(ECO_PORT_DIR)/before $(ECO_PORT_DIR)/after
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_PORT_RESULTS)/5_3_fillcell.odb,$(scene),$(ECO_PORT_DIR)/before,0))
+	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_PORT_DIR) \
+	  ECO_INPUT=$(ECO_PORT_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@ ECO_SDCS='$(ECO_PORT_SDCS)' \
+	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_PORT_DIR)/before/$(scene).tsv)' \
+	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_PORT_DIR)/eco_hold.log)
+	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_PORT_DIR)/eco_hold.log
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$@,$(scene),$(ECO_PORT_DIR)/after,1))
+	cp $@ $(ECO_PORT_RESULTS)/5_route.odb
+	touch $@
+
+$(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
