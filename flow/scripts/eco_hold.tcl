@@ -273,7 +273,7 @@ foreach scene $slow_scenes {
       puts [format "Setup %-12s %-66s %7.2f > %7.2f ps" $scene $pin $before $after]
     }
     if {($pin in $endpoints && $after < $setup_floor) || ($pin ni $endpoints && $after < $before - 1.0)} {
-      error "eco_hold: setup of $pin in $scene went from $before to $after ps"
+      error [format "eco_hold: setup of %s in %s went from %.2f to %.2f ps" $pin $scene $before $after]
     }
   }
   puts [format "Setup %-12s %d endpoints under 100 ps, %d of them worse" $scene [dict size $ends] $worse]

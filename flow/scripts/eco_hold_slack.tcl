@@ -43,5 +43,5 @@ file delete $spef
 
 # After the repair, every endpoint must keep the 5 ps that the top needs.
 if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) && $worst ne "" && $worst < 5.0} {
-  error "eco_hold_slack: hold slack $worst ps in $::env(ECO_SDC) at $::env(ECO_CORNER), under 5 ps"
+  error [format "eco_hold_slack: hold slack %.2f ps in %s at %s, under 5 ps" $worst $::env(ECO_SDC) $::env(ECO_CORNER)]
 }
