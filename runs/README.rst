@@ -100,6 +100,7 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``equiv-3.rst``: the stitched top proved equal to the RTL once the SRAM
   clock gate copies are merged in the checker's netlist copy, a known fault
   at the top, and the sign-off check of the partitions' scan inputs.
+- ``port-eco-1.rst``: the hold ECO stage on the routed partition.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
