@@ -2,8 +2,8 @@
 # macros.tcl  Partitions and SRAM rows of the top
 # -----------------------------------------------------------------------------
 
-# The four north partitions sit in R0 against the north edge of the core and
-# the four south ones in MX against the south edge, so that every partition
+# The four north partitions sit in R0 along the north edge of the core and
+# the four south ones in MX along the south edge, so that every partition
 # has its PHY pins on the die edge. Under each partition lie its bin's two
 # banks and visited banks 2N and 2N+1, as two pairs whose pin edges face a
 # logic channel. Groups under even partitions lean east and those under odd
@@ -28,6 +28,13 @@ set logic_channel   10.0
 set row_channel_south 10.0
 set centre_channel  12.0
 
+# Three rows lie between each partition and the core edge. The outer two
+# hold the port buffers of its PHY pins (see pdn.tcl), so that each buffer
+# stands between the partition's pin and the die pin. With the partitions
+# on the core edge the buffers went to the spine side, and every PHY wire
+# crossed the partition twice.
+set edge_gap        0.81
+
 # Each macro keeps a halo of 1 um at its sides and 2 um above and below,
 # the same distances at which the rows are cut round it.
 proc place_fixed { name x y orientation } {
@@ -47,14 +54,16 @@ foreach inst [$block getInsts] {
   regexp {u_port(\d+)} [$inst getName] -> port
   set x [expr {$core_x0 + $west_area + ($port % 4) * $partition_pitch}]
   if { $port < 4 } {
-    place_fixed [$inst getName] $x [expr {$core_y1 - $partition_height}] R0
+    place_fixed [$inst getName] $x [expr {$core_y1 - $edge_gap - $partition_height}] R0
   } else {
-    place_fixed [$inst getName] $x $core_y0 MX
+    place_fixed [$inst getName] $x [expr {$core_y0 + $edge_gap}] MX
   }
 }
 
 # SRAM rows
 # Rows start on an M4 track pitch, so that every SRAM pin lies on a track.
+# The SRAM rows keep their place, so the channel between a partition and
+# its SRAM row is 9.2 um.
 set south_row_y [expr {ceil(($core_y0 + $partition_height + $row_channel_south) / 0.048) * 0.048}]
 set north_row_y [expr {$south_row_y + $ram_height + $centre_channel}]
 set group_width [expr {4 * $ram_width + 2 * $logic_channel}]
