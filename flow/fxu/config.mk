@@ -49,6 +49,7 @@ export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5
 export PLACE_PINS_ARGS       = -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/fxu/pins.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/fxu/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/save_place.tcl
