@@ -146,6 +146,50 @@ foreach row [$block getRows] {
 }
 set channel_rows [lsort -command { apply { { a b } { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} } } } $channel_rows]
 
+# The egress return stages get a block of their own, west of the middle.
+# Their second hop ends at the west end, where the xclk tree arrives about
+# 90 ps before it does at mid-spine, and on the routed layout of run
+# top-route-4 that hop missed by up to 66 ps while the hop into the stage
+# had 66 to 93 ps to spare. At about 1.3 ps/um of buffered wire the shifts
+# below even the two hops out, and keep the blocks of both columns apart.
+array set return_shift {2 25.0 3 61.4}
+
+# Rows are filled from the middle row outward, each from the block's west
+# end, on the row's own site grid and orientation.
+set row_order {}
+set centre_row [expr {[llength $channel_rows] / 2}]
+for { set step 0 } { $step < [llength $channel_rows] } { incr step } {
+  set index [expr {$centre_row + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+  if { $index >= 0 && $index < [llength $channel_rows] } {
+    lappend row_order [lindex $channel_rows $index]
+  }
+}
+
+proc place_block { insts middle width rows } {
+  set block_x0 [ord::microns_to_dbu [expr {$middle - $width / 2}]]
+  set block_x1 [ord::microns_to_dbu [expr {$middle + $width / 2}]]
+  set placed 0
+  foreach row $rows {
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + (($block_x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set y [[$row getBBox] yMin]
+    while { $placed < [llength $insts] } {
+      set inst [lindex $insts $placed]
+      set inst_width [[$inst getMaster] getWidth]
+      if { $x + $inst_width > $block_x1 } {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $inst_width}]
+      incr placed
+    }
+  }
+  return $placed
+}
+
 foreach column {2 3} {
   set partition_x [expr {$west_edge + $column * 152.064}]
   if { $column % 2 == 0 } {
@@ -154,50 +198,30 @@ foreach column {2 3} {
     set group_x $partition_x
   }
   set middle [expr {($west_edge + $group_x + $group_width / 2) / 2}]
+  set return_middle [expr {$middle - $return_shift($column)}]
 
   set south [expr {$column + 4}]
   set pattern "^(g_bin\\\[($column|$south)\\\]\\.g_far\\.u_(spine|room)_stage|g_egress\\\[($column|$south)\\\]\\.g_far|g_config\\\[$column\\\]\\.g_far)\\."
+  set return_pattern "^g_egress\\\[($column|$south)\\\]\\.g_far\\.u_return_stage\\."
   set stage_insts {}
+  set return_insts {}
   foreach inst [$block getInsts] {
-    if { [regexp $pattern [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential] } {
+    set name [string map {\\ {}} [$inst getName]]
+    if { ![regexp $pattern $name] || ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    if { [regexp $return_pattern $name] } {
+      lappend return_insts $inst
+    } else {
       lappend stage_insts $inst
     }
   }
 
-  # Rows are filled from the middle row outward, each from the block's
-  # west end, on the row's own site grid and orientation.
-  set order {}
-  set centre_row [expr {[llength $channel_rows] / 2}]
-  for { set step 0 } { $step < [llength $channel_rows] } { incr step } {
-    set index [expr {$centre_row + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
-    if { $index >= 0 && $index < [llength $channel_rows] } {
-      lappend order [lindex $channel_rows $index]
+  foreach insts [list $stage_insts $return_insts] at [list $middle $return_middle] {
+    set placed [place_block $insts $at $block_width $row_order]
+    if { $placed < [llength $insts] } {
+      utl::error FLW 913 "Column $column: only $placed of [llength $insts] mid-spine registers fit the centre channel at x [format %.1f $at] um."
     }
+    utl::info FLW 912 "Column $column: $placed mid-spine registers placed at x [format %.1f $at] um."
   }
-
-  set block_x0 [ord::microns_to_dbu [expr {$middle - $block_width / 2}]]
-  set block_x1 [ord::microns_to_dbu [expr {$middle + $block_width / 2}]]
-  set placed 0
-  foreach row $order {
-    set site_width [[$row getSite] getWidth]
-    set origin [lindex [$row getOrigin] 0]
-    set x [expr {$origin + (($block_x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
-    set y [[$row getBBox] yMin]
-    while { $placed < [llength $stage_insts] } {
-      set inst [lindex $stage_insts $placed]
-      set width [[$inst getMaster] getWidth]
-      if { $x + $width > $block_x1 } {
-        break
-      }
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      set x [expr {$x + $width}]
-      incr placed
-    }
-  }
-  if { $placed < [llength $stage_insts] } {
-    utl::error FLW 913 "Column $column: only $placed of [llength $stage_insts] mid-spine registers fit the centre channel."
-  }
-  utl::info FLW 912 "Column $column: $placed mid-spine registers placed at x [format %.1f $middle] um."
 }
