@@ -54,6 +54,10 @@ endef
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
+# The layout tool's own settings of the top come in through a hook of the
+# global placement, which the top's configuration leaves free.
+TOP_PNR_SETTINGS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/pnr_top.tcl
+
 # The stock flow runs every step in the layout tool. Its own make rules go by
 # dates alone, so only its do- targets are called, in stage order. They are
 # run one at a time (-j 1), because under a parallel make the stages of one
@@ -69,6 +73,7 @@ define layout
 	  NUM_CORES=$(FLOW_THREADS) \
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  PROJECT_DIR=$(CURDIR) \
+	  $(if $(findstring /fxu/config.mk,$(abspath $(2))),$(TOP_PNR_SETTINGS)) \
 	  $(3)
 endef
 
