@@ -55,8 +55,16 @@ endef
 # Layout
 # -----------------------------------------------------------------------------
 # The layout tool's own settings of the top come in through a hook of the
-# global placement, which the top's configuration leaves free.
-TOP_PNR_SETTINGS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/pnr_top.tcl
+# global placement, which the top's configuration leaves free, and its
+# repair of the routed top through the hook after detailed routing, which
+# then writes the routed DEF as the configuration's own hook does.
+# The tree builder copied the aclk multiplexer nine times where its
+# registers lay apart. In shift mode the copies hung at different points of
+# the buffered scan_clk net, and hold between their registers failed by
+# 71 ps, so the top's trees are built without copies of gates.
+TOP_PNR_SETTINGS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/pnr_top.tcl \
+                    POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_top.tcl \
+                    CTS_ARGS='-sink_clustering_enable -repair_clock_nets -no_gate_clones'
 
 # The stock flow runs every step in the layout tool. Its own make rules go by
 # dates alone, so only its do- targets are called, in stage order. They are

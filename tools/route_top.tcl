@@ -1,0 +1,14 @@
+# -----------------------------------------------------------------------------
+# route_top.tcl  Repair of the routed top on extracted wires
+# -----------------------------------------------------------------------------
+
+# Setup and hold are repaired on the extracted wires of the detailed route,
+# at both corners, and the changed nets routed again. The routed top missed
+# hold at FF by 11.9 ps on scan inputs that the repair at global route had
+# passed. The margins of the flow are not set in this stage, so they are
+# given here.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_routed_timing -setup_margin 2 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+source $::env(PROJECT_DIR)/flow/scripts/save_route.tcl
