@@ -860,7 +860,8 @@ Utilization is the placed standard cells, taps and macros over the core, with
 each partition counted by its outline at the top. The starting targets are 62%
 in the partition and 60% at the top. The following table derives both outlines
 from the partition's first synthesis at a batch size of 8 and gives the areas
-as placed and routed in run top-route-3, the pass that closed the RTL.
+as placed and routed in run top-route-3, the pass that closed the RTL, and for
+the top in run top-route-4, whose partitions stand off the core edge.
 
 ==========================================  ==========  ==============
 Item                                        Area (um2)  From
@@ -872,11 +873,11 @@ Partition placed                            5,161       top-route-3
 Partition routed                            5,279       top-route-3
 Partition core, 140.94 x 58.05 um           8,182       63% placed
 Partition outline, 142.02 x 59.13 um        8,398
-Top cells and taps placed                   20,441      top-route-3
+Top cells and taps placed                   20,457      top-route-4
 32 SRAMs of 16.72 x 84 um                   44,940
 8 partitions by outline                     67,180
-Top placed                                  132,561     58% placed
-Top routed                                  135,657     60% routed
+Top placed                                  132,577     58% placed
+Top routed                                  135,296     60% routed
 Top core, 712.692 x 318.33 um               226,870
 ==========================================  ==========  ==============
 
@@ -884,14 +885,17 @@ The partition keeps the 142-um spine edge of the first estimate, which holds its
 158 spine pins and lines four partitions up with their SRAM groups, and takes
 its height from the area, 215 rows.
 
-The top's height is the two partition rows of 59.13 um, the 200-um spine and
-the core margins, 322.65 um in all. Its width is a 110-um area at the west end
-for the stream FIFOs and the registers, four partitions at a pitch of
+The top's height is the two partition rows of 59.13 um, a spine of about 200 um
+and the core margins, 322.65 um in all. Each partition stands 0.81 um (three
+rows) inside the core edge, and the two outer rows hold the port buffers of its
+PHY pins between the partition and the die edge. The spine between the
+partition rows is then 198.45 um. The top's width is a 110-um area at the west
+end for the stream FIFOs and the registers, four partitions at a pitch of
 152.064 um, and the margins, 717.012 um in all, a rectangle of 2.22:1. The die
 was sized in run top-place-1 for the first synthesis of the top, whose own
-cells took 19,316 um2 against the 6,500 um2 of the estimate, and placed at
-61%. The area pass on the top then cut its cells by about a third, and in the
-same die the top placed at 58% in every later run.
+cells took 19,316 um2 against the 6,500 um2 of the estimate, and placed at 61%.
+The area pass on the top then cut its cells by about a third, and in the same
+die the top placed at 58% in every later run.
 
 The outline is frozen with the RTL. The following table gives it as measured
 on the layouts of run top-route-3 (die and core corners in um, from the

@@ -41,6 +41,8 @@ scan-1 top    GDS        -115.0    -11.6     +2.3       350       0    132,243 (
 verif-1       RTL        n/a       n/a       n/a        n/a       n/a  n/a (coverage, mutants)
 top-route-3   placement  +18.9     0         n/a        n/a       n/a  132,561 (58%)
 top-route-3   GDS        -56.0     -13.9     +6.6       64        0    135,657 (60%)
+top-route-4   placement  +21.7     0         n/a        n/a       n/a  132,577 (58%)
+top-route-4   GDS        +7.0      0         +5.0       90        0    135,296 (60%)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -101,6 +103,9 @@ All                 322,507      90,299      35,376    404,895      444,184
   clock gate copies are merged in the checker's netlist copy, a known fault
   at the top, and the sign-off check of the partitions' scan inputs.
 - ``port-eco-1.rst``: the hold ECO stage on the routed partition.
+- ``top-route-4.rst``: the top's setup at SS and its PHY output budget: edge
+  rows for the PHY port buffers, the egress return stages, the input port
+  buffers, trees without copies of gates and the repair after routing.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
