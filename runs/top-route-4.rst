@@ -173,6 +173,9 @@ The following failed or were not run:
   area and mid-spine (92 to 126 ps over these passes), and pass E meets it
   by 4.5 ps. Pass C showed that an unrelated change of the layout can bring
   it back to -48 ps.
+- The hold-buffer area is 7.17% of the top's cell area on pass E, over
+  the 7% target (``make -f tools/checks.mk check-cells-top``). The layout
+  of run top-route-3 reads 7.67% with the same check.
 - The static drop of the edge rows was not measured, nor the routing
   check: so-2 was stopped while its ir check built the gate-level
   simulation of the flat top for its activity. The grid check passes.
