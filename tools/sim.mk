@@ -12,6 +12,9 @@ SIM_CELLS     := $(SIM_ROOT)/tb/asap7_cells.v
 SIM_BENCH     := $(SIM_ROOT)/tb/fxu_tb_pkg.sv $(SIM_ROOT)/tb/fxu_peer.sv $(SIM_ROOT)/tb/fxu_tb.sv
 SIM_BINARY    := $(SIM_BUILD)/verilator/fxu_tb
 
+SIM_PORT_BENCH  := $(SIM_ROOT)/tb/fxu_tb_pkg.sv $(SIM_ROOT)/tb/fxu_peer.sv $(SIM_ROOT)/tb/fxu_port_tb.sv
+SIM_PORT_BINARY := $(SIM_BUILD)/verilator_port/fxu_port_tb
+
 # Bench runs, one line each
 SIM_RUNS := \
 	+test=workload \
@@ -27,7 +30,12 @@ SIM_RUNS := \
 	+test=flush_clear \
 	+test=apb
 
-.PHONY: sim sim-build sim-run sim-poppy sim-poppy-all sim-poppy-random
+# Runs of the partition bench, prefixed port@
+SIM_PORT_RUNS := \
+	port@+seed=1 \
+	port@+seed=2
+
+.PHONY: sim sim-build sim-run sim-port-run sim-poppy sim-poppy-all sim-poppy-random
 
 # ----------------------------------------------------------------------------
 # Verilator
@@ -40,21 +48,33 @@ $(SIM_BINARY): $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 	    $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	    || (tail -40 $(SIM_BUILD)/verilator/build.log; false)
 
-sim-build: $(SIM_BINARY)
+$(SIM_PORT_BINARY): $(SIM_RTL) $(SIM_CELLS) $(SIM_PORT_BENCH)
+	mkdir -p $(SIM_BUILD)/verilator_port
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique \
+	    --top-module fxu_port_tb --Mdir $(SIM_BUILD)/verilator_port -o fxu_port_tb \
+	    $(SIM_CELLS) $(SIM_RTL) $(SIM_PORT_BENCH) > $(SIM_BUILD)/verilator_port/build.log 2>&1 \
+	    || (tail -40 $(SIM_BUILD)/verilator_port/build.log; false)
+
+sim-build: $(SIM_BINARY) $(SIM_PORT_BINARY)
 
 sim-run: $(SIM_BINARY)
 	cd $(SIM_ROOT) && $(SIM_BINARY) $(RUN) +period_ns=$(SIM_PERIOD_NS)
 
-sim: $(SIM_BINARY)
+sim-port-run: $(SIM_PORT_BINARY)
+	cd $(SIM_ROOT) && $(SIM_PORT_BINARY) $(RUN) +period_ns=$(SIM_PERIOD_NS)
+
+sim: $(SIM_BINARY) $(SIM_PORT_BINARY)
 	@cd $(SIM_ROOT) && status=0; total_start=$$(date +%s.%N); \
-	for run in $(SIM_RUNS); do \
-	    args=$$(echo $$run | tr '@' ' '); \
+	for run in $(SIM_RUNS) $(SIM_PORT_RUNS); do \
+	    case $$run in port@*) binary=$(SIM_PORT_BINARY) ;; *) binary=$(SIM_BINARY) ;; esac; \
+	    args=$$(echo $${run#port@} | tr '@' ' '); \
 	    log=$(SIM_BUILD)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
 	    start=$$(date +%s.%N); \
-	    $(SIM_BINARY) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    $$binary $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; status=1; fi; \
-	    printf '%-60s %s %6.2f s\n' "$$args" $$result $$seconds; \
+	    printf '%-60s %s %6.2f s\n' "$$(echo $$run | tr '@' ' ')" $$result $$seconds; \
 	done; \
 	printf 'total %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$status
