@@ -43,6 +43,7 @@ top-route-3   placement  +18.9     0         n/a        n/a       n/a  132,561 (
 top-route-3   GDS        -56.0     -13.9     +6.6       64        0    135,657 (60%)
 top-route-4   placement  +21.7     0         n/a        n/a       n/a  132,577 (58%)
 top-route-4   GDS        +7.0      0         +5.0       90        0    135,296 (60%)
+verif-2       RTL        n/a       n/a       n/a        n/a       n/a  n/a (mutants)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -106,6 +107,9 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``top-route-4.rst``: the top's setup at SS and its PHY output budget: edge
   rows for the PHY port buffers, the egress return stages, the input port
   buffers, trees without copies of gates and the repair after routing.
+- ``verif-2.rst``: the partition bench, which answers two of the partition's
+  mutant survivors and finds the send allowance short, and the cause of the
+  top's failed mutant check in the RTL.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
