@@ -198,7 +198,7 @@ module fxu_port_tb;
         next_id = int'(random_number() % 524288);
         $display("run of the partition, seed %0d, xclk %0.3f ps", seed, xclk_period_ps);
 
-        // both resets at their minimum length and more
+        // both resets, longer than the 32 pclk cycles that the partition needs
         peer_reset[0] = 1'b1;
         #(40_000.0);
         xrst_n = 1'b1;
