@@ -142,9 +142,26 @@ Verilator refuses. Run verif-1 took these nets for bits of
 
 With ``count8`` and ``count16`` declared ``automatic`` in a copy of the RTL,
 the same read holds no bit with two drivers. The mutant check of the top on
-that copy then built the mutated netlist with no error, and all twelve runs
-of the bench passed on it with no mutant on. The RTL is frozen, so the change
-is left to its owner and the top's mutant check stays open.
+that copy then built the mutated netlist with no error, all twelve runs of
+the bench passed on it with no mutant on, and the check passed in 2,248 s
+with 29 of 30 and 17 of 20 caught. The following table gives its four
+survivors, which no test answers yet.
+
+===  =====================================================================
+No.  Mutant
+===  =====================================================================
+7    ``port_link_rx.v:200``, bit 0 of the QUIET count's increment stuck at 1
+     (``u_port2``)
+91   ``fxu_regs.v:288``, ``flush_wait_q`` loaded with 2 in place of 0 when a
+     flush starts
+99   ``fxu_bin.v:194``, the write buffer's bank conflict term stuck at 1
+     (``g_bin[6]``)
+106  ``fxu_idle_monitor.v:54``, the quiet count's end test inverted in the
+     send-side idle monitor
+===  =====================================================================
+
+These figures hold for the changed copy only. The RTL is frozen, so the
+change is left to its owner and the top's mutant check stays open.
 
 5 Bench
 =======
