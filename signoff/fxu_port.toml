@@ -126,3 +126,14 @@ output_ns = [0.0, 2.8]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# -----------------------------------------------------------------------------
+# Partition bench
+# -----------------------------------------------------------------------------
+# The partition alone against the link partner model covers what the top's
+# pins never show: stat_idle timing, free slots and full collector buffers.
+# Its runs keep to three beats after tx_ready falls (see signoff/pending).
+[[extra_bench]]
+top      = "fxu_port_tb"
+files    = ["tb/fxu_tb_pkg.sv", "tb/fxu_peer.sv", "tb/fxu_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
