@@ -81,3 +81,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/save_route.tcl
 # Final report
 # -----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fxu/pre_final.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree hooks
+# -----------------------------------------------------------------------------
+# Each SRAM tap is buffered at its SRAM pin and beside the tree net that it
+# hangs on.
+export CTS_TAP_DRIVER        = BUFx6f_ASAP7_75t_R
+export CTS_TAP_FEED          = BUFx12f_ASAP7_75t_R

@@ -299,6 +299,39 @@ if {[info exists ::cts_detached] && [llength $::cts_detached] > 0} {
       }
     }
     $iterm connect $tap_net
+
+    # The gate alone drives the SRAM pin (25 fF) at over 130 ps of slew at
+    # SS, which makes its delay follow every change of the wire. A buffer
+    # beside the pin takes that load.
+    if {[info exists ::env(CTS_TAP_DRIVER)] && $::env(CTS_TAP_DRIVER) ne ""} {
+      set driver_master [[ord::get_db] findMaster $::env(CTS_TAP_DRIVER)]
+      set pin_driver [tap_buffer $block [$tap getName]_driver $driver_master $pin_x $pin_y $tap_net]
+      $iterm disconnect
+      $iterm connect [$block findNet [$pin_driver getName]_net]
+      set correction [expr {$correction + 15.0}]
+    }
+
+    # A tap far from its tree net would hang the whole wire on that net, and
+    # six taps on one trunk took it to 141 ps of slew. With CTS_TAP_FEED a
+    # buffer beside the net's driver takes the wire instead.
+    set choice_input $tap_input
+    set feed ""
+    if {[info exists ::env(CTS_TAP_FEED)] && $::env(CTS_TAP_FEED) ne ""} {
+      set feed     [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TAP_FEED)] [$tap getName]_feed]
+      set feed_net [odb::dbNet_create $block [$tap getName]_feed_net]
+      $feed_net setSigType CLOCK
+      $feed setLocation $pin_x $pin_y
+      $feed setPlacementStatus PLACED
+      foreach feed_iterm [$feed getITerms] {
+        if {[$feed_iterm isOutputSignal]} {
+          $feed_iterm connect $feed_net
+        } elseif {[$feed_iterm isInputSignal]} {
+          set choice_input $feed_iterm
+        }
+      }
+      $tap_input connect $feed_net
+      set correction [expr {$correction + 20.0}]
+    }
     incr index
 
     # Candidate nets within reach, estimated at the driver's arrival, the
@@ -347,9 +380,12 @@ if {[info exists ::cts_detached] && [llength $::cts_detached] > 0} {
       }
       lappend tried [$choice getName]
       if {$attempt > 0} {
-        $tap_input disconnect
+        $choice_input disconnect
       }
-      $tap_input connect $choice
+      $choice_input connect $choice
+      if {$feed ne ""} {
+        $feed setLocation {*}[[[tap_driver $choice] getInst] getLocation]
+      }
       estimate_parasitics -placement
       set arrival [tap_arrival $pin]
       set error [expr {$arrival - $target}]
@@ -362,9 +398,12 @@ if {[info exists ::cts_detached] && [llength $::cts_detached] > 0} {
       }
       set correction [expr {$correction + $error}]
     }
-    if {[$tap_input getNet] ne $best} {
-      $tap_input disconnect
-      $tap_input connect $best
+    if {[$choice_input getNet] ne $best} {
+      $choice_input disconnect
+      $choice_input connect $best
+      if {$feed ne ""} {
+        $feed setLocation {*}[[[tap_driver $best] getInst] getLocation]
+      }
       estimate_parasitics -placement
     }
 
