@@ -86,6 +86,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fxu/pre_final.tcl
 # Clock tree hooks
 # -----------------------------------------------------------------------------
 # Each SRAM tap is buffered at its SRAM pin and beside the tree net that it
-# hangs on.
+# hangs on, and is aimed 40 ps early at the tree stage. After global routing
+# the hook sets every tap again to the offsets table on the routed wires,
+# with delay stages and the size of the pin buffer.
 export CTS_TAP_DRIVER        = BUFx6f_ASAP7_75t_R
 export CTS_TAP_FEED          = BUFx12f_ASAP7_75t_R
+export CTS_TAP_MARGIN        = 40
+export CTS_TAP_DRIVERS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+                               BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+                               BUFx12f_ASAP7_75t_R
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_taps.tcl

@@ -265,12 +265,20 @@ if {[info exists ::cts_detached] && [llength $::cts_detached] > 0} {
     }
   }
 
+  # Where clock_taps.tcl sets the taps again on the global routes, they are
+  # aimed CTS_TAP_MARGIN ps early here, because stages are easier added
+  # there than taken off.
+  set margin 0.0
+  if {[info exists ::env(CTS_TAP_MARGIN)] && $::env(CTS_TAP_MARGIN) ne ""} {
+    set margin $::env(CTS_TAP_MARGIN)
+  }
+
   set index 0
   foreach plan $plans {
     lassign $plan inst pin_name gate nets reference latency offset
     set iterm  [$inst findITerm $pin_name]
     set pin    "[$inst getName]/$pin_name"
-    set target [expr {$reference + $offset - $latency}]
+    set target [expr {$reference + $offset - $latency - $margin}]
 
     # Tap cell beside the pin
     if {$gate ne ""} {
