@@ -149,31 +149,52 @@ edge.
 -----------
 
 Insertion delay is counted from the top's clock pin to the register clock
-pins, partition registers included. The following table gives the budgets.
+pins, partition registers included, and skew leaves the scheduled SRAM
+offsets out. The following table gives the budgets and the routed trees of
+run top-clock-3 at SS.
 
-=====================================  ============  ==============  =============
+=====================================  ============  ==============  ==================
 Tree                                   Skew limit    Insertion       Built
-=====================================  ============  ==============  =============
+=====================================  ============  ==============  ==================
 Partition, xclk and pclk               60 ps         about 250 ps    214 to 225 ps
                                                                      (xclk,
                                                                      port-route-1)
-Top, root to the partition pins        120 ps        about 400 ps    not yet built
-Top, root to every register            120 ps        650 ps          not yet built
-=====================================  ============  ==============  =============
+Top, root to the partition pins        120 ps        about 400 ps    452.3 to 473.2 ps
+Top xclk, root to every register       120 ps        650 ps          89.3 ps skew,
+                                                                     698.8 ps
+Top fclk, root to every register       120 ps        650 ps          72.2 ps skew,
+                                                                     424.7 ps
+Top aclk, root to every register       120 ps        650 ps          20.8 ps skew,
+                                                                     254.4 ps
+=====================================  ============  ==============  ==================
 
-The sum of 400 and 250 ps meets the 650 ps limit with no margin. Run
-top-route-1 used the stock tree builder, which put the partitions' xclk pins
-and the SRAM clock pins on the register tree of xclk. The partitions' own
-insertion and the scheduled SRAM offsets are not yet designed into the top's
-tree, so its insertion and skew are not yet figures of the block. Skew figures
-exclude the scheduled offsets of the SRAM clocks, which are listed with their
-paths in the specification, section 16.
+The xclk tree misses its insertion limit by 48.8 ps. Of its insertion,
+191 ps lie between the pin and the root multiplexer, which stands at the
+middle of the top's registers, and the registers behind the visited bank
+clock gates come last, up to 135 ps below their gate.
 
 The fabric and APB budgets count from the mean clock arrival at the block's
 registers, so the chip balances fclk and aclk to the block's registers and
 not to its pins. The PHY budgets count from pclkN at the pin, and the
 partition's own pclk insertion is spent inside its budget. In shift mode
 every clock of the block is taken from ``scan_clk``.
+
+3.3 Clock tree
+--------------
+
+The top's tree is built over its registers and clock gates, with the SRAM
+and partition clock pins held off it. The partitions' xclk pins get a
+branch of their own from the root, balanced over the eight pins and timed
+to the mean register arrival less the partition's own tree latency from
+its slow timing view. Each SRAM is clocked through a copy of its bin or
+bank clock gate beside it, which is fed from the ungated tree through a
+buffer beside the tree net's driver and drives the SRAM pin through a
+buffer of its own. Once the design is globally routed, each of these taps
+is set again, with delay stages ahead of the gate and the size of the pin
+buffer, to the mean clock arrival of the registers that launch into the
+SRAM plus its scheduled offset. On the routed top every SRAM comes 23.2 to
+38.0 ps before those registers at SS, against the planned 30 ps, with the
+paths into and out of each SRAM met at SS and FF (run top-clock-3).
 
 4. Resets
 =========

@@ -44,6 +44,7 @@ top-route-3   GDS        -56.0     -13.9     +6.6       64        0    135,657 (
 top-route-4   placement  +21.7     0         n/a        n/a       n/a  132,577 (58%)
 top-route-4   GDS        +7.0      0         +5.0       90        0    135,296 (60%)
 verif-2       RTL        n/a       n/a       n/a        n/a       n/a  n/a (mutants)
+top-clock-3   GDS        -30.8     -3.5      +7.5       67        0    135,195 (60%)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -110,6 +111,9 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``verif-2.rst``: the partition bench, which answers two of the partition's
   mutant survivors and finds the send allowance short, and the cause of the
   top's failed mutant check in the RTL.
+- ``top-clock-3.rst``: the SRAM clock taps buffered and set again on the
+  global routes, so that every SRAM offset meets the table on the routed
+  tree, and the xclk skew that the taps' wires had caused.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
