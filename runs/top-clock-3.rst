@@ -79,8 +79,9 @@ the repair after the move added 12,588 hold buffers, with scan inputs of
 the arbiter as the worst ends. Its late taps, which had no stage to take
 off, were moved to other tree nets and did not settle. Run B dropped the
 gate moves and added the early aim, the pin buffer sizes and the
-extraction rules, and run C the buffer beside the tree net. Run C is the
-layout of this state.
+extraction rules, and run C the buffer beside the tree net, which took the
+xclk skew from 157.5 to 89.3 ps. The taps of run top-route-3 hung their
+wires on the tree in the same way. Run C is the layout of this state.
 
 The following table gives each scheduled offset of run C, from the offsets
 check at SS and FF, with the slack of the SRAM's paths before the offset
@@ -149,5 +150,11 @@ The following failed or stay open:
 - The sign-off clocks check on run C's layout (build/so-clocks-2) is
   recorded in the run table when it ends.
 
-Not run: the flat timing check, the sign-off slack check and the scan
-shift simulation on run C's layout.
+- The flat timing check in shift mode at FF: -6.4 ps of output hold at
+  ``apb_prdata[30]`` and -1.5 ps at ``apb_prdata[26]``, against scan_clk's
+  mean arrival (run top-route-3: +1.9 ps). Shift mode at SS now passes
+  (+49.8 ps setup, against -9.9 ps in run top-route-3). The func-mode flat
+  figures are the partitions' crossings, as in run top-route-2.
+
+Not run: the sign-off slack check and the scan shift simulation on run C's
+layout.
