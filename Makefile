@@ -139,7 +139,7 @@ TOP_PLACE     := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/pins.tcl flow/fxu/port_buffer
 TOP_CTS       := $(TOP_CONFIG) $(TOP_SDC) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
                  flow/fxu/offsets.csv
 TOP_ROUTE     := $(TOP_CONFIG) flow/fxu/fastroute.tcl flow/fxu/pre_final.tcl flow/scripts/save_route.tcl \
-                 tools/route_top.tcl
+                 tools/route_top.tcl flow/scripts/clock_taps.tcl flow/fxu/offsets.csv
 
 $(eval $(call stamp,$(TOP_WORK)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl))
 $(eval $(call stamp,$(TOP_WORK)/stamps/floorplan,$(TOP_FLOORPLAN)))
