@@ -5,16 +5,16 @@ fxu_port,bench_visited_per_cycle,8
 fxu_port,bench_visited_randombank_per_cycle,6.365
 fxu_port,bench_window_end_ns,3655.1
 fxu_port,bench_window_start_ns,2312
-fxu_port,cell_area_um2,5250.23
+fxu_port,cell_area_um2,5250.45
 fxu_port,core_area_um2,8181.57
 fxu_port,die_area_um2,8397.64
 fxu_port,excepted_endpoints,246
 fxu_port,exceptions,35
-fxu_port,hold_slack_ns,-0.002869
+fxu_port,hold_slack_ns,0.006001
 fxu_port,max_delays_ns,1.24
 fxu_port,period_ns,0.64
-fxu_port,power_mw,21.5225
+fxu_port,power_mw,21.5226
 fxu_port,setup_slack_ns,0.000872
 fxu_port,synth_cells,29383
 fxu_port,timed_endpoints,31922
-fxu_port,wire_length_um,141139
+fxu_port,wire_length_um,141142

@@ -10,13 +10,18 @@ port partition `fxu_port`.
 
 ![Top level after placement (run top-route-3)](runs/fxu_place.png)
 
-**Status: not signed off.** Both levels reach GDS at full size with their
-scan chains stitched, their own clock trees and a power grid that meets its
-drop limit. The partition meets timing in every mode and corner but for two
-scan-input hold misses of 2.9 ps; the top misses setup at SS. Every open
-item stands in `signoff/pending` with its figure and is summarized below.
+**Status: the partition is signed off; the top is not.** The partition
+`fxu_port` passes the whole sign-off run (SIGNOFF PASS, run signoff-3).
+On the final top layout, functional setup and hold in both modes pass at
+every corner; one shift-mode setup endpoint misses by 116.4 ps, and the
+top's rtl check cannot run in the machine's memory. Every open item stands
+in `signoff/pending` with its figure and is summarized below (run
+signoff-3 gives the state of each check).
 
-**RTL freeze.** The RTL of commit a712b2a is frozen. Every later change to
+**RTL freeze.** The RTL of commit a712b2a was frozen; one later change, the
+allocator's count functions declared automatic because the static ones gave
+22 bits two drivers in a strict read (run verif-2), makes commit ef04092
+the frozen RTL. Every later change to
 the design is an ECO. The measured outline of both levels, which joins the
 targets at this freeze, is given in the specification, section 13.1.
 
