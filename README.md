@@ -30,7 +30,9 @@ targets at this freeze, is given in the specification, section 13.1.
 Each figure names the run that made it. Runs are recorded in
 [runs/README.rst](runs/README.rst). Timing at the top rests on the
 partition's timing views and on the typical-only SRAM model, and is an
-estimate where SRAM paths bind.
+estimate where SRAM paths bind. The table was last filled from runs up to
+top-route-3; the final layouts' figures, which replace its timing, clock,
+offset and hold-buffer rows, are in run signoff-3.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
@@ -138,11 +140,7 @@ in [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and its
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Debian's
 `rumur` for the protocol models. Where the sign-off command cannot judge an
 item, a 'tool:' row in `signoff/pending` says so and the smallest own check
-stands in: for the top's mutants, whose mutated netlist does not build, the
-partition's own mutant check; for the top's equivalence at the partitions'
-scan inputs, which the stitched chains drive by design and which the
-command's list of inserted ports cannot name, the floorplan check's walk of
-every chain and the partition's own proof with scan_en at 0.
+stands in; none is open now.
 
 ## Layout of the repository
 
