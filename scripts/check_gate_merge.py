@@ -7,14 +7,18 @@ gates should be removed and their loads moved to the gates that they copy.
 
 It passes only where the copy lacks exactly the expected number of gates
 named with the prefix, adds nothing, and changes no connection but those
-loads, each now on a gate whose enable, test enable and clock come through
-buffers from the same nets as those of the removed copy.
+loads, each now on a gate whose test enable and clock come through buffers
+and inverters (an even or odd count alike) from the same nets as those of
+the removed copy, and whose enable is the same function as the copy's, over
+every assignment of the nets at the edge of the two cones.
 """
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+from netlist_logic import Logic, Undecided, read_liberty_list
 
 INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -41,24 +45,7 @@ def read(path):
     return instances, declarations
 
 
-def sources(instances):
-    """A function from a net to the net behind its chain of buffers."""
-    drivers = {}
-    for name, (cell, pins) in instances.items():
-        if cell.startswith("BUF") and "Y" in pins:
-            drivers[pins["Y"]] = pins["A"]
-
-    def behind(net):
-        seen = set()
-        while net in drivers and net not in seen:
-            seen.add(net)
-            net = drivers[net]
-        return net
-
-    return behind
-
-
-def check(original_path, edited_path, prefix, count):
+def check(original_path, edited_path, prefix, count, functions):
     original, original_declarations = read(original_path)
     edited, edited_declarations = read(edited_path)
     failures = []
@@ -77,14 +64,22 @@ def check(original_path, edited_path, prefix, count):
     if len(copies) != count:
         failures.append(f"{len(copies)} copies named {prefix}*, {count} expected")
 
-    behind = sources(original)
-    behind_edited = sources(edited)
-    signature = {}
-    for name in copies:
-        pins = original[name][1]
-        signature[pins["GCLK"]] = tuple(behind(pins[pin]) for pin in GATE_INPUTS)
-    gates = {pins["GCLK"]: tuple(behind_edited(pins[pin]) for pin in GATE_INPUTS)
-             for name, (cell, pins) in edited.items() if cell.startswith("ICG") and "GCLK" in pins}
+    # Gates are judged in the original netlist, where every connection but
+    # the moved loads is the same as in the copy (checked below).
+    logic = Logic(original, functions)
+    copy_of = {original[name][1]["GCLK"]: name for name in copies}
+    gate_of = {pins["GCLK"]: name for name, (cell, pins) in original.items()
+               if cell.startswith("ICG") and "GCLK" in pins and name not in copies}
+
+    def same_gate(copy, gate):
+        copy_pins, gate_pins = original[copy][1], original[gate][1]
+        if any(logic.chain_source(copy_pins[pin]) != logic.chain_source(gate_pins[pin]) for pin in GATE_INPUTS[1:]):
+            return False
+        try:
+            return logic.equal(copy_pins["ENA"], gate_pins["ENA"])
+        except Undecided as error:
+            failures.append(f"{copy} against {gate}: not decided, {error}")
+            return False
 
     moved = 0
     for name in sorted(original.keys() & edited.keys() - set(copies)):
@@ -95,19 +90,19 @@ def check(original_path, edited_path, prefix, count):
             continue
         for pin, net in pins.items():
             new_net = new_pins[pin]
-            if new_net == net and net not in signature:
+            if new_net == net and net not in copy_of:
                 continue
             if new_net == net:
                 failures.append(f"{name}/{pin}: still on copy net {net}")
-            elif net not in signature:
+            elif net not in copy_of:
                 failures.append(f"{name}/{pin}: moved from {net} to {new_net}, which no copy drove")
-            elif gates.get(new_net) != signature[net]:
+            elif new_net not in gate_of or not same_gate(copy_of[net], gate_of[new_net]):
                 failures.append(f"{name}/{pin}: moved from copy net {net} to {new_net}, not a gate with the copy's inputs")
             else:
                 moved += 1
 
     lost = original_declarations - edited_declarations
-    wrong = sorted(line for line in lost if line.split()[-1] not in signature)
+    wrong = sorted(line for line in lost if line.split()[-1] not in copy_of)
     if edited_declarations - original_declarations:
         failures.append("declarations added")
     if wrong:
@@ -121,10 +116,13 @@ def main():
     parser.add_argument("edited")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--count", type=int, required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty files")
     arguments = parser.parse_args()
 
     try:
-        failures, removed, moved = check(arguments.original, arguments.edited, arguments.prefix, arguments.count)
+        functions = read_liberty_list(arguments.liberty)
+        failures, removed, moved = check(arguments.original, arguments.edited, arguments.prefix, arguments.count,
+                                         functions)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL gate merge not read: {error}")
         return 1
