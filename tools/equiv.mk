@@ -14,7 +14,8 @@ comma := ,
 # The checker refuses paths through a symbolic link, and build/ is one.
 EQUIV_ROOT := $(realpath build)/equiv
 
-EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) $(RAM_LIB)
+EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))
+EQUIV_LIBS = $(EQUIV_CELL_LIBS) $(RAM_LIB)
 
 # A netlist other than the flow's own, such as a test copy
 EQUIV_PORT_NETLIST ?=
@@ -136,9 +137,9 @@ equiv-port equiv-top:
 	@if [ -n "$(EQUIV_GATE_COPIES)" ]; then \
 	  mv $(EQUIV_WORK)/inputs/netlist.v $(EQUIV_WORK)/stitched.v; \
 	  python3 tools/equiv_gate_copies.py $(EQUIV_WORK)/stitched.v $(EQUIV_WORK)/inputs/netlist.v \
-	    --prefix clock_tap_ --report $(EQUIV_WORK)/gate_copies.txt || exit 1; \
+	    --prefix clock_tap_ --report $(EQUIV_WORK)/gate_copies.txt --liberty $(EQUIV_CELL_LIBS) || exit 1; \
 	  python3 scripts/check_gate_merge.py $(EQUIV_WORK)/stitched.v $(EQUIV_WORK)/inputs/netlist.v \
-	    --prefix clock_tap_ --count $(EQUIV_GATE_COPIES) || exit 1; \
+	    --prefix clock_tap_ --count $(EQUIV_GATE_COPIES) --liberty $(EQUIV_CELL_LIBS) || exit 1; \
 	fi
 
 # Reference
@@ -229,23 +230,30 @@ equiv-fault-top:
 # -----------------------------------------------------------------------------
 # Gate merge on small cases
 # -----------------------------------------------------------------------------
-# A good merge passes. An SRAM moved to another bank's gate must fail the
-# check, and a copy with an enable of its own must stop the merge.
+# A good merge passes: one copy there takes its clock through an inverter
+# pair and its enable from logic rebuilt to the same function. An SRAM moved
+# to another bank's gate must fail the check; a copy with an enable of its
+# own, a copy clocked through one inverter, and a pair that the limit leaves
+# undecided must each stop the merge.
 EQUIV_CASES := tests/cases/gate_merge
 EQUIV_CASE_WORK = $(EQUIV_FAULT)/cases
+
+# $(call equiv_case_fails,name,command,message pattern)
+define equiv_case_fails
+	@$(2) > $(EQUIV_CASE_WORK)/$(1).log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '$(3)' $(EQUIV_CASE_WORK)/$(1).log; \
+	  then echo "$@: $(1) fails as it must"; else echo "$@: FAIL, $(1) was not caught (exit $$status)"; exit 1; fi
+endef
+
+EQUIV_MERGE = python3 tools/equiv_gate_copies.py --prefix clock_tap_ --liberty $(EQUIV_CELL_LIBS)
+EQUIV_MERGE_CHECK = python3 scripts/check_gate_merge.py --prefix clock_tap_ --count 2 --liberty $(EQUIV_CELL_LIBS)
 
 equiv-cases:
 	rm -rf $(EQUIV_CASE_WORK)
 	mkdir -p $(EQUIV_CASE_WORK)
-	python3 tools/equiv_gate_copies.py $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/merged.v \
-	  --prefix clock_tap_ --report $(EQUIV_CASE_WORK)/merged.txt
-	python3 scripts/check_gate_merge.py $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/merged.v \
-	  --prefix clock_tap_ --count 2
-	@python3 scripts/check_gate_merge.py $(EQUIV_CASES)/stitched.v $(EQUIV_CASES)/wrong_gate.v \
-	  --prefix clock_tap_ --count 2 > $(EQUIV_CASE_WORK)/wrong_gate.log; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL gate merge: .*u_bank1.u_ram/clk: moved from copy net' $(EQUIV_CASE_WORK)/wrong_gate.log; \
-	  then echo "$@: wrong_gate fails as it must"; else echo "$@: FAIL, wrong_gate was not caught (exit $$status)"; exit 1; fi
-	@python3 tools/equiv_gate_copies.py $(EQUIV_CASES)/stray_copy.v $(EQUIV_CASE_WORK)/stray_copy.v \
-	  --prefix clock_tap_ --report $(EQUIV_CASE_WORK)/stray_copy.txt > $(EQUIV_CASE_WORK)/stray_copy.log; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL copy clock_tap_1 .* matches 0 original gates' $(EQUIV_CASE_WORK)/stray_copy.log; \
-	  then echo "$@: stray_copy fails as it must"; else echo "$@: FAIL, stray_copy was merged (exit $$status)"; exit 1; fi
+	$(EQUIV_MERGE) --report $(EQUIV_CASE_WORK)/merged.txt -- $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/merged.v
+	$(EQUIV_MERGE_CHECK) -- $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/merged.v
+	$(call equiv_case_fails,wrong_gate,$(EQUIV_MERGE_CHECK) -- $(EQUIV_CASES)/stitched.v $(EQUIV_CASES)/wrong_gate.v,^FAIL gate merge: .*u_bank1.u_ram/clk: moved from copy net)
+	$(call equiv_case_fails,stray_copy,$(EQUIV_MERGE) --report $(EQUIV_CASE_WORK)/stray_copy.txt -- $(EQUIV_CASES)/stray_copy.v $(EQUIV_CASE_WORK)/stray_copy.v,^FAIL copy clock_tap_1 .* matches 0 original gates)
+	$(call equiv_case_fails,inverted_clock,$(EQUIV_MERGE) --report $(EQUIV_CASE_WORK)/inverted_clock.txt -- $(EQUIV_CASES)/inverted_clock.v $(EQUIV_CASE_WORK)/inverted_clock.v,^FAIL copy clock_tap_1 .* -clk. matches 0 original gates)
+	$(call equiv_case_fails,undecided,$(EQUIV_MERGE) --limit 1 --report $(EQUIV_CASE_WORK)/undecided.txt -- $(EQUIV_CASES)/stitched.v $(EQUIV_CASE_WORK)/undecided.v,^FAIL copy clock_tap_1 against .* more than 1$$)

@@ -7,15 +7,28 @@ removed and its loads are moved to the gate that it copies.
 
 The clock tree hooks give each SRAM a copy of its bin or bank clock gate,
 with the same enable, test enable and ungated clock. A copy and its original
-therefore give the same gated clock, timing aside, in every mode. A copy
-whose three inputs do not trace through buffers to those of exactly one
-original stops the run, and nothing is written.
+therefore give the same gated clock, timing aside, in every mode.
+
+The test enable and the clock are traced back through buffers and inverters
+to the net that drives the chain, and the count of inverters on the way is
+kept: the clock tree builds its branches of buffers and of inverter pairs,
+so a copy and its original may hang on different branches of one tree. The
+enables are compared as functions, since timing repair may rebuild the
+logic ahead of one of them: over the nets at the edge of both cones, every
+assignment is tried (the Liberty files give the cells' functions), once
+random assignments have set aside the originals that differ. A copy
+that matches exactly one original in all three stops nothing; any other
+copy, or a comparison that can't be made in full, stops the run, and
+nothing is written.
 """
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from netlist_logic import LIMIT, Logic, Undecided, read_liberty_list  # noqa: E402
 
 GATE_INPUTS = ("ENA", "SE", "CLK")
 GATE_OUTPUT = "GCLK"
@@ -73,6 +86,10 @@ def is_buffer(cell):
     return cell.startswith("BUF")
 
 
+def is_inverter(cell):
+    return cell.startswith("INV")
+
+
 def is_gate(cell):
     return cell.startswith("ICG")
 
@@ -82,38 +99,61 @@ def is_output(cell, pin):
 
 
 def source(net, instances, drivers):
-    """The net that drives this one through non-inverting buffers alone."""
+    """The net that drives this one through buffers and inverters, with the
+    count of inverters on the way modulo 2 ('+' even, '-' odd)."""
     seen = set()
+    inverted = False
     while net in drivers and net not in seen:
         seen.add(net)
         name, _ = drivers[net]
         cell, pins, _ = instances[name]
-        if not is_buffer(cell):
+        if is_inverter(cell):
+            inverted = not inverted
+        elif not is_buffer(cell):
             break
         net = pins["A"]
-    return net
+    return f"{'-' if inverted else '+'}{net}"
 
 
-def pair_copies(instances, prefix):
+def pair_copies(instances, prefix, functions, limit):
     """[(copy, original)] for every clock gate whose name starts with prefix."""
     drivers, _ = net_map(instances, is_output)
+    logic = Logic(instances, functions)
 
-    def signature(name):
+    def pins_of(name):
         _, pins, _ = instances[name]
         if any(pin not in pins for pin in (*GATE_INPUTS, GATE_OUTPUT)):
             raise ValueError(f"clock gate {name} lacks one of {', '.join(GATE_INPUTS)}, {GATE_OUTPUT}")
-        return tuple(source(pins[pin], instances, drivers) for pin in GATE_INPUTS)
+        return pins
+
+    def traced(name):
+        pins = pins_of(name)
+        return tuple(source(pins[pin], instances, drivers) for pin in GATE_INPUTS[1:])
 
     gates = [name for name, (cell, _, _) in instances.items() if is_gate(cell)]
     originals = {}
     for name in gates:
         if not name.startswith(prefix):
-            originals.setdefault(signature(name), []).append(name)
+            originals.setdefault(traced(name), []).append(name)
     pairs = []
     for name in sorted(gate for gate in gates if gate.startswith(prefix)):
-        found = originals.get(signature(name), [])
+        enable = pins_of(name)["ENA"]
+        edge = logic.support(enable)
+        found = []
+        for original in originals.get(traced(name), []):
+            other = pins_of(original)["ENA"]
+            # A random assignment that tells them apart settles the pair;
+            # any other pair must be proved equal or unequal in full.
+            if logic.differ(enable, other):
+                continue
+            try:
+                if logic.equal(enable, other, limit):
+                    found.append(original)
+            except Undecided as error:
+                raise ValueError(f"copy {name} against {original}: {error}")
         if len(found) != 1:
-            raise ValueError(f"copy {name} ({', '.join(signature(name))}) matches {len(found)} original gates, 1 expected")
+            raise ValueError(f"copy {name} (enable {enable} on {len(edge)} edge nets, "
+                             f"{', '.join(traced(name))}) matches {len(found)} original gates, 1 expected")
         pairs.append((name, found[0]))
     return pairs
 
@@ -155,11 +195,14 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--prefix", required=True, help="instance names of the copies")
     parser.add_argument("--report", required=True, help="one line for each copy and its original")
+    parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty files")
+    parser.add_argument("--limit", type=int, default=LIMIT, help="most edge nets tried in full")
     arguments = parser.parse_args()
 
     try:
+        functions = read_liberty_list(arguments.liberty)
         header, statements, instances = read_netlist(arguments.netlist)
-        pairs = pair_copies(instances, arguments.prefix)
+        pairs = pair_copies(instances, arguments.prefix, functions, arguments.limit)
         if not pairs:
             raise ValueError(f"no clock gate named {arguments.prefix}*")
         text = merge(header, statements, instances, pairs)
