@@ -56,8 +56,12 @@ drc            PASS        3 of 3, on 36 of the die's 90 windows; 21,100
                            markers in 7 rules that stock blocks break too
 gatesim        PASS        24 of 24
 mutants        PASS        2 of 2; survivors 31 (``u_decode.previous``
-                           reset) and 94 (``tx_valid`` term of ``stat_idle``)
+                           reset), 94 (``tx_valid`` term of ``stat_idle``)
+                           and 106 (collector store of buffer 0, entry 7)
 =============  ==========  ===================================================
+
+Run verif-2 answered survivors 94 and 106 with a bench of the partition
+alone, which catches both, and left 31 as a survivor that no test can catch.
 
 The run ended ``SIGNOFF OPEN fxu_port (not signed off): 24 passed; open:
 slack`` after 6,407 s, and recorded its figures in runs/signoff.csv:
