@@ -28,36 +28,41 @@ targets at this freeze, is given in the specification, section 13.1.
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/README.rst](runs/README.rst). Timing at the top rests on the
-partition's timing views and on the typical-only SRAM model, and is an
-estimate where SRAM paths bind. The table was last filled from runs up to
-top-route-3; the final layouts' figures, which replace its timing, clock,
-offset and hold-buffer rows, are in run signoff-3.
+[runs/README.rst](runs/README.rst). The final layouts are those that run
+signoff-3 checked. The partition's is the routed partition of run
+top-route-3 after the hold ECO stage of run port-eco-1, and the top's was
+built by the flow of that record's commit. A row that was not measured on
+these layouts says so and gives the earlier run that measured it. Timing at
+the top rests on the partition's timing views and on the typical-only SRAM
+model, and is an estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Setup WNS at SS, 640 ps, 5% OCV (func) | >= 0 | +0.9 ps (top-route-3, sign-off slack check) | -47.3 ps, 410 endpoints, TNS -3.50 ns (top-route-3, sign-off slack check) |
-| Output budget at SS (PHY pins) | >= 0 | +46.0 ps (top-route-3) | -44.1 ps, 261 endpoints (top-route-3) |
-| Hold WNS at FF (func) | >= 0 | -2.9 ps on 2 scan-input endpoints (top-route-3, open) | +6.6 ps (top-route-3) |
-| Hold WNS in shift mode | >= 0 | -2.4 ps at FF on the same 2 endpoints (top-route-3, open) | +6.6 ps at FF, +16.8 ps at SS (top-route-3) |
-| Placed WNS at SS (flow report) | -32 ps | +37.0 ps (top-route-3) | +18.9 ps, TNS 0 (top-route-3) |
-| Clock skew per domain | 60 ps / 120 ps | xclk about 10 ps, pclk 10.5 ps (top-route-2) | xclk 93.0 ps, fclk 143.4 ps, aclk 15.3 ps (top-route-2) |
-| Insertion delay | 380 ps / 650 ps | xclk 209 ps from its view (top-cts-1) | xclk 500.5 to 623.5 ps (top-route-2) |
-| Scheduled SRAM offsets | 90 ps each | none planned | -77.9 to +8.9 ps against -30 ps planned, 15 of 32 within 10 ps (top-route-2) |
-| Hold-buffer area | 7% | 0.54% (port-route-1) | 4.95% (top-route-2) |
-| SLVT cells | 28% | 0% | 0% |
-| Starting utilization | 62% / 60% | 63% (top-route-3) | 58% (top-route-3) |
-| Channels between macros | 12 um | n/a | 10 to 12 um, two 120 um gaps (open) |
-| Static IR drop | 1% / 2% | sign-off ir passes (signoff-2); 0.79% VDD, 0.78% VSS by the flow (top-route-3) | 1.86% VDD, 1.74% VSS by sign-off (signoff-2) |
-| Router DRC markers | 0 | 0 (top-route-3) | 0 (top-route-3) |
-| IDs binned per cycle | 8 | | 8.000 (bench, test=workload) |
-| Visited bits set per cycle | 8 | | 8.000 (bench, test=workload) |
-| Placed instances | about 33,000 / 300,000 in all | 31,841 (top-route-3) | 150,167 with 27,600 taps; 404,895 in all (top-route-3) |
-| Bench runs | all pass, 40 s | 12 of 12 (signoff-2) | 12 of 12 (ci-2); 27.1 s together (verif-1) |
-| Line and branch coverage | 90% | 100% / 99.65% (signoff-2) | 100% / 99.83% (ci-2) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (signoff-2) | not measured: the command's mutated netlist does not build (tool, open) |
-| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (top-route-3) | 16 of 16, 5,642 to 5,644 flops, 90,299 in all (top-route-3) |
-| Equivalence with the RTL | proved | proved in 6 s (ci-2) | no answer in 600 s on the stitched netlist (ci-2, open); proved in 24 s before stitching (equiv-1) |
+| Sign-off run | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (signoff-3) | no whole run; checks in groups (signoff-3, open) |
+| Setup WNS at SS, 640 ps, 5% OCV (func) | >= 0 | +0.9 ps, worst of both modes (signoff-3) | passes at every corner (signoff-3) |
+| Setup WNS at SS (shift) | >= 0 | passes (signoff-3) | -116.4 ps on 1 endpoint, `scan_lockup_7_1` to `g_bin[7].u_bin.age_plus_q[3]` (signoff-3, open) |
+| Output budget at SS (PHY pins) | >= 0 | passes (signoff-3); +46.0 ps before the ECO (top-route-3) | passes (signoff-3); +25.1 ps on pass E of top-route-4 |
+| Hold WNS at FF (func) | >= 0 | +6.0 ps, worst of both modes (signoff-3); +6.1 ps in func (port-eco-1) | +6.4 ps, worst of both modes and every corner (signoff-3) |
+| Hold WNS in shift mode | >= 0 | +6.0 ps at FF (port-eco-1); passes (signoff-3) | passes at every corner (signoff-3) |
+| Placed WNS at SS (flow report) | -32 ps | +37.0 ps (top-route-3) | not recorded for the final layout; +21.7 ps, TNS 0 (top-route-4) |
+| Clock skew per domain | 60 ps / 120 ps | not measured on the final layout; xclk about 10 ps (port-route-1), pclk 10.5 ps (top-route-2) | xclk 81.5 ps, fclk 89.8 ps, aclk 21.2 ps (signoff-3) |
+| Insertion delay | 380 ps / 650 ps | not measured on the final layout; xclk 214 to 225 ps (port-route-1), 209 ps from its view (top-cts-1) | xclk 640.3 ps (signoff-3) |
+| Scheduled SRAM offsets | 90 ps each | none planned | 30 of 32 within 10 ps of the planned -30 ps at SS, `g_bank[1]` at -12.5 ps and `g_bin[5].u_bank1` at -13.9 ps (signoff-3, open); 32 of 32 at FF (signoff-3) |
+| Hold-buffer area | 7% | not measured on the final layout; 0.54% (port-route-1) | 6.90% (signoff-3) |
+| SLVT cells | 28% | not measured on the final layout; 0 (port-place-2), and the flow offers RVT and LVT cells alone | 0% (signoff-3) |
+| Starting utilization | 62% / 60% | 63% placed (top-route-3) | not measured on the final layout; 58% placed (top-route-4) |
+| Channels between macros | 12 um | n/a | 12 um or less, but for two gaps of 120.32 um that hold the visited arbiter (floorplan check, top-route-4, open) |
+| Static IR drop | 1% / 2% | sign-off ir passes, 2 of 2 (signoff-3); 0.79% VDD, 0.78% VSS by the flow (top-route-3) | not measured on the final layout, whose grid check passes (signoff-3); 1.86% VDD, 1.74% VSS by sign-off on the layout of top-route-3 (signoff-2) |
+| Router DRC markers | 0 | 0 (port-eco-1) | not counted on the final layout, whose routing check passes 6 of 6 (signoff-3); 0 in runs top-route-4 and top-clock-3 |
+| Sign-off DRC and LVS | pass | drc 3 of 3, lvs 7 of 7 (signoff-3) | not run on the final layout; both pass on the layout of top-route-3 (signoff-3) |
+| IDs binned per cycle | 8 | | 8 (test=workload, signoff-3) |
+| Visited bits set per cycle | 8 | | 8 (test=workload, signoff-3) |
+| Placed instances | about 33,000 / 300,000 in all | 31,841 (top-route-3) | not counted on the final layout; 150,167 with 27,600 taps, 404,895 in all (top-route-3) |
+| Bench runs | all pass, 40 s | 16 of 16 through the top's bench (signoff-3); the partition bench 2 of 2 (verif-2) | 12 of 12, 24.8 s together (verif-2) |
+| Line and branch coverage | 90% | passes (signoff-3); 100% / 99.65% (signoff-2) | 100% / 99.83% (ci-2) |
+| Mutants caught | 26 of 30, 14 of 20 | passes, survivors 31, 94 and 106 (signoff-3); 29 of 30, 18 of 20 (signoff-2) | 29 of 30, 17 of 20, survivors 7, 91, 99 and 106 (verif-2, RTL with automatic count functions) |
+| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (port-eco-1) | not run on the final layout; 16 of 16, 5,642 to 5,644 flops, 90,299 in all (top-route-3) |
+| Equivalence with the RTL | proved | proved in 7 s (port-eco-1); sign-off equiv 5 of 5 (signoff-3) | not run on the final layout; proved in 23 s with the SRAM clock gate copies merged, sign-off equiv 6 of 6, on the layout of top-route-3 (equiv-3) |
 
 The batch size is 8, the lowest that the architecture allows, which comes nearest
 33,000 placed instances per partition. The top's own logic is larger than
@@ -72,40 +77,49 @@ Closed in this state:
   integration notes (`doc/`).
 - Reference model and Murphi models of the link protocol and of the visited
   bank pipeline (`model/`, `make model`).
-- RTL of both levels at full size (`rtl/`), frozen at commit a712b2a, and the
+- RTL of both levels at full size (`rtl/`), frozen at commit ef04092, the
   top-level testbench with twelve runs, all passing, with line and branch
-  coverage over 99% at both levels (`tb/`).
+  coverage over 99% at both levels, and a bench of the partition alone
+  (`tb/`).
 - Constraints for the func and shift modes of both levels (`constraints/`).
 - Flow to GDS at both levels from committed files (`make`), with scan chains
-  stitched by location, the top's clock tree built around its SRAMs and
-  partitions with scheduled SRAM offsets, and the top's power grid.
-- Equivalence of the partition's routed netlist with the RTL, and a known
-  fault that the check must find.
-- The top's placed timing at SS: +18.9 ps, TNS 0.
+  stitched by location, the partition's hold ECO stage, the top's clock tree
+  built around its SRAMs and partitions with scheduled SRAM offsets, and
+  the top's power grid.
+- The partition's whole sign-off run (SIGNOFF PASS, run signoff-3).
+- On the final top layout (run signoff-3): functional setup, hold in both
+  modes at every corner, the PHY output budget, the port buffers, and the
+  macros, grid and routing checks; the clock trees within their skew and
+  insertion limits and a hold-buffer area of 6.90%.
+- The top's sign-off checks run on earlier layouts (run signoff-3): DRC and
+  LVS on the layout of run top-route-3, equivalence with the SRAM clock
+  gate copies merged (run equiv-3), and mutants on the RTL with automatic
+  count functions (run verif-2).
+- Equivalence with the RTL of both levels' routed netlists of run
+  top-route-3, each with a known fault that the check must find (run
+  equiv-3), and of the partition's netlist after its hold ECO (run
+  port-eco-1).
 
 Open, with the figures in `signoff/pending`:
 
-- Top setup at SS after routing, and the PHY output budget, whose cause is
-  the partition's own pclk-to-output arc and the wire to a port buffer that
-  sits beyond the partition.
-- Two hold misses in the partition, 2.9 ps at FF in the functional mode and
-  2.4 ps in shift mode, from `scan_in[3]` to the first flop of its chain.
-  Hold at the top is met at every corner in both modes.
-- The top's fclk skew (143.4 ps against 120 ps) and the scheduled SRAM
-  offsets, which move by up to 40 ps between the clock tree stage and
-  routing.
-- Two 120 um gaps between SRAM groups that hold the visited arbiter.
-- The top's mutant check: the mutated netlist that the sign-off command
-  writes for the top does not build in Verilator. This is a fault of the
-  command, listed as a 'tool:' row; the partition's own mutant check, which
-  draws from the same port RTL, stands in for it. Partition mutants 31 and
-  94 survive (run signoff-2) and are listed as misses in run verif-1.
-- The equivalence check of the stitched top, which gives no answer within
-  600 s (the unstitched top was proved in 24 s).
-- The partition's full sign-off run is open on slack alone (run signoff-2).
-  The top's full run outgrew the machine's memory beside the other runs, so
-  its checks were run in groups; its DRC, LVS, rtl, clocks and gate-level
-  simulation checks were not run in this pass (run signoff-2).
+- One shift-mode setup endpoint of the top, -116.4 ps at SS from
+  `scan_lockup_7_1` to the scan input of `g_bin[7].u_bin.age_plus_q[3]`,
+  whose cause is not traced. The routed flow report also reads -46.8 ps on
+  four functional `scan_out` ports, which sign-off passes.
+- Two of the 32 SRAM offsets lie more than 10 ps from the planned -30 ps at
+  SS on the final tree (`g_bank[1]` at -12.5 ps, `g_bin[5].u_bank1` at
+  -13.9 ps). The fast corner passes.
+- Two gaps of 120.32 um between SRAM groups, which hold the visited arbiter
+  at mid-spine, against the 12 um allowed between SRAM groups.
+- The partition's send allowance: the partition bench fails with the four
+  beats after `tx_ready` falls that the interface allows, and passes with
+  three. The top presents at most two. A reserve of 12 IDs in
+  `port_collect` fixes it in the next revision of the partition.
+- The top has no whole sign-off run. Its rtl check cannot run in the
+  machine's memory (its process reached 30 GB before the proof started),
+  and on the final layout its drc, lvs, gatesim, power, ir, clocks,
+  constrained, sdc, exceptions and equivalence checks were not run, nor
+  its levels and record checks (run signoff-3).
 
 ## Building and testing
 
