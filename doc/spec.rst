@@ -911,28 +911,30 @@ fxu        0 0 717.012 322.65                 2.16 2.16 714.852 320.49          
 13.2 Placement
 --------------
 
-The partitions ``u_port0`` to ``u_port3`` sit west to east against the north
-edge in R0, and ``u_port4`` to ``u_port7`` against the south edge in MX, so that
+The partitions ``u_port0`` to ``u_port3`` sit west to east along the north
+edge in R0, and ``u_port4`` to ``u_port7`` along the south edge in MX, so that
 each partition's PHY pins face its die edge and its ``tx_``, ``rx_``, ``cfg_``
 and ``stat_`` pins face the spine. The channels between partitions are
-10.044 um. The PHY of port N abuts its partition, and the top's ``phyN_``,
-``pclkN`` and ``prstN_n`` pins lie on the die edge straight over the
-partition's pins.
+10.044 um. The PHY of port N abuts the die edge over its partition, and the
+top's ``phyN_``, ``pclkN`` and ``prstN_n`` pins lie on the die edge straight
+over the partition's pins. The port buffers of the PHY pins stand in the
+rows between each partition and the die edge (section 13.1).
 
-The spine is 200 um tall. It holds two rows of 16 upright SRAMs (84 um each),
-one along each partition row and 10 um from it, and a 12-um centre channel
-between the rows. In the row along each partition lie its bin's two banks and
-visited banks 2N and 2N+1, as two pairs whose pin edges face each other across
-a logic channel of 10 um that holds the bin or bank logic. The groups under
-even partitions lean east and those under odd ones west, so that neighbouring
-groups meet across the channel between their partitions. This leaves the
-middle of the spine to the visited arbiter, in two gaps of 120.32 um between
-SRAM groups, and the west end to the stream FIFOs and the registers. The
-centre channel carries the allocator's lanes to the bins and the receive buses
-to the arbiter. Every register clocked by fclk or aclk is kept by a region in
-the west area, by its pins. Every other channel, between partitions, between
-SRAM groups and along the SRAM rows, is 12 um or less. The two gaps at the
-middle of the spine break the 12-um channel rule (design review, R25).
+The spine is 198.45 um tall. It holds two rows of 16 upright SRAMs (84 um
+each), one along each partition row and 9.2 um from it (run top-route-4), and
+a 12-um centre channel between the rows. In the row along each partition lie
+its bin's two banks and visited banks 2N and 2N+1, as two pairs whose pin
+edges face each other across a logic channel of 10 um that holds the bin or
+bank logic. The groups under even partitions lean east and those under odd
+ones west, so that neighbouring groups meet across the channel between their
+partitions. This leaves the middle of the spine to the visited arbiter, in two
+gaps of 120.32 um between SRAM groups, and the west end to the stream FIFOs
+and the registers. The centre channel carries the allocator's lanes to the
+bins and the receive buses to the arbiter. Every register clocked by fclk or
+aclk is kept by a region in the west area, by its pins. Every other channel,
+between partitions, between SRAM groups and along the SRAM rows, is 12 um or
+less. The two gaps at the middle of the spine break the 12-um channel rule
+(design review, R25).
 
 13.3 Pins
 ---------
@@ -1029,20 +1031,30 @@ its root to the partition pins, which covers the longest xclk branch of about
 ps meets the insertion limit with no margin, so neither level may exceed its
 share. Skew figures exclude scheduled offsets.
 
-The top's xclk tree starts at ``u_xclk_mux`` in the north channel over the
-middle of the spine. The tree builder builds it over the top's registers and
-clock gates, with its own skew bounded at 60 ps, so that half of the limit
-is left to the routed wires and to the macro taps. The SRAM and partition
-clock pins are held off the tree while it is built, because the tree builder
-would balance them with the registers, and the clock tree hooks tap them in
-afterwards, each at its planned arrival:
+The top's xclk tree starts at the root multiplexer ``u_xclk_mux``, which the
+tree builder places at the middle of the top's registers, about 330 um from
+the xclk pin in the north channel (run top-clock-3). The tree builder builds
+the tree over the top's registers and clock gates, with no skew bound of its
+own, since a bound of 60 ps gained nothing after routing (run top-cts-1),
+and with no copies of gates. Copies of the aclk multiplexer hung at
+different points of the buffered scan_clk net and broke hold in shift mode
+(run top-route-4). The SRAM and partition clock pins are held off the tree
+while it is built, because the tree builder would balance them with the
+registers, and the clock tree hooks tap them in afterwards, each at its
+planned arrival:
 
 - Each SRAM gets a copy of its bin or bank clock gate, with the same enable
-  and test enable, beside its clock pin. The copy is fed from the ungated
-  tree at the point that puts the SRAM at the mean clock arrival of its
-  input registers plus its scheduled offset (section 16). The gated net
-  itself arrives too late for an early offset, since the registers behind a
-  gate hang one or two buffers below it.
+  and test enable, beside its clock pin, fed from the ungated tree. The
+  gated net itself arrives too late for an early offset, since the
+  registers behind a gate hang one or two buffers below it. A buffer beside
+  the driver of the tree net takes the wire to the copy, and a buffer of
+  its own drives the SRAM clock pin, so that neither the tree net nor the
+  copy drives a long wire. The tree stage aims each tap 40 ps early. After
+  global routing, each tap is measured on the extracted routes against the
+  mean clock arrival of the registers that launch into its SRAM, delay
+  stages are added or removed in up to three rounds of incremental routing,
+  and the pin buffer is sized for the remainder, so that the SRAM arrives
+  at that mean plus its scheduled offset (section 16).
 - The eight partition xclk pins get a branch of their own from the root: a
   buffer at the root, a tree balanced over the eight pins, and delay stages
   ahead of the buffer that place the pins at the mean arrival of the top's
@@ -1053,19 +1065,21 @@ The fclk and aclk trees are built by the tree builder alone, over their
 registers in the west area. Each pclkN runs from its pin straight to its
 partition, with no tree at the top.
 
-The following table gives the routed trees of run top-route-2 at SS, from
-each root to every register and macro clock pin, those of the partitions
-included. The skew leaves the scheduled offsets out. The pclkN trees lie
-inside the partitions, and their limit is the partition's.
+The following table gives the routed trees of the final layout at SS (run
+signoff-3), from each root to every register and macro clock pin, those of
+the partitions included. The skew leaves the scheduled offsets out. The
+pclkN trees lie inside the partitions, and their limit is the partition's.
+They were not measured on the final layout, and their figures come from the
+layout of run top-route-2.
 
-===========  ==========  ===============  ==========  ==========
-Clock        Clock pins  Insertion (ps)   Skew (ps)   Limit (ps)
-===========  ==========  ===============  ==========  ==========
-``xclk``     66,693      623.5            93.0        120
-``fclk``     3,910       554.9            143.4       120
-``aclk``     87          184.7            15.3        120
-``pclkN``    2,409       256.1            10.5        60
-===========  ==========  ===============  ==========  ==========
+===========  ===============  ==========  ==========  ===========
+Clock        Insertion (ps)   Skew (ps)   Limit (ps)  Run
+===========  ===============  ==========  ==========  ===========
+``xclk``     640.3            81.5        120         signoff-3
+``fclk``     not recorded     89.8        120         signoff-3
+``aclk``     not recorded     21.2        120         signoff-3
+``pclkN``    256.1            10.5        60          top-route-2
+===========  ===============  ==========  ==========  ===========
 
 16. Scheduled offsets
 =====================
@@ -1094,29 +1108,32 @@ arrival of the registers that launch into its inputs, and must lie within
 tree moved by the measured offset, because only the SRAM's own clock moves:
 an early clock takes setup time from the paths into the SRAM and gives it
 to the paths out of it, and gives hold time to the paths into it. The run
-record top-route-2 gives each pin's offset with its slack before and after.
+record top-clock-3 gives each pin's offset with its slack before and after,
+on its run C.
 
-The following table gives the offsets of the routed tree at SS (run
-top-route-2), by group.
+The following table gives the offsets of the final routed tree at SS (run
+signoff-3), by group. At FF all 32 lie within 10 ps of the table.
 
 ===================  ===============  ========================  =======================
-SRAM clock pins      Planned (ps)     Measured (ps)             Within 10 ps of plan
+SRAM clock pins      Planned (ps)     Within 10 ps of plan      Outside, measured (ps)
 ===================  ===============  ========================  =======================
-Visited SRAMs, 16    -30              -57.9 to +8.9             7
-Bin SRAMs, 16        -30              -77.9 to -29.4            8
+Visited SRAMs, 16    -30              15                        ``g_bank[1]``, -12.5
+Bin SRAMs, 16        -30              15                        ``g_bin[5].u_bank1``,
+                                                                -13.9
 ===================  ===============  ========================  =======================
 
-The taps are set on the estimated wires of the tree stage, where they land
-within -20 to -40 ps, and the routed wires move them by up to 40 ps. The
-offsets raise the worst SRAM input hold slack at FF from -17.9 ps to
-+16.9 ps and lower the worst input setup slack at SS from +10.4 ps to
--18.9 ps.
+The taps are set again on the global routes, where every tap of run
+top-clock-3 ended within 5.9 ps of its target. On run C of that record, with
+all 32 offsets within 10 ps of the table, the offsets raise the worst SRAM
+input hold slack at FF from -5.6 ps to +16.0 ps, and they leave +0.1 ps of
+input setup at SS and 56.7 ps of read setup. The slack of each SRAM's
+paths was not recorded for the final layout.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
 register, which a clock offset cannot help, and it closes with no offset, with
-77 ps to spare in run port-place-2. The routed partition of run port-route-1
-meets setup at SS with +3.4 ps.
+77 ps to spare at placement in run port-place-2. The final partition layout
+meets setup at SS with +0.9 ps (run signoff-3).
 
 17. Timing targets
 ==================
