@@ -73,20 +73,22 @@ above.
 -----------
 
 The following table gives the outlines of both levels as routed, with the
-run that each comes from.
+latest run that each comes from.
 
 ==============  ======================  ======================  ============
 Level           Die (um)                Core (um)               Run
 ==============  ======================  ======================  ============
-``fxu``         717.012 x 322.65        712.692 x 318.33        top-route-1
-``fxu_port``    142.02 x 59.13          140.94 x 58.05          port-route-1
+``fxu``         717.012 x 322.65        712.692 x 318.33        top-route-4
+``fxu_port``    142.02 x 59.13          140.94 x 58.05          signoff-3
 ==============  ======================  ======================  ============
 
 The PHY of port N abuts the block's edge over partition N, so the block is
 placed with its north and south edges toward the PHYs. Ports 0 to 3 lie west
 to east along the north edge and ports 4 to 7 along the south edge, at a pitch
 of 152.064 um. The first partition begins 112.32 um from the west edge of the
-die, and each partition's edge lies 2.16 um inside the die edge.
+die. The core edge lies 2.16 um inside the die edge, and each partition's
+outer edge lies 0.81 um (three rows) inside the core edge, so that the port
+buffers of its PHY pins stand between the partition and the die edge.
 
 2.2 Pins
 --------
@@ -116,8 +118,9 @@ N = 4 to 7
 =====================================  ===========================  ========
 
 Each PHY pin of the top stands on the die edge at the x of the partition pin
-that it feeds, on the same M3 track, so that the wire between them is a
-straight segment across the 2.16-um core margin.
+that it feeds, on the same M3 track. Its port buffer stands in the rows
+between the partition and the die edge, and every one of the 528 PHY port
+buffers lies within 2.7 um of its die pin (run top-route-4).
 
 3. Clocks
 =========
@@ -150,8 +153,8 @@ edge.
 
 Insertion delay is counted from the top's clock pin to the register clock
 pins, partition registers included, and skew leaves the scheduled SRAM
-offsets out. The following table gives the budgets and the routed trees of
-run top-clock-3 at SS.
+offsets out. The following table gives the budgets and the routed trees at
+SS, those of the top from its final layout (run signoff-3).
 
 =====================================  ============  ==============  ==================
 Tree                                   Skew limit    Insertion       Built
@@ -160,18 +163,17 @@ Partition, xclk and pclk               60 ps         about 250 ps    214 to 225 
                                                                      (xclk,
                                                                      port-route-1)
 Top, root to the partition pins        120 ps        about 400 ps    452.3 to 473.2 ps
-Top xclk, root to every register       120 ps        650 ps          89.3 ps skew,
-                                                                     698.8 ps
-Top fclk, root to every register       120 ps        650 ps          72.2 ps skew,
-                                                                     424.7 ps
-Top aclk, root to every register       120 ps        650 ps          20.8 ps skew,
-                                                                     254.4 ps
+                                                                     (top-clock-3)
+Top xclk, root to every register       120 ps        650 ps          81.5 ps skew,
+                                                                     640.3 ps
+Top fclk, root to every register       120 ps        650 ps          89.8 ps skew
+Top aclk, root to every register       120 ps        650 ps          21.2 ps skew
 =====================================  ============  ==============  ==================
 
-The xclk tree misses its insertion limit by 48.8 ps. Of its insertion,
-191 ps lie between the pin and the root multiplexer, which stands at the
-middle of the top's registers, and the registers behind the visited bank
-clock gates come last, up to 135 ps below their gate.
+The xclk tree meets its insertion limit on the final layout. About 191 ps
+of its insertion lie between the pin and the root multiplexer, which the
+tree builder places at the middle of the top's registers, about 330 um from
+the pin (run top-clock-3).
 
 The fabric and APB budgets count from the mean clock arrival at the block's
 registers, so the chip balances fclk and aclk to the block's registers and
@@ -192,9 +194,11 @@ buffer beside the tree net's driver and drives the SRAM pin through a
 buffer of its own. Once the design is globally routed, each of these taps
 is set again, with delay stages ahead of the gate and the size of the pin
 buffer, to the mean clock arrival of the registers that launch into the
-SRAM plus its scheduled offset. On the routed top every SRAM comes 23.2 to
-38.0 ps before those registers at SS, against the planned 30 ps, with the
-paths into and out of each SRAM met at SS and FF (run top-clock-3).
+SRAM plus its scheduled offset. On the final layout 30 of the 32 SRAMs come
+within 10 ps of the planned 30 ps before those registers at SS, and all 32
+at FF. ``g_bank[1]`` comes 12.5 ps early and ``g_bin[5].u_bank1`` 13.9 ps
+early (run signoff-3). The paths into and out of each SRAM were last
+measured on run C of top-clock-3, where every one met timing at SS and FF.
 
 4. Resets
 =========
@@ -225,23 +229,26 @@ about 260 xclk cycles and reports STATUS.IDLE when it is ready.
 5. Power
 ========
 
-The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide at a
-40-um pitch. M8 and M9 carry only the block's grid. The partitions take power
-on their M5 straps from the top's M6 straps, and the SRAMs on their M4 pins
-from M5 straps over each macro.
+The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide at a 20-um
+pitch (specification, section 14). M8 and M9 carry only the block's grid. The
+partitions take power on their M5 straps from the top's M6 straps, and the
+SRAMs on their M4 pins from M5 straps over each macro.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The top may drop 2% from its M9 pins to the partition and
 SRAM pins, and the partition 1% inside. The drop of the chip's grid up to the
 block's M9 pins is outside these figures. The following table gives the
-assumptions and the figures measured so far.
+assumptions and the latest figures measured.
 
 =====================================  ==============================================
 Item                                   Value
 =====================================  ==============================================
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
-Partition drop, VDD / VSS              0.69% / 0.74% (port-route-1)
-Top drop, VDD / VSS                    4.97% / 4.18% (top-route-1), over the 2%
+Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
+                                       the sign-off drop check passes (signoff-3)
+Top drop, VDD / VSS                    1.86% / 1.74% by sign-off on the layout of
+                                       top-route-3 (signoff-2), not measured on the
+                                       final layout
 =====================================  ==============================================
 
 6. Routing
@@ -349,7 +356,7 @@ Ports                  Clock       Input        Output        Reference
 ``src_``, ``ret_``     fclk        375 ps       375 ps        Mean clock arrival
 ``apb_``               aclk        5 ns         5 ns          Mean clock arrival
 ``scan_in``,           xclk        320 ps       320 ps        Mean clock arrival
-``scan_out`` (func)                                          (inputs two cycles)
+``scan_out`` (func)                                           (inputs two cycles)
 Every data pin         scan_clk    2,000 ps     2,000 ps      Mean clock arrival
 (shift)
 =====================  ==========  ===========  ============  ========================
@@ -382,21 +389,24 @@ The block works as specified only when the chip keeps the following rules.
 10. Open items
 ==============
 
-The block is not signed off. ``signoff/pending`` lists every open item with
-its figure, and ``runs/README.rst`` gives the table of runs and the latest
-figures of each level. The following were not yet run or not yet met:
+The partition passes its whole sign-off run (run signoff-3). The top is not
+signed off, and ``signoff/pending`` lists every open item with its figure.
+``runs/README.rst`` gives the table of runs. The following are not yet met
+or not yet run:
 
-* the top's clock tree to the budgets of section 3.2, and so the top's
-  insertion and skew figures,
-* the top's timing, which missed the clock by 45.6 ps at SS in run
-  top-route-1, and its static IR drop of 4.97%, over the top's 2%,
-* the sign-off command at either level, flat timing across the levels and
-  the equivalence of the routed netlists with the RTL,
-* the scheduled offsets of the SRAM clocks, which are planned in the
-  specification, section 16, and not yet applied in a tree,
-* the stitching of the scan chains,
-* the 12-um channel rule between the SRAM groups at the middle of the spine,
-  where two gaps of 120.32 um hold the visited arbiter,
-* a LEF and a Liberty view of the top.
+* One shift-mode setup endpoint of the top misses by 116.4 ps at SS, from
+  ``scan_lockup_7_1`` to the scan input of ``g_bin[7].u_bin.age_plus_q[3]``
+  (run signoff-3). Its cause is not traced.
+* Two of the 32 scheduled SRAM offsets lie more than 10 ps from the table at
+  SS (section 3.3).
+* The 12-um channel rule is broken between the SRAM groups at the middle of
+  the spine, where two gaps of 120.32 um hold the visited arbiter.
+* The partition absorbs three beats after ``tx_ready`` falls, where its
+  interface allows four. The top presents at most two.
+* The top has no whole sign-off run. Its rtl check does not fit in the
+  machine's memory, and its drc, lvs, gatesim, power, ir, clocks,
+  constrained, sdc, exceptions and equivalence checks were not run on the
+  final layout (run signoff-3).
+* A LEF and a Liberty view of the top are not built.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.
