@@ -944,19 +944,21 @@ The following table gives the pin sides.
 ========================================  ==========================================
 Pins                                      Side
 ========================================  ==========================================
-Source and return streams, APB,           Top, west edge (1,064 pins, M4 and M6)
+Source and return streams, APB,           Top, west edge (1,048 pins, M4 and M6)
 fclk, aclk, frst_n, arst_n,
-test and scan
+``test_mode``, ``scan_en``, ``scan_in``
 xclk, scan_clk, xrst_n                    Top, north channel between ``u_port1`` and
                                           ``u_port2``, over the middle of the spine
                                           (M5)
 ``phyN_``, ``pclkN``, ``prstN_n``         Top, die edge over partition N (M3)
+``scan_out[2N]``, ``scan_out[2N+1]``      Top, die edge over partition N, beside
+                                          its west corner (M5)
 PHY, pclk, prst_n                         Partition, outer (north) edge (M3)
 ``tx_``, ``rx_``, ``cfg_``, ``stat_``,    Partition, spine (south) edge, xclk at its
 xclk, xrst_n, test and scan               middle (M3)
 ========================================  ==========================================
 
-The west edge of 322.65 um has about 6,700 M4 tracks, so the 1,064 pins there
+The west edge of 322.65 um has about 6,700 M4 tracks, so the 1,048 pins there
 need less than a sixth of them. The partition's spine edge carries 158 pins on
 142 um.
 
