@@ -1183,12 +1183,14 @@ Synthesized, BATCH = 12             35,630
                                     port-synth-1
 Synthesized, BATCH = 8, first       29,136        129,468        362,556
                                     port-synth-1  top-place-1
-Synthesized, BATCH = 8, latest      29,383        85,980         321,044
+Synthesized, BATCH = 8, area pass   29,383        85,980         321,044
                                     port-route-1  top-place-2
+Synthesized, BATCH = 8, latest      29,383        87,443         322,507
+                                    top-route-3   top-route-3
 Placed, BATCH = 8                   31,850        195,517        450,317
                                     port-place-2  top-place-1
-Placed, BATCH = 8, latest           31,715        147,227        400,947
-                                    port-route-1  top-place-2
+Placed, BATCH = 8, latest           31,841        150,167        404,895
+                                    top-route-3   top-route-3
 ==================================  ============  =============  ==============
 
 BATCH is set to 8, the value that comes nearest 33,000 placed instances in each
