@@ -87,14 +87,14 @@ Closed in this state:
   built around its SRAMs and partitions with scheduled SRAM offsets, and
   the top's power grid.
 - The partition's whole sign-off run (SIGNOFF PASS, run signoff-3).
-- On the final top layout (run signoff-3): functional setup, hold in both
-  modes at every corner, the PHY output budget, the port buffers, and the
-  macros, grid and routing checks; the clock trees within their skew and
-  insertion limits and a hold-buffer area of 6.90%.
-- The top's sign-off checks run on earlier layouts (run signoff-3): DRC and
-  LVS on the layout of run top-route-3, equivalence with the SRAM clock
-  gate copies merged (run equiv-3), and mutants on the RTL with automatic
-  count functions (run verif-2).
+- Functional setup, hold in both modes at every corner, the PHY output
+  budget, the port buffers, and the macros, grid and routing checks on the
+  final top layout (run signoff-3). Its clock trees meet their skew and
+  insertion limits, and its hold-buffer area is 6.90%.
+- The top's sign-off DRC and LVS on the layout of run top-route-3, its
+  equivalence check with the SRAM clock gate copies merged (run equiv-3),
+  and its mutant check on the RTL with automatic count functions (run
+  verif-2), as run signoff-3 gives them.
 - Equivalence with the RTL of both levels' routed netlists of run
   top-route-3, each with a known fault that the check must find (run
   equiv-3), and of the partition's netlist after its hold ECO (run
@@ -111,7 +111,7 @@ Open, with the figures in `signoff/pending`:
   -13.9 ps). The fast corner passes.
 - Two gaps of 120.32 um between SRAM groups, which hold the visited arbiter
   at mid-spine, against the 12 um allowed between SRAM groups.
-- The partition's send allowance: the partition bench fails with the four
+- The partition's send allowance. The partition bench fails with the four
   beats after `tx_ready` falls that the interface allows, and passes with
   three. The top presents at most two. A reserve of 12 IDs in
   `port_collect` fixes it in the next revision of the partition.
