@@ -200,11 +200,12 @@ equiv-port equiv-top:
 # -----------------------------------------------------------------------------
 # Checks on known faults
 # -----------------------------------------------------------------------------
-# The first XOR gate of each routed level becomes an XNOR, and the check
-# must then end in a difference. An undecided result fails here as well.
+# In the partition the first XOR gate becomes an XNOR; at the top the driver
+# of apb_prdata[0] becomes an inverter. The check must then end in a
+# difference, and an undecided result fails here as well. The top's first
+# XOR gate moves with every layout, and on one it gave no answer in 735 s,
+# where another had taken 459 s, so the top's fault sits on a port.
 EQUIV_FAULT := $(EQUIV_ROOT)/fault
-
-# The top's difference took 459 s on 2 threads, against 38 s for its proof.
 EQUIV_FAULT_TOP_WALL_S ?= 900
 
 equiv-fault: equiv-cases equiv-fault-port equiv-fault-top
@@ -221,8 +222,9 @@ equiv-fault-port:
 equiv-fault-top:
 	@test -f $(TOP_RESULTS)/6_final.v || { echo "$@: no routed top"; exit 1; }
 	mkdir -p $(EQUIV_FAULT)
-	sed '0,/^ *XOR2x/s/^\( *\)XOR2x/\1XNOR2x/' $(TOP_RESULTS)/6_final.v > $(EQUIV_FAULT)/fxu.v
-	@! cmp -s $(TOP_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu.v || { echo "$@: no XOR gate to change"; exit 1; }
+	perl -0pe 's/\b(?:BUF|INV)\w+(\s+\S+\s*\(\.A\([^()]*\),\s*\.Y\(apb_prdata\[0\]\)\))/INVx3_ASAP7_75t_R$$1/' \
+	  $(TOP_RESULTS)/6_final.v > $(EQUIV_FAULT)/fxu.v
+	@! cmp -s $(TOP_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu.v || { echo "$@: no buffer drives apb_prdata[0]"; exit 1; }
 	@diff $(TOP_RESULTS)/6_final.v $(EQUIV_FAULT)/fxu.v | grep '^>'
 	$(MAKE) --no-print-directory equiv-top EQUIV_ROOT=$(EQUIV_FAULT) \
 	  EQUIV_TOP_NETLIST=$(EQUIV_FAULT)/fxu.v EQUIV_EXPECT_DIFFERENCE=1 EQUIV_WALL_S=$(EQUIV_FAULT_TOP_WALL_S)
