@@ -114,6 +114,11 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``top-clock-3.rst``: the SRAM clock taps buffered and set again on the
   global routes, so that every SRAM offset meets the table on the routed
   tree, and the xclk skew that the taps' wires had caused.
+- ``signoff-3.rst``: the partition's whole sign-off run after its hold ECO,
+  and the final top's layout checks and project checks.
+- ``equiv-4.rst``: the SRAM clock gate copies paired with their gates by
+  function, after the repair after routing rebuilt one enable, and the
+  top's known fault moved to a port driver.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
