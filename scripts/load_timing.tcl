@@ -6,6 +6,7 @@
 #   TIMING_DEF (one level) or TIMING_NETLISTS (every level's netlist)
 #   TIMING_SPEF: FILE for the top, INSTANCE=FILE for each partition copy
 #   TIMING_LEF, TIMING_LIBS: views of macros that are not linked as modules
+#   TIMING_PARTITION_SDC: INSTANCE=FILE, each copy's own exceptions
 # A DEF without TIMING_SPEF is timed on wires estimated from the placement.
 
 proc fail {message} {
@@ -184,6 +185,65 @@ if {$clock_model ni {propagated ideal}} {
 set ::clock_tree_built [expr {$clock_model eq "propagated"}]
 foreach file $sdc {
     run [list read_sdc $file]
+}
+
+# -----------------------------------------------------------------------------
+# Exceptions of each partition copy
+# -----------------------------------------------------------------------------
+# TIMING_PARTITION_SDC=INSTANCE=FILE for each copy. A linked partition keeps
+# its own crossing and lockup exceptions, which its SDC gives from the line
+# "# Scan chains between clocks" on. They are applied below the instance:
+# cells, pins and ports take its path, and its clock pclk becomes the top's
+# pclkN of copy u_portN.
+proc partition_exceptions {instance file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set start [string first "# Scan chains between clocks" $text]
+    if {$start < 0} {
+        fail "$file has no section of exceptions"
+    }
+    set text [string range $text $start end]
+    if {![regexp {(\d+)$} $instance -> copy]} {
+        fail "partition instance $instance has no copy number"
+    }
+    set pattern {\[get_(cells|pins|ports)((?: -quiet)?) (\{[^\}]*\}|[^\s\]]+)\]}
+    set out ""
+    set position 0
+    while {[regexp -start $position -indices $pattern $text all kind quiet argument]} {
+        append out [string range $text $position [expr {[lindex $all 0] - 1}]]
+        set kind_name [string range $text {*}$kind]
+        set words [string trim [string range $text {*}$argument] "{}"]
+        set names [lmap word $words {string cat $instance / $word}]
+        if {$kind_name eq "cells"} {
+            append out "\[get_cells -quiet {$names}\]"
+        } else {
+            append out "\[get_pins -quiet {$names}\]"
+        }
+        set position [expr {[lindex $all 1] + 1}]
+    }
+    append out [string range $text $position end]
+    set out [string map [list {get_clocks pclk]} "get_clocks pclk$copy\]"] $out]
+    set count [regexp -all -line {^\s*set_(max_delay|false_path|multicycle_path|min_delay)} $out]
+    if {$count == 0} {
+        fail "$file gave no exception for $instance"
+    }
+    if {[catch {uplevel #0 $out} message]} {
+        fail "exceptions of $file under $instance: $message"
+    }
+    puts "NOTE $count exception lines of $file applied under $instance"
+}
+
+if {[info exists env(TIMING_PARTITION_SDC)]} {
+    foreach entry $env(TIMING_PARTITION_SDC) {
+        if {![regexp {^([^=]+)=(.+)$} $entry -> instance file] || ![file readable $file]} {
+            fail "TIMING_PARTITION_SDC entry $entry is not INSTANCE=FILE"
+        }
+        if {[llength [get_cells -quiet $instance]] == 0} {
+            fail "partition instance $instance matches no instance"
+        }
+        partition_exceptions $instance $file
+    }
 }
 
 # TIMING_CLOCKS=ideal serves a placement without a clock tree, on which
