@@ -143,9 +143,14 @@ CHECK_FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 check-flat: $(addprefix check-flat-,$(CHECK_FLAT_RUNS))
 
+# In the functional mode each partition copy also takes the crossing and
+# lockup exceptions of its own constraints; the shift mode has one clock.
+CHECK_FLAT_PARTITION_SDC = $(foreach copy,$(CHECK_PORT_COPIES),u_port$(copy)=constraints/fxu_port.func.sdc)
+
 check-flat-%:
 	@mkdir -p $(CHECK_BUILD)
 	cd $(CHECK_ROOT) && env TIMING_TOP=fxu TIMING_MODE=$(word 1,$(subst -, ,$*)) \
+	    $(if $(filter func-%,$*),TIMING_PARTITION_SDC="$(CHECK_FLAT_PARTITION_SDC)") \
 	    TIMING_CORNER=$(word 2,$(subst -, ,$*)) TIMING_SDC=constraints/fxu.$(word 1,$(subst -, ,$*)).sdc \
 	    TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)" \
 	    $(CHECK_TIMER) -no_splash -exit scripts/check_flat_timing.tcl > $(CHECK_BUILD)/flat_$*.log 2>&1; \
