@@ -133,3 +133,33 @@ $(ECO_PORT_RESULTS)/5_4_eco_hold.odb: $(ECO_PORT_RESULTS)/5_route.odb $(ECO_PORT
 	touch $@
 
 $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
+
+# -----------------------------------------------------------------------------
+# Shift-mode setup ECO on the routed top
+# -----------------------------------------------------------------------------
+# As for the partition, the ECO reads the router's own result and its layout
+# takes the place of 5_route.odb. It times shift mode at SS with the
+# partition's slow view, and stops the build when a repaired hop still
+# misses setup.
+ECO_TOP_WORK    := $(BUILD)/fxu
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/fxu/base
+ECO_TOP_DIR     := $(ECO_TOP_WORK)/eco
+ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
+ECO_TOP_INPUTS  := flow/scripts/eco_shift.tcl constraints/fxu.shift.sdc
+
+$(ECO_TOP_WORK)/stamps/eco: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_TOP_INPUTS) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(ECO_TOP_RESULTS)/5_4_eco_shift.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WORK)/stamps/eco $(ECO_TOP_VIEW)
+	rm -rf $(ECO_TOP_DIR)
+	mkdir -p $(ECO_TOP_DIR)
+	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
+	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@ ECO_SDC=constraints/fxu.shift.sdc \
+	  ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' \
+	  $(call pnr_script,flow/scripts/eco_shift.tcl,$(ECO_TOP_DIR)/eco_shift.log)
+	@grep -h "^ECO \|^Setup " $(ECO_TOP_DIR)/eco_shift.log
+	cp $@ $(ECO_TOP_RESULTS)/5_route.odb
+	touch $@
