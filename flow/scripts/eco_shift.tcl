@@ -72,6 +72,9 @@ dict for {pin slack} $setup_start {
   if {$slack >= 0.0} {
     continue
   }
+  if {[llength [get_pins -quiet $pin]] == 0} {
+    error "eco_shift: port $pin misses setup, and only hops between cells are repaired here"
+  }
   set path  [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1] 0]
   set start [get_full_name [[$path startpoint] pin]]
 
