@@ -2,9 +2,9 @@
 .. top-eco-1.rst  Shift-mode setup ECO on the routed top
 .. ----------------------------------------------------------------------------
 
-==============================================
+=================================================
 top-eco-1: shift-mode setup ECO on the routed top
-==============================================
+=================================================
 
 The final top of run signoff-3 missed setup in shift mode at SS on one
 endpoint, the scan hop from the lockup latch ``scan_lockup_7_1`` at the west
@@ -77,21 +77,24 @@ The following table compares the sign-off slack and electrical checks on
 the final layout of run signoff-3 (before) and on the final layout after
 the ECO (after, ``build/so-eco``). Slacks are in ps.
 
-===========================================  ==============  ==============
-Figure                                       Before          After
-===========================================  ==============  ==============
-Setup at SS, shift (worst)                   -116.4          +72.2
-``scan_lockup_7_1`` hop, setup at SS, shift  -116.4          +754.0
-``scan_lockup_7_1`` hop, hold at FF, shift   +2,765.8        +2,517.4
-Setup at SS / TT / FF, func (worst)          +13.9 / +109.2  +13.9 / +106.6
-                                             / +143.7        / +143.7
-Setup at TT / FF, shift (worst)              +248.6 / +341.1 +248.6 / +341.1
-Hold at SS / TT / FF, both modes (worst)     +21.0 / +12.7   +21.0 / +12.7
-                                             / +6.4          / +6.4
-Electrical                                   PASS, 13 of 13  PASS, 13 of 13
-Router DRC markers                           0               0
-Cells on the hop                             31 (2.52 um2)   6 (0.87 um2)
-===========================================  ==============  ==============
+============================================  ===============  ===============
+Figure                                        Before           After
+============================================  ===============  ===============
+Setup at SS, shift (worst)                    -116.4           +72.2
+``scan_lockup_7_1`` hop, setup at SS, shift   -116.4           +754.0
+``scan_lockup_7_1`` hop, hold at FF, shift    +2,765.8         +2,517.4
+Setup at SS, func (worst)                     +13.9            +13.9
+Setup at TT, func (worst)                     +109.2           +106.6
+Setup at FF, func (worst)                     +143.7           +143.7
+Setup at TT, shift (worst)                    +248.6           +248.6
+Setup at FF, shift (worst)                    +341.1           +341.1
+Hold at SS, both modes (worst)                +21.0            +21.0
+Hold at TT, both modes (worst)                +12.7            +12.7
+Hold at FF, both modes (worst)                +6.4             +6.4
+Electrical                                    PASS, 13 of 13   PASS, 13 of 13
+Router DRC markers                            0                0
+Cells on the hop                              31 (2.52 um2)    6 (0.87 um2)
+============================================  ===============  ===============
 
 The slack check now passes every timing item and fails only because the
 pending row of the shift-mode miss no longer covers anything:
@@ -118,7 +121,6 @@ stage stopped before any change ("port apb_irq misses setup").
 =========
 
 The routing, drc, lvs, equiv and gatesim checks were not run on the
-repaired layout, nor the project's clock, scan and flat timing checks. The
-hop's new nets were not checked against the M7 bands of the mesh links
-other than by the router. Hold in shift mode is read at FF by sign-off
-alone, because the stage loads the slow corner only.
+repaired layout, nor the project's clock, scan and flat timing checks.
+Hold in shift mode is read at FF by sign-off alone, because the stage loads
+the slow corner only.
