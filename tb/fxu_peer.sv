@@ -55,6 +55,19 @@ module fxu_peer #(
     // Send side of the peer
     bit          sending      = 0;
     int_q_t      unit_ids;
+    bit          unit_taken   = 0;
+    bit          word_taken   = 0;
+
+    // Batch words that the port writes to its receive FIFO, and the pin
+    // cycle of the last one as it stood in each cycle
+    bit          taken_ring [RING];
+    longint      taken_at_ring [RING];
+    longint      taken_pin_cycle  = -1000000;
+    longint      word_pin_cycle   = 0;
+
+    // First pin cycle of the unbroken run of words from the port
+    longint      run_start_ring [RING];
+    longint      run_start      = 0;
     longint      tokens       = 0;
 
     // ------------------------------------------------------------------------
@@ -138,6 +151,7 @@ module fxu_peer #(
         bit      maybe;
 
         unit_ids.delete();
+        unit_taken = 0;
         n = unit_cycles();
         header = peer_queue[LANE][0][31:0];
         if (peer_queue[LANE][0][ENTRY_GAP])
@@ -166,8 +180,10 @@ module fxu_peer #(
         good_groups = decode_batch(header, payload, ids, last_word, fault_ids, group_fault, cut);
         if (cut || group_fault >= 0 || payload.size() > payload_count)
             expected_rx_errors[LANE]++;
-        if (!cut && payload.size() == payload_count && group_fault < 0)
+        if (!cut && payload.size() == payload_count && group_fault < 0) begin
             peer_batches_sent[LANE]++;
+            unit_taken = !port_lossy[LANE];
+        end
 
         // a word leaves the delay line after peer_delay cycles and is taken at the next edge
         start_ps = $realtime;
@@ -300,6 +316,34 @@ module fxu_peer #(
             receive_remote(LANE, (owner << 19) | ids[i]);
     endtask
 
+    // A CREDIT below 16 words is owed to the port's quiet rule, so the port
+    // must have seen 16 cycles with no batch word just before it asked for
+    // it. The port sends a CREDIT as soon as it is not inside a batch of its
+    // own, so it asked no earlier than the first word of the unbroken run of
+    // words that ends with the CREDIT. Both are judged at the pins, where a
+    // word is written a few cycles after it arrives, so the search starts
+    // CREDIT_LOOK_BACK cycles before that run.
+    function automatic void check_partial_credit(logic [6:0] count);
+        longint run;
+        longint first;
+        run = 0;
+        first = run_start_ring[word_pin_cycle % RING];
+        if (word_pin_cycle - first > RING - 2 - CREDIT_LOOK_BACK)
+            run = RING;
+        else
+            for (longint c = word_pin_cycle; c > first - CREDIT_LOOK_BACK; c--)
+                if (c - taken_at_ring[c % RING] > run)
+                    run = c - taken_at_ring[c % RING];
+        if (count < 7'd16 && !port_lossy[LANE]) begin
+            partial_credits[LANE]++;
+            if (run < partial_credit_gap[LANE])
+                partial_credit_gap[LANE] = run;
+            if (run < CREDIT_QUIET_PINS)
+                fail($sformatf("peer %0d: CREDIT %0d from the unit after at most %0d quiet cycles, not 16",
+                     LANE, count, run));
+        end
+    endfunction
+
     task automatic receive_word(logic valid, logic [31:0] word);
         if (!valid) begin
             if (frame == FRAME_PAYLOAD) begin
@@ -360,6 +404,7 @@ module fxu_peer #(
                 if (word[27:7] != 0 || word[6:0] == 0 || word[6:0] > 64)
                     fail($sformatf("peer %0d: CREDIT word %08h out of format", LANE, word));
                 if (state == LINK_UP) begin
+                    check_partial_credit(word[6:0]);
                     credits += int'(word[6:0]);
                     if (credits > FIFO_WORDS)
                         fail($sformatf("peer %0d: the unit granted %0d credits, above the FIFO depth", LANE, credits));
@@ -417,12 +462,14 @@ module fxu_peer #(
         entry = peer_queue[LANE].pop_front();
         if (peer_queue[LANE].size() == 0 || peer_queue[LANE][0][ENTRY_START])
             sending = 0;
+        word_taken = unit_taken && !entry[ENTRY_GAP];
         return entry[ENTRY_GAP] ? 33'd0 : {1'b1, entry[31:0]};
     endfunction
 
     function automatic logic [32:0] next_word();
         int due;
 
+        word_taken = 0;
         if (sending)
             return unit_word();
 
@@ -471,6 +518,7 @@ module fxu_peer #(
             expected_rx_discards[LANE] += words.size();
             peer_overrun[LANE] = 0;
             unit_ids.delete();
+            unit_taken = 0;
             sending = 1;
             return unit_word();
         end
@@ -498,8 +546,11 @@ module fxu_peer #(
     // ------------------------------------------------------------------------
     initial begin
         for (int i = 0; i < RING; i++) begin
-            in_ring[i]  = 33'd0;
-            out_ring[i] = 33'd0;
+            in_ring[i]       = 33'd0;
+            out_ring[i]      = 33'd0;
+            taken_ring[i]    = 1'b0;
+            taken_at_ring[i] = -1000000;
+            run_start_ring[i] = 0;
         end
     end
 
@@ -525,6 +576,9 @@ module fxu_peer #(
         // words from the unit after the lane delay
         in_ring[cycle % RING] = {tx_valid, tx_data};
         delayed_in = in_ring[(cycle - delay) % RING];
+        if (!tx_valid || !in_ring[(cycle - 1) % RING][32])
+            run_start = cycle;
+        run_start_ring[cycle % RING] = run_start;
 
         if (peer_reset[LANE]) begin
             reset_state();
@@ -533,7 +587,9 @@ module fxu_peer #(
             peer_sending[LANE] = 0;
             last_out_valid = 0;
             out_ring[cycle % RING] = 33'd0;
+            taken_ring[cycle % RING] = 1'b0;
         end else begin
+            word_pin_cycle = cycle - delay;
             receive_word(delayed_in[32], delayed_in[31:0]);
 
             // receive FIFO drain
@@ -566,6 +622,7 @@ module fxu_peer #(
             word = next_word();
             last_out_valid = word[32];
             out_ring[cycle % RING] = word;
+            taken_ring[cycle % RING] = word[32] && word_taken;
             if (state == LINK_UP && peer_state[LANE] != LINK_UP)
                 peer_up_ps[LANE] = $realtime;
             peer_state[LANE] = state;
@@ -574,6 +631,9 @@ module fxu_peer #(
         end
 
         {rx_valid, rx_data} <= out_ring[(cycle - delay) % RING];
+        if (taken_ring[(cycle - delay) % RING])
+            taken_pin_cycle = cycle;
+        taken_at_ring[cycle % RING] = taken_pin_cycle;
     end
 
 endmodule

@@ -860,6 +860,21 @@ module fxu_tb;
         end
     endtask
 
+    function automatic void print_credit_gaps();
+        int     count;
+        longint gap;
+        count = 0;
+        gap = 1000000;
+        for (int lane = 0; lane < PORTS; lane++) begin
+            count += partial_credits[lane];
+            if (partial_credit_gap[lane] < gap)
+                gap = partial_credit_gap[lane];
+        end
+        if (count > 0)
+            $display("%0d CREDIT words below 16 from the unit, the shortest quiet run before one %0d pclk cycles",
+                     count, gap);
+    endfunction
+
     function automatic void print_latency();
         if (latency_count > 0)
             $display("latency pin to pin over %0d conflict-free IDs: min %0.3f ns, mean %0.3f ns, max %0.3f ns (bound %0.1f ns)",
@@ -2046,6 +2061,22 @@ module fxu_tb;
                 fail($sformatf("STATUS %08h: IDLE low with no ID in the unit", data));
         end
 
+        // A flush of an empty unit waits only its 31 cycles, since the send
+        // side has long been idle.
+        apb_write(REG_IRQ_STATUS, 32'hF);
+        apb_write(REG_CTRL, CTRL_FLUSH);
+        polls = 0;
+        do begin
+            apb_read(REG_CTRL, data);
+            polls++;
+        end while (data[1] && polls < 4);
+        if (data[1])
+            fail("CTRL.FLUSH still reads 1 after four reads, in a flush of an empty unit");
+        apb_read(REG_IRQ_STATUS, data);
+        if (data[0] !== 1'b1)
+            fail($sformatf("IRQ_STATUS %08h: FLUSH_DONE not set by a flush of an empty unit", data));
+        apb_write(REG_IRQ_STATUS, 32'h1);
+
         // CLEAR during traffic: nothing is lost
         apb_write(REG_BATCH_TIMEOUT, 16);
         set_enable(1);
@@ -2279,6 +2310,7 @@ module fxu_tb;
             default:          fail($sformatf("unknown run %s", test_name));
         endcase
         print_latency();
+        print_credit_gaps();
         $display("run %s ended at %0.3f us of simulated time", test_name, $realtime / 1.0e6);
         if (errors == 0)
             $display("BENCH PASS");

@@ -15,6 +15,8 @@ package fxu_tb_pkg;
     localparam int          QUIET_CYCLES   = 512;
     localparam int          INIT_REPEAT    = 1024;
     localparam int          CREDIT_IDLE    = 16;
+    localparam int          CREDIT_QUIET_PINS = 16;
+    localparam int          CREDIT_LOOK_BACK  = 8;
     localparam logic [3:0]  TYPE_BATCH     = 4'h1;
     localparam logic [3:0]  TYPE_CREDIT    = 4'h2;
     localparam logic [3:0]  TYPE_INIT      = 4'h3;
@@ -294,6 +296,8 @@ package fxu_tb_pkg;
     int          peer_cut_batches      [PORTS] = '{default: 0};
     int          peer_overrun_words    [PORTS] = '{default: 0};   // sent with no credit
     real         peer_up_ps            [PORTS] = '{default: 0.0};
+    int          partial_credits       [PORTS] = '{default: 0};   // CREDIT words below 16
+    longint      partial_credit_gap    [PORTS] = '{default: 1000000};  // fewest pclk cycles after a batch word
 
     // A port whose far side is resetting may lose what it sends or receives
     bit          port_lossy      [PORTS] = '{default: 1'b0};
