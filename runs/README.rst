@@ -46,6 +46,7 @@ top-route-4   GDS        +7.0      0         +5.0       90        0    135,296 (
 verif-2       RTL        n/a       n/a       n/a        n/a       n/a  n/a (mutants)
 top-clock-3   GDS        -30.8     -3.5      +7.5       67        0    135,195 (60%)
 top-eco-1     GDS        -46.8     -0.07     +6.4       n/a       0    135,683 (60%)
+verif-3       RTL        n/a       n/a       n/a        n/a       n/a  n/a (mutants)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -122,6 +123,9 @@ All                 322,507      90,299      35,376    404,895      444,184
   top's known fault moved to a port driver.
 - ``top-eco-1.rst``: the shift-mode setup ECO stage on the routed top, which
   replaces the slew buffers of the lockup 7 scan hop by six repeaters.
+- ``verif-3.rst``: the top's four mutant survivors answered from the top's
+  bench, with a check of partial credit timing in the peer and a flush of an
+  empty unit, and the two that no test can reach.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
