@@ -153,6 +153,15 @@ differs. In c+1 the read pointer has moved on by one row and has the other
 parity, so the buffered row never meets a read on its bank. The comment in
 ``fxu_bin.v`` states the same.
 
+A proof by induction confirms it. In a copy of ``fxu_bin.v`` in the build
+folder, with the clock gate replaced by the free-running clock (the gate
+stops every register of the rows together) and the bank outputs left free,
+three assertions were added: while the buffer holds a row, its row is
+``form_ptr_q - 1``, its parity differs from that of ``read_ptr_q``, and no
+read takes its bank. The synthesis tool's SAT prover proved all three with
+induction length 1 from a start of zeros (``sat -tempinduct``). With the
+second assertion turned round it failed, as it must.
+
 The sign-off command could not decide it either. Its equivalence step was
 killed (``yosys exited with -9``), so no survivor
 of the top was tried for equivalence.
