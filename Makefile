@@ -188,7 +188,7 @@ PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-pictures: runs/fxu_port_place.png runs/fxu_place.png
+pictures: runs/fxu_port_place.png runs/fxu_place.png runs/fxu_final.png
 
 runs/fxu_port_place.png: $(PORT_RESULTS)/3_place.odb
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' \
@@ -202,6 +202,14 @@ runs/fxu_place.png: $(TOP_RESULTS)/3_place.odb
 	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_WIDTH=900 PICTURE_FILE=$@ \
 	  PICTURE_UNITS='g_ingress g_egress u_regs u_alloc g_bin u_visit_arb g_bank u_local_queue' \
 	  openroad -exit -gui flow/scripts/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+
+# The final top, after routing and the shift ECO, with the same colours
+runs/fxu_final.png: $(TOP_RESULTS)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS='$(PICTURE_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(PORT_ABSTRACT)/fxu_port.lef' \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIDTH=900 PICTURE_FILE=$@ \
+	  PICTURE_UNITS='g_ingress g_egress u_regs u_alloc g_bin u_visit_arb g_bank u_local_queue' \
+	  openroad -exit -gui flow/scripts/picture.tcl > $(TOP_WORK)/picture_final.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Continuous integration
