@@ -394,19 +394,20 @@ signed off, and ``signoff/pending`` lists every open item with its figure.
 ``runs/README.rst`` gives the table of runs. The following are not yet met
 or not yet run:
 
-* One shift-mode setup endpoint of the top misses by 116.4 ps at SS, from
-  ``scan_lockup_7_1`` to the scan input of ``g_bin[7].u_bin.age_plus_q[3]``
-  (run signoff-3). Its cause is not traced.
+* Flat timing across the hierarchy misses by 10.2 ps at SS in the
+  functional mode on one output, ``scan_out[3]`` (run signoff-4), which
+  sign-off passes on the partition's views. Sign-off setup and hold pass in
+  both modes at every corner once the shift ECO stage has repaired the one
+  scan hop that missed (run top-eco-1).
 * Two of the 32 scheduled SRAM offsets lie more than 10 ps from the table at
   SS (section 3.3).
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
 * The partition absorbs three beats after ``tx_ready`` falls, where its
   interface allows four. The top presents at most two.
-* The top has no whole sign-off run. Its rtl check does not fit in the
-  machine's memory, and its drc, lvs, gatesim, power, ir, clocks,
-  constrained, sdc, exceptions and equivalence checks were not run on the
-  final layout (run signoff-3).
+* The top has no whole sign-off run, which does not fit in the machine's
+  memory. Its checks ran in groups (run signoff-4), and gatesim, power and
+  ir were not run on the final layout.
 * A LEF and a Liberty view of the top are not built.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

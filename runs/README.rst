@@ -123,9 +123,12 @@ All                 322,507      90,299      35,376    404,895      444,184
   top's known fault moved to a port driver.
 - ``top-eco-1.rst``: the shift-mode setup ECO stage on the routed top, which
   replaces the slew buffers of the lockup 7 scan hop by six repeaters.
+- ``signoff-4.rst``: the top's checks in groups on its final layout, flat
+  timing with the partitions' own exceptions, and the CI trial ci-3.
 - ``verif-3.rst``: the top's four mutant survivors answered from the top's
   bench, with a check of partial credit timing in the peer and a flush of an
   empty unit, and the two that no test can reach.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
-partition and top of run top-route-3, with the units in colour. ``make pictures`` draws them again.
+partition and top of run top-route-3, and ``fxu_final.png`` the final top
+of run signoff-4, with the units in colour. ``make pictures`` draws them again.

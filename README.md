@@ -8,15 +8,17 @@ SRAM banks, and returns the IDs whose visited bit was clear. The top `fxu`
 holds the shared logic and 32 SRAMs and places eight copies of the hardened
 port partition `fxu_port`.
 
-![Top level after placement (run top-route-3)](runs/fxu_place.png)
+![Final top level, units in colour (run signoff-4, drawn by make pictures)](runs/fxu_final.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `fxu_port` passes the whole sign-off run (SIGNOFF PASS, run signoff-3).
-On the final top layout, functional setup and hold in both modes pass at
-every corner; one shift-mode setup endpoint misses by 116.4 ps, and the
-top's rtl check cannot run in the machine's memory. Every open item stands
-in `signoff/pending` with its figure and is summarized below (run
-signoff-3 gives the state of each check).
+The top's final layout is that of run top-eco-1, whose shift ECO stage
+repaired the one scan hop that missed. On it, setup and hold pass in both
+modes at every corner, and so do the electrical, routing, drc, lvs, equivalence,
+structure and crossing checks (run signoff-4). The top has no whole
+sign-off run, because one does not fit in the machine's memory, and its
+checks were run in groups (run signoff-4). Every open item stands in
+`signoff/pending` with its figure and is summarized below.
 
 **RTL freeze.** The RTL of commit a712b2a was frozen; one later change, the
 allocator's count functions declared automatic because the static ones gave
@@ -38,31 +40,32 @@ model, and is an estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Sign-off run | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (signoff-3) | no whole run; checks in groups (signoff-3, open) |
-| Setup WNS at SS, 640 ps, 5% OCV (func) | >= 0 | +0.9 ps, worst of both modes (signoff-3) | passes at every corner (signoff-3) |
-| Setup WNS at SS (shift) | >= 0 | passes (signoff-3) | -116.4 ps on 1 endpoint, `scan_lockup_7_1` to `g_bin[7].u_bin.age_plus_q[3]` (signoff-3, open) |
+| Sign-off run | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (signoff-3) | no whole run; checks in groups (signoff-4, open) |
+| Setup WNS at SS, 640 ps, 5% OCV (func) | >= 0 | +0.9 ps, worst of both modes (signoff-3) | +13.9 ps at SS, +202.8 ps at FF (top-eco-1) |
+| Setup WNS at SS (shift) | >= 0 | +512.5 ps (signoff-3) | +72.2 ps after the shift ECO, -116.4 ps before it (top-eco-1) |
 | Output budget at SS (PHY pins) | >= 0 | passes (signoff-3); +46.0 ps before the ECO (top-route-3) | passes (signoff-3); +25.1 ps on pass E of top-route-4 |
-| Hold WNS at FF (func) | >= 0 | +6.0 ps, worst of both modes (signoff-3); +6.1 ps in func (port-eco-1) | +6.4 ps, worst of both modes and every corner (signoff-3) |
-| Hold WNS in shift mode | >= 0 | +6.0 ps at FF (port-eco-1); passes (signoff-3) | passes at every corner (signoff-3) |
+| Hold WNS at FF (func) | >= 0 | +6.0 ps, worst of both modes (signoff-3); +6.1 ps in func (port-eco-1) | +6.4 ps, worst of both modes and every corner (top-eco-1) |
+| Hold WNS in shift mode | >= 0 | +6.0 ps at FF (port-eco-1); passes (signoff-3) | +6.4 ps at FF (top-eco-1) |
+| Flat timing across the hierarchy | >= 0 | n/a | -10.2 ps at SS in the functional mode on `scan_out[3]`; the shift mode and the fast corner pass (signoff-4, open) |
 | Placed WNS at SS (flow report) | -32 ps | +37.0 ps (top-route-3) | not recorded for the final layout; +21.7 ps, TNS 0 (top-route-4) |
-| Clock skew per domain | 60 ps / 120 ps | not measured on the final layout; xclk about 10 ps (port-route-1), pclk 10.5 ps (top-route-2) | xclk 81.5 ps, fclk 89.8 ps, aclk 21.2 ps (signoff-3) |
-| Insertion delay | 380 ps / 650 ps | not measured on the final layout; xclk 214 to 225 ps (port-route-1), 209 ps from its view (top-cts-1) | xclk 640.3 ps (signoff-3) |
+| Clock skew per domain | 60 ps / 120 ps | not measured on the final layout; xclk about 10 ps (port-route-1), pclk 10.5 ps (top-route-2) | xclk 81.5 ps, fclk 89.8 ps, aclk 21.2 ps (signoff-3, before the shift ECO, which changes no clock cell) |
+| Insertion delay | 380 ps / 650 ps | not measured on the final layout; xclk 214 to 225 ps (port-route-1), 209 ps from its view (top-cts-1) | xclk 640.3 ps (signoff-3, before the shift ECO, which changes no clock cell) |
 | Scheduled SRAM offsets | 90 ps each | none planned | 30 of 32 within 10 ps of the planned -30 ps at SS, `g_bank[1]` at -12.5 ps and `g_bin[5].u_bank1` at -13.9 ps (signoff-3, open); 32 of 32 at FF (signoff-3) |
-| Hold-buffer area | 7% | not measured on the final layout; 0.54% (port-route-1) | 6.90% (signoff-3) |
+| Hold-buffer area | 7% | not measured on the final layout; 0.54% (port-route-1) | 6.90% (signoff-3, before the shift ECO, which adds no hold buffer) |
 | SLVT cells | 28% | not measured on the final layout; 0 (port-place-2), and the flow offers RVT and LVT cells alone | 0% (signoff-3) |
 | Starting utilization | 62% / 60% | 63% placed (top-route-3) | not measured on the final layout; 58% placed (top-route-4) |
 | Channels between macros | 12 um | n/a | 12 um or less, but for two gaps of 120.32 um that hold the visited arbiter (floorplan check, top-route-4, open) |
 | Static IR drop | 1% / 2% | sign-off ir passes, 2 of 2 (signoff-3); 0.79% VDD, 0.78% VSS by the flow (top-route-3) | not measured on the final layout, whose grid check passes (signoff-3); 1.86% VDD, 1.74% VSS by sign-off on the layout of top-route-3 (signoff-2) |
-| Router DRC markers | 0 | 0 (port-eco-1) | not counted on the final layout, whose routing check passes 6 of 6 (signoff-3); 0 in runs top-route-4 and top-clock-3 |
-| Sign-off DRC and LVS | pass | drc 3 of 3, lvs 7 of 7 (signoff-3) | not run on the final layout; both pass on the layout of top-route-3 (signoff-3) |
+| Router DRC markers | 0 | 0 (port-eco-1) | 0 after the shift ECO route (top-eco-1), whose routing check passes 6 of 6 (signoff-4) |
+| Sign-off DRC and LVS | pass | drc 3 of 3, lvs 7 of 7 (signoff-3) | drc 3 of 3 on 476 windows, lvs 7 of 7 (signoff-4) |
 | IDs binned per cycle | 8 | | 8 (test=workload, signoff-3) |
 | Visited bits set per cycle | 8 | | 8 (test=workload, signoff-3) |
 | Placed instances | about 33,000 / 300,000 in all | 31,841 (top-route-3) | not counted on the final layout; 150,167 with 27,600 taps, 404,895 in all (top-route-3) |
-| Bench runs | all pass, 40 s | 16 of 16 through the top's bench (signoff-3); the partition bench 2 of 2 (verif-2) | 12 of 12, 24.8 s together (verif-2) |
+| Bench runs | all pass, 40 s | 16 of 16 through the top's bench (signoff-3); the partition bench 2 of 2 (verif-2) | 12 of 12, 30.9 s together (verif-3) |
 | Line and branch coverage | 90% | passes (signoff-3); 100% / 99.65% (signoff-2) | 100% / 99.83% (ci-2) |
-| Mutants caught | 26 of 30, 14 of 20 | passes, survivors 31, 94 and 106 (signoff-3); 29 of 30, 18 of 20 (signoff-2) | 29 of 30, 17 of 20, survivors 7, 91, 99 and 106 (verif-2, RTL with automatic count functions) |
-| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (port-eco-1) | not run on the final layout; 16 of 16, 5,642 to 5,644 flops, 90,299 in all (top-route-3) |
-| Equivalence with the RTL | proved | proved in 7 s (port-eco-1); sign-off equiv 5 of 5 (signoff-3) | not run on the final layout; proved in 23 s with the SRAM clock gate copies merged, sign-off equiv 6 of 6, on the layout of top-route-3 (equiv-3) |
+| Mutants caught | 26 of 30, 14 of 20 | passes, survivors 31, 94 and 106 (signoff-3); 29 of 30, 18 of 20 (signoff-2) | 30 of 30, 18 of 20, survivors 91 and 99 (signoff-4, run ci-3, with the checks of verif-3) |
+| Scan chains, shift simulation | every chain | 4 of 4, 1,982 flops each (port-eco-1) | 16 of 16, 5,642 to 5,644 flops, 90,299 in all (signoff-4) |
+| Equivalence with the RTL | proved | proved in 7 s (port-eco-1); sign-off equiv 5 of 5 (signoff-3) | proved in 23 s with the SRAM clock gate copies paired by function (equiv-4); sign-off equiv 6 of 6 (signoff-4), rtl 7 of 7 on the layout before the shift ECO (signoff-4) |
 
 The batch size is 8, the lowest that the architecture allows, which comes nearest
 33,000 placed instances per partition. The top's own logic is larger than
@@ -87,25 +90,25 @@ Closed in this state:
   built around its SRAMs and partitions with scheduled SRAM offsets, and
   the top's power grid.
 - The partition's whole sign-off run (SIGNOFF PASS, run signoff-3).
-- Functional setup, hold in both modes at every corner, the PHY output
-  budget, the port buffers, and the macros, grid and routing checks on the
-  final top layout (run signoff-3). Its clock trees meet their skew and
-  insertion limits, and its hold-buffer area is 6.90%.
-- The top's sign-off DRC and LVS on the layout of run top-route-3, its
-  equivalence check with the SRAM clock gate copies merged (run equiv-3),
-  and its mutant check on the RTL with automatic count functions (run
-  verif-2), as run signoff-3 gives them.
-- Equivalence with the RTL of both levels' routed netlists of run
-  top-route-3, each with a known fault that the check must find (run
-  equiv-3), and of the partition's netlist after its hold ECO (run
-  port-eco-1).
+- On the final top layout (run top-eco-1): setup and hold in both modes at
+  every corner, the PHY output budget and the port buffers, with the shift
+  ECO stage that repaired the one scan hop that missed. Its routing, drc, lvs,
+  equivalence, structure, crossing and size checks pass there (run
+  signoff-4), and its rtl check passes 7 of 7 on the layout before the ECO
+  (run signoff-4). Its clock trees meet their skew and insertion limits,
+  and its hold-buffer area is 6.90% (run signoff-3).
+- Equivalence with the RTL of both levels' routed netlists, with the SRAM
+  clock gate copies paired with their gates by function and a known fault
+  at each level that the check must find (run equiv-4).
+- The shift simulation of every chain of both levels and flat timing of the
+  shift mode at both corners and of the functional mode at FF (run
+  signoff-4).
 
 Open, with the figures in `signoff/pending`:
 
-- One shift-mode setup endpoint of the top, -116.4 ps at SS from
-  `scan_lockup_7_1` to the scan input of `g_bin[7].u_bin.age_plus_q[3]`,
-  whose cause is not traced. The routed flow report also reads -46.8 ps on
-  four functional `scan_out` ports, which sign-off passes.
+- Flat timing of the functional mode at SS misses by 10.2 ps on one output,
+  `scan_out[3]`, which sign-off passes on the partition's views (run
+  signoff-4).
 - Two of the 32 SRAM offsets lie more than 10 ps from the planned -30 ps at
   SS on the final tree (`g_bank[1]` at -12.5 ps, `g_bin[5].u_bank1` at
   -13.9 ps). The fast corner passes.
@@ -115,11 +118,10 @@ Open, with the figures in `signoff/pending`:
   beats after `tx_ready` falls that the interface allows, and passes with
   three. The top presents at most two. A reserve of 12 IDs in
   `port_collect` fixes it in the next revision of the partition.
-- The top has no whole sign-off run. Its rtl check cannot run in the
-  machine's memory (its process reached 30 GB before the proof started),
-  and on the final layout its drc, lvs, gatesim, power, ir, clocks,
-  constrained, sdc, exceptions and equivalence checks were not run, nor
-  its levels and record checks (run signoff-3).
+- The top has no whole sign-off run, which does not fit in the machine's
+  memory. Its checks ran in groups (run signoff-4), and its gatesim, power
+  and ir checks were not run on the final layout, nor its levels and record
+  checks.
 
 ## Building and testing
 
