@@ -44,10 +44,14 @@ lvs           final        PASS       7 of 7, 746 s
 drc           final        PASS       3 of 3, 5,151 s, on 476 of the die's 2,376
                                       windows; 266,986 markers in 15 rules that stock
                                       blocks break too are not judged
-clocks        final        open       not finished when this record was written
-sdc           placed       PASS       31 of 31, by the early check (run ci-3)
-constrained   placed       PASS       19 of 19, by the early check (run ci-3)
-exceptions    placed       PASS       3 of 3, by the early check (run ci-3)
+clocks        final        FAIL       13 of 16, 7,629 s; port skew of fclk at SS
+                                      (49.7 ps, 48 of 3,562 over 41.7 ps) and TT
+                                      (42.7 ps, 15 over), and of scan_clk in shift
+                                      mode at SS (303.6 ps, 3,643 of 3,659 over 200 ps)
+sdc           final        PASS       31 of 31
+constrained   final        PASS       19 of 19
+exceptions    final        PASS       3 of 3; 16 multicycle or false paths inside one
+                                      clock need the project's proof or assertion
 macros        final        PASS       11 of 11 (run ci-3)
 grid          final        PASS       7 of 7 (run ci-3)
 rtl           before ECO   PASS       7 of 7, 1,569 s; 2 of 87,047 compare points rest
@@ -73,11 +77,16 @@ The rtl check, which could not run in run signoff-3 (its process reached
 30 GB before the proof started), passed here with the machine otherwise
 almost idle. Its peak was 30.6 GB. A first attempt at drc, clocks, sdc,
 constrained and exceptions on the layout before the ECO was stopped by the
-machine's memory limit, beside other runs. drc was run again on the final
-layout and passed. The run of clocks, sdc, constrained and exceptions on the
-final layout had not ended when this record was written, so sdc,
-constrained and exceptions stand on the early check of the placed top that
-CI makes, and clocks on the project's clock tree check of run signoff-3.
+machine's memory limit, beside other runs, and all five were run again on
+the final layout. The clock check fails on port skew. The port registers of
+fclk at the west end are timed against their mean arrival, and the worst
+(``g_ingress[7].u_ingress.u_fifo.storage[4].entry_q[25]``) arrives 49.7 ps
+late at SS. In shift mode scan_clk reaches the west-end fclk and aclk roots
+about 0.5 ns after the xclk root (run top-eco-1), so the port registers
+spread by 303.6 ps. Both stand open in ``signoff/pending``. The exceptions
+check names 16 multicycle or false paths inside one clock that need a proof
+or an assertion of the project's, among them the functional scan input
+paths, and those are not yet given.
 
 Run ci-3 is the trial of ``.ci/run`` on a clean clone of commit 2339770 (the
 later commits change documents only),

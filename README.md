@@ -15,7 +15,8 @@ port partition `fxu_port`.
 The top's final layout is that of run top-eco-1, whose shift ECO stage
 repaired the one scan hop that missed. On it, setup and hold pass in both
 modes at every corner, and so do the electrical, routing, drc, lvs, equivalence,
-structure and crossing checks (run signoff-4). The top has no whole
+structure, crossing, sdc and constraint checks (run signoff-4); the clock
+check fails on port skew. The top has no whole
 sign-off run, because one does not fit in the machine's memory, and its
 checks were run in groups (run signoff-4). Every open item stands in
 `signoff/pending` with its figure and is summarized below.
@@ -118,6 +119,12 @@ Open, with the figures in `signoff/pending`:
   beats after `tx_ready` falls that the interface allows, and passes with
   three. The top presents at most two. A reserve of 12 IDs in
   `port_collect` fixes it in the next revision of the partition.
+- The top's clock check fails on port skew (run signoff-4): fclk port
+  registers reach 49.7 ps from their mean arrival at SS against 41.7 ps, and
+  in shift mode scan_clk port registers 303.6 ps against 200 ps, because
+  scan_clk reaches the west-end roots about 0.5 ns after the xclk root.
+- The exceptions check names 16 multicycle or false paths inside one clock
+  whose proof or assertion the project has not yet given.
 - The top has no whole sign-off run, which does not fit in the machine's
   memory. Its checks ran in groups (run signoff-4), and its gatesim, power
   and ir checks were not run on the final layout, nor its levels and record
