@@ -250,6 +250,114 @@ class Logic:
         return self.value(first, assignment, everything, memo) == self.value(second, assignment, everything, memo)
 
 
+# -----------------------------------------------------------------------------
+# Registers, latches, clock gates and macros
+# -----------------------------------------------------------------------------
+GROUP = re.compile(r'^\s*(ff|latch)\s*\(([^)]*)\)\s*\{', re.M)
+ATTRIBUTE = re.compile(r'(\w+)\s*:\s*"?([^";]*)"?\s*;')
+BUS = re.compile(r'^\s*(pin|bus)\s*\(\s*"?(\w+)"?\s*\)', re.M)
+GATE_KIND = re.compile(r'clock_gating_integrated_cell\s*:\s*"?(\w+)"?\s*;')
+BRACE = re.compile(r"[{}]")
+GATE_ROLE = re.compile(r'(clock_gate_clock_pin|clock_gate_enable_pin|clock_gate_test_pin|clock_gate_out_pin)\s*:\s*true')
+
+
+def _group_body(text, start):
+    """The text between the brace that opens at start and its match."""
+    depth, index = 0, text.index("{", start)
+    for brace in BRACE.finditer(text, index):
+        depth += 1 if brace.group() == "{" else -1
+        if depth == 0:
+            return text[index + 1:brace.start()]
+    raise ValueError("unbalanced braces in a Liberty group")
+
+
+def read_storage(paths):
+    """{cell: description} for every cell that holds state or has no
+    function: registers and latches ('ff', 'latch'), clock gates ('gate')
+    and macros ('macro').
+
+    A register gives its clock expression ('clock'), its next state
+    ('next') and its asynchronous controls ('async'); a latch its enable
+    and data; a clock gate its clock, enable, test and output pins; a macro
+    its output pins and clock pins. Every expression names input pins."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [match.start() for match in CELL.finditer(text)] + [len(text)]
+        for start, end in zip(starts, starts[1:]):
+            block = text[start:end]
+            if not SEQUENTIAL.search(block) and not GATE_KIND.search(block) and FUNCTION.search(block):
+                continue
+            name = CELL.match(block).group(1)
+            pins = {}
+            roles = {}
+            for pin in BUS.finditer(block):
+                body = _group_body(block, pin.end())
+                top = re.sub(r"\{[^{}]*\}", "", body)
+                while "{" in top:
+                    top = re.sub(r"\{[^{}]*\}", "", top)
+                attributes = dict(ATTRIBUTE.findall(top))
+                pins[pin.group(2)] = attributes
+                for role in GATE_ROLE.findall(top):
+                    roles[role] = pin.group(2)
+            inputs = sorted(pin for pin, attributes in pins.items() if attributes.get("direction") == "input")
+            outputs = sorted(pin for pin, attributes in pins.items() if attributes.get("direction") == "output")
+            group = GROUP.search(block)
+            if group:
+                attributes = dict(ATTRIBUTE.findall(_group_body(block, group.start())))
+                if group.group(1) == "ff":
+                    entry = {"kind": "ff", "clock": attributes["clocked_on"], "next": attributes["next_state"]}
+                else:
+                    entry = {"kind": "latch", "clock": attributes["enable"], "next": attributes["data_in"]}
+                entry["async"] = " ".join(attributes[key] for key in ("clear", "preset") if key in attributes)
+            elif GATE_KIND.search(block):
+                entry = {"kind": "gate", "clock": roles["clock_gate_clock_pin"],
+                         "enable": roles["clock_gate_enable_pin"], "test": roles.get("clock_gate_test_pin"),
+                         "output": roles["clock_gate_out_pin"]}
+            elif SEQUENTIAL.search(block):
+                entry = {"kind": "unknown"}
+            elif not any("function" in pins[pin] for pin in outputs):
+                entry = {"kind": "macro", "clock": [pin for pin in inputs if pins[pin].get("clock") == "true"]}
+            else:
+                continue
+            entry["inputs"] = inputs
+            entry["outputs"] = outputs
+            cells[name] = entry
+    return cells
+
+
+_COMPILED = {}
+
+
+def depends(function, constants):
+    """(value, pins): the constant value of a Liberty function (0 or 1)
+    with some pins held, or None and the free pins on which it depends.
+    Every assignment of the free pins is tried at once."""
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", function)))
+    free = [name for name in names if name not in constants]
+    count = 1 << len(free)
+    everything = (1 << count) - 1
+    values = {name: (everything if constants[name] else 0) for name in names if name in constants}
+    for index, name in enumerate(free):
+        values[name] = sum(1 << k for k in range(count) if (k >> index) & 1)
+    if function not in _COMPILED:
+        _COMPILED[function] = compile(to_python(function, names), function, "eval")
+    result = eval(_COMPILED[function], {"ALL": everything}, {"v": values})
+    result &= everything
+    if result == 0:
+        return 0, []
+    if result == everything:
+        return 1, []
+    needed = []
+    for index, name in enumerate(free):
+        low = everything & ~values[name]
+        if ((result >> (1 << index)) ^ result) & low:
+            needed.append(name)
+    return None, needed
+
+
 def read_liberty_list(paths):
     missing = [path for path in paths if not Path(path).is_file()]
     if missing:
