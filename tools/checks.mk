@@ -41,9 +41,9 @@ CHECK_FLAT_OFFSETS  = $(CHECK_TOP_OFFSETS) \
 
 .PHONY: checks check-xcheck check-xcheck-netlist check-cells check-cells-port check-cells-top \
         check-clock check-clock-port check-clock-top check-offsets check-flat check-scan check-scan-port \
-        check-scan-top check-scan-cases
+        check-scan-top check-scan-cases check-scan-paths check-scan-paths-design check-scan-paths-cases
 
-checks: check-xcheck check-cells check-clock check-offsets check-flat check-scan
+checks: check-xcheck check-cells check-clock check-offsets check-flat check-scan check-scan-paths
 
 # $(call judge,log) prints the figures of a check. It fails unless the tool
 # ended with status 0 and the check printed its pass line.
@@ -228,3 +228,51 @@ check-scan-cases: $(CHECK_SCAN_DIR)/cells.f
 check-scan-case:
 	$(call scan_shift,fxu_port,$(CHECK_SCAN_CASE_DIR),--port-chains $(CHECK_PORT_CHAINS) \
 	    --port-netlist $(CHECK_SCAN_PORT_NETLIST) --case $(CHECK_SCAN_CASE))
+
+# -----------------------------------------------------------------------------
+# Scan exceptions inside one clock
+# -----------------------------------------------------------------------------
+# A proof on the final netlists of both levels in both modes. The partition
+# is proved first and is a black box at the top.
+CHECK_PATHS_DIR    := $(CHECK_BUILD)/scan_paths
+CHECK_PATHS_SCRIPT := python3 $(CHECK_ROOT)/scripts/check_scan_paths.py
+CHECK_KIT_LIB      ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_PATHS_LIBS   ?= $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) \
+                      $(CHECK_KIT_LIB)/fakeram_256x128.lib
+CHECK_PATHS_CASES  := $(CHECK_ROOT)/tests/cases/scan_paths
+
+check-scan-paths: check-scan-paths-design check-scan-paths-cases
+
+check-scan-paths-design:
+	@mkdir -p $(CHECK_PATHS_DIR)
+	$(CHECK_PATHS_SCRIPT) --level fxu_port=$(CHECK_PORT_NETLIST) --level fxu=$(CHECK_TOP_NETLIST) \
+	    --constraints $(CHECK_ROOT)/constraints --liberty $(CHECK_PATHS_LIBS) \
+	    > $(CHECK_PATHS_DIR)/design.log 2>&1; echo "exit $$?" >> $(CHECK_PATHS_DIR)/design.log
+	@grep -h '^FACT\|^PROVED\|^outside' $(CHECK_PATHS_DIR)/design.log || true
+	$(call judge,$(CHECK_PATHS_DIR)/design.log)
+
+# Each case under tests/cases/scan_paths replaces the small block or its
+# parent of the good case, or its constraints, and must fail with the line
+# in its expect file. The good case must pass.
+check-scan-paths-cases:
+	@mkdir -p $(CHECK_PATHS_DIR)
+	@for case in $(CHECK_PATHS_CASES)/*/; do \
+	    name=$$(basename $$case); \
+	    test $$name = constraints && continue; \
+	    block=$$case/tiny.v; test -f $$block || block=$(CHECK_PATHS_CASES)/good/tiny.v; \
+	    parent=$$case/tiny_top.v; test -f $$parent || parent=$(CHECK_PATHS_CASES)/good/tiny_top.v; \
+	    constraints=$$case/constraints; test -d $$constraints || constraints=$(CHECK_PATHS_CASES)/constraints; \
+	    log=$(CHECK_PATHS_DIR)/case_$$name.log; \
+	    $(CHECK_PATHS_SCRIPT) --level tiny=$$block --level tiny_top=$$parent --constraints $$constraints \
+	        --liberty $(wildcard $(CHECK_KIT_LIB)/asap7sc7p5t_*_RVT_SS_nldm_2[12]*.lib*) > $$log 2>&1; \
+	    status=$$?; \
+	    if test ! -f $$case/expect; then \
+	        if test $$status = 0; then echo "PASS scan paths case $$name passes"; \
+	        else echo "FAIL scan paths case $$name does not pass"; grep '^FAIL' $$log; exit 1; fi; \
+	    elif test $$status = 1 && grep '^FAIL' $$log | grep -q -E -f $$case/expect; then \
+	        echo "PASS scan paths case $$name fails as it must"; \
+	        grep '^FAIL' $$log | grep -E -f $$case/expect | head -1; \
+	    else \
+	        echo "FAIL scan paths case $$name was not caught"; exit 1; \
+	    fi; \
+	done
