@@ -547,6 +547,20 @@ class Level:
             stack.pop()
         return cache[net]
 
+    def cone_nets(self, nets):
+        """Every net of the cones of the nets, with the cut inputs left out."""
+        seen, work = set(), list(nets)
+        while work:
+            net = work.pop()
+            if net in seen or net in self.constants:
+                continue
+            seen.add(net)
+            driver = self.drivers.get(net)
+            if driver is not None and self.kind[driver[0]] in ("comb", "gate"):
+                bits = self.instances[driver[0]][1]
+                work.extend(bits[item] for item in self.relevant(*driver))
+        return seen
+
     def forward(self, nets):
         """Endpoints reached from the nets through the gates with their cut
         inputs left out: (instance, pin) and ('port', name) for outputs."""
@@ -629,6 +643,7 @@ class Proof:
         self.scan_outputs = [port for port in level.ports if level.ports[port] == "output" and scan_outputs.fullmatch(port)]
         self.mode = "shift" if len(constraints.clocks) == 1 else "func"
         self.chain_state = set()
+        self.chain_nets = set()
         self.needs = {}
         self._role_cache, self._feed_cache, self._output_cache = {}, {}, {}
 
@@ -783,6 +798,14 @@ class Proof:
                     self.needs[source[1]] = "chain"
         self.needs.update(self.cases)
 
+        # Nets on a chain path, for exceptions that name gate pins
+        starts = list(self.scan_outputs)
+        for name in self.chain_state:
+            bits = level.instances[name][1]
+            captured, clock_pins = level.captured(name)
+            starts.extend(bits[pin] for pin in captured | clock_pins)
+        self.chain_nets = level.cone_nets(starts)
+
         latches = sum(1 for name in self.chain_state if level.kind[name] == "latch")
         flops = len(self.chain_state) - latches
         self.log(f"FIGURE scan_paths_{level.name}_shift_chain_flops {flops}")
@@ -903,12 +926,21 @@ class Proof:
         # no endpoint, and the timer ignores it in -to.
         reached = []
         counts = defaultdict(int)
+        problems = []
         if to_kind == "pins":
             if not to_names:
                 self.fail(f"{where}: -to matches no pin")
                 return
             for name, pin in to_names:
                 if level.kind[name] in ("comb", "gate", "empty"):
+                    # The timer ends the exception's paths at such a pin and
+                    # cuts every other path through it, so no chain path
+                    # may pass there.
+                    bits = level.instances[name][1]
+                    on_chain = [output for output in level.outputs[name]
+                                if pin in level.relevant(name, output) and bits[output] in self.chain_nets]
+                    if on_chain:
+                        problems.append(f"{name}/{pin} lies on a chain path, which the timer cuts there")
                     counts["gate pins"] += 1
                     continue
                 role = level.role(name, pin)
@@ -949,7 +981,6 @@ class Proof:
             raise Failure(f"{where}: -to {to_kind or 'missing'} not handled with this -from")
 
         # Judgement of each endpoint
-        problems = []
         for endpoint, role, launch in reached:
             if role in ("held", "unreached"):
                 counts[role] += 1
@@ -980,7 +1011,7 @@ class Proof:
         if problems:
             for problem in problems[:50]:
                 self.fail(f"{where}: {problem}")
-            self.report(label, entry, "FAIL", f"{len(problems)} of {total} endpoint pins captured inside one clock"
+            self.report(label, entry, "FAIL", f"{len(problems)} pins not proved, of {total} endpoint pins"
                         + (f"; {summary}" if summary else ""))
         elif not total:
             self.fail(f"{where}: the exception reaches no endpoint")
