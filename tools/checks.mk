@@ -241,7 +241,8 @@ CHECK_PATHS_LIBS   ?= $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_KIT_LIB)/asap
                       $(CHECK_KIT_LIB)/fakeram_256x128.lib
 CHECK_PATHS_CASES  := $(CHECK_ROOT)/tests/cases/scan_paths
 
-check-scan-paths: check-scan-paths-design check-scan-paths-cases
+# The cases run first, so that they are still seen while the design fails.
+check-scan-paths: check-scan-paths-cases check-scan-paths-design
 
 check-scan-paths-design:
 	@mkdir -p $(CHECK_PATHS_DIR)
