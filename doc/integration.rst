@@ -365,8 +365,30 @@ Every crossing between clocks lies inside the block. Outputs are checked for
 hold with zero external delay, so the chip must provide the hold margin of its
 own capturing flops.
 
-9. Chip obligations
-===================
+9. Timing exceptions
+====================
+
+Every exception in the constraints carries its reason in a comment above
+it. The crossings between clocks and the reset pins are bounded with
+``set_max_delay -ignore_clock_latency`` and lose their hold checks. Inside
+one clock lie the two cycles of the scan inputs and the lockup latch bounds
+of the functional mode, and every exception of shift mode, where scan_clk
+is the only clock.
+
+``make check-scan-paths`` proves these on the final netlists of both levels,
+with the case values of each mode held. On the final layout (run except-1)
+every scan flop leaves SI unused in the functional mode, so the scan inputs
+and lockup latches reach only pins that nothing captures. In shift mode
+every scan flop takes SI alone, and every flop and lockup latch sees only
+chain state, scan inputs and scan_clk. Of the 38 exception lines inside one
+clock at both levels, 30 are proved. The four bounds and hold false paths of
+shift mode that end on every D pin (from the FIFO storage, the held access
+and the result) also reach 26 lockup latches, whose chain hops thus lose
+their hold check. Those hops meet hold on this layout (+19.4 ps at FF), and
+the four pairs stand open (section 11).
+
+10. Chip obligations
+====================
 
 The block works as specified only when the chip keeps the following rules.
 
@@ -386,7 +408,7 @@ The block works as specified only when the chip keeps the following rules.
 * xclk is no faster than 1.5625 GHz, and every pclkN no faster than
   1.5625 GHz plus 100 ppm, the periods at which the block is timed.
 
-10. Open items
+11. Open items
 ==============
 
 The partition passes its whole sign-off run (run signoff-3). The top is not
@@ -409,5 +431,8 @@ or not yet run:
   memory. Its checks ran in groups (run signoff-4), and gatesim, power and
   ir were not run on the final layout.
 * A LEF and a Liberty view of the top are not built.
+* Four shift-mode bounds from the FIFO storage, the held access and the
+  result to every D pin remove the hold check of 26 chain hops into lockup
+  latches, which meet hold on the final layout (section 9).
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

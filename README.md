@@ -104,6 +104,9 @@ Closed in this state:
 - The shift simulation of every chain of both levels and flat timing of the
   shift mode at both corners and of the functional mode at FF (run
   signoff-4).
+- The proof of the exceptions inside one clock on the final netlists of
+  both levels, with 30 lines proved (run except-1). The eight lines of four
+  shift-mode pairs are not, and stand open below.
 
 Open, with the figures in `signoff/pending`:
 
@@ -123,8 +126,11 @@ Open, with the figures in `signoff/pending`:
   registers reach 49.7 ps from their mean arrival at SS against 41.7 ps, and
   in shift mode scan_clk port registers 303.6 ps against 200 ps, because
   scan_clk reaches the west-end roots about 0.5 ns after the xclk root.
-- The exceptions check names 16 multicycle or false paths inside one clock
-  whose proof or assertion the project has not yet given.
+- Of the exceptions inside one clock, which the exceptions check leaves to
+  the project, 30 lines are proved on the final netlists (run except-1).
+  Four pairs of shift mode bound paths to every D pin, which takes in 26
+  chain hops into lockup latches and removes their hold check. Those hops
+  meet hold on the final layout (+19.4 ps at FF).
 - The top has no whole sign-off run, which does not fit in the machine's
   memory. Its checks ran in groups (run signoff-4), and its gatesim, power
   and ir checks were not run on the final layout, nor its levels and record
@@ -149,7 +155,7 @@ that it must find. Other targets:
 | `make` | Both levels to GDS, and the pictures |
 | `make final-port`, `make final-top` | One level to GDS |
 | `make abstract-port` | The partition's LEF and Liberty views for the top |
-| `make checks` | Four-state simulation, cell shares, clock tree, scheduled offsets, flat timing and the scan shift simulation |
+| `make checks` | Four-state simulation, cell shares, clock tree, scheduled offsets, flat timing, the scan shift simulation and the proof of the scan exceptions |
 | `make signoff` | The sign-off command in full at both levels, then the checks |
 
 Synthesis and layout run on four threads whatever `THREADS` is, so that a
