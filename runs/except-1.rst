@@ -114,6 +114,10 @@ fxu.shift 149, 150      result to every D pin                      not proved   
 fxu_port.shift 59, 60   reset pins                                 proved       4 held
 ======================  =========================================  ===========  ======================
 
+In the functional mode every lockup latch joins two clocks (at the top 31
+hops between xclk and fclk, one from xclk to aclk and one from aclk to
+fclk, in the partition three each way between xclk and pclk), so the
+lockup latch lines lie between clocks there. They are proved all the same.
 In all, 30 exception lines are proved and 8 are not. The other 30 lines of
 the top's functional constraints and 26 of the partition's are crossings
 between clocks or bounds on asynchronous reset pins, and the proof confirms
