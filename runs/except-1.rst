@@ -203,7 +203,8 @@ missing_constraints     the parent's shift constraints removed      not decided:
 unread_netlist          a missing semicolon                         not decided: connections not read
 ======================  ==========================================  ==================================================
 
-The 15 cases take 58 s together, most of it in reading the Liberty files.
+The good case and the 15 others take about a minute together, most of it in
+reading the Liberty files.
 
 5 Not proved or not run
 =======================
