@@ -73,9 +73,11 @@ set_false_path -hold -from [get_ports {xrst_n frst_n arst_n prst*_n}]
 # so the functional crossings between those trees become short paths of one
 # clock here, up to 193 ps short of hold. scan_en holds every flop on its
 # scan input in this mode, so a D pin captures nothing. The crossings keep
-# the bounds of the functional mode, on the D pins alone, so that every
-# chain link keeps its hold check.
-set register_data [get_pins */D]
+# the bounds of the functional mode on the D pins of flip-flops alone, so
+# that every chain link, lockup latches included, keeps its hold check. A
+# gate's D pin is left out as well, because a bound there would end every
+# path through the gate.
+set register_data [get_pins -of_objects [all_registers -edge_triggered] -filter {lib_pin_name == D}]
 
 # -----------------------------------------------------------------------------
 # Crossings from fclk to xclk, on their D pins

@@ -48,6 +48,7 @@ top-clock-3   GDS        -30.8     -3.5      +7.5       67        0    135,195 (
 top-eco-1     GDS        -46.8     -0.07     +6.4       n/a       0    135,683 (60%)
 verif-3       RTL        n/a       n/a       n/a        n/a       n/a  n/a (mutants)
 except-1      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
+except-2      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -132,6 +133,8 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``except-1.rst``: the proof of the scan exceptions inside one clock on
   the final netlists, and the four shift-mode bounds that also cover chain
   hops into lockup latches.
+- ``except-2.rst``: the shift-mode crossings bounded on flip-flop D pins
+  alone, with all 38 exception lines inside one clock proved.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top

@@ -247,6 +247,8 @@ class Constraints:
         if word.startswith("["):
             words = tcl_words(word[1:-1])
             command = words[0]
+            if command == "get_pins" and "-of_objects" in words:
+                return ("pins", self._register_pins(words))
             names = []
             for item in words[1:]:
                 if item.startswith("-"):
@@ -268,6 +270,16 @@ class Constraints:
                 return ("other", [])
             raise Failure(f"{self.path.name}: object command not read: {command}")
         return ("words", [word])
+
+    def _register_pins(self, words):
+        """Pins of edge-triggered registers, by the one form that the SDCs use."""
+        objects = words[words.index("-of_objects") + 1]
+        filters = words[words.index("-filter") + 1] if "-filter" in words else ""
+        match = re.fullmatch(r"\{?\s*lib_pin_name\s*==\s*(\w+)\s*\}?", filters)
+        if tcl_words(objects[1:-1]) != ["all_registers", "-edge_triggered"] or not match:
+            raise Failure(f"{self.path.name}: pin query not read: {' '.join(words)[:80]}")
+        return [(name, match.group(1)) for name, (cell, bits) in self.level.instances.items()
+                if self.level.kind[name] == "ff" and match.group(1) in bits]
 
     def _command(self, number, words):
         command = words[0]

@@ -105,8 +105,9 @@ Closed in this state:
   shift mode at both corners and of the functional mode at FF (run
   signoff-4).
 - The proof of the exceptions inside one clock on the final netlists of
-  both levels, with 30 lines proved (run except-1). The eight lines of four
-  shift-mode pairs are not, and stand open below.
+  both levels: all 38 lines proved (runs except-1 and except-2). Shift-mode
+  crossings are now bounded on flip-flop D pins alone, so the chain hops
+  into lockup latches keep their hold check.
 
 Open, with the figures in `signoff/pending`:
 
@@ -126,11 +127,6 @@ Open, with the figures in `signoff/pending`:
   registers reach 49.7 ps from their mean arrival at SS against 41.7 ps, and
   in shift mode scan_clk port registers 303.6 ps against 200 ps, because
   scan_clk reaches the west-end roots about 0.5 ns after the xclk root.
-- Of the exceptions inside one clock, which the exceptions check leaves to
-  the project, 30 lines are proved on the final netlists (run except-1).
-  Four pairs of shift mode bound paths to every D pin, which takes in 26
-  chain hops into lockup latches and removes their hold check. Those hops
-  meet hold on the final layout (+19.4 ps at FF).
 - The top has no whole sign-off run, which does not fit in the machine's
   memory. Its checks ran in groups (run signoff-4), and its gatesim, power
   and ir checks were not run on the final layout, nor its levels and record
