@@ -44,9 +44,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # -----------------------------------------------------------------------------
 # The tester drives every data pin once a shift cycle, half a period after
 # the scan clock, and strobes the outputs at the end of the period. Inputs
-# therefore change at 2,000 ps and never at the clock edge. scan_clk reaches
-# the west-end fclk and aclk roots about 450 ps after the mean arrival, so an
-# input that changed at the edge would race the ingress registers there.
+# therefore change at 2,000 ps and never at the clock edge.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
@@ -69,14 +67,13 @@ set_false_path -hold -from [get_ports {xrst_n frst_n arst_n prst*_n}]
 # -----------------------------------------------------------------------------
 # Functional crossings in shift mode
 # -----------------------------------------------------------------------------
-# scan_clk reaches the fclk and aclk roots about 450 ps after the xclk root,
-# so the functional crossings between those trees become short paths of one
-# clock here, up to 193 ps short of hold. scan_en holds every flop on its
-# scan input in this mode, so a D pin captures nothing. The crossings keep
-# the bounds of the functional mode on the D pins of flip-flops alone, so
-# that every chain link, lockup latches included, keeps its hold check. A
-# gate's D pin is left out as well, because a bound there would end every
-# path through the gate.
+# In shift mode every functional crossing between the xclk, fclk and aclk
+# trees becomes a path of one clock, which the layout does not time for
+# hold. scan_en holds every flop on its scan input in this mode, so a D pin
+# captures nothing. The crossings keep the bounds of the functional mode on
+# the D pins of flip-flops alone, so that every chain link, lockup latches
+# included, keeps its hold check. A gate's D pin is left out as well,
+# because a bound there would end every path through the gate.
 set register_data [get_pins -of_objects [all_registers -edge_triggered] -filter {lib_pin_name == D}]
 
 # -----------------------------------------------------------------------------
