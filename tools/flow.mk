@@ -135,17 +135,30 @@ $(ECO_PORT_RESULTS)/5_4_eco_hold.odb: $(ECO_PORT_RESULTS)/5_route.odb $(ECO_PORT
 $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 
 # -----------------------------------------------------------------------------
-# Shift-mode setup ECO on the routed top
+# Clock and shift-mode ECOs on the routed top
 # -----------------------------------------------------------------------------
-# As for the partition, the ECO reads the router's own result and its layout
-# takes the place of 5_route.odb. It times shift mode at SS with the
-# partition's slow view, and stops the build when a repaired hop still
-# misses setup.
+# As for the partition, the ECOs read the router's own result and their
+# layout takes the place of 5_route.odb. Three sessions follow one another,
+# each at SS with the partition's slow view: the functional mode brings the
+# port registers of each clock to their mean arrival, shift mode brings the
+# west-end clock roots' port registers to the mean of scan_clk, and shift
+# mode repairs setup on long scan hops. Each stops the build when the
+# router leaves a violation or a repaired hop still misses setup.
 ECO_TOP_WORK    := $(BUILD)/fxu
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/fxu/base
 ECO_TOP_DIR     := $(ECO_TOP_WORK)/eco
 ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
-ECO_TOP_INPUTS  := flow/scripts/eco_shift.tcl constraints/fxu.shift.sdc
+ECO_TOP_INPUTS  := flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
+                   constraints/fxu.func.sdc constraints/fxu.shift.sdc
+
+# $(call eco_top,script,input,output,sdc)
+define eco_top
+	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
+	  ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=$(4) ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' \
+	  $(call pnr_script,flow/scripts/$(1).tcl,$(ECO_TOP_DIR)/$(1).log)
+	@grep -h "^ECO \|^Setup \|^Ports \|^Arrival " $(ECO_TOP_DIR)/$(1).log
+
+endef
 
 $(ECO_TOP_WORK)/stamps/eco: FORCE
 	@mkdir -p $(@D)
@@ -156,10 +169,8 @@ $(ECO_TOP_WORK)/stamps/eco: FORCE
 $(ECO_TOP_RESULTS)/5_4_eco_shift.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WORK)/stamps/eco $(ECO_TOP_VIEW)
 	rm -rf $(ECO_TOP_DIR)
 	mkdir -p $(ECO_TOP_DIR)
-	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
-	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@ ECO_SDC=constraints/fxu.shift.sdc \
-	  ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' \
-	  $(call pnr_script,flow/scripts/eco_shift.tcl,$(ECO_TOP_DIR)/eco_shift.log)
-	@grep -h "^ECO \|^Setup " $(ECO_TOP_DIR)/eco_shift.log
+	$(call eco_top,eco_ports,$(ECO_TOP_RESULTS)/5_3_fillcell.odb,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,constraints/fxu.func.sdc)
+	$(call eco_top,eco_scan_clock,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,constraints/fxu.shift.sdc)
+	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$@,constraints/fxu.shift.sdc)
 	cp $@ $(ECO_TOP_RESULTS)/5_route.odb
 	touch $@
