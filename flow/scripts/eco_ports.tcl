@@ -427,6 +427,20 @@ set deviations [eco_deviations]
 set start_over [eco_report before $deviations]
 set moved 0
 
+# Only a clock whose worst port register lies beyond 90% of its limit is
+# worked on. Each move shifts a whole branch, whose scan hops and other
+# paths then gain or lose hold at FF, which this session does not time.
+set acting [dict create]
+foreach name $port_registers {
+  if {[dict exists $deviations $name]} {
+    lassign [dict get $deviations $name] clock deviation
+    if {abs($deviation) > 0.9 * [eco_limit $clock]} {
+      dict set acting $clock 1
+    }
+  }
+}
+puts "ECO clocks worked on: [lsort [dict keys $acting]]"
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set ::below_cache [dict create]
   set heads [dict create]
@@ -435,7 +449,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     lassign [dict get $deviations $name] clock deviation
-    if {abs($deviation) <= [eco_aim $clock]} {
+    if {abs($deviation) <= [eco_aim $clock] || ![dict exists $acting $clock]} {
       continue
     }
     set head [eco_head $name $deviations]
@@ -556,7 +570,7 @@ set heads [dict create]
 foreach name $port_registers {
   if {[dict exists $deviations $name]} {
     lassign [dict get $deviations $name] clock deviation
-    if {$deviation > [eco_aim $clock]} {
+    if {$deviation > [eco_aim $clock] && [dict exists $acting $clock]} {
       set head [eco_head $name $deviations]
       if {$head ne "NULL" && ![dict exists $heads [eco_name $head]]} {
         dict set heads [eco_name $head] [list $head $name]
