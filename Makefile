@@ -178,8 +178,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/route
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(call layout,$(TOP_WORK),$(TOP_CONFIG),do-finish do-gds)
 
-# The final stage takes the routed top after its shift-mode setup ECO.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_4_eco_shift.odb
+# The final stage takes the routed top after its clock, shift and hold ECOs.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_4_eco_hold.odb
 
 # -----------------------------------------------------------------------------
 # Pictures

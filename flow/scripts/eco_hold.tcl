@@ -21,6 +21,12 @@ foreach grade {SS FF} {
       lappend libraries($grade) $lib
     }
   }
+  if {[info exists ::env(ECO_LIBS_$grade)]} {
+    foreach lib $::env(ECO_LIBS_$grade) {
+      read_liberty $lib
+      lappend libraries($grade) $lib
+    }
+  }
 }
 read_db $::env(ECO_INPUT)
 source $kit/setRC.tcl
@@ -95,6 +101,10 @@ proc eco_setup_ends {scene} {
 # top's tx_id inputs, at 6 to 7 ps at FF, also bind setup and are left alone.
 set select 6.0
 set aim    8.0
+if {[info exists ::env(ECO_HOLD_SELECT)]} {
+  set select $::env(ECO_HOLD_SELECT)
+  set aim    $::env(ECO_HOLD_AIM)
+}
 
 set measured [dict create]
 foreach file $::env(ECO_SLACKS) {
@@ -114,7 +124,10 @@ dict for {pin by_scene} $measured {
   }
 }
 if {[llength $endpoints] == 0} {
-  error "eco_hold: no hold endpoint under $select ps, so there is nothing to repair"
+  puts "ECO no hold endpoint under $select ps, the layout is passed on unchanged"
+  file delete $spef
+  write_db $::env(ECO_OUTPUT)
+  exit
 }
 
 set start [eco_slacks $endpoints]

@@ -15,6 +15,11 @@ foreach flavour {RVT LVT} {
     read_liberty $lib
   }
 }
+if {[info exists ::env(ECO_LIBS_$grade)]} {
+  foreach lib $::env(ECO_LIBS_$grade) {
+    read_liberty $lib
+  }
+}
 read_db $::env(ECO_DB)
 source $kit/setRC.tcl
 
@@ -41,7 +46,13 @@ foreach path [find_timing_paths -path_delay min -slack_max 20.0 -group_path_coun
 close $handle
 file delete $spef
 
-# After the repair, every endpoint must keep the 5 ps that the top needs.
-if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) && $worst ne "" && $worst < 5.0} {
-  error [format "eco_hold_slack: hold slack %.2f ps in %s at %s, under 5 ps" $worst $::env(ECO_SDC) $::env(ECO_CORNER)]
+# After the repair, every endpoint must keep the 5 ps that the top needs
+# from a partition, or the floor given.
+set floor 5.0
+if {[info exists ::env(ECO_HOLD_FLOOR)]} {
+  set floor $::env(ECO_HOLD_FLOOR)
+}
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) && $worst ne "" && $worst < $floor} {
+  error [format "eco_hold_slack: hold slack %.2f ps in %s at %s, under %.1f ps" $worst $::env(ECO_SDC) \
+           $::env(ECO_CORNER) $floor]
 }
