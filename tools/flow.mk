@@ -104,11 +104,11 @@ ECO_PORT_SDCS    := constraints/fxu_port.func.sdc constraints/fxu_port.shift.sdc
 ECO_PORT_INPUTS  := flow/scripts/eco_hold.tcl flow/scripts/eco_hold_slack.tcl $(ECO_PORT_SDCS)
 ECO_SCENES       := func_slow func_fast shift_slow shift_fast
 
-# $(call eco_hold_slack,layout,scene,folder,check)
+# $(call eco_hold_slack,layout,scene,folder,check,level,settings)
 define eco_hold_slack
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DB=$(1) \
-	  ECO_CORNER=$(lastword $(subst _, ,$(2))) ECO_SDC=constraints/fxu_port.$(firstword $(subst _, ,$(2))).sdc \
-	  ECO_SLACKS=$(3)/$(2).tsv ECO_CHECK=$(4) \
+	  ECO_CORNER=$(lastword $(subst _, ,$(2))) ECO_SDC=constraints/$(5).$(firstword $(subst _, ,$(2))).sdc \
+	  ECO_SLACKS=$(3)/$(2).tsv ECO_CHECK=$(4) $(6) \
 	  $(call pnr_script,flow/scripts/eco_hold_slack.tcl,$(3)/$(2).log)
 
 endef
@@ -122,34 +122,40 @@ $(ECO_PORT_WORK)/stamps/eco: FORCE
 $(ECO_PORT_RESULTS)/5_4_eco_hold.odb: $(ECO_PORT_RESULTS)/5_route.odb $(ECO_PORT_WORK)/stamps/eco
 	rm -rf $(ECO_PORT_DIR)
 	mkdir -p $(ECO_PORT_DIR)/before $(ECO_PORT_DIR)/after
-	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_PORT_RESULTS)/5_3_fillcell.odb,$(scene),$(ECO_PORT_DIR)/before,0))
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_PORT_RESULTS)/5_3_fillcell.odb,$(scene),$(ECO_PORT_DIR)/before,0,fxu_port))
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_PORT_DIR) \
 	  ECO_INPUT=$(ECO_PORT_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@ ECO_SDCS='$(ECO_PORT_SDCS)' \
 	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_PORT_DIR)/before/$(scene).tsv)' \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_PORT_DIR)/eco_hold.log)
 	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_PORT_DIR)/eco_hold.log
-	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$@,$(scene),$(ECO_PORT_DIR)/after,1))
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$@,$(scene),$(ECO_PORT_DIR)/after,1,fxu_port))
 	cp $@ $(ECO_PORT_RESULTS)/5_route.odb
 	touch $@
 
 $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 
 # -----------------------------------------------------------------------------
-# Clock and shift-mode ECOs on the routed top
+# Clock, shift-mode and hold ECOs on the routed top
 # -----------------------------------------------------------------------------
 # As for the partition, the ECOs read the router's own result and their
 # layout takes the place of 5_route.odb. Three sessions follow one another,
 # each at SS with the partition's slow view: the functional mode brings the
 # port registers of each clock to their mean arrival, shift mode brings the
 # west-end clock roots' port registers to the mean of scan_clk, and shift
-# mode repairs setup on long scan hops. Each stops the build when the
-# router leaves a violation or a repaired hop still misses setup.
+# mode repairs setup on long scan hops. The hold ECO of the partition then
+# repairs every endpoint under 5 ps in any mode and corner, which the moved
+# clock branches can leave, and every endpoint must keep 4 ps after it.
+# Each stops the build when the router leaves a violation or a repair falls
+# short.
 ECO_TOP_WORK    := $(BUILD)/fxu
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/fxu/base
 ECO_TOP_DIR     := $(ECO_TOP_WORK)/eco
 ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
+ECO_TOP_FAST    := $(BUILD)/fxu_port/abstract/fxu_port_fast.lib
 ECO_TOP_INPUTS  := flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
+                   flow/scripts/eco_hold.tcl flow/scripts/eco_hold_slack.tcl \
                    constraints/fxu.func.sdc constraints/fxu.shift.sdc
+ECO_TOP_HOLD    := ECO_LIBS_SS='$(RAM_LIB) $(ECO_TOP_VIEW)' ECO_LIBS_FF='$(RAM_LIB) $(ECO_TOP_FAST)'
 
 # $(call eco_top,script,input,output,sdc)
 define eco_top
@@ -166,11 +172,21 @@ $(ECO_TOP_WORK)/stamps/eco: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-$(ECO_TOP_RESULTS)/5_4_eco_shift.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WORK)/stamps/eco $(ECO_TOP_VIEW)
+$(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WORK)/stamps/eco \
+                                     $(ECO_TOP_VIEW) $(ECO_TOP_FAST)
 	rm -rf $(ECO_TOP_DIR)
-	mkdir -p $(ECO_TOP_DIR)
+	mkdir -p $(ECO_TOP_DIR)/before $(ECO_TOP_DIR)/after
 	$(call eco_top,eco_ports,$(ECO_TOP_RESULTS)/5_3_fillcell.odb,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,constraints/fxu.func.sdc)
 	$(call eco_top,eco_scan_clock,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,constraints/fxu.shift.sdc)
-	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$@,constraints/fxu.shift.sdc)
+	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,constraints/fxu.shift.sdc)
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
+	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
+	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_shift.odb ECO_OUTPUT=$@ \
+	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
+	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/before/$(scene).tsv)' \
+	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
+	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_TOP_DIR)/eco_hold.log)
+	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_TOP_DIR)/eco_hold.log
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$@,$(scene),$(ECO_TOP_DIR)/after,1,fxu,$(ECO_TOP_HOLD) ECO_HOLD_FLOOR=4))
 	cp $@ $(ECO_TOP_RESULTS)/5_route.odb
 	touch $@
