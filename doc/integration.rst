@@ -154,7 +154,8 @@ edge.
 Insertion delay is counted from the top's clock pin to the register clock
 pins, partition registers included, and skew leaves the scheduled SRAM
 offsets out. The following table gives the budgets and the routed trees at
-SS, those of the top from its final layout (run signoff-3).
+SS, those of the top from its final layout (project clock check, run
+signoff-7).
 
 =====================================  ============  ==============  ==================
 Tree                                   Skew limit    Insertion       Built
@@ -165,9 +166,11 @@ Partition, xclk and pclk               60 ps         about 250 ps    214 to 225 
 Top, root to the partition pins        120 ps        about 400 ps    452.3 to 473.2 ps
                                                                      (top-clock-3)
 Top xclk, root to every register       120 ps        650 ps          81.5 ps skew,
-                                                                     640.3 ps
-Top fclk, root to every register       120 ps        650 ps          89.8 ps skew
-Top aclk, root to every register       120 ps        650 ps          21.2 ps skew
+                                                                     640.1 ps
+Top fclk, root to every register       120 ps        650 ps          71.2 ps skew,
+                                                                     399.0 ps
+Top aclk, root to every register       120 ps        650 ps          21.2 ps skew,
+                                                                     250.9 ps
 =====================================  ============  ==============  ==================
 
 The xclk tree meets its insertion limit on the final layout. About 191 ps
@@ -180,6 +183,17 @@ registers, so the chip balances fclk and aclk to the block's registers and
 not to its pins. The PHY budgets count from pclkN at the pin, and the
 partition's own pclk insertion is spent inside its budget. In shift mode
 every clock of the block is taken from ``scan_clk``.
+
+Every register on a port path lies within 5% of its clock's period of the
+mean arrival of that clock's registers (41.7 ps for fclk, 200 ps for
+scan_clk in shift mode). Two ECO stages on the routed top hold the layout
+to this. In the functional mode the clock gates of the ingress FIFO
+storage that come late on the routed wires are moved onto a nearby net of
+their tree or get a larger cell. In shift mode scan_clk reaches the
+west-end fclk and aclk roots through repeater chains of its own, laid from
+its pin down the north channel and along the spine, with delay stages at
+each root, so that the port registers of both trees come to the mean of
+scan_clk (run top-eco-2).
 
 3.3 Clock tree
 --------------
@@ -376,16 +390,13 @@ of the functional mode, and every exception of shift mode, where scan_clk
 is the only clock.
 
 ``make check-scan-paths`` proves these on the final netlists of both levels,
-with the case values of each mode held. On the final layout (run except-1)
-every scan flop leaves SI unused in the functional mode, so the scan inputs
+with the case values of each mode held. On the final layout every scan flop leaves SI unused in the functional mode, so the scan inputs
 and lockup latches reach only pins that nothing captures. In shift mode
 every scan flop takes SI alone, and every flop and lockup latch sees only
-chain state, scan inputs and scan_clk. Of the 38 exception lines inside one
-clock at both levels, 30 are proved. The four bounds and hold false paths of
-shift mode that end on every D pin (from the FIFO storage, the held access
-and the result) also reach 26 lockup latches, whose chain hops thus lose
-their hold check. Those hops meet hold on this layout (+19.4 ps at FF), and
-the four pairs stand open (section 11).
+chain state, scan inputs and scan_clk. The crossings of shift mode are
+bounded on the D pins of flip-flops alone, so every chain hop, lockup
+latches included, keeps its hold check. All 38 exception lines inside one
+clock at both levels are proved (run except-2).
 
 10. Chip obligations
 ====================
@@ -418,9 +429,7 @@ or not yet run:
 
 * Flat timing across the hierarchy misses by 10.2 ps at SS in the
   functional mode on one output, ``scan_out[3]`` (run signoff-4), which
-  sign-off passes on the partition's views. Sign-off setup and hold pass in
-  both modes at every corner once the shift ECO stage has repaired the one
-  scan hop that missed (run top-eco-1).
+  sign-off passes on the partition's views.
 * Two of the 32 scheduled SRAM offsets lie more than 10 ps from the table at
   SS (section 3.3).
 * The 12-um channel rule is broken between the SRAM groups at the middle of
@@ -428,11 +437,8 @@ or not yet run:
 * The partition absorbs three beats after ``tx_ready`` falls, where its
   interface allows four. The top presents at most two.
 * The top has no whole sign-off run, which does not fit in the machine's
-  memory. Its checks ran in groups (run signoff-4), and gatesim, power and
+  memory. Its checks ran in groups (run signoff-7), and gatesim, power and
   ir were not run on the final layout.
 * A LEF and a Liberty view of the top are not built.
-* Four shift-mode bounds from the FIFO storage, the held access and the
-  result to every D pin remove the hold check of 26 chain hops into lockup
-  latches, which meet hold on the final layout (section 9).
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.
