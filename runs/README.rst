@@ -49,6 +49,7 @@ top-eco-1     GDS        -46.8     -0.07     +6.4       n/a       0    135,683 (
 verif-3       RTL        n/a       n/a       n/a        n/a       n/a  n/a (mutants)
 except-1      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
 except-2      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
+top-eco-2     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (ECO cells only)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -135,7 +136,13 @@ All                 322,507      90,299      35,376    404,895      444,184
   hops into lockup latches.
 - ``except-2.rst``: the shift-mode crossings bounded on flip-flop D pins
   alone, with all 38 exception lines inside one clock proved.
+- ``top-eco-2.rst``: the port and scan clock ECO stages on the routed top,
+  which bring every port register near its clock's mean arrival, and the
+  hold ECO that follows them.
+- ``signoff-7.rst``: the top's checks in groups on the layout of top-eco-2,
+  with the partial runs signoff-5 and signoff-6 on the layouts before it,
+  and the CI trial ci-4.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top
-of run signoff-4, with the units in colour. ``make pictures`` draws them again.
+of run signoff-7, with the units in colour. ``make pictures`` draws them again.
