@@ -56,7 +56,11 @@ sdc           signoff-7    not ended  with constrained and exceptions, still in
                                       the shift-mode audit when this record was
                                       written; all three passed on the layout of
                                       top-eco-1 (run signoff-4)
-ir            signoff-7    not ended  still running when this record was written
+ir            signoff-7    FAIL       VDD 29.4% and VSS 38.8% against 2%, worst at
+                                      cells in the south-west corner of the core
+                                      (x 4 to 7 um, y 2.4 to 2.7 um); cause not yet
+                                      found; 1.86% and 1.74% on the layout of
+                                      top-route-3 (run signoff-2); pending
 ============  ===========  =========  ===================================================
 
 The clocks check reads these port skews (the worst port register's distance

@@ -1,4 +1,5 @@
 name,figure,value
+fxu,power_mw,182.341
 fxu,wire_length_um,1.61559e+06
 fxu_port,bench_binned_per_cycle,8
 fxu_port,bench_binned_randomowner_per_cycle,6.636

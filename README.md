@@ -58,7 +58,7 @@ model, and is an estimate where SRAM paths bind.
 | SLVT cells | 28% | not measured on the final layout; 0 (port-place-2), and the flow offers RVT and LVT cells alone | 0% (signoff-7) |
 | Starting utilization | 62% / 60% | 63% placed (top-route-3) | not measured on the final layout; 58% placed (top-route-4) |
 | Channels between macros | 12 um | n/a | 12 um or less, but for two gaps of 120.32 um that hold the visited arbiter (floorplan check, top-route-4, open) |
-| Static IR drop | 1% / 2% | sign-off ir passes, 2 of 2 (signoff-3); 0.79% VDD, 0.78% VSS by the flow (top-route-3) | not measured on the final layout, whose grid check passes (signoff-3); 1.86% VDD, 1.74% VSS by sign-off on the layout of top-route-3 (signoff-2) |
+| Static IR drop | 1% / 2% | sign-off ir passes, 2 of 2 (signoff-3); 0.79% VDD, 0.78% VSS by the flow (top-route-3) | 29.4% VDD, 38.8% VSS at the south-west corner of the core on the final layout, whose grid check passes (signoff-7, open); 1.86% VDD, 1.74% VSS on the layout of top-route-3 (signoff-2) |
 | Router DRC markers | 0 | 0 (port-eco-1) | 0 after the ECO routes (top-eco-2) |
 | Sign-off DRC and LVS | pass | drc 3 of 3, lvs 7 of 7 (signoff-3) | drc 3 of 3 on 476 windows, lvs 7 of 7 (signoff-7) |
 | IDs binned per cycle | 8 | | 8 (test=workload, signoff-3) |
@@ -112,6 +112,11 @@ Closed in this state:
 
 Open, with the figures in `signoff/pending`:
 
+- The top's ir check fails on the final layout (run signoff-7): 29.4% of
+  static drop on VDD and 38.8% on VSS against 2%, worst at cells in the
+  south-west corner of the core. The layout of top-route-3 read 1.86% and
+  1.74% (run signoff-2). The cause is not yet found.
+
 - Flat timing of the functional mode at SS misses by 10.1 ps on one output,
   `scan_out[3]`, which sign-off passes on the partition's views (run
   signoff-7).
@@ -129,7 +134,7 @@ Open, with the figures in `signoff/pending`:
   and exceptions checks were still running on the final layout when this
   state was recorded, and last passed on the layout of run top-eco-1 (run
   signoff-4). Its gatesim, levels, goals and faults checks were not run on
-  the final layout, its ir check had not ended, and its rtl check last
+  the final layout, and its rtl check last
   passed on the layout of run top-eco-1 before its ECO (run signoff-4).
 
 ## Building and testing
