@@ -432,6 +432,9 @@ or not yet run:
   sign-off passes on the partition's views.
 * Two of the 32 scheduled SRAM offsets lie more than 10 ps from the table at
   SS (section 3.3).
+* The top's static IR drop on the final layout reads 29.4% on VDD and 38.8%
+  on VSS at cells in the south-west corner of the core (run signoff-7),
+  against 2%. The cause is not yet found.
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
 * The partition absorbs three beats after ``tx_ready`` falls, where its
