@@ -60,8 +60,20 @@ eco_extract
 # -----------------------------------------------------------------------------
 # Empty where the scene times no such path, as for a crossing in the
 # functional mode
+proc eco_endpoint {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 1} {
+    return $pins
+  }
+  set ports [get_ports -quiet $name]
+  if {[llength $ports] == 1} {
+    return $ports
+  }
+  error "eco_hold: $name is no single pin or port"
+}
+
 proc eco_slack {pin scene delay} {
-  set paths [find_timing_paths -path_delay $delay -to [get_pins $pin] -scenes $scene -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay $delay -to [eco_endpoint $pin] -scenes $scene -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     return ""
   }
@@ -192,9 +204,28 @@ global_route -start_incremental
 set added {}
 foreach pin $endpoints {
   for {set stage 0} {$stage < $stages && [eco_expected_hold $pin] < $aim} {incr stage} {
-    set driver [eco_driver [[$block findITerm $pin] getNet]]
+    # An output port keeps its port buffer, and the cell goes on that
+    # buffer's input.
+    set port [$block findBTerm $pin]
+    if {$port ne "NULL"} {
+      set inputs {}
+      foreach iterm [[[eco_driver [$port getNet]] getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "eco_hold: output $pin is not driven by a buffer"
+      }
+      set load [lindex $inputs 0]
+      set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    } else {
+      set load [$block findITerm $pin]
+      set load_pin $pin
+    }
+    set driver [eco_driver [$load getNet]]
     lassign [[$driver getInst] getLocation] x y
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {\\ {}} $load_pin]] \
                   -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                   -buffer_name eco_hold -net_name eco_hold_net]
     lappend added [get_full_name $buffer]
