@@ -71,46 +71,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each edge row is then joined with the row pieces beside it into one row
-# across the core. Laid on separate pieces, the rails got their M1 to M2 via
-# arrays on the new pieces alone, and the 109 um pieces at the west end of
-# the four edge rows hung on their M1 rails: 29% static drop at sign-off on
-# the layout of run top-eco-2.
-set edge_ys {}
-foreach row [$block getRows] {
-  if { [string match EDGE_* [$row getName]] } {
-    lappend edge_ys [[$row getBBox] yMin]
-  }
-}
-foreach y [lsort -unique -integer $edge_ys] {
-  set pieces {}
-  foreach row [$block getRows] {
-    if { [[$row getBBox] yMin] == $y } {
-      lappend pieces $row
-    }
-  }
-  set pieces [lsort -command { apply { { a b } { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} } } } $pieces]
-  set model [lindex $pieces 0]
-  set left  [[$model getBBox] xMin]
-  set right $left
-  foreach row $pieces {
-    if { [[$row getBBox] xMin] != $right } {
-      utl::error FLW 921 "Row pieces at y [ord::dbu_to_microns $y] um leave a gap at [ord::dbu_to_microns $right] um."
-    }
-    set right [[$row getBBox] xMax]
-  }
-  if { $left != [$core xMin] || $right != [$core xMax] } {
-    utl::error FLW 922 "Row pieces at y [ord::dbu_to_microns $y] um do not span the core."
-  }
-  set site   [$model getSite]
-  set orient [$model getOrient]
-  foreach row $pieces {
-    odb::dbRow_destroy $row
-  }
-  odb::dbRow_create $block "EDGE_ROW_$y" $site $left $y $orient HORIZONTAL \
-    [expr {($right - $left) / [$site getWidth]}] [$site getWidth]
-}
-
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
