@@ -145,7 +145,8 @@ $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 # mode repairs setup on long scan hops. The hold ECO of the partition then
 # repairs every endpoint under 5 ps in any mode and corner, which the moved
 # clock branches can leave, and every endpoint must keep 4 ps after it.
-# Each stops the build when the router leaves a violation or a repair falls
+# Last, the edge rows' rails that the grid left without M1 to M2 vias get
+# them. Each stops the build when the router leaves a violation or a repair falls
 # short.
 ECO_TOP_WORK    := $(BUILD)/fxu
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/fxu/base
@@ -153,7 +154,7 @@ ECO_TOP_DIR     := $(ECO_TOP_WORK)/eco
 ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
 ECO_TOP_FAST    := $(BUILD)/fxu_port/abstract/fxu_port_fast.lib
 ECO_TOP_INPUTS  := flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
-                   flow/scripts/eco_hold.tcl flow/scripts/eco_hold_slack.tcl \
+                   flow/scripts/eco_hold.tcl flow/scripts/eco_hold_slack.tcl flow/scripts/rail_vias.tcl \
                    constraints/fxu.func.sdc constraints/fxu.shift.sdc
 ECO_TOP_HOLD    := ECO_LIBS_SS='$(RAM_LIB) $(ECO_TOP_VIEW)' ECO_LIBS_FF='$(RAM_LIB) $(ECO_TOP_FAST)'
 
@@ -188,5 +189,6 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_TOP_DIR)/eco_hold.log)
 	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_TOP_DIR)/eco_hold.log
 	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$@,$(scene),$(ECO_TOP_DIR)/after,1,fxu,$(ECO_TOP_HOLD) ECO_HOLD_FLOOR=4))
-	cp $@ $(ECO_TOP_RESULTS)/5_route.odb
+	$(call eco_top,rail_vias,$@,$(ECO_TOP_RESULTS)/5_4_rail_vias.odb,constraints/fxu.func.sdc)
+	cp $(ECO_TOP_RESULTS)/5_4_rail_vias.odb $(ECO_TOP_RESULTS)/5_route.odb
 	touch $@
