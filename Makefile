@@ -15,10 +15,10 @@ include tools/flow.mk
 
 .PHONY: all model synth-port floorplan-port place-port cts-port route-port final-port \
         abstract-port synth-top floorplan-top place-top cts-top route-top final-top \
-        pictures ci ci-function ci-layout signoff FORCE
+        abstract-top pictures ci ci-function ci-layout signoff FORCE
 .DELETE_ON_ERROR:
 
-all: final-port final-top pictures
+all: final-port final-top abstract-top pictures
 
 model:
 	$(MAKE) -C model
@@ -180,6 +180,25 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 
 # The final stage takes the routed top after its clock, shift and hold ECOs.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_4_eco_hold.odb
+
+# Timing views and outline of the top for the chip, one corner a session
+TOP_ABSTRACT := $(TOP_WORK)/abstract
+TOP_VIEWS    := $(TOP_ABSTRACT)/fxu.lef $(TOP_ABSTRACT)/fxu_slow.lib \
+                $(TOP_ABSTRACT)/fxu_fast.lib $(TOP_ABSTRACT)/fxu_typical.lib
+
+abstract-top: $(TOP_VIEWS)
+
+$(TOP_ABSTRACT)/fxu.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_ABSTRACT)/fxu_%.lib: $(TOP_RESULTS)/6_final.gds $(TOP_ABSTRACT)/fxu.sdc flow/scripts/abstract_top.tcl
+	env DESIGN_DB=$(TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(TOP_ABSTRACT)/fxu.sdc VIEW_CORNER=$* VIEW_DIR=$(TOP_ABSTRACT) KIT_DIR=$(KIT_DIR) \
+	  VIEW_LIBS='$(RAM_LIB) $(PORT_ABSTRACT)/fxu_port_$*.lib' \
+	  $(call pnr_script,flow/scripts/abstract_top.tcl,$(TOP_ABSTRACT)/abstract_$*.log)
+
+$(TOP_ABSTRACT)/fxu.lef: $(TOP_ABSTRACT)/fxu_slow.lib
 
 # -----------------------------------------------------------------------------
 # Pictures
