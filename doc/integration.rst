@@ -42,11 +42,18 @@ synthesized
 Top GDS (partitions    final-top       ``build/flow/fxu/results/asap7/fxu/base/``
 merged), DEF, routed                   ``6_final.gds``, ``.def``, ``.v``, ``.spef``, ``.sdc``
 netlist, SPEF, SDC
+Top LEF                abstract-top    ``build/flow/fxu/abstract/fxu.lef``
+Top Liberty, SS, TT    abstract-top    ``build/flow/fxu/abstract/fxu_slow.lib``,
+and FF                                 ``fxu_typical.lib``, ``fxu_fast.lib``
 =====================  ==============  ====================================================
 
-``make all`` builds both levels to GDS. The partition's LEF and Liberty views
-are taken from the routed partition with its extracted wires and built clock
-trees, one corner in each session. The SPEF of each level covers that level
+``make all`` builds both levels to GDS and both levels' views. The LEF and
+Liberty views of each level are taken from its routed layout with its
+extracted wires and built clock trees, one corner in each session, from the
+functional SDC without its driving cells. The top's views take the SRAM
+view and the partition's view of the same corner. They model the
+functional mode alone, and leave out path exceptions that name
+``-through`` or ``-to`` points, so they can be tighter than the layout. The SPEF of each level covers that level
 alone, so a flat analysis reads the top's SPEF and the partition's SPEF once
 for each of the eight instances.
 
@@ -61,10 +68,6 @@ Mode       Top                             Partition
 func       ``constraints/fxu.func.sdc``    ``constraints/fxu_port.func.sdc``
 shift      ``constraints/fxu.shift.sdc``   ``constraints/fxu_port.shift.sdc``
 =========  ==============================  ==============================
-
-A LEF and a Liberty view of the top itself are not built yet. Until they are,
-the chip reads the top's routed netlist with its SPEF, and the partition views
-above.
 
 2. Placement and pins
 =====================
@@ -260,9 +263,10 @@ Item                                   Value
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
                                        the sign-off drop check passes (signoff-3)
-Top drop, VDD / VSS                    1.86% / 1.74% by sign-off on the layout of
-                                       top-route-3 (signoff-2), not measured on the
-                                       final layout
+Top drop, VDD / VSS                    1.85% / 1.72% by sign-off on the final
+                                       layout at 354.5 mW, partitions included
+                                       (signoff-8), fed at the M9 pins over the
+                                       whole length of each strap
 =====================================  ==============================================
 
 6. Routing
@@ -422,26 +426,22 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The partition passes its whole sign-off run (run signoff-3). The top is not
-signed off, and ``signoff/pending`` lists every open item with its figure.
+The partition passes its whole sign-off run (runs signoff-3 and signoff-8).
+The top is not signed off, and ``signoff/pending`` lists every open item with its figure.
 ``runs/README.rst`` gives the table of runs. The following are not yet met
 or not yet run:
 
-* Flat timing across the hierarchy misses by 10.2 ps at SS in the
-  functional mode on one output, ``scan_out[3]`` (run signoff-4), which
+* Flat timing across the hierarchy misses by 10.1 ps at SS in the
+  functional mode on one output, ``scan_out[3]`` (run signoff-8), which
   sign-off passes on the partition's views.
 * Two of the 32 scheduled SRAM offsets lie more than 10 ps from the table at
   SS (section 3.3).
-* The top's static IR drop on the final layout reads 29.4% on VDD and 38.8%
-  on VSS at cells in the south-west corner of the core (run signoff-7),
-  against 2%. The cause is not yet found.
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
 * The partition absorbs three beats after ``tx_ready`` falls, where its
   interface allows four. The top presents at most two.
 * The top has no whole sign-off run, which does not fit in the machine's
-  memory. Its checks ran in groups (run signoff-7), and gatesim, power and
-  ir were not run on the final layout.
-* A LEF and a Liberty view of the top are not built.
+  memory. Every check of the sign-off command ran in groups on the final
+  layout and passes (run signoff-8).
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

@@ -50,6 +50,7 @@ verif-3       RTL        n/a       n/a       n/a        n/a       n/a  n/a (muta
 except-1      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
 except-2      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
 top-eco-2     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (ECO cells only)
+top-eco-3     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (rail vias only)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -142,7 +143,13 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``signoff-7.rst``: the top's checks in groups on the layout of top-eco-2,
   with the partial runs signoff-5 and signoff-6 on the layouts before it,
   and the CI trial ci-4.
+- ``top-eco-3.rst``: the M1 to M2 via arrays that the grid left out on the
+  rails of the top's edge rows, added to the routed top, which brings the
+  static drop at the west end of the edge rows from 29.4% to 1.14% (VDD) and
+  from 38.8% to 1.42% (VSS).
+- ``signoff-8.rst``: every check of the top in groups on the layout of
+  top-eco-3, the partition's whole run again, and the CI trial ci-5.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top
-of run signoff-7, with the units in colour. ``make pictures`` draws them again.
+of run top-eco-3, with the units in colour. ``make pictures`` draws them again.
