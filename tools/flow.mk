@@ -138,11 +138,13 @@ $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 # Clock, shift-mode and hold ECOs on the routed top
 # -----------------------------------------------------------------------------
 # As for the partition, the ECOs read the router's own result and their
-# layout takes the place of 5_route.odb. Three sessions follow one another,
+# layout takes the place of 5_route.odb. Five sessions follow one another,
 # each at SS with the partition's slow view: the functional mode brings the
 # port registers of each clock to their mean arrival, shift mode brings the
-# west-end clock roots' port registers to the mean of scan_clk, and shift
-# mode repairs setup on long scan hops. The hold ECO of the partition then
+# west-end clock roots' port registers to the mean of scan_clk, shift mode
+# repairs setup on long scan hops, and the functional mode lays new
+# repeaters from the partitions' scan outputs to the top's and sets the
+# SRAM clock taps again on the routed wires. The hold ECO of the partition then
 # repairs every endpoint under 5 ps in any mode and corner, which the moved
 # clock branches can leave, and every endpoint must keep 4 ps after it.
 # Last, the edge rows' rails that the grid left without M1 to M2 vias get
@@ -154,14 +156,21 @@ ECO_TOP_DIR     := $(ECO_TOP_WORK)/eco
 ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
 ECO_TOP_FAST    := $(BUILD)/fxu_port/abstract/fxu_port_fast.lib
 ECO_TOP_INPUTS  := flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
-                   flow/scripts/eco_hold.tcl flow/scripts/eco_hold_slack.tcl flow/scripts/rail_vias.tcl \
-                   constraints/fxu.func.sdc constraints/fxu.shift.sdc
+                   flow/scripts/eco_scan_out.tcl flow/scripts/eco_taps.tcl flow/scripts/eco_hold.tcl \
+                   flow/scripts/eco_hold_slack.tcl flow/scripts/rail_vias.tcl \
+                   constraints/fxu.func.sdc constraints/fxu.shift.sdc flow/fxu/offsets.csv
 ECO_TOP_HOLD    := ECO_LIBS_SS='$(RAM_LIB) $(ECO_TOP_VIEW)' ECO_LIBS_FF='$(RAM_LIB) $(ECO_TOP_FAST)'
+# SRAM taps: the delay stage and pin buffer sizes of the tree stage, a window
+# of 8 ps inside the offsets check's 10, and 5 ps of setup kept at the SRAM
+ECO_TOP_TAPS    := ECO_OFFSETS=flow/fxu/offsets.csv ECO_TAP_WINDOW=8 ECO_TAP_SETUP_FLOOR=5 \
+                   ECO_TAP_DELAY=BUFx2_ASAP7_75t_R \
+                   ECO_TAP_DRIVERS='BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+                   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R'
 
-# $(call eco_top,script,input,output,sdc)
+# $(call eco_top,script,input,output,sdc,settings)
 define eco_top
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
-	  ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=$(4) ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' \
+	  ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=$(4) ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' $(5) \
 	  $(call pnr_script,flow/scripts/$(1).tcl,$(ECO_TOP_DIR)/$(1).log)
 	@grep -h "^ECO \|^Setup \|^Ports \|^Arrival " $(ECO_TOP_DIR)/$(1).log
 
@@ -180,9 +189,11 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	$(call eco_top,eco_ports,$(ECO_TOP_RESULTS)/5_3_fillcell.odb,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,constraints/fxu.func.sdc)
 	$(call eco_top,eco_scan_clock,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,constraints/fxu.shift.sdc)
 	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,constraints/fxu.shift.sdc)
-	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
+	$(call eco_top,eco_scan_out,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,constraints/fxu.func.sdc)
+	$(call eco_top,eco_taps,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,constraints/fxu.func.sdc,$(ECO_TOP_TAPS))
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
-	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_shift.odb ECO_OUTPUT=$@ \
+	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_taps.odb ECO_OUTPUT=$@ \
 	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
 	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/before/$(scene).tsv)' \
 	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
