@@ -211,11 +211,15 @@ buffer beside the tree net's driver and drives the SRAM pin through a
 buffer of its own. Once the design is globally routed, each of these taps
 is set again, with delay stages ahead of the gate and the size of the pin
 buffer, to the mean clock arrival of the registers that launch into the
-SRAM plus its scheduled offset. On the final layout 30 of the 32 SRAMs come
-within 10 ps of the planned 30 ps before those registers at SS, and all 32
-at FF. ``g_bank[1]`` comes 12.5 ps early and ``g_bin[5].u_bank1`` 13.9 ps
-early (run signoff-3). The paths into and out of each SRAM were last
-measured on run C of top-clock-3, where every one met timing at SS and FF.
+SRAM plus its scheduled offset. On the routed top, an ECO measures each tap
+on the extracted wires and sets again every tap more than 8 ps off its
+plan, as long as 5 ps of setup stay at the SRAM's data pins. On the final
+layout 31 of the 32 SRAMs come within 10 ps of the planned 30 ps before
+those registers at SS, and all 32 at FF. ``g_bin[5].u_bank1`` comes
+13.9 ps early, because its write data paths keep only 10.5 ps of setup
+(run top-eco-4). Flat timing across the hierarchy, which times every path
+into and out of each SRAM, passes at SS and FF in both modes on the final
+layout (run top-eco-4).
 
 4. Resets
 =========
@@ -431,17 +435,16 @@ The top is not signed off, and ``signoff/pending`` lists every open item with it
 ``runs/README.rst`` gives the table of runs. The following are not yet met
 or not yet run:
 
-* Flat timing across the hierarchy misses by 10.1 ps at SS in the
-  functional mode on one output, ``scan_out[3]`` (run signoff-8), which
-  sign-off passes on the partition's views.
-* Two of the 32 scheduled SRAM offsets lie more than 10 ps from the table at
-  SS (section 3.3).
+* One of the 32 scheduled SRAM offsets, that of ``g_bin[5].u_bank1``, lies
+  more than 10 ps from the table at SS (-13.9 ps against -30 ps, run
+  top-eco-4), because its write data paths keep only 10.5 ps of setup
+  (section 3.3).
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
 * The partition absorbs three beats after ``tx_ready`` falls, where its
   interface allows four. The top presents at most two.
 * The top has no whole sign-off run, which does not fit in the machine's
   memory. Every check of the sign-off command ran in groups on the final
-  layout and passes (run signoff-8).
+  layout and passes (run signoff-9).
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

@@ -51,6 +51,7 @@ except-1      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan
 except-2      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan exceptions)
 top-eco-2     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (ECO cells only)
 top-eco-3     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (rail vias only)
+top-eco-4     GDS        -10.4     -0.03     +7.6       n/a       0    n/a (ECO cells only)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -149,7 +150,16 @@ All                 322,507      90,299      35,376    404,895      444,184
   from 38.8% to 1.42% (VSS).
 - ``signoff-8.rst``: every check of the top in groups on the layout of
   top-eco-3, the partition's whole run again, and the CI trial ci-5.
+- ``top-eco-4.rst``: new repeaters from the partitions' scan outputs and
+  the SRAM clock taps set again on the routed top, which bring flat timing
+  of the functional mode at SS from -10.1 to +10.5 ps and leave one SRAM
+  offset of 32 off its plan. The flow's own final report reads -10.4 ps on
+  ``scan_out[11]``, where flat timing reads +28.2 ps and sign-off +73.7 ps,
+  because each takes another reference register for the scan outputs'
+  budget.
+- ``signoff-9.rst``: every check of the top in groups on the layout of
+  top-eco-4.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top
-of run top-eco-3, with the units in colour. ``make pictures`` draws them again.
+of run top-eco-4, with the units in colour. ``make pictures`` draws them again.

@@ -5,7 +5,7 @@ fxu,bench_visited_per_cycle,8
 fxu,bench_visited_randombank_per_cycle,6.365
 fxu,bench_window_end_ns,3655.1
 fxu,bench_window_start_ns,2312
-fxu,cell_area_um2,22755.4
+fxu,cell_area_um2,22754.2
 fxu,core_area_um2,226871
 fxu,die_area_um2,231344
 fxu,excepted_endpoints,5338
@@ -14,7 +14,7 @@ fxu,hold_slack_ns,0.007539
 fxu,max_delays_ns,5.8
 fxu,multicycles,3
 fxu,period_ns,0.64
-fxu,power_mw,354.521
+fxu,power_mw,354.519
 fxu,setup_slack_ns,0.01387
 fxu,synth_cells,86885
 fxu,timed_endpoints,119342
