@@ -158,7 +158,7 @@ All                 322,507      90,299      35,376    404,895      444,184
   because each takes another reference register for the scan outputs'
   budget.
 - ``signoff-9.rst``: every check of the top in groups on the layout of
-  top-eco-4.
+  top-eco-4, and the CI trial ci-6, which passed in one run in 75 minutes.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top

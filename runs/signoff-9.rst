@@ -127,3 +127,18 @@ Flat timing, all four mode and        PASS; func SS setup +10.5 ps, shift FF hol
 corner pairs                          +2.3 ps
 Scan shift simulation, top            PASS, 16 chains, 90,299 flops
 ====================================  ==================================================
+
+4 CI trial
+==========
+
+Run ci-6 ran ``.ci/run`` on a clean clone of commit efbfcb7, with an empty
+home folder and ``THREADS=4``, with nothing else running on the machine.
+It passed in one run in 74.8 minutes (exit 0). Its final DEF of the top
+equals the one checked above byte for byte, and its two ECO scripts gave
+the same figures (``scan_out[3]`` -31.51 > +8.37 ps; ``g_bank[1]`` -12.6 >
+-32.0 ps). The top's slack (36 of 36) and routing (6 of 6) checks passed,
+both levels' routed netlists were proved equal to the RTL (partition 8 s,
+top 33 s), both known faults were found, and the function checks of both
+levels passed, the top's mutants included. The lock check reads N/A in a
+clone away from the project's own checkout, which has no copy of the
+targets beside it.
