@@ -83,3 +83,8 @@ min = 8.0
 [[goal]]
 figure = "bench_visited_per_cycle"
 min = 8.0
+
+# Outline frozen with the RTL: 717.012 x 322.65 um
+[[goal]]
+figure = "die_area_um2"
+max = 231400

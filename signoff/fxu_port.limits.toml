@@ -42,3 +42,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline frozen with the RTL: 142.02 x 59.13 um
+[[goal]]
+figure = "die_area_um2"
+max = 8400
