@@ -54,17 +54,7 @@ endef
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
-# The layout tool's own settings of the top come in through a hook of the
-# global placement, which the top's configuration leaves free, and its
-# repair of the routed top through the hook after detailed routing, which
-# then writes the routed DEF as the configuration's own hook does.
-# The tree builder copied the aclk multiplexer nine times where its
-# registers lay apart. In shift mode the copies hung at different points of
-# the buffered scan_clk net, and hold between their registers failed by
-# 71 ps, so the top's trees are built without copies of gates.
-TOP_PNR_SETTINGS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/pnr_top.tcl \
-                    POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_top.tcl \
-                    CTS_ARGS='-sink_clustering_enable -repair_clock_nets -no_gate_clones'
+include tools/pnr_top.mk
 
 # The stock flow runs every step in the layout tool. Its own make rules go by
 # dates alone, so only its do- targets are called, in stage order. They are
@@ -203,3 +193,35 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	$(call eco_top,rail_vias,$@,$(ECO_TOP_RESULTS)/5_4_rail_vias.odb,constraints/fxu.func.sdc)
 	cp $(ECO_TOP_RESULTS)/5_4_rail_vias.odb $(ECO_TOP_RESULTS)/5_route.odb
 	touch $@
+
+# -----------------------------------------------------------------------------
+# Final timing of each level
+# -----------------------------------------------------------------------------
+# The stock final report times both corners in one session in the layout
+# tool, whose port budgets then count from another reference register than
+# sign-off's: a scan output read -10.4 ps there and +73.7 ps in sign-off.
+# Each level's final timing is therefore reported one mode and corner a
+# session in the stand-alone timer, which takes the budgets from the same
+# SDC and reference as sign-off (top, functional mode at SS: +13.9 ps both).
+TIMER_EXE     ?= sta
+FINAL_SCENES  := func_slow func_fast shift_slow shift_fast
+PORT_TIMING   := $(BUILD)/fxu_port/timing
+TOP_TIMING    := $(BUILD)/fxu/timing
+
+# $(call final_timing,level,results,scene,extra libraries,log)
+define final_timing
+	@mkdir -p $(dir $(5))
+	env FLOW_HOME=$(FLOW_HOME) TIMING_TOP=$(1) TIMING_MODE=$(firstword $(subst _, ,$(3))) \
+	  TIMING_CORNER=$(lastword $(subst _, ,$(3))) TIMING_SDC=constraints/$(1).$(firstword $(subst _, ,$(3))).sdc \
+	  TIMING_NETLISTS=$(2)/6_final.v TIMING_SPEF=$(2)/6_final.spef TIMING_LIBS='$(4)' \
+	  $(TIMER_EXE) -no_splash -exit scripts/report_timing.tcl > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+	@grep -q '^REPORT DONE' $(5) || { tail -30 $(5); exit 1; }
+	@grep -h '^FIGURE final_[a-z]*_wns' $(5)
+endef
+
+$(PORT_TIMING)/%.log: $(ECO_PORT_RESULTS)/6_final.gds scripts/report_timing.tcl scripts/load_timing.tcl
+	$(call final_timing,fxu_port,$(ECO_PORT_RESULTS),$*,,$@)
+
+$(TOP_TIMING)/%.log: $(ECO_TOP_RESULTS)/6_final.gds $(BUILD)/fxu_port/abstract/fxu_port_slow.lib \
+                     scripts/report_timing.tcl scripts/load_timing.tcl
+	$(call final_timing,fxu,$(ECO_TOP_RESULTS),$*,$(BUILD)/fxu_port/abstract/fxu_port_$(lastword $(subst _, ,$*)).lib,$@)
