@@ -15,10 +15,14 @@ include tools/flow.mk
 
 .PHONY: all model synth-port floorplan-port place-port cts-port route-port final-port \
         abstract-port synth-top floorplan-top place-top cts-top route-top final-top \
-        abstract-top pictures ci ci-function ci-layout signoff FORCE
+        abstract-top timing-port timing-top pictures ci ci-function ci-layout check-floorplan signoff FORCE
 .DELETE_ON_ERROR:
 
-all: final-port final-top abstract-top pictures
+all: final-port final-top abstract-top timing-port timing-top pictures
+
+# Final timing of each level, one mode and corner a session
+timing-port: $(foreach scene,$(FINAL_SCENES),$(PORT_TIMING)/$(scene).log)
+timing-top: $(foreach scene,$(FINAL_SCENES),$(TOP_TIMING)/$(scene).log)
 
 model:
 	$(MAKE) -C model
@@ -108,13 +112,17 @@ PORT_VIEWS    := $(PORT_ABSTRACT)/fxu_port.lef $(PORT_ABSTRACT)/fxu_port_slow.li
 
 abstract-port: $(PORT_VIEWS)
 
-$(PORT_ABSTRACT)/fxu_port.sdc: $(PORT_SDC)
+# The views, and the top's netlist and layout after them, are written again
+# only when the content of their constraints or script changes.
+$(eval $(call stamp,$(PORT_WORK)/stamps/views,$(PORT_SDC) flow/scripts/abstract.tcl))
+
+$(PORT_ABSTRACT)/fxu_port.sdc: $(PORT_WORK)/stamps/views
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(PORT_SDC) > $@
 
 # The views come from the routed partition, with its extracted wires and
 # built clock trees.
-$(PORT_ABSTRACT)/fxu_port_%.lib: $(PORT_RESULTS)/6_final.gds $(PORT_ABSTRACT)/fxu_port.sdc flow/scripts/abstract.tcl
+$(PORT_ABSTRACT)/fxu_port_%.lib: $(PORT_RESULTS)/6_final.gds $(PORT_ABSTRACT)/fxu_port.sdc
 	env DESIGN_DB=$(PORT_RESULTS)/6_final.odb DESIGN_SPEF=$(PORT_RESULTS)/6_final.spef \
 	  VIEW_SDC=$(PORT_ABSTRACT)/fxu_port.sdc VIEW_CORNER=$* \
 	  VIEW_DIR=$(PORT_ABSTRACT) KIT_DIR=$(KIT_DIR) RAM_LIB=$(RAM_LIB) \
@@ -135,7 +143,7 @@ TOP_FLOORPLAN := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/floorplan.tcl flow/fxu/macros
                  flow/fxu/routing.tcl flow/fxu/regions.tcl flow/fxu/fastroute.tcl flow/fxu/pdn.tcl \
                  flow/scripts/pre_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/save_floorplan.tcl
 TOP_PLACE     := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/pins.tcl flow/fxu/port_buffers.tcl flow/scripts/place_repair.tcl \
-                 flow/scripts/save_place.tcl flow/scripts/scan_stitch.tcl tools/pnr_top.tcl tools/flow.mk
+                 flow/scripts/save_place.tcl flow/scripts/scan_stitch.tcl tools/pnr_top.tcl tools/pnr_top.mk
 TOP_CTS       := $(TOP_CONFIG) $(TOP_SDC) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
                  flow/fxu/offsets.csv
 TOP_ROUTE     := $(TOP_CONFIG) flow/fxu/fastroute.tcl flow/fxu/pre_final.tcl flow/scripts/save_route.tcl \
@@ -188,11 +196,13 @@ TOP_VIEWS    := $(TOP_ABSTRACT)/fxu.lef $(TOP_ABSTRACT)/fxu_slow.lib \
 
 abstract-top: $(TOP_VIEWS)
 
-$(TOP_ABSTRACT)/fxu.sdc: $(TOP_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(eval $(call stamp,$(TOP_WORK)/stamps/views,$(TOP_SDC) flow/scripts/abstract_top.tcl))
 
-$(TOP_ABSTRACT)/fxu_%.lib: $(TOP_RESULTS)/6_final.gds $(TOP_ABSTRACT)/fxu.sdc flow/scripts/abstract_top.tcl
+$(TOP_ABSTRACT)/fxu.sdc: $(TOP_WORK)/stamps/views
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $@
+
+$(TOP_ABSTRACT)/fxu_%.lib: $(TOP_RESULTS)/6_final.gds $(TOP_ABSTRACT)/fxu.sdc
 	env DESIGN_DB=$(TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  VIEW_SDC=$(TOP_ABSTRACT)/fxu.sdc VIEW_CORNER=$* VIEW_DIR=$(TOP_ABSTRACT) KIT_DIR=$(KIT_DIR) \
 	  VIEW_LIBS='$(RAM_LIB) $(PORT_ABSTRACT)/fxu_port_$*.lib' \
@@ -253,19 +263,37 @@ ci-function:
 ci-layout: final-port abstract-port final-top
 	signoff run signoff/fxu_port.toml --early $(PORT_PLACED) --out $(CI_OUT)/fxu_port.early
 	signoff run signoff/fxu.toml --early $(TOP_PLACED) --out $(CI_OUT)/fxu.early
+	$(MAKE) check-floorplan
+	signoff run signoff/fxu_port.toml --only macros,grid,routing,constrained,sdc,slack -j $(THREADS) --out $(CI_OUT)/fxu_port.layout
+	signoff run signoff/fxu.toml --only macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/fxu.layout
+	$(MAKE) -j 2 equiv equiv-fault EQUIV_WALL_S=600
+
+# Floorplan rules of each level on its placement
+check-floorplan:
 	env FLOORPLAN_LEVEL=fxu_port FLOORPLAN_DEF=$(PORT_PLACED) FLOORPLAN_SETTINGS=$(PORT_CONFIG) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	env FLOORPLAN_LEVEL=fxu FLOORPLAN_DEF=$(TOP_PLACED) FLOORPLAN_SETTINGS=$(TOP_CONFIG) \
 	  FLOORPLAN_LEF=$(PORT_ABSTRACT)/fxu_port.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	signoff run signoff/fxu_port.toml --only macros,grid,routing,constrained,sdc,slack -j $(THREADS) --out $(CI_OUT)/fxu_port.layout
-	signoff run signoff/fxu.toml --only macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/fxu.layout
-	$(MAKE) -j 2 equiv equiv-fault EQUIV_WALL_S=600
 
 # -----------------------------------------------------------------------------
 # Sign-off, both levels in full
 # -----------------------------------------------------------------------------
-signoff: final-port abstract-port final-top
-	signoff run signoff/fxu_port.toml -j $(THREADS) --out build/signoff/fxu_port
-	signoff run signoff/fxu.toml -j $(THREADS) --out build/signoff/fxu
-	$(MAKE) checks
+# The top's whole run peaks above the machine's 47 GB of memory, and needs
+# swap space beside it (README, section on building).
+SIGNOFF_JOBS ?= 6
+
+signoff: final-port abstract-port final-top timing-port timing-top
+	signoff run signoff/fxu_port.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/fxu_port
+	signoff run signoff/fxu.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/fxu
+	$(MAKE) -k checks check-floorplan
+
+# -----------------------------------------------------------------------------
+# Hand-off to chip integration
+# -----------------------------------------------------------------------------
+# Views of both levels, their constraints and sign-off configurations, and a
+# manifest, in build/handoff. HANDOFF_RUN names the run in the manifest.
+.PHONY: handoff
+
+handoff: final-port abstract-port final-top abstract-top
+	$(MAKE) -f tools/handoff.mk handoff HANDOFF_FLOW=$(abspath $(BUILD))
