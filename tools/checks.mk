@@ -40,10 +40,12 @@ CHECK_FLAT_OFFSETS  = $(CHECK_TOP_OFFSETS) \
                       $(if $(CHECK_PORT_OFFSETS),$(foreach copy,$(CHECK_PORT_COPIES),u_port$(copy)=$(CHECK_PORT_OFFSETS)))
 
 .PHONY: checks check-xcheck check-xcheck-netlist check-cells check-cells-port check-cells-top \
-        check-clock check-clock-port check-clock-top check-offsets check-flat check-scan check-scan-port \
-        check-scan-top check-scan-cases check-scan-paths check-scan-paths-design check-scan-paths-cases
+        check-clock check-clock-port check-clock-top check-offsets check-offset-table check-flat check-scan \
+        check-scan-port check-scan-top check-scan-cases check-scan-paths check-scan-paths-design \
+        check-scan-paths-cases check-hold-buffers check-hold-buffers-port check-hold-buffers-top
 
-checks: check-xcheck check-cells check-clock check-offsets check-flat check-scan check-scan-paths
+checks: check-xcheck check-cells check-hold-buffers check-clock check-offsets check-offset-table check-flat \
+        check-scan check-scan-paths
 
 # $(call judge,log) prints the figures of a check. It fails unless the tool
 # ended with status 0 and the check printed its pass line.
@@ -108,6 +110,29 @@ check-cells-top:
 	    CELLS_LEVEL=fxu CELLS_LAYOUT=$(CHECK_TOP_LAYOUT) CELLS_LEF=$(CHECK_PORT_LEF))
 
 # -----------------------------------------------------------------------------
+# Hold buffers by class of path
+# -----------------------------------------------------------------------------
+# Tables of each level's hold buffers, classified on the final netlist. The
+# fast corner gives each buffer's delay where it serves hold. The slow
+# corner (CHECK_HOLD_CORNER=slow) gives what it costs setup.
+CHECK_TABLES      := $(CHECK_BUILD)/tables
+CHECK_HOLD_CORNER ?= fast
+
+check-hold-buffers: check-hold-buffers-port check-hold-buffers-top
+
+check-hold-buffers-port:
+	$(call pnr_check,scripts/hold_buffer_table.tcl,$(CHECK_TABLES)/hold_buffers_fxu_port_$(CHECK_HOLD_CORNER).log,\
+	    HOLD_LEVEL=fxu_port HOLD_TABLES=$(CHECK_TABLES) TIMING_TOP=fxu_port TIMING_CORNER=$(CHECK_HOLD_CORNER) \
+	    TIMING_SDC=constraints/fxu_port.func.sdc TIMING_NETLISTS=$(CHECK_PORT_NETLIST) \
+	    TIMING_SPEF=$(CHECK_PORT_SPEF))
+
+check-hold-buffers-top:
+	$(call pnr_check,scripts/hold_buffer_table.tcl,$(CHECK_TABLES)/hold_buffers_fxu_$(CHECK_HOLD_CORNER).log,\
+	    HOLD_LEVEL=fxu HOLD_TABLES=$(CHECK_TABLES) TIMING_TOP=fxu TIMING_CORNER=$(CHECK_HOLD_CORNER) \
+	    TIMING_SDC=constraints/fxu.func.sdc TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" \
+	    TIMING_SPEF="$(CHECK_FLAT_SPEF)")
+
+# -----------------------------------------------------------------------------
 # Clock skew and insertion delay, slow corner, functional mode
 # -----------------------------------------------------------------------------
 check-clock: check-clock-port check-clock-top
@@ -135,6 +160,19 @@ check-offsets-%:
 	    CLOCK_OFFSETS=$(CHECK_TOP_OFFSETS) TIMING_TOP=fxu TIMING_CORNER=$* \
 	    TIMING_SDC=constraints/fxu.func.sdc \
 	    TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)")
+
+# Table of the SRAM offsets with their slack. The fast corner is measured
+# first, in a session of its own, and the slow session writes the table.
+CHECK_OFFSET_TABLE = CLOCK_OFFSETS=$(CHECK_TOP_OFFSETS) TIMING_TOP=fxu TIMING_SDC=constraints/fxu.func.sdc \
+                     TIMING_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)" TIMING_SPEF="$(CHECK_FLAT_SPEF)" \
+                     OFFSET_TABLE_DIR=$(CHECK_TABLES) OFFSET_TABLE_FAST=$(CHECK_TABLES)/offsets_fast.tsv
+
+check-offset-table:
+	@rm -f $(CHECK_TABLES)/offsets_fast.tsv
+	$(call pnr_check,scripts/offset_table.tcl,$(CHECK_TABLES)/offset_table_fast.log,\
+	    $(CHECK_OFFSET_TABLE) TIMING_CORNER=fast)
+	$(call pnr_check,scripts/offset_table.tcl,$(CHECK_TABLES)/offset_table_slow.log,\
+	    $(CHECK_OFFSET_TABLE) TIMING_CORNER=slow)
 
 # -----------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -277,3 +315,38 @@ check-scan-paths-cases:
 	        echo "FAIL scan paths case $$name was not caught"; exit 1; \
 	    fi; \
 	done
+
+# -----------------------------------------------------------------------------
+# Size of each level by unit and by kind
+# -----------------------------------------------------------------------------
+# Synthesized cells by unit and final layout instances by kind, as CSV and
+# reStructuredText tables in build/checks/size. CHECK_SIZE_RUN names the run
+# that the tables are recorded under.
+CHECK_SIZE_DIR  := $(CHECK_BUILD)/size
+CHECK_SIZE_RUN  ?=
+CHECK_SIZE_KIT  := $(FLOW_HOME)/platforms/asap7
+CHECK_SIZE_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_SIZE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) \
+                   $(CHECK_SIZE_KIT)/lib/NLDM/fakeram_256x128.lib
+CHECK_SIZE_LEFS := $(foreach vt,R L SL,$(CHECK_SIZE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(CHECK_SIZE_KIT)/lef/fakeram_256x128.lef
+
+.PHONY: size-table size-table-port size-table-top
+
+size-table: size-table-port size-table-top
+
+# $(call size_table,level,layout,extra libraries,extra LEFs)
+define size_table
+	@test -n "$(CHECK_SIZE_RUN)" || { echo "FAIL CHECK_SIZE_RUN must name the run"; exit 1; }
+	@mkdir -p $(CHECK_SIZE_DIR)
+	python3 $(CHECK_ROOT)/scripts/size_table.py --level $(1) --synth $(CHECK_FLOW)/$(1)/synth/$(1).v \
+	    --layout $(2) --liberty $(CHECK_SIZE_LIBS) $(3) --lef $(CHECK_SIZE_LEFS) $(4) \
+	    --run $(CHECK_SIZE_RUN) --out $(CHECK_SIZE_DIR) > $(CHECK_SIZE_DIR)/$(1).log 2>&1; \
+	    echo "exit $$?" >> $(CHECK_SIZE_DIR)/$(1).log
+	$(call judge,$(CHECK_SIZE_DIR)/$(1).log)
+endef
+
+size-table-port:
+	$(call size_table,fxu_port,$(CHECK_PORT_LAYOUT))
+
+size-table-top:
+	$(call size_table,fxu,$(CHECK_TOP_LAYOUT),$(CHECK_FLOW)/fxu_port/abstract/fxu_port_slow.lib,$(CHECK_PORT_LEF))
