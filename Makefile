@@ -15,7 +15,8 @@ include tools/flow.mk
 
 .PHONY: all model synth-port floorplan-port place-port cts-port route-port final-port \
         abstract-port synth-top floorplan-top place-top cts-top route-top final-top \
-        abstract-top timing-port timing-top pictures ci ci-function ci-layout check-floorplan signoff FORCE
+        abstract-top timing-port timing-top pictures ci ci-function-port ci-function-top ci-early-port \
+        ci-early-top ci-floorplan ci-layout-port ci-layout-top check-floorplan signoff FORCE
 .DELETE_ON_ERROR:
 
 all: final-port final-top abstract-top timing-port timing-top pictures
@@ -254,19 +255,50 @@ CI_OUT     := build/ci
 PORT_PLACED = $(PORT_RESULTS)/3_place.def
 TOP_PLACED  = $(TOP_RESULTS)/3_place.def
 
-ci: ci-function ci-layout
+# Each check starts as soon as its inputs exist, under .ci/run's make -j:
+# the function checks of both levels beside the flows, the early check of a
+# level on its placement while the level routes, and the partition's layout
+# checks and proofs while the top is built.
+CI_STAMP = @echo "CI $@ $(1) $$(date +%s)"
 
-ci-function:
+ci: ci-function-port ci-function-top ci-early-port ci-early-top ci-floorplan ci-layout-port ci-layout-top
+
+ci-function-port:
+	$(call CI_STAMP,start)
 	signoff run signoff/fxu_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu_port.function
-	signoff run signoff/fxu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu.function
+	$(call CI_STAMP,end)
 
-ci-layout: final-port abstract-port final-top
+ci-function-top:
+	$(call CI_STAMP,start)
+	signoff run signoff/fxu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu.function
+	$(call CI_STAMP,end)
+
+ci-early-port: $(PORT_RESULTS)/3_place.odb
+	$(call CI_STAMP,start)
 	signoff run signoff/fxu_port.toml --early $(PORT_PLACED) --out $(CI_OUT)/fxu_port.early
+	$(call CI_STAMP,end)
+
+ci-early-top: $(TOP_RESULTS)/3_place.odb
+	$(call CI_STAMP,start)
 	signoff run signoff/fxu.toml --early $(TOP_PLACED) --out $(CI_OUT)/fxu.early
+	$(call CI_STAMP,end)
+
+ci-floorplan: $(PORT_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	$(call CI_STAMP,start)
 	$(MAKE) check-floorplan
+	$(call CI_STAMP,end)
+
+ci-layout-port: final-port
+	$(call CI_STAMP,start)
 	signoff run signoff/fxu_port.toml --only macros,grid,routing,constrained,sdc,slack -j $(THREADS) --out $(CI_OUT)/fxu_port.layout
+	$(MAKE) equiv-port equiv-fault-port equiv-cases EQUIV_WALL_S=600
+	$(call CI_STAMP,end)
+
+ci-layout-top: final-top
+	$(call CI_STAMP,start)
 	signoff run signoff/fxu.toml --only macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/fxu.layout
-	$(MAKE) -j 2 equiv equiv-fault EQUIV_WALL_S=600
+	$(MAKE) -j 2 equiv-top equiv-fault-top EQUIV_WALL_S=600
+	$(call CI_STAMP,end)
 
 # Floorplan rules of each level on its placement
 check-floorplan:
