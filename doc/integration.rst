@@ -21,53 +21,185 @@ and power the block.
 1. Views handed over
 ====================
 
-Every view is built by ``make`` from the repository and written under
-``build/flow``. The partition is built first, because the top reads its
-outline, timing views and GDS. The following table lists the views of each
-level and the target that builds them.
+The block is handed over as one folder, which ``make handoff`` builds from
+the final layouts of both levels. It holds the top ``fxu`` with its eight
+placed copies of ``fxu_port``, and the partition itself, each with its
+sign-off configuration. ``make handoff HANDOFF_RUN=NAME`` first brings both
+levels and their timing views up to date (``final-port``, ``abstract-port``,
+``final-top`` and ``abstract-top``) and then writes ``build/handoff`` with a
+manifest that names the run. The partition is built first, because the top
+reads its outline, timing views and GDS.
 
-=====================  ==============  ====================================================
-View                   Make target     File
-=====================  ==============  ====================================================
-Partition netlist,     synth-port      ``build/flow/fxu_port/synth/fxu_port.v``
-synthesized
-Partition GDS, DEF,    final-port      ``build/flow/fxu_port/results/asap7/fxu_port/base/``
-routed netlist, SPEF,                  ``6_final.gds``, ``.def``, ``.v``, ``.spef``, ``.sdc``
-SDC
-Partition LEF          abstract-port   ``build/flow/fxu_port/abstract/fxu_port.lef``
-Partition Liberty,     abstract-port   ``build/flow/fxu_port/abstract/fxu_port_slow.lib``,
-SS, TT and FF                          ``fxu_port_typical.lib``, ``fxu_port_fast.lib``
-Top netlist,           synth-top       ``build/flow/fxu/synth/fxu.v``
-synthesized
-Top GDS (partitions    final-top       ``build/flow/fxu/results/asap7/fxu/base/``
-merged), DEF, routed                   ``6_final.gds``, ``.def``, ``.v``, ``.spef``, ``.sdc``
-netlist, SPEF, SDC
-Top LEF                abstract-top    ``build/flow/fxu/abstract/fxu.lef``
-Top Liberty, SS, TT    abstract-top    ``build/flow/fxu/abstract/fxu_slow.lib``,
-and FF                                 ``fxu_typical.lib``, ``fxu_fast.lib``
-=====================  ==============  ====================================================
+1.1 Contents
+------------
 
-``make all`` builds both levels to GDS and both levels' views. The LEF and
-Liberty views of each level are taken from its routed layout with its
-extracted wires and built clock trees, one corner in each session, from the
-functional SDC without its driving cells. The top's views take the SRAM
-view and the partition's view of the same corner. They model the
-functional mode alone, and leave out path exceptions that name
-``-through`` or ``-to`` points, so they can be tighter than the layout. The SPEF of each level covers that level
-alone, so a flat analysis reads the top's SPEF and the partition's SPEF once
-for each of the eight instances.
+The following table gives the files of each level. LEVEL stands for ``fxu``
+or ``fxu_port``, and CORNER for ``SS``, ``TT`` or ``FF``.
 
-The constraints are source files, one for each level and mode, as the
-following table gives. They source ``sdc.tcl`` of the sign-off installation
-for the command ``at_mean_arrival``, so a chip flow that reads them must
-provide that command.
+================================  ============================================  ==========================================
+File                              View                                          Made from
+================================  ============================================  ==========================================
+``LEVEL.gds``                     Layout. The top's holds the partition's       Final GDS of the level
+                                  layout in its eight placements
+``LEVEL.lef``                     Outline, pins and obstructions                Routed level, in the session of the slow
+                                                                                timing view
+``LEVEL.CORNER.lib``              Timing model at one corner (SS slow,          Routed level with its extracted wires and
+                                  TT typical, FF fast)                          built clock trees, one corner a session
+``LEVEL.v``                       Final netlist, without fill and tap cells     Final database
+``LEVEL.CORNER.spef``             Parasitics of the level's own nets            Extracted from the final database with the
+                                                                                kit's extraction rules for the corner
+``constraints/LEVEL.MODE.sdc``    Constraints of each mode (func, shift)        Repository
+``signoff/LEVEL.toml``            Sign-off configuration                        Repository
+``signoff/LEVEL.limits.toml``     Limits of the sign-off configuration          Repository
+``design.json``                   Design file of the top's configuration        Repository
+``designs/fxu_port.json``         Design file of the partition's configuration  Repository
+``signoff/pending``               Open items of both levels with their figures  Repository
+``manifest.csv``                  File, bytes, SHA-256, source, run, commit     ``make handoff``
+================================  ============================================  ==========================================
 
-=========  ==============================  ==============================
-Mode       Top                             Partition
-=========  ==============================  ==============================
-func       ``constraints/fxu.func.sdc``    ``constraints/fxu_port.func.sdc``
-shift      ``constraints/fxu.shift.sdc``   ``constraints/fxu_port.shift.sdc``
-=========  ==============================  ==============================
+The LEF and Liberty views are written from the functional SDC without its
+driving cells, and the top's views take the SRAM view and the partition's
+view of the same corner. The constraints and sign-off files keep their
+repository paths, so that each configuration still finds the constraints,
+limits and design file that it names. The constraints source ``sdc.tcl`` of
+the sign-off installation for the command ``at_mean_arrival``, so a chip
+flow that reads them must provide that command.
+
+1.2 Top in the chip
+-------------------
+
+The chip places ``fxu`` as a hard block from ``fxu.lef``, with its north and
+south edges toward the PHYs (section 2), and merges ``fxu.gds`` at stream
+out. The LEF obstructs M1 to M6, M8 and M9 over the whole die. On M7 its
+obstruction stands between the 24 reserved bands of section 6 and leaves the
+bands open to the chip's mesh links. The block's supply pins are its M9
+straps (section 5). The Liberty views time the block at its pins, in the
+functional mode alone. They leave out path exceptions that name ``-through``
+or ``-to`` points, so they can be tighter than the layout. Shift mode is
+timed on the netlists and SPEF files.
+
+For gate-level simulation and LVS, the chip reads ``fxu.v`` with
+``fxu_port.v``, which holds the module ``fxu_port`` of the eight instances,
+and the kit's cell models. For a flat timing analysis across the block, the
+chip reads both netlists, ``fxu.CORNER.spef`` for the top's nets and
+``fxu_port.CORNER.spef`` once for each instance (``u_port0`` to
+``u_port7``), and the constraints of the mode. The port budgets of section 8
+then hold at the block's pins.
+
+The 32 SRAM cells (``fakeram_256x128``) are empty in ``fxu.gds``, because the
+kit gives the macro as LEF and Liberty only. The chip merges the memory's own
+layout under that cell name.
+
+1.3 Partition inside the top
+----------------------------
+
+The partition's views are the ones that the top was built and signed off
+with. The top's layout placed ``fxu_port.lef`` eight times and timed it by
+``fxu_port.CORNER.lib``, and its GDS merge took ``fxu_port.gds``. The
+partition's LEF obstructs M1 to M5 over its outline, so that the top routes
+over it on M6 and M7 alone. The partition's netlist and parasitics serve
+the chip's flat analysis and LVS of the top (section 1.2). Its own
+sign-off configuration, ``signoff/fxu_port.toml``, signs it off alone.
+
+1.4 Corners and parasitics
+--------------------------
+
+Every corner's parasitics are extracted from the level's final database
+with the kit's extraction rules. The kit gives one set of rules for every
+corner, and sign-off takes that set at the slow, typical and fast corners
+alike, so the three SPEF files of a level hold the same extraction. Via
+resistance is the kit's figure for each cut layer. Each SPEF covers its own
+level only, and every driver with a load is annotated (157,705 nets at the
+top, 32,106 in the partition, run handoff-1).
+
+The SPEF files are extracted by the layout tool with the rules of the
+flow's own extraction, which the timing views and the project's timing
+checks read. Sign-off extracts the same layouts again with its own
+extraction, which reads less capacitance, as the following table gives.
+
+=========  ========================  ===========================  ========================
+Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference, total and
+                                                                  median net
+=========  ========================  ===========================  ========================
+Top        297.26 (handoff-1)        275.93 (signoff-9)           +7.7%, +10.7%
+Partition  24.49 (handoff-1)         21.79 (signoff-8)            +12.4%, +13.8%
+=========  ========================  ===========================  ========================
+
+Wires therefore read somewhat slower on the hand-off SPEF than in
+sign-off. The project's flat timing check, which reads the flow's own
+extraction of these layouts, passes in both modes at SS and FF (run
+top-eco-4), as sign-off does on its own extraction.
+
+1.5 Checks
+----------
+
+``make handoff`` stops on each of the following faults, so that no manifest
+is written for a folder that has one.
+
+* A LEF or Liberty view is older than its level's final database, or a top
+  view older than the partition view of its corner.
+* A SPEF file cannot be read back into the timer with its corner's cells, or
+  leaves a driver with a load unannotated. Output pins without a load (an
+  unused carry of a full adder, 181 at the top and 12 in the partition) are
+  counted apart.
+* The signal and supply pins of the LEF, of each Liberty view and of the
+  netlist differ in name or direction from those of the final DEF, or the
+  LEF's size differs from the die.
+* A listed file is missing or empty, or the folder holds a file that is not
+  in the list, or ``HANDOFF_RUN`` is not set.
+
+The manifest is written again on every call. Its commit is that of the
+checkout, with ``+modified`` where tracked files differ from it.
+
+1.6 Manifest of run handoff-1
+-----------------------------
+
+Run handoff-1 was made on the final layouts of run top-eco-4, whose
+partition is that of run signoff-8, from a checkout of commit 777f666 with
+the hand-off rules not yet committed (``+modified``). From an empty folder it
+took 67 s on two threads, and a second run gave the same files, sizes and
+hashes. The following table lists its manifest, with the first 16
+characters of each SHA-256.
+
+==================================  ===========  ================
+File                                Bytes        SHA-256
+==================================  ===========  ================
+``constraints/fxu.func.sdc``        12,316       b0d7758af49c29d5
+``constraints/fxu.shift.sdc``       10,055       f83aabae57ed0350
+``constraints/fxu_port.func.sdc``   8,329        ddb8985501a90c89
+``constraints/fxu_port.shift.sdc``  2,849        8b7689bce27f7fdd
+``design.json``                     2,327        1c7a5fc09c7c9e31
+``designs/fxu_port.json``           1,779        ef06df2176c4d373
+``fxu.FF.lib``                      4,092,865    a6bb75de42759f3c
+``fxu.FF.spef``                     244,684,059  3acae0b6b52daeec
+``fxu.SS.lib``                      4,145,182    2d69c3216f7e4132
+``fxu.SS.spef``                     244,684,059  3acae0b6b52daeec
+``fxu.TT.lib``                      4,082,806    185c7ecba66f3a98
+``fxu.TT.spef``                     244,684,059  3acae0b6b52daeec
+``fxu.gds``                         277,754,042  5666343b47b4611e
+``fxu.lef``                         250,887      cb2a88c82da4d310
+``fxu.v``                           18,501,870   cc5c845b87cfaab2
+``fxu_port.FF.lib``                 646,177      b069cf779724477a
+``fxu_port.FF.spef``                32,461,150   4fe6257414ca165f
+``fxu_port.SS.lib``                 641,344      61030b0f66c63708
+``fxu_port.SS.spef``                32,461,150   4fe6257414ca165f
+``fxu_port.TT.lib``                 637,780      b2368ef9364c3802
+``fxu_port.TT.spef``                32,461,150   4fe6257414ca165f
+``fxu_port.gds``                    41,641,092   5d249594b90f6f05
+``fxu_port.lef``                    39,222       db4214bf23dbcb45
+``fxu_port.v``                      4,142,526    93e0139ea618b8a5
+``signoff/fxu.limits.toml``         1,417        ab347209bc2272de
+``signoff/fxu.toml``                7,025        fc8f4b06940cfc57
+``signoff/fxu_port.limits.toml``    763          4e69b0f8bd27bf02
+``signoff/fxu_port.toml``           5,260        a1a1f79b29993da9
+``signoff/pending``                 1,468        dcc79f8fa91eb058
+==================================  ===========  ================
+
+The 29 files take 1,188,065,008 bytes. The three SPEF files of each level
+are equal, as section 1.4 explains. The top's LEF of this run was written
+before the view left the M7 bands open, and obstructs M7 over the whole
+die. The view written now from the same layout differs from it on M7 alone,
+and the top's slow Liberty view is unchanged (SHA-256 2d69c3216f7e4132).
 
 2. Placement and pins
 =====================
@@ -211,15 +343,29 @@ buffer beside the tree net's driver and drives the SRAM pin through a
 buffer of its own. Once the design is globally routed, each of these taps
 is set again, with delay stages ahead of the gate and the size of the pin
 buffer, to the mean clock arrival of the registers that launch into the
-SRAM plus its scheduled offset. On the routed top, an ECO measures each tap
-on the extracted wires and sets again every tap more than 8 ps off its
-plan, as long as 5 ps of setup stay at the SRAM's data pins. On the final
-layout 31 of the 32 SRAMs come within 10 ps of the planned 30 ps before
-those registers at SS, and all 32 at FF. ``g_bin[5].u_bank1`` comes
-13.9 ps early, because its write data paths keep only 10.5 ps of setup
-(run top-eco-4). Flat timing across the hierarchy, which times every path
-into and out of each SRAM, passes at SS and FF in both modes on the final
-layout (run top-eco-4).
+SRAM plus its scheduled offset.
+
+On the routed top, an ECO measures each tap on the extracted wires and sets
+again every tap more than 8 ps off its plan, as long as 5 ps of setup stay
+at the SRAM's data pins. On the final layout 31 of the 32 SRAMs come within
+10 ps of the planned 30 ps before those registers at SS (run tables-1).
+``g_bin[5].u_bank1`` comes 13.9 ps early, because its write data paths keep
+only 10.5 ps of setup. The offsets are planned and judged at SS. At FF the
+same taps come 7.0 to 22.5 ps early, because every delay of the tree
+shrinks, and they are listed but not held to the table. The specification,
+section 16, gives each offset with its paths and slack. Flat timing across
+the hierarchy, which times every path into and out of each SRAM, passes at
+SS and FF in both modes on the final layout (run top-eco-4).
+
+3.4 Hold buffers
+----------------
+
+Hold buffers take 6.91% of the top's cell area and 0.89% of the partition's,
+against a limit of 7% per level (run tables-1). At the top half of that
+area lies on scan chain hops and a third on the SRAM inputs. A change of
+the top's layout has about 21 um2 of hold buffers left before the limit.
+The specification, section 17.2, gives the buffers by class of path and by
+SRAM.
 
 4. Resets
 =========
@@ -281,7 +427,8 @@ the M7 tracks over the whole die is reserved for the chip's mesh links, as
 vertical bands 10 um wide every 30 um, the first starting 20 um from the
 west edge of the die. The bands run the full height of the die and hold no
 wire of the block, power included. The chip may route its mesh links in these
-bands. Every other track of M1 to M9 over the block belongs to the block.
+bands, which the top's LEF leaves open (section 1.2). Every other track of
+M1 to M9 over the block belongs to the block.
 
 7. Scan
 =======
@@ -437,7 +584,7 @@ or not yet run:
 
 * One of the 32 scheduled SRAM offsets, that of ``g_bin[5].u_bank1``, lies
   more than 10 ps from the table at SS (-13.9 ps against -30 ps, run
-  top-eco-4), because its write data paths keep only 10.5 ps of setup
+  tables-1), because its write data paths keep only 10.5 ps of setup
   (section 3.3).
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.

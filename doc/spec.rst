@@ -25,7 +25,7 @@ holds the link logic of one PHY port. It is hardened once and placed eight
 times, as ``u_port0`` to ``u_port7``. The planned size is about 300,000 placed
 instances, 33,000 in each partition and 38,000 at the top, which sets the batch
 size to 8 IDs. As built, the top is larger than planned, and the unit has
-about 401,000 placed instances (section 18).
+about 406,000 placed cells on the final layout, taps aside (section 18).
 
 The ports, the register map and the behaviour seen at the pins are given in the
 interface document. This document gives the internal design, the link protocol,
@@ -1105,31 +1105,115 @@ Visited SRAMs, 16           30 ps        Bank address, mask and read           S
 ==========================  ===========  ====================================  ===========================
 
 An offset is measured as the SRAM's clock arrival less the mean clock
-arrival of the registers that launch into its inputs, and must lie within
-10 ps of the table. The slack without the offset is the slack on the built
-tree moved by the measured offset, because only the SRAM's own clock moves:
-an early clock takes setup time from the paths into the SRAM and gives it
-to the paths out of it, and gives hold time to the paths into it. The run
-record top-clock-3 gives each pin's offset with its slack before and after,
-on its run C.
+arrival of the registers that launch into its inputs. The offsets are
+planned at SS, and each must lie within 10 ps of the table there. At FF the
+same taps give smaller offsets, because every delay of the tree shrinks, and
+they are listed but not held to the table. The slack without the offset is
+the slack on the built tree moved by the measured offset, because only the
+SRAM's own clock moves. An early clock takes setup time from the paths into
+the SRAM and gives it to the paths out of it, and gives hold time to the
+paths into it. Setup is read at SS and hold at FF, each at the worst pin of
+the SRAM.
 
-The following table gives the offsets of the final routed tree at SS (run
-signoff-3), by group. At FF all 32 lie within 10 ps of the table.
+No other clock pin carries a scheduled offset. The partition has no table of
+offsets and its tree hooks tap no pin. At the top the eight partition xclk
+pins are placed at the mean clock arrival of the top's xclk registers less
+the partition's own tree latency (section 15), with no offset, and each
+pclkN runs from its pin to its partition.
 
-===================  ===============  ========================  =======================
-SRAM clock pins      Planned (ps)     Within 10 ps of plan      Outside, measured (ps)
-===================  ===============  ========================  =======================
-Visited SRAMs, 16    -30              15                        ``g_bank[1]``, -12.5
-Bin SRAMs, 16        -30              15                        ``g_bin[5].u_bank1``,
-                                                                -13.9
-===================  ===============  ========================  =======================
+The following table gives the register groups whose paths each offset
+serves, by kind of SRAM, with the number of bits of each group. Groups of
+the SRAM's own bin or bank module are named below that module, and the
+others from the top. Both SRAMs of a bin serve the same groups.
 
-The taps are set again on the global routes, where every tap of run
-top-clock-3 ended within 5.9 ps of its target. On run C of that record, with
-all 32 offsets within 10 ps of the table, the offsets raise the worst SRAM
-input hold slack at FF from -5.6 ps to +16.0 ps, and they leave +0.1 ps of
-input setup at SS and 56.7 ps of read setup. The slack of each SRAM's
-paths was not recorded for the final layout.
+================================  ====================  ==================================================
+SRAMs                             Paths                 Register groups (bits)
+================================  ====================  ==================================================
+``g_bank[N].u_bank.u_sram``, 16   Launch, in module     clear_count (8)
+                                                        clear_state (2)
+                                                        mask_q (128)
+                                                        op2_row (8)
+                                                        op2_valid (1)
+                                                        read_q (128)
+                                  Launch, from top      u_visit_arb.g_bank[N].u_queue.xfer_row (8)
+                                                        u_visit_arb.g_bank[N].u_queue.xfer_valid (1)
+                                                        u_xrst_tree.leaf_q (1)
+                                  Capture, in module    group_seen_q (8)
+                                                        read_q (128)
+``g_bin[N].u_bin.u_bank0`` and    Launch, in module     buffer_data_q (117)
+``u_bank1``, 16                                         buffer_row_q (9)
+                                                        buffer_valid_q (1)
+                                                        commit_ptr_q (10)
+                                                        form_ptr_q (9)
+                                                        in_id_q (38)
+                                                        in_valid_q (2)
+                                                        issue_valid_q (1)
+                                                        queue_count_q (2)
+                                                        read_ptr_q (10)
+                                                        stage_count_q (3)
+                                                        stage_q (114)
+                                                        timed_out_q (1)
+                                  Launch, from top      g_config[N].u_north_stage.data_q (1), 4 of 8
+                                                        g_config[N].u_south_stage.data_q (1), 4 of 8
+                                                        u_xrst_tree.leaf_q (1)
+                                  Capture, in module    beat_q (2)
+                                                        queue_count_q (2)
+                                                        queue_read_q (1)
+                                                        tx_id_q (38)
+                                                        tx_valid_q (1)
+================================  ====================  ==================================================
+
+The following table gives each offset on the final routed tree with its
+slack (run tables-1, on the layout of run top-eco-4).
+
+====================================  =======  =======  =======  ===============  ===============  ===============  ======
+SRAM                                  Plan     SS       FF       Setup in, SS     Setup out, SS    Hold in, FF      Result
+                                      (ps)     (ps)     (ps)     without / with   without / with   without / with
+====================================  =======  =======  =======  ===============  ===============  ===============  ======
+``g_bank[0].u_bank.u_sram``           -30.0    -30.9    -13.1    160.6 / 129.7    99.3 / 130.2     13.5 / 26.6      PASS
+``g_bank[1].u_bank.u_sram``           -30.0    -32.0    -12.6    120.2 / 88.2     81.1 / 113.1     8.7 / 21.3       PASS
+``g_bank[2].u_bank.u_sram``           -30.0    -30.5    -14.5    124.3 / 93.7     113.1 / 143.6    12.6 / 27.1      PASS
+``g_bank[3].u_bank.u_sram``           -30.0    -28.8    -17.1    155.9 / 127.2    115.4 / 144.2    7.4 / 24.4       PASS
+``g_bank[4].u_bank.u_sram``           -30.0    -30.5    -14.6    122.3 / 91.8     102.3 / 132.8    9.4 / 24.0       PASS
+``g_bank[5].u_bank.u_sram``           -30.0    -33.4    -17.5    115.7 / 82.2     98.6 / 132.0     6.2 / 23.7       PASS
+``g_bank[6].u_bank.u_sram``           -30.0    -34.0    -10.7    133.9 / 100.0    111.4 / 145.3    15.1 / 25.8      PASS
+``g_bank[7].u_bank.u_sram``           -30.0    -32.0    -12.9    158.0 / 126.0    102.1 / 134.1    13.8 / 26.7      PASS
+``g_bank[8].u_bank.u_sram``           -30.0    -30.1    -13.7    77.9 / 47.7      106.8 / 137.0    13.5 / 27.2      PASS
+``g_bank[9].u_bank.u_sram``           -30.0    -32.1    -20.8    135.6 / 103.5    107.8 / 139.9    0.1 / 20.8       PASS
+``g_bank[10].u_bank.u_sram``          -30.0    -24.1    -18.3    102.5 / 78.4     124.1 / 148.2    4.6 / 22.9       PASS
+``g_bank[11].u_bank.u_sram``          -30.0    -30.6    -17.3    137.5 / 106.8    126.3 / 156.9    3.6 / 20.9       PASS
+``g_bank[12].u_bank.u_sram``          -30.0    -34.7    -21.3    137.2 / 102.5    110.7 / 145.4    3.4 / 24.7       PASS
+``g_bank[13].u_bank.u_sram``          -30.0    -33.4    -20.9    117.9 / 84.5     92.4 / 125.7     5.6 / 26.5       PASS
+``g_bank[14].u_bank.u_sram``          -30.0    -25.6    -13.2    150.8 / 125.2    81.2 / 106.8     6.9 / 20.1       PASS
+``g_bank[15].u_bank.u_sram``          -30.0    -32.6    -21.8    161.5 / 128.9    115.4 / 148.0    1.9 / 23.7       PASS
+``g_bin[0].u_bin.u_bank0``            -30.0    -37.3    -22.0    102.5 / 65.3     45.8 / 83.0      1.6 / 23.6       PASS
+``g_bin[0].u_bin.u_bank1``            -30.0    -28.6    -19.2    71.9 / 43.3      54.0 / 82.6      4.3 / 23.5       PASS
+``g_bin[1].u_bin.u_bank0``            -30.0    -30.6    -21.3    89.3 / 58.7      37.5 / 68.1      -0.3 / 20.9      PASS
+``g_bin[1].u_bin.u_bank1``            -30.0    -27.8    -19.7    70.7 / 42.9      35.4 / 63.2      1.8 / 21.4       PASS
+``g_bin[2].u_bin.u_bank0``            -30.0    -24.9    -12.5    64.4 / 39.5      30.7 / 55.6      14.6 / 27.1      PASS
+``g_bin[2].u_bin.u_bank1``            -30.0    -32.7    -19.7    47.6 / 14.9      28.6 / 61.3      7.9 / 27.6       PASS
+``g_bin[3].u_bin.u_bank0``            -30.0    -28.2    -13.9    81.3 / 53.1      53.7 / 81.9      8.1 / 22.0       PASS
+``g_bin[3].u_bin.u_bank1``            -30.0    -29.2    -14.9    80.7 / 51.5      52.0 / 81.2      7.2 / 22.1       PASS
+``g_bin[4].u_bin.u_bank0``            -30.0    -26.0    -19.4    82.8 / 56.9      36.6 / 62.6      4.5 / 23.8       PASS
+``g_bin[4].u_bin.u_bank1``            -30.0    -29.0    -22.5    71.6 / 42.6      34.3 / 63.3      1.2 / 23.7       PASS
+``g_bin[5].u_bin.u_bank0``            -30.0    -27.7    -17.1    60.9 / 33.2      38.8 / 66.5      6.3 / 23.4       PASS
+``g_bin[5].u_bin.u_bank1``            -30.0    -13.9    -7.0     24.4 / 10.5      36.6 / 50.5      20.8 / 27.9      FAIL
+``g_bin[6].u_bin.u_bank0``            -30.0    -27.7    -21.7    95.2 / 67.5      33.1 / 60.9      2.3 / 23.9       PASS
+``g_bin[6].u_bin.u_bank1``            -30.0    -27.6    -21.5    86.0 / 58.4      30.5 / 58.1      0.5 / 22.0       PASS
+``g_bin[7].u_bin.u_bank0``            -30.0    -28.8    -14.3    87.9 / 59.1      73.2 / 102.0     5.1 / 19.4       PASS
+``g_bin[7].u_bin.u_bank1``            -30.0    -30.2    -15.2    72.6 / 42.5      71.2 / 101.4     3.9 / 19.2       PASS
+====================================  =======  =======  =======  ===============  ===============  ===============  ======
+
+At SS, 31 of the 32 offsets lie within 10 ps of the table.
+``g_bin[5].u_bank1`` comes 13.9 ps early, because its write data paths keep
+only 10.5 ps of setup at SS, and the tap ECO does not move a tap that would
+leave less than 5 ps (run top-eco-4). At FF the offsets lie between -22.5
+and -7.0 ps, and 23 of the 32 lie more than 10 ps from the table, as
+expected where every delay of the tree shrinks. With the offsets the worst
+SRAM input hold slack at FF is +19.2 ps (``g_bin[7].u_bank1``), and without
+them it would be -0.3 ps (``g_bin[1].u_bank0``). The offsets leave at
+least +10.5 ps of input setup and +50.5 ps of read setup at SS. The table
+is written and checked by ``make check-offset-table``.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
@@ -1139,6 +1223,9 @@ meets setup at SS with +0.9 ps (run signoff-3).
 
 17. Timing targets
 ==================
+
+17.1 Targets
+------------
 
 The following table gives the sign-off targets, which hold at every level and in
 both modes.
@@ -1162,47 +1249,337 @@ Static IR drop                         2% top, 1% partition
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.
 
+17.2 Hold buffers
+-----------------
+
+The hold buffers are the cells that the flow's hold repair inserts, named
+``hold<N>``, and those of the hold ECO on the routed layout, named
+``eco_hold<N>``. Both count against the limit of 7% of the level's cell
+area, which leaves out macros and fill, tap and decap cells. Each buffer is
+traced forward on the final netlist to the endpoints that it drives and back
+to the start points of its input. It is counted in the first of the
+following classes that fits.
+
+#. Scan shift, where it reaches a scan input of a flip-flop, ``scan_in`` or
+   ``scan_out``.
+#. SRAM inputs, where it reaches a data, address or control pin of an SRAM.
+#. Crossings, where it reaches the first stage of a synchronizer, or where
+   its start and end points lie on different clocks.
+#. Level ports, where it reaches an input or output port of the level.
+#. Partition pins (top only), where it reaches a register inside a
+   partition across the partition's pins.
+#. Register to register, for any other path inside one clock.
+
+The following table gives the hold buffers of each level on the final
+layouts (run tables-1). The delay is the mean delay of one buffer, at FF for
+hold and at SS for setup.
+
+===============  ========  ===========  =========  ==========  =======  ==========  ==========
+Level            Buffers   Of them      Area       Cell area   Share    Delay FF    Delay SS
+                           ECO          (um2)      (um2)                (ps)        (ps)
+===============  ========  ===========  =========  ==========  =======  ==========  ==========
+``fxu``          19,132    6            1,571.37   22,754.20   6.91%    14.7        38.4
+``fxu_port``     584       3            46.48      5,250.45    0.89%    14.0        37.6
+===============  ========  ===========  =========  ==========  =======  ==========  ==========
+
+The following table gives the top's hold buffers by class of path.
+
+====================  ========  =========  ===========  ==========  ==========
+Class                 Buffers   Area       Of hold      Delay FF    Delay SS
+                                (um2)      buffers      (ps)        (ps)
+====================  ========  =========  ===========  ==========  ==========
+Scan shift            9,327     778.91     49.6%        14.8        39.7
+SRAM inputs           6,756     534.04     34.0%        15.8        40.3
+Crossings             0         0.00       0.0%
+Level ports           8         0.64       0.0%         14.1        36.4
+Partition pins        2,074     178.23     11.3%        11.6        29.0
+Register to register  967       79.56      5.1%         13.1        33.7
+====================  ========  =========  ===========  ==========  ==========
+
+The scan buffers lie on chain hops of every unit, most of them in the
+visited arbiter (2,991), the source ingress FIFOs (2,507) and the visited
+banks (1,688). Of the SRAM input buffers, 4,204 lie on the write data of the
+visited SRAMs and 2,168 on that of the bin SRAMs, and 6,189 stand in chains
+right at the SRAM pins. The partition pin buffers lie mostly on the receive
+outputs of the partitions into the visited arbiter and its spine stages
+(1,913), 1,426 of them from ``u_port5`` and ``u_port1``.
+
+The following table gives the partition's hold buffers by class of path.
+
+====================  ========  =========  ===========  ==========  ==========
+Class                 Buffers   Area       Of hold      Delay FF    Delay SS
+                                (um2)      buffers      (ps)        (ps)
+====================  ========  =========  ===========  ==========  ==========
+Scan shift            277       20.28      43.6%        15.1        41.4
+Level ports           305       26.05      56.1%        13.1        34.1
+Crossings             1         0.07       0.2%         12.5        31.0
+Register to register  1         0.07       0.2%         11.8        30.2
+====================  ========  =========  ===========  ==========  ==========
+
+The partition's port buffers lie on ``phy_rx_data`` (165), ``tx_id`` (79)
+and ``cfg_batch_timeout`` (47).
+
+The following table gives the hold buffers whose paths reach each SRAM's
+inputs (run tables-1). A buffer that reaches two SRAMs counts in both rows,
+and one that reaches ``wd_in`` and another pin counts in both columns. The
+buffers at the pins are those in the chains that drive the SRAM pins
+directly. The FF hold slack is that of the SRAM's worst input, with its
+offset.
+
+============================  ========  =========  ========  ========  ========  ========
+SRAM                          Buffers   Area       On        On other  At the    FF hold
+                                        (um2)      wd_in     pins      pins      (ps)
+============================  ========  =========  ========  ========  ========  ========
+``g_bank[0].u_bank.u_sram``   420       35.60      416       4         392       26.6
+``g_bank[1].u_bank.u_sram``   401       32.09      400       1         396       21.3
+``g_bank[2].u_bank.u_sram``   392       32.72      366       30        382       27.1
+``g_bank[3].u_bank.u_sram``   338       26.62      324       16        319       24.4
+``g_bank[4].u_bank.u_sram``   218       17.41      217       1         215       24.0
+``g_bank[5].u_bank.u_sram``   159       12.29      153       6         156       23.7
+``g_bank[6].u_bank.u_sram``   397       32.50      394       3         388       25.8
+``g_bank[7].u_bank.u_sram``   205       15.94      205       0         199       26.7
+``g_bank[8].u_bank.u_sram``   352       28.81      327       25        307       27.2
+``g_bank[9].u_bank.u_sram``   160       12.25      140       20        155       20.8
+``g_bank[10].u_bank.u_sram``  330       26.04      303       27        324       22.9
+``g_bank[11].u_bank.u_sram``  116       8.75       92        24        109       20.9
+``g_bank[12].u_bank.u_sram``  295       23.81      290       5         285       24.7
+``g_bank[13].u_bank.u_sram``  314       25.52      300       14        281       26.5
+``g_bank[14].u_bank.u_sram``  238       18.90      238       0         230       20.1
+``g_bank[15].u_bank.u_sram``  49        3.60       48        1         48        23.7
+``g_bin[0].u_bin.u_bank0``    41        3.02       32        10        19        23.6
+``g_bin[0].u_bin.u_bank1``    140       10.44      126       15        118       23.5
+``g_bin[1].u_bin.u_bank0``    75        5.99       58        21        36        20.9
+``g_bin[1].u_bin.u_bank1``    164       12.60      146       21        126       21.4
+``g_bin[2].u_bin.u_bank0``    281       21.70      247       36        242       27.1
+``g_bin[2].u_bin.u_bank1``    357       27.34      326       33        318       27.6
+``g_bin[3].u_bin.u_bank0``    120       8.84       109       11        57        22.0
+``g_bin[3].u_bin.u_bank1``    212       16.01      196       18        148       22.1
+``g_bin[4].u_bin.u_bank0``    110       8.43       97        13        64        23.8
+``g_bin[4].u_bin.u_bank1``    186       14.08      177       9         140       23.7
+``g_bin[5].u_bin.u_bank0``    192       14.92      174       21        133       23.4
+``g_bin[5].u_bin.u_bank1``    408       31.78      379       32        308       27.9
+``g_bin[6].u_bin.u_bank0``    127       10.10      114       16        51        23.9
+``g_bin[6].u_bin.u_bank1``    176       14.26      162       17        100       22.0
+``g_bin[7].u_bin.u_bank0``    59        4.42       45        16        38        19.4
+``g_bin[7].u_bin.u_bank1``    126       9.33       112       16        105       19.2
+============================  ========  =========  ========  ========  ========  ========
+
+The chains at the SRAM pins keep 19.2 ps or more of hold slack at FF at
+every SRAM's worst input, where the flow repairs to 5 ps.
+``g_bin[5].u_bank1`` has the most hold buffers of the bin SRAMs. Every one
+of its 127 timed inputs (``wd_in[116:0]``, ``addr_in``, ``we_in`` and
+``ce_in``) is driven through a chain of one to four buffers, 308 in all
+(270 BUFx2 and 38 BUFx4). Its worst input keeps 27.9 ps of hold at FF
+(``wd_in[73]``). Its worst setup path, into ``wd_in[22]``, runs through a
+BUFx2, a BUFx2 and a BUFx4, which add 92.5 ps at SS and 40.7 ps at FF, and
+keeps 10.5 ps of setup at SS and 37.9 ps of hold at FF.
+
 18. Sizing
 ==========
 
 The batch size BATCH is the sizing parameter, planned at 16 and allowed from 8
 to 16. It is a parameter of ``fxu`` and ``fxu_port`` with a default of 8, and
-the partition is hardened with its default. A BATCH of 8 takes about a third
-off the partition and costs compression on hot ports, but not binning rate.
-Cells are counted at the slow corner with registers kept, and placed counts
-include taps and repair buffers. The following table gives the counts, with
-the run that each comes from.
+the partition is hardened with its default. BATCH sets the size of the
+partition alone, and no unit of the top depends on it. At its first
+synthesis the partition had 41,481 cells at a BATCH of 16 and 35,630 at 12
+(run port-synth-1). BATCH is set to 8, the value that comes nearest 33,000
+placed instances in each partition. It costs compression on hot ports, as
+section 6.3 gives, but not binning rate.
 
-==================================  ============  =============  ==============
-Count                               Partition     Top            Total
-==================================  ============  =============  ==============
-Planned placed instances            33,000        38,000         302,000
-Synthesized, BATCH = 16             41,481
-                                    port-synth-1
-Synthesized, BATCH = 12             35,630
-                                    port-synth-1
-Synthesized, BATCH = 8, first       29,136        129,468        362,556
-                                    port-synth-1  top-place-1
-Synthesized, BATCH = 8, area pass   29,383        85,980         321,044
-                                    port-route-1  top-place-2
-Synthesized, BATCH = 8, latest      29,383        87,443         322,507
-                                    top-route-3   top-route-3
-Placed, BATCH = 8                   31,850        195,517        450,317
-                                    port-place-2  top-place-1
-Placed, BATCH = 8, latest           31,841        150,167        404,895
-                                    top-route-3   top-route-3
-==================================  ============  =============  ==============
+The figures of this section come from run size-1, which measured the
+synthesized netlists of both levels and the final layouts of run top-eco-4,
+which holds the partition unchanged. ``make size-table CHECK_SIZE_RUN=NAME``
+writes them again (``scripts/size_table.py``, output in
+``build/checks/size``). Cells are counted in the slow-corner netlist with
+registers kept. Areas are cell areas, from Liberty for the netlist and from
+LEF for the layout.
 
-BATCH is set to 8, the value that comes nearest 33,000 placed instances in each
-partition. Its cost on the link is given in section 6.3. The top is larger than
-planned, because its queues and FIFOs are held in flops. Its first synthesis
-exceeded the 114,000 cells of the sign-off limits, 1.5 times the planned
-76,000, and the area pass brought it
-to 85,980 by shortening the return FIFOs to eight entries of row and bit,
+18.1 Counts
+-----------
+
+Placed cells are the standard cells of the final layout, repair, hold and
+clock tree buffers included. Taps and end caps are counted apart, and fill,
+decap and macros are left out. The following table gives the counts of both
+levels against the plan.
+
+====================================================  =========  =======  =======
+Count                                                 Partition  Top      Total
+====================================================  =========  =======  =======
+Planned placed instances                              33,000     38,000   302,000
+First estimate at synthesis (section 3.1, BATCH 16)   25,500     40,500   244,500
+Synthesized, BATCH 8                                  29,383     86,885   321,949
+Registers (flops) at synthesis                        7,928      26,875   90,299
+Placed cells                                          31,757     151,898  405,954
+Taps and end caps                                     972        27,667   35,443
+====================================================  =========  =======  =======
+
+The partition lies within its plan, at 31,757 placed cells against 33,000.
+The top holds 2.1 times its first estimate at synthesis and 4.0 times its
+planned placed instances. The first estimate of the top was made per unit
+before synthesis, and section 18.2 traces the difference unit by unit. The
+corrected plan of the top is its measured size, about 87,000 synthesized
+and 152,000 placed cells.
+
+The top's first synthesis gave 129,468 cells (run top-place-1), above the
+114,000 of the sign-off limits. An area pass brought it to 85,980 (run
+top-place-2) by shortening the return FIFOs to eight entries of row and bit,
 applying SLICE_BASE on the fclk side, cutting the receive and bank queues to
-the receive allowance, and gating the clock of each queue entry in place of a
-load multiplexer. The spine registers added for timing since are part of the
-latest count.
+the receive allowance, and gating the clock of each queue entry in place of
+a load multiplexer. The stages added for timing since bring it to 86,885.
+
+18.2 Top by unit
+----------------
+
+Registers and wrapper cells keep their hierarchical names in the netlist,
+and every other gate is given to the units whose registers, macros or named
+cells it feeds. A gate that feeds several units is shared equally between
+them, which applies to 6,208 of the top's gates. The following table gives
+the top's synthesized cells by unit (run size-1).
+
+=================================  ======  ========  ===========  ======  ==========
+Unit                               Copies  Estimate  Synthesized  Flops   Area (um2)
+=================================  ======  ========  ===========  ======  ==========
+Visited arbiter                    1       6,000     22,685       6,131   3,568.3
+Visited banks                      16      9,000     18,328       5,504   2,736.2
+Bins                               8       7,000     14,365       3,256   2,236.7
+Return egress                      8       4,000     8,901        3,504   1,559.3
+Source ingress FIFOs               8       5,000     6,619        3,752   1,448.3
+APB registers and counters         1       4,000     6,293        1,477   902.2
+Allocator and crossbar             1       5,000     5,174        1,264   808.5
+Local queue                        1       500       1,558        356     245.5
+Spine stages                       15      0         1,476        965     307.7
+Configuration stages               6       0         494          252     84.1
+Events and idle monitors           3       0         439          162     71.7
+Status pipes                       8       0         383          192     67.2
+Resets, synchronizers, clocks      9       0         115          60      21.2
+Tie cells at ports                         0         56           0       2.4
+Total                                      40,500    86,885       26,875  14,059.4
+=================================  ======  ========  ===========  ======  ==========
+
+The top's queues and FIFOs are held in flops, 26,875 in all, and each flop
+comes with its write enable and its share of a clock gate and of a read
+select, so that the top has 3.2 cells for each flop. The size of each large
+unit is therefore set by the registers that the following table gives, with
+the flops of all copies together.
+
+==========================  ======================================================  ======
+Unit                        Registers that set the size                             Flops
+==========================  ======================================================  ======
+Visited arbiter             Receive queues, 6 ports of 5 groups and 2 ports of 4,   3,002
+                            79 bits a group (4 IDs and 3 valid bits)
+Visited arbiter             Head registers, pointers and counts of the 8 receive    1,282
+                            queues
+Visited arbiter             16 bank queues of 4 entries of 15 bits, with their      1,648
+                            write stage and transport register
+Visited banks               Read and mask registers, 2 x 128 bits a bank            4,096
+Visited banks               Operation, new entry and clear walk registers           1,408
+Bins                        Write buffer row (117 bits) and staging row (114 bits)  1,848
+                            a bin
+Bins                        Input and output registers (2 x 38 bits), age and row   1,408
+                            pointers
+Return egress               Two FIFOs a stream, 8 entries of 15 bits                1,920
+Return egress               Pointers, counts and synchronizers of the 16 FIFOs      576
+Return egress               Entry, skid and beat registers (3 x 30 bits) and        824
+                            SLICE_BASE
+Source ingress FIFOs        8 entries of 48 bits (2 IDs and their keep) a stream    3,072
+Source ingress FIFOs        Head register (48 bits), pointers and synchronizers     680
+APB registers and counters  37 counters of 32 bits (5 of the unit, 4 for each       1,184
+                            port)
+Local queue                 16 entries of 19 bits                                   304
+==========================  ======================================================  ======
+
+The logic beside these registers accounts for the rest, as follows.
+
+* The visited arbiter selects, for each of its 16 bank queues, one of 34
+  candidates (8 ports of 4 IDs and 2 local IDs), with a 15-bit entry. These
+  selects take 10,161 cells, 635 a queue. The eight receive queues, with
+  their read selects over 4 or 5 groups and the bank decode of their head
+  group, take 11,695 cells.
+* Each visited bank decodes its bit number into a 128-bit mask, merges the
+  masks of a same-row pair, holds both 128-bit registers at zero for the clear
+  walk, ORs them into the write data and tests its bit in eight groups of 16
+  read bits (1,146 cells a bank, 152 of them ahead of the SRAM pins).
+* Each bin inserts up to two IDs into a six-slot staging row, serializes rows
+  into beats of two IDs and selects the 128-bit write data of its two SRAMs
+  from the staging row and the write buffer (1,796 cells a bin, 474 of them
+  ahead of the SRAM pins).
+* Each return stream reads two FIFOs through 8-way selects and forms beats of
+  two 32-bit vertex numbers (1,113 cells a stream).
+* The APB registers hold an incrementer for each of the 37 counters and a read
+  select over every register.
+* The spine, configuration and status stages, the event counting and the idle
+  monitors were added after the estimate for timing over the spine and for
+  the idle report. Together they take 2,792 cells.
+
+18.3 Partition by unit
+----------------------
+
+The following table gives the partition's synthesized cells by unit (run
+size-1), against the first estimate at BATCH 16.
+
+==============================  ========  ===========  ======  ==========
+Unit                            Estimate  Synthesized  Flops   Area (um2)
+==============================  ========  ===========  ======  ==========
+Batch collection and sorting    11,000    5,619        1,639   843.3
+Packing and delta coding        4,000     5,025        1,497   805.8
+Link send and receive           6,500     12,791       3,539   1,895.3
+Decoder                         4,000     5,544        1,118   789.7
+Crossings, resets, clock root   0         235          70      35.0
+Port registers                  0         164          65      29.1
+Tie cells at ports              0         4            0       0.2
+Total                           25,500    29,383       7,928   4,398.5
+==============================  ========  ===========  ======  ==========
+
+At BATCH 8 collection and sorting take half their estimate. The collection
+(2,453 cells) holds three buffers of 8 IDs of 19 bits (456 flops), and the
+sorting network (3,166 cells) registers six layers of 8 keys of up to 20
+bits (948 flops). The link units take twice theirs, because their
+asynchronous FIFOs are held in flops. The receive FIFO holds 64 words of 33
+bits (2,112 flops) and the send FIFO 32 words of 33 bits (1,056 flops),
+each with its read select, and the two FIFOs take 11,898 of the 12,791
+cells of the link units (send 4,594, receive 8,197).
+
+18.4 Final layout by kind
+-------------------------
+
+Instances of the final layout are told apart by name. Those that keep a
+name of the synthesized netlist are synthesized logic, and the others carry
+the names that the flow's steps give them: ``hold<N>`` for hold repair,
+``eco_hold<N>`` for the hold ECO, ``clkbuf_``, ``clock_tap_`` and
+``scan_clock_`` for the clock trees, ``rebuffer``, ``split``, ``load_slew``,
+``max_length``, ``wire`` and ``eco_scan_out`` for repair, ``input<N>`` and
+``output<N>`` for port buffers and ``remap<N>`` for gates that repair
+rebuilt. The following table gives the
+final layouts by kind (run size-1 on the layouts of run top-eco-4), with
+each kind's share of the level's standard cell area.
+
+================================  =========  =======  =========  =======
+Kind                              Partition  Share    Top        Share
+                                             (%)                 (%)
+================================  =========  =======  =========  =======
+Synthesized logic                 28,906     94.21    82,408     71.02
+Tie cells                         25         0.02     257        0.05
+Repair buffers, timing            1,298      2.35     30,386     12.86
+Repair buffers, slew and length   0          0.00     10,267     4.15
+Gates rebuilt by repair           434        0.89     6,274      2.81
+Port buffers                      214        0.37     1,091      0.48
+Hold buffers                      584        0.89     19,132     6.91
+Clock tree                        283        1.24     2,050      1.69
+Scan lockup latches and buffers   13         0.04     33         0.03
+Placed cells                      31,757     100.00   151,898    100.00
+Cell area (um2)                   5,250.4             22,754.2
+Taps and end caps                 972                 27,667
+Fill and decap                    30,125              372,334
+Macros                            0                   40
+================================  =========  =======  =========  =======
+
+Of the synthesized cells, 477 in the partition and 4,477 at the top are no
+longer in the layout. They are gates that repair rebuilt or removed, mostly
+AO32 gates and inverters. The top's repair and hold buffers make up 59,785
+cells, 69% of its synthesized count, against 1,882 (6%) in the partition.
+Section 17.2 gives the hold buffers by class of path. Of the top's 27,667
+taps and end caps, 21,734 are end caps, two for each piece of row between
+the macros and partitions.
 
 19. Protocol models
 ===================

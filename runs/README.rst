@@ -52,6 +52,9 @@ except-2      netlists   n/a       n/a       n/a        n/a       n/a  n/a (scan
 top-eco-2     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (ECO cells only)
 top-eco-3     GDS        -46.8     -0.07     +7.5       n/a       0    n/a (rail vias only)
 top-eco-4     GDS        -10.4     -0.03     +7.6       n/a       0    n/a (ECO cells only)
+tables-1      checks     n/a       n/a       n/a        n/a       n/a  n/a (offsets, hold)
+size-1        netlists   n/a       n/a       n/a        n/a       n/a  n/a (size by unit)
+handoff-1     views      n/a       n/a       n/a        n/a       n/a  n/a (hand-off folder)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -61,7 +64,9 @@ The following table gives the instances of each level as synthesized, as
 placed and as routed (fill and decaps aside), taps and repair buffers
 included, for run top-route-3. The top's first synthesis (run top-place-1)
 had 129,468 cells of its own, and the area pass took it to 85,980 (run
-top-place-2). Routing adds the clock trees and the hold buffers.
+top-place-2). Routing adds the clock trees and the hold buffers. Run
+size-1 counts the final layouts by kind and the synthesized netlists by
+unit.
 
 ==================  ===========  ==========  ========  ===========  ===========
 Level               Synthesized  Registers   Taps      Placed       Routed
@@ -159,6 +164,18 @@ All                 322,507      90,299      35,376    404,895      444,184
   budget.
 - ``signoff-9.rst``: every check of the top in groups on the layout of
   top-eco-4, and the CI trial ci-6, which passed in one run in 75 minutes.
+- ``tables-1.rst``: the table of the 32 SRAM offsets with the slack of each
+  SRAM's paths, which fails on ``g_bin[5].u_bank1`` alone at SS and finds
+  the offsets at FF 7.0 to 22.5 ps early, and the hold buffers of both
+  levels by class of path (6.91% of the top's cell area, 0.89% of the
+  partition's).
+- ``size-1.rst``: both levels by unit at synthesis and by kind on the final
+  layouts, which traces the top's 86,885 synthesized cells, 2.1 times the
+  first estimate, to its queues and FIFOs held in flops.
+- ``handoff-1.rst``: the first hand-off folder of both levels with its
+  manifest, its checks of pins and parasitics, and the hand-off SPEF
+  against sign-off's own extraction (+7.7% capacitance at the top, +12.4%
+  in the partition).
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top

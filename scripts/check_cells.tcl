@@ -15,8 +15,8 @@ set physical_classes  {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
 set physical_names    {TAPCELL_* FILLER* FILLERxp5* DECAP*}
 
 # Hold repair names each buffer it inserts hold<N>, in the stock flow and in
-# the layout tool alike.
-set hold_pattern      {^hold[0-9]+$}
+# the layout tool alike, and the hold ECO of the routed layout eco_hold<N>.
+set hold_pattern      {^(eco_)?hold[0-9]+$}
 
 proc fail {message} {
     puts "FAIL $message"

@@ -60,7 +60,7 @@ model, and is an estimate where SRAM paths bind.
 | Clock skew per domain | 60 ps / 120 ps | not measured on the final layout; xclk about 10 ps (port-route-1), pclk 10.5 ps (top-route-2) | xclk 81.5 ps, fclk 71.2 ps, aclk 21.2 ps (top-eco-4) |
 | Port registers from their clock's mean arrival | 5% of the period (30 ps at least) | passes (signoff-3) | fclk 31.3 ps against 41.7 ps, xclk 28.1 ps against 32 ps, scan_clk in shift mode 30.9 ps against 200 ps, at SS; TT and FF pass (signoff-9) |
 | Insertion delay | 380 ps / 650 ps | not measured on the final layout; xclk 214 to 225 ps (port-route-1), 209 ps from its view (top-cts-1) | xclk 640.1 ps, fclk 399.0 ps (top-eco-4) |
-| Scheduled SRAM offsets | 90 ps each | none planned | 31 of 32 within 10 ps of the planned -30 ps at SS, `g_bin[5].u_bank1` at -13.9 ps (top-eco-4, open); 32 of 32 at FF (top-eco-4) |
+| Scheduled SRAM offsets | 90 ps each | none planned | 31 of 32 within 10 ps of the planned -30 ps at SS, `g_bin[5].u_bank1` at -13.9 ps (top-eco-4, open); at FF, where offsets are listed but not judged, -7.0 to -22.5 ps (tables-1) |
 | Hold-buffer area | 7% | not measured on the final layout; 0.54% (port-route-1) | 6.90% (top-eco-4) |
 | SLVT cells | 28% | not measured on the final layout; 0 (port-place-2), and the flow offers RVT and LVT cells alone | 0% (top-eco-4) |
 | Starting utilization | 62% / 60% | 63% placed (top-route-3) | not measured on the final layout; 58% placed (top-route-4) |
@@ -127,7 +127,9 @@ Open, with the figures in `signoff/pending`:
 - One of the 32 SRAM offsets lies more than 10 ps from the planned -30 ps
   at SS on the final tree: `g_bin[5].u_bank1` at -13.9 ps (run top-eco-4),
   whose write data paths keep only 10.5 ps of setup behind hold buffers
-  from the flow's hold repair. The fast corner passes.
+  from the flow's hold repair. The offsets are judged at SS only. At FF,
+  where every delay of the tree shrinks, they read -7.0 to -22.5 ps (run
+  tables-1).
 - Two gaps of 120.32 um between SRAM groups, which hold the visited arbiter
   at mid-spine, against the 12 um allowed between SRAM groups.
 - The partition's send allowance. The partition bench fails with the four
