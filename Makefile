@@ -15,7 +15,7 @@ include tools/flow.mk
 
 .PHONY: all model synth-port floorplan-port place-port cts-port route-port final-port \
         abstract-port synth-top floorplan-top place-top cts-top route-top final-top \
-        abstract-top timing-port timing-top pictures ci ci-function-port ci-function-top ci-early-port \
+        abstract-top timing-port timing-top pictures ci ci-function ci-early-port \
         ci-early-top ci-floorplan ci-layout-port ci-layout-top check-floorplan signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -261,15 +261,13 @@ TOP_PLACED  = $(TOP_RESULTS)/3_place.def
 # checks and proofs while the top is built.
 CI_STAMP = @echo "CI $@ $(1) $$(date +%s)"
 
-ci: ci-function-port ci-function-top ci-early-port ci-early-top ci-floorplan ci-layout-port ci-layout-top
+ci: ci-function ci-early-port ci-early-top ci-floorplan ci-layout-port ci-layout-top
 
-ci-function-port:
+# The two levels' function checks run one after the other, since the
+# top's mutant proofs alone take up to 20 GB.
+ci-function:
 	$(call CI_STAMP,start)
 	signoff run signoff/fxu_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu_port.function
-	$(call CI_STAMP,end)
-
-ci-function-top:
-	$(call CI_STAMP,start)
 	signoff run signoff/fxu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fxu.function
 	$(call CI_STAMP,end)
 
