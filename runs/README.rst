@@ -55,6 +55,7 @@ top-eco-4     GDS        -10.4     -0.03     +7.6       n/a       0    n/a (ECO 
 tables-1      checks     n/a       n/a       n/a        n/a       n/a  n/a (offsets, hold)
 size-1        netlists   n/a       n/a       n/a        n/a       n/a  n/a (size by unit)
 handoff-1     views      n/a       n/a       n/a        n/a       n/a  n/a (hand-off folder)
+top-eco-5     ECO trial  n/a       n/a       +7.6       n/a       0    n/a (SRAM hold buffers)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -176,6 +177,10 @@ All                 322,507      90,299      35,376    404,895      444,184
   manifest, its checks of pins and parasitics, and the hand-off SPEF
   against sign-off's own extraction (+7.7% capacitance at the top, +12.4%
   in the partition).
+- ``top-eco-5.rst``: a trial on a copy of the routed top of an ECO script
+  that takes hold buffers off the inputs of ``g_bin[5].u_bank1`` so that
+  the tap ECO can bring its offset from -13.9 to -34.2 ps against the
+  planned -30 ps; the script is not yet in the flow.
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top

@@ -5,8 +5,8 @@
 
 A process belongs to the part named by the first folder below RUN_FOLDER
 that its working folder lies in (the sign-off command runs each tool in a
-folder of its own); the command itself and anything outside RUN_FOLDER
-count as 'main'.  Memory is resident plus swapped.  Prints one line per
+folder of its own), or else that its command line names; the command
+itself and anything else count as 'main'.  Memory is resident plus swapped.  Prints one line per
 part with its peak, the time of the peak and the first and last sample,
 then the peak of the whole run.
 """
@@ -31,6 +31,9 @@ def main():
             part = 'main'
             if cwd.startswith(folder + os.sep):
                 part = os.path.relpath(cwd, folder).split(os.sep)[0]
+            elif folder + os.sep in row['command']:
+                rest = row['command'].split(folder + os.sep, 1)[1]
+                part = rest.split(os.sep)[0].split()[0]
             totals[part][t] += mib
             whole[t] += mib
             rows += 1
