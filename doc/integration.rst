@@ -577,21 +577,19 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The partition passes its whole sign-off run (runs signoff-3 and signoff-8).
-The top is not signed off, and ``signoff/pending`` lists every open item with its figure.
-``runs/README.rst`` gives the table of runs. The following are not yet met
-or not yet run:
+Both levels pass a whole run of the sign-off command on the layouts that
+are handed over (run signoff-10). The project's own checks list three open
+items in ``signoff/pending`` with their figures, and ``runs/README.rst``
+gives the table of runs. The following are not yet met:
 
 * One of the 32 scheduled SRAM offsets, that of ``g_bin[5].u_bank1``, lies
   more than 10 ps from the table at SS (-13.9 ps against -30 ps, run
   tables-1), because its write data paths keep only 10.5 ps of setup
-  (section 3.3).
+  (section 3.3). A trial ECO brought it to -34.2 ps (run top-eco-5).
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
 * The partition absorbs three beats after ``tx_ready`` falls, where its
-  interface allows four. The top presents at most two.
-* The top has no whole sign-off run, which does not fit in the machine's
-  memory. Every check of the sign-off command ran in groups on the final
-  layout and passes (run signoff-9).
+  interface allows four. The top's bins present at most two, so the
+  integrated block loses no ID.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

@@ -56,6 +56,7 @@ tables-1      checks     n/a       n/a       n/a        n/a       n/a  n/a (offs
 size-1        netlists   n/a       n/a       n/a        n/a       n/a  n/a (size by unit)
 handoff-1     views      n/a       n/a       n/a        n/a       n/a  n/a (hand-off folder)
 top-eco-5     ECO trial  n/a       n/a       +7.6       n/a       0    n/a (SRAM hold buffers)
+signoff-10    sign-off   +13.9     0         +7.5       n/a       0    n/a (59.8% by sign-off)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -181,6 +182,12 @@ All                 322,507      90,299      35,376    404,895      444,184
   that takes hold buffers off the inputs of ``g_bin[5].u_bank1`` so that
   the tap ECO can bring its offset from -13.9 to -34.2 ps against the
   planned -30 ps; the script is not yet in the flow.
+- ``signoff-10.rst``: whole sign-off runs of both levels, SIGNOFF PASS for
+  ``fxu_port`` and ``fxu``, with a 48 GB swap file beside the machine's
+  47 GB (the top's run peaked at 74.4 GiB, the command's own process at
+  52.2 GiB), the final timing reports in the sign-off method, every project
+  check, the hand-off folder of the same build, and the CI trial ci-7
+  (82.3 minutes).
 
 The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
 partition and top of run top-route-3, and ``fxu_final.png`` the final top
