@@ -24,6 +24,8 @@ module fxu_port #(
     input  wire        rx_ready,
     output wire [75:0] rx_id,
 
+    // CTRL.ENABLE stops only the top's sources. IDs already in the port
+    // are sent whatever it is, so the port leaves it unconnected.
     input  wire        cfg_enable,
     input  wire        cfg_flush,
     input  wire [15:0] cfg_batch_timeout,
@@ -97,7 +99,6 @@ module fxu_port #(
     reg  [1:0]  tx_valid_q;
     reg  [37:0] tx_id_q;
     reg         rx_ready_q;
-    reg         cfg_enable_q;
     reg         cfg_flush_q;
     reg  [15:0] cfg_batch_timeout_q;
 
@@ -105,12 +106,10 @@ module fxu_port #(
         if (xrst) begin
             tx_valid_q   <= 2'd0;
             rx_ready_q   <= 1'b0;
-            cfg_enable_q <= 1'b0;
             cfg_flush_q  <= 1'b0;
         end else begin
             tx_valid_q   <= tx_valid;
             rx_ready_q   <= rx_ready;
-            cfg_enable_q <= cfg_enable;
             cfg_flush_q  <= cfg_flush;
         end
     end
@@ -147,7 +146,6 @@ module fxu_port #(
         .in_valid          (tx_valid_q),
         .in_id             (tx_id_q),
         .in_ready          (tx_ready),
-        .cfg_enable        (cfg_enable_q),
         .cfg_flush         (cfg_flush_q),
         .cfg_batch_timeout (cfg_batch_timeout_q),
         .slot_free         (slot_free),

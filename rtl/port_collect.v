@@ -13,7 +13,6 @@ module port_collect #(
     input  wire [37:0]         in_id,
     output reg                 in_ready,
 
-    input  wire                cfg_enable,
     input  wire                cfg_flush,
     input  wire [15:0]         cfg_batch_timeout,
 
@@ -25,9 +24,10 @@ module port_collect #(
     output wire                idle
 );
 
-    // A low ready decided in cycle d reaches the pins in d+1, and the skid
-    // allowance lets beats arrive there until d+4, seen here until d+5.
-    localparam RESERVE = 10;
+    // A high ready decided in cycle d reaches the pins in d+1, where the skid
+    // allowance lets beats arrive until d+4, seen here until d+5: up to six
+    // beats, twelve IDs, after the arrivals that the decision counted.
+    localparam RESERVE = 12;
     localparam BUFFERS    = (BATCH >= 12) ? 2 : 3;
     localparam INDEX_BITS = (BUFFERS > 2) ? 2 : 1;
 
@@ -61,6 +61,7 @@ module port_collect #(
     reg  [4:0] launch_count_next;
     reg        next_closed;
     reg        launch_closed;
+    reg        others_free;
 
     // Selects written out, so that no index runs past three buffers
     always @(*) begin
@@ -68,7 +69,10 @@ module port_collect #(
         launch_count_next = 5'd0;
         next_closed       = 1'b0;
         launch_closed     = 1'b0;
+        others_free       = 1'b1;
         for (buffer = 0; buffer < BUFFERS; buffer = buffer + 1) begin
+            if ((fill != buffer[INDEX_BITS-1:0]) & closed[buffer])
+                others_free = 1'b0;
             if (fill == buffer[INDEX_BITS-1:0])
                 fill_count = count[buffer];
             if (launch == buffer[INDEX_BITS-1:0]) begin
@@ -86,8 +90,10 @@ module port_collect #(
     wire [4:0] kept_count   = overflow ? BATCH[4:0] : total[4:0];
     wire       expired      = (timer >= cfg_batch_timeout);
     wire       next_free    = ~next_closed;
+    // A partial batch closes only while no other batch waits, so that its
+    // unused entries never leave the space below the IDs already promised.
     wire       close        = next_free & ((kept_count == BATCH[4:0])
-                            | ((kept_count != 5'd0) & (expired | cfg_flush)));
+                            | (others_free & (kept_count != 5'd0) & (expired | cfg_flush)));
     wire       launch_now   = launch_closed & (credits != 2'd0);
 
     wire [4:0] second_position = fill_count + 5'd1;
@@ -138,7 +144,7 @@ module port_collect #(
     always @(posedge clk) begin
         if (rst | close)
             timer <= 16'd0;
-        else if (cfg_enable & (fill_count != 5'd0) & ~expired)
+        else if ((fill_count != 5'd0) & ~expired)
             timer <= timer + 1'b1;
     end
 

@@ -61,12 +61,16 @@ module port_link_rx (
     wire [4:0]  word_count  = data[22:18];
     wire        header_good = (id_count != 5'd0) & (id_count <= 5'd16)
                             & (word_count != 5'd0) & (word_count <= 5'd13);
-    wire        listening   = valid & (frame == FRAME_IDLE) & ~link_quiet;
+    // Headers and payload counts are followed in QUIET too, so that a batch
+    // that runs across its end is never read as control words. Control words
+    // are taken only outside QUIET, and nothing counts as an error there.
+    wire        listening   = valid & (frame == FRAME_IDLE);
     wire        is_header   = listening & (word_type == 4'h1) & header_good;
-    wire        is_credit   = listening & (word_type == 4'h2);
-    wire        is_init     = listening & (word_type == 4'h3);
-    wire        is_init_ack = listening & (word_type == 4'h4);
-    wire        malformed   = listening & ~is_header & ~is_credit & ~is_init & ~is_init_ack;
+    wire        is_control  = listening & ((word_type == 4'h2) | (word_type == 4'h3) | (word_type == 4'h4));
+    wire        is_credit   = is_control & ~link_quiet & (word_type == 4'h2);
+    wire        is_init     = is_control & ~link_quiet & (word_type == 4'h3);
+    wire        is_init_ack = is_control & ~link_quiet & (word_type == 4'h4);
+    wire        malformed   = listening & ~is_header & ~is_control;
 
     // The link state moves up a cycle after the event that raises it, and
     // a CREDIT can follow INIT_ACK at once.
@@ -129,7 +133,7 @@ module port_link_rx (
             heard_init     <= is_init;
             heard_init_ack <= is_init_ack;
             heard_credit   <= is_credit & taking;
-            frame_error    <= malformed;
+            frame_error    <= malformed & ~link_quiet;
             word_discard   <= valid & ((frame == FRAME_HUNT) | link_quiet
                                      | ((is_header | is_credit) & ~taking)
                                      | ((frame == FRAME_PAYLOAD) & ~keeping))

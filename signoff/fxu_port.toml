@@ -110,10 +110,16 @@ name      = "stat_*"
 modes     = ["func"]
 output_ns = [0.0, 0.448]
 
+# A scan input comes from one register or latch of the top's chain, which
+# takes 35% of the period.
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.448]
+input_ns  = [0.0, 0.224]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
 output_ns = [0.0, 0.448]
 
 [[timing.port]]
@@ -131,9 +137,10 @@ load_ff = 4.0
 # Partition bench
 # -----------------------------------------------------------------------------
 # The partition alone against the link partner model covers what the top's
-# pins never show: stat_idle timing, free slots and full collector buffers.
-# Its runs keep to three beats after tx_ready falls (see signoff/pending).
+# pins never show: stat_idle timing, free slots, full collector buffers with
+# four beats after tx_ready falls, the batch timeout with cfg_enable low and
+# the framing across the end of QUIET.
 [[extra_bench]]
 top      = "fxu_port_tb"
 files    = ["tb/fxu_tb_pkg.sv", "tb/fxu_peer.sv", "tb/fxu_port_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+seed=1 +timeout=0", "+seed=2 +timeout=5", "+test=timeout_enable_low", "+test=quiet_framing"]
