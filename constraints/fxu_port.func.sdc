@@ -50,11 +50,18 @@ set_output_delay -clock pclk -min   0 $phy_outputs
 source /opt/signoff/sdc.tcl
 set xclk_outside [at_mean_arrival xclk]
 
-set top_inputs  [get_ports {tx_valid[*] tx_id[*] rx_ready cfg_* scan_in[*]}]
+set top_inputs  [get_ports {tx_valid[*] tx_id[*] rx_ready cfg_*}]
 set top_outputs [get_ports {tx_ready rx_valid[*] rx_id[*] stat_* scan_out[*]}]
 
 set_input_delay  {*}$xclk_outside -max 448 $top_inputs
 set_input_delay  {*}$xclk_outside -min   0 $top_inputs
+
+# A scan input comes from one register or latch of the top's chain, so the
+# top takes 35% (224 ps) there. The rest leaves room for the hold delay that
+# the first flop of each chain needs from an input at the clock's mean
+# arrival.
+set_input_delay  {*}$xclk_outside -max 224 [get_ports {scan_in[*]}]
+set_input_delay  {*}$xclk_outside -min   0 [get_ports {scan_in[*]}]
 set_output_delay {*}$xclk_outside -max 448 $top_outputs
 set_output_delay {*}$xclk_outside -min   0 $top_outputs
 

@@ -119,12 +119,19 @@ if {[info exists ::env(ECO_HOLD_SELECT)]} {
 }
 
 set measured [dict create]
+set measured_setup [dict create]
 foreach file $::env(ECO_SLACKS) {
   set scene [file rootname [file tail $file]]
   set handle [open $file]
   while {[gets $handle line] >= 0} {
     lassign [split $line \t] pin slack
     dict set measured $pin $scene $slack
+  }
+  close $handle
+  set handle [open [file rootname $file].setup.tsv]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] pin slack
+    dict set measured_setup $pin $scene $slack
   }
   close $handle
 }
@@ -166,7 +173,11 @@ proc eco_expected_setup {pin} {
   set expected {}
   foreach scene $::slow_scenes {
     set loss [expr {[dict get $::estimated $pin setup_$scene] - [eco_slack $pin $scene max]}]
-    lappend expected [expr {[dict get $::start $pin setup_$scene] - $loss}]
+    if {[dict exists $::measured_setup $pin $scene]} {
+      lappend expected [expr {[dict get $::measured_setup $pin $scene] - $loss}]
+    } elseif {[dict get $::start $pin setup_$scene] ne ""} {
+      lappend expected [expr {[dict get $::start $pin setup_$scene] - $loss}]
+    }
   }
   return [tcl::mathfunc::min {*}$expected]
 }
@@ -178,6 +189,23 @@ proc eco_driver {net} {
     }
   }
   error "eco_hold: net [$net getName] has no driving cell"
+}
+
+# A scan input can reach its first flop without a port buffer, so the cell
+# then goes by the input pin.
+proc eco_source_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  error "eco_hold: net [$net getName] has no driver"
 }
 
 # -----------------------------------------------------------------------------
@@ -223,8 +251,7 @@ foreach pin $endpoints {
       set load [$block findITerm $pin]
       set load_pin $pin
     }
-    set driver [eco_driver [$load getNet]]
-    lassign [[$driver getInst] getLocation] x y
+    lassign [eco_source_location [$load getNet]] x y
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {\\ {}} $load_pin]] \
                   -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                   -buffer_name eco_hold -net_name eco_hold_net]

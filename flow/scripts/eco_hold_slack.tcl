@@ -36,11 +36,25 @@ set_propagated_clock [all_clocks]
 # Endpoints under 20 ps, worst first, in ps
 set handle [open $::env(ECO_SLACKS) w]
 set worst ""
+set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 20.0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
   set slack [sta::time_sta_ui [$path slack]]
   puts $handle [format "%s\t%.3f\t%s" [get_full_name [$path pin]] $slack [get_full_name [[$path startpoint] pin]]]
+  lappend ends [$path pin]
   if {$worst eq ""} {
     set worst $slack
+  }
+}
+close $handle
+
+# Setup slack of the same endpoints, which the repair must keep. A session
+# with several scenes takes other reference registers for port budgets, so
+# the repair starts from these figures.
+set handle [open [file rootname $::env(ECO_SLACKS)].setup.tsv w]
+foreach pin $ends {
+  set paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+  if {[llength $paths] > 0} {
+    puts $handle [format "%s\t%.3f" [get_full_name $pin] [sta::time_sta_ui [[lindex $paths 0] slack]]]
   }
 }
 close $handle

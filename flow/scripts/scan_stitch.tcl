@@ -322,11 +322,14 @@ if {$partition_master eq ""} {
 
         # The scan output is tied low until its chain is stitched, and the tie
         # gives way to a buffer from the chain's end.
+        # The buffer at the scan input is kept through timing repair, which
+        # could otherwise leave the port's own wire to drive the first flop.
         set in_port  [$block findBTerm "scan_in\[$chain\]"]
         set head_net [scan_head_net $in_port]
         if {[scan_driver $head_net] eq $in_port} {
             set head_net [scan_port_buffer "scan_in_buffer_$chain" $head_net NULL [scan_center $in_port]]
         }
+        [[scan_driver $head_net] getInst] setDoNotTouch 1
         set out_net  [[$block findBTerm "scan_out\[$chain\]"] getNet]
         set tie      [scan_driver $out_net]
         while {$tie ne "" && [string match "*dbITerm" $tie] \
