@@ -46,6 +46,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches, added in the layout where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_enable"]
+reason = "CTRL.ENABLE stops only the top's sources; IDs already in the port are sent whatever it is, and the pin stays in the partition's port list"
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
