@@ -136,7 +136,9 @@ $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 # repeaters from the partitions' scan outputs to the top's and sets the
 # SRAM clock taps again on the routed wires. The hold ECO of the partition then
 # repairs every endpoint under 5 ps in any mode and corner, which the moved
-# clock branches can leave, and every endpoint must keep 4 ps after it.
+# clock branches can leave, in two rounds, because the cells of the first
+# change the loads and wires of nearby paths (an output port fell from 10.9
+# to 2.0 ps in shift mode). Every endpoint must keep 4 ps after them.
 # Last, the edge rows' rails that the grid left without M1 to M2 vias get
 # them. Each stops the build when the router leaves a violation or a repair falls
 # short.
@@ -175,7 +177,7 @@ $(ECO_TOP_WORK)/stamps/eco: FORCE
 $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WORK)/stamps/eco \
                                      $(ECO_TOP_VIEW) $(ECO_TOP_FAST)
 	rm -rf $(ECO_TOP_DIR)
-	mkdir -p $(ECO_TOP_DIR)/before $(ECO_TOP_DIR)/after
+	mkdir -p $(ECO_TOP_DIR)/before $(ECO_TOP_DIR)/again $(ECO_TOP_DIR)/after
 	$(call eco_top,eco_ports,$(ECO_TOP_RESULTS)/5_3_fillcell.odb,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,constraints/fxu.func.sdc)
 	$(call eco_top,eco_scan_clock,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,constraints/fxu.shift.sdc)
 	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,constraints/fxu.shift.sdc)
@@ -183,12 +185,20 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	$(call eco_top,eco_taps,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,constraints/fxu.func.sdc,$(ECO_TOP_TAPS))
 	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
-	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_taps.odb ECO_OUTPUT=$@ \
+	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_taps.odb ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb \
 	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
 	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/before/$(scene).tsv)' \
 	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_TOP_DIR)/eco_hold.log)
 	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_TOP_DIR)/eco_hold.log
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb,$(scene),$(ECO_TOP_DIR)/again,0,fxu,$(ECO_TOP_HOLD)))
+	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
+	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb ECO_OUTPUT=$@ \
+	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
+	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/again/$(scene).tsv)' \
+	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
+	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_TOP_DIR)/eco_hold_2.log)
+	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_TOP_DIR)/eco_hold_2.log
 	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$@,$(scene),$(ECO_TOP_DIR)/after,1,fxu,$(ECO_TOP_HOLD) ECO_HOLD_FLOOR=4))
 	$(call eco_top,rail_vias,$@,$(ECO_TOP_RESULTS)/5_4_rail_vias.odb,constraints/fxu.func.sdc)
 	cp $(ECO_TOP_RESULTS)/5_4_rail_vias.odb $(ECO_TOP_RESULTS)/5_route.odb

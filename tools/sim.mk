@@ -30,10 +30,24 @@ SIM_RUNS := \
 	+test=flush_clear \
 	+test=apb
 
-# Runs of the partition bench, prefixed port@
+# Runs of the partition bench, prefixed port@, and port12@ or port16@ for the
+# bench built with a partition of that batch size
 SIM_PORT_RUNS := \
 	port@+seed=1 \
-	port@+seed=2
+	port@+seed=2 \
+	port@+seed=3 \
+	port@+seed=4 \
+	port@+seed=1@+timeout=0 \
+	port@+seed=2@+timeout=5 \
+	port@+test=timeout_enable_low \
+	port@+test=quiet_framing \
+	port12@+seed=1 \
+	port12@+seed=2@+timeout=0 \
+	port12@+test=timeout_enable_low \
+	port16@+seed=1 \
+	port16@+seed=2@+timeout=0 \
+	port16@+seed=3@+timeout=5 \
+	port16@+test=quiet_framing
 
 .PHONY: sim sim-build sim-run sim-port-run sim-poppy sim-poppy-all sim-poppy-random
 
@@ -56,7 +70,18 @@ $(SIM_PORT_BINARY): $(SIM_RTL) $(SIM_CELLS) $(SIM_PORT_BENCH)
 	    $(SIM_CELLS) $(SIM_RTL) $(SIM_PORT_BENCH) > $(SIM_BUILD)/verilator_port/build.log 2>&1 \
 	    || (tail -40 $(SIM_BUILD)/verilator_port/build.log; false)
 
-sim-build: $(SIM_BINARY) $(SIM_PORT_BINARY)
+# The partition bench with other batch sizes
+$(SIM_BUILD)/verilator_port%/fxu_port_tb: $(SIM_RTL) $(SIM_CELLS) $(SIM_PORT_BENCH)
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique -GBATCH=$* \
+	    --top-module fxu_port_tb --Mdir $(@D) -o fxu_port_tb \
+	    $(SIM_CELLS) $(SIM_RTL) $(SIM_PORT_BENCH) > $(@D)/build.log 2>&1 \
+	    || (tail -40 $(@D)/build.log; false)
+
+SIM_PORT_SIZES := 12 16
+
+sim-build: $(SIM_BINARY) $(SIM_PORT_BINARY) $(foreach size,$(SIM_PORT_SIZES),$(SIM_BUILD)/verilator_port$(size)/fxu_port_tb)
 
 sim-run: $(SIM_BINARY)
 	cd $(SIM_ROOT) && $(SIM_BINARY) $(RUN) +period_ns=$(SIM_PERIOD_NS)
@@ -64,11 +89,15 @@ sim-run: $(SIM_BINARY)
 sim-port-run: $(SIM_PORT_BINARY)
 	cd $(SIM_ROOT) && $(SIM_PORT_BINARY) $(RUN) +period_ns=$(SIM_PERIOD_NS)
 
-sim: $(SIM_BINARY) $(SIM_PORT_BINARY)
+sim: $(SIM_BINARY) $(SIM_PORT_BINARY) $(foreach size,$(SIM_PORT_SIZES),$(SIM_BUILD)/verilator_port$(size)/fxu_port_tb)
 	@cd $(SIM_ROOT) && status=0; total_start=$$(date +%s.%N); \
 	for run in $(SIM_RUNS) $(SIM_PORT_RUNS); do \
-	    case $$run in port@*) binary=$(SIM_PORT_BINARY) ;; *) binary=$(SIM_BINARY) ;; esac; \
-	    args=$$(echo $${run#port@} | tr '@' ' '); \
+	    case $$run in \
+	        port@*) binary=$(SIM_PORT_BINARY); args=$${run#*@} ;; \
+	        port[0-9]*@*) binary=$(SIM_BUILD)/verilator_port$$(echo $${run%%@*} | tr -dc '0-9')/fxu_port_tb; args=$${run#*@} ;; \
+	        *) binary=$(SIM_BINARY); args=$$run ;; \
+	    esac; \
+	    args=$$(echo $$args | tr '@' ' '); \
 	    log=$(SIM_BUILD)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
 	    start=$$(date +%s.%N); \
 	    $$binary $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
