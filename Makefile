@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/equiv.mk
+-include tools/latency.mk
 
 # The included rules come first, so the default goal is named.
 .DEFAULT_GOAL := all
@@ -16,7 +17,7 @@ include tools/flow.mk
 .PHONY: all model synth-port floorplan-port place-port cts-port route-port final-port \
         abstract-port synth-top floorplan-top place-top cts-top route-top final-top \
         abstract-top timing-port timing-top pictures ci ci-function ci-early-port \
-        ci-early-top ci-floorplan ci-layout-port ci-layout-top check-floorplan signoff FORCE
+        ci-early-top ci-floorplan ci-layout-port ci-layout-top ci-sim check-floorplan signoff FORCE
 .DELETE_ON_ERROR:
 
 all: final-port final-top abstract-top timing-port timing-top pictures
@@ -261,7 +262,15 @@ TOP_PLACED  = $(TOP_RESULTS)/3_place.def
 # checks and proofs while the top is built.
 CI_STAMP = @echo "CI $@ $(1) $$(date +%s)"
 
-ci: ci-function ci-early-port ci-early-top ci-floorplan ci-layout-port ci-layout-top
+ci: ci-function ci-sim ci-early-port ci-early-top ci-floorplan ci-layout-port ci-layout-top
+
+# The project's own bench runs, more than the sign-off bench holds, and the
+# latency bound from the receive FIFO to the visited row, with its bad case
+ci-sim:
+	$(call CI_STAMP,start)
+	$(MAKE) sim
+	$(MAKE) check-latency check-latency-bad
+	$(call CI_STAMP,end)
 
 # The two levels' function checks run one after the other, since the
 # top's mutant proofs alone take up to 20 GB.
