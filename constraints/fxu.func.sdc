@@ -144,6 +144,11 @@ set_false_path -hold -from [get_cells {g_ingress*.u_ingress.u_fifo.storage*}] -t
 set_max_delay 600 -ignore_clock_latency -from [get_cells {g_egress*.u_egress.g_bank*.u_fifo.read_gray*}] -to [get_pins {g_egress*.u_egress.g_bank*.u_fifo.u_read_pointer_sync.stage1_q*/D}]
 set_false_path -hold -from [get_cells {g_egress*.u_egress.g_bank*.u_fifo.read_gray*}] -to [get_pins {g_egress*.u_egress.g_bank*.u_fifo.u_read_pointer_sync.stage1_q*/D}]
 
+# Egress skid flag, a level that the idle report reads beside the read
+# pointers. Under the same bound the two resolve at most a cycle apart.
+set_max_delay 600 -ignore_clock_latency -from [get_cells {g_egress*.u_egress.skid_valid*}] -to [get_pins {g_egress*.u_egress.u_skid_sync.stage1_q*/D}]
+set_false_path -hold -from [get_cells {g_egress*.u_egress.skid_valid*}] -to [get_pins {g_egress*.u_egress.u_skid_sync.stage1_q*/D}]
+
 # The synchronized fclk reset clears the xclk sides of both FIFO kinds and the
 # egress occupancy counts.
 set_max_delay 600 -ignore_clock_latency -to [get_pins {g_ingress*.u_ingress.u_fifo.u_write_reset_sync.stage1_q*/D g_egress*.u_egress.g_bank*.u_fifo.u_read_reset_sync.stage1_q*/D g_egress*.u_egress.u_frst_sync.stage1_q*/D}]

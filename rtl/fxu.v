@@ -247,31 +247,31 @@ module fxu (
     // Bin N and port N take the configuration from their own copy, two
     // registers away from the registers and three for the far columns. The
     // north and south columns at one position share the registers ahead of
-    // their own.
-    wire [7:0]   column_enable;
+    // their own. The ports send the IDs that they hold whatever CTRL.ENABLE
+    // is, so their cfg_enable pins read nothing and are tied low.
     wire [7:0]   column_flush;
     wire [127:0] column_timeout;
 
     genvar x;
     generate
         for (x = 0; x < 4; x = x + 1) begin : g_config
-            wire [17:0] root_config;
-            wire [17:0] position_config;
+            wire [16:0] root_config;
+            wire [16:0] position_config;
 
             if (x >= 2) begin : g_far
                 fxu_config_stage #(
-                    .WIDTH (18)
+                    .WIDTH (17)
                 ) u_lane_stage (
                     .xclk     (xclk_root),
-                    .in_data  ({cfg_enable, cfg_flush, cfg_batch_timeout}),
+                    .in_data  ({cfg_flush, cfg_batch_timeout}),
                     .out_data (root_config)
                 );
             end else begin : g_near
-                assign root_config = {cfg_enable, cfg_flush, cfg_batch_timeout};
+                assign root_config = {cfg_flush, cfg_batch_timeout};
             end
 
             fxu_config_stage #(
-                .WIDTH (18)
+                .WIDTH (17)
             ) u_position_stage (
                 .xclk     (xclk_root),
                 .in_data  (root_config),
@@ -279,19 +279,19 @@ module fxu (
             );
 
             fxu_config_stage #(
-                .WIDTH (18)
+                .WIDTH (17)
             ) u_north_stage (
                 .xclk     (xclk_root),
                 .in_data  (position_config),
-                .out_data ({column_enable[x], column_flush[x], column_timeout[16*x +: 16]})
+                .out_data ({column_flush[x], column_timeout[16*x +: 16]})
             );
 
             fxu_config_stage #(
-                .WIDTH (18)
+                .WIDTH (17)
             ) u_south_stage (
                 .xclk     (xclk_root),
                 .in_data  (position_config),
-                .out_data ({column_enable[x+4], column_flush[x+4], column_timeout[16*(x+4) +: 16]})
+                .out_data ({column_flush[x+4], column_timeout[16*(x+4) +: 16]})
             );
         end
     endgenerate
@@ -462,7 +462,7 @@ module fxu (
         .rx_valid          (port_rx_valid[3:0]),
         .rx_ready          (port_rx_ready[0]),
         .rx_id             (port_rx_id[75:0]),
-        .cfg_enable        (column_enable[0]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[0]),
         .cfg_batch_timeout (column_timeout[15:0]),
         .stat_link_up      (port_link_up[0]),
@@ -492,7 +492,7 @@ module fxu (
         .rx_valid          (port_rx_valid[7:4]),
         .rx_ready          (port_rx_ready[1]),
         .rx_id             (port_rx_id[151:76]),
-        .cfg_enable        (column_enable[1]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[1]),
         .cfg_batch_timeout (column_timeout[31:16]),
         .stat_link_up      (port_link_up[1]),
@@ -522,7 +522,7 @@ module fxu (
         .rx_valid          (port_rx_valid[11:8]),
         .rx_ready          (port_rx_ready[2]),
         .rx_id             (port_rx_id[227:152]),
-        .cfg_enable        (column_enable[2]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[2]),
         .cfg_batch_timeout (column_timeout[47:32]),
         .stat_link_up      (port_link_up[2]),
@@ -552,7 +552,7 @@ module fxu (
         .rx_valid          (port_rx_valid[15:12]),
         .rx_ready          (port_rx_ready[3]),
         .rx_id             (port_rx_id[303:228]),
-        .cfg_enable        (column_enable[3]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[3]),
         .cfg_batch_timeout (column_timeout[63:48]),
         .stat_link_up      (port_link_up[3]),
@@ -582,7 +582,7 @@ module fxu (
         .rx_valid          (port_rx_valid[19:16]),
         .rx_ready          (port_rx_ready[4]),
         .rx_id             (port_rx_id[379:304]),
-        .cfg_enable        (column_enable[4]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[4]),
         .cfg_batch_timeout (column_timeout[79:64]),
         .stat_link_up      (port_link_up[4]),
@@ -612,7 +612,7 @@ module fxu (
         .rx_valid          (port_rx_valid[23:20]),
         .rx_ready          (port_rx_ready[5]),
         .rx_id             (port_rx_id[455:380]),
-        .cfg_enable        (column_enable[5]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[5]),
         .cfg_batch_timeout (column_timeout[95:80]),
         .stat_link_up      (port_link_up[5]),
@@ -642,7 +642,7 @@ module fxu (
         .rx_valid          (port_rx_valid[27:24]),
         .rx_ready          (port_rx_ready[6]),
         .rx_id             (port_rx_id[531:456]),
-        .cfg_enable        (column_enable[6]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[6]),
         .cfg_batch_timeout (column_timeout[111:96]),
         .stat_link_up      (port_link_up[6]),
@@ -672,7 +672,7 @@ module fxu (
         .rx_valid          (port_rx_valid[31:28]),
         .rx_ready          (port_rx_ready[7]),
         .rx_id             (port_rx_id[607:532]),
-        .cfg_enable        (column_enable[7]),
+        .cfg_enable        (1'b0),
         .cfg_flush         (column_flush[7]),
         .cfg_batch_timeout (column_timeout[127:112]),
         .stat_link_up      (port_link_up[7]),

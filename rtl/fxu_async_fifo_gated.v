@@ -93,7 +93,8 @@ module fxu_async_fifo_gated #(
 
     // Each entry has its own clock gate in place of a load multiplexer. The
     // entries keep the storage name, by which the crossing constraints find
-    // them.
+    // them. A reset never writes an entry, since the read side may still
+    // read it until that reset has crossed.
     genvar e;
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : storage
@@ -102,7 +103,7 @@ module fxu_async_fifo_gated #(
 
             fxu_clock_gate u_clock_gate (
                 .clk     (wclk),
-                .enable  (wrst | write_enable & (write_binary[ADDR_BITS-1:0] == e)),
+                .enable  (write_enable & (write_binary[ADDR_BITS-1:0] == e)),
                 .scan_en (scan_en),
                 .gclk    (entry_clock)
             );

@@ -119,22 +119,32 @@ module fxu_ret_egress #(
     // ------------------------------------------------------------------------
     // Stall and idle
     // ------------------------------------------------------------------------
+    // An ID popped into the skid register behind a held beat is still held.
+    // The skid flag and the read pointers cross in synchronizers of equal
+    // depth, but may resolve a cycle apart, so the FIFOs count as empty only
+    // after two empty cycles.
+    wire skid_seen;
+    reg  empty_last;
+
     always @(posedge xclk) begin
         if (xrst) begin
-            stall <= 2'b11;
-            idle  <= 1'b0;
+            stall      <= 2'b11;
+            idle       <= 1'b0;
+            empty_last <= 1'b0;
         end else begin
-            stall <= stall_next;
-            idle  <= ~|in_valid & ~|entry_valid & (&empty_seen);
+            stall      <= stall_next;
+            empty_last <= &empty_seen;
+            idle       <= ~|in_valid & ~|entry_valid & (&empty_seen) & empty_last & ~skid_seen;
         end
     end
 
     // ------------------------------------------------------------------------
     // Beat builder (fclk)
     // ------------------------------------------------------------------------
-    // Only row and bit are taken from the FIFOs. The slice base comes from a
-    // static copy, and the bank number is fixed but for slot 0's low bit. A
-    // slot whose keep bit is low carries no defined ID.
+    // Only row and bit are taken from the FIFOs. The slice base is loaded
+    // with the beat, so that a held beat keeps it whatever SLICE_BASE does,
+    // and the bank number is fixed but for slot 0's low bit. A slot whose
+    // keep bit is low carries no defined ID.
     wire [1:0]  head_keep     = {&read_valid, |read_valid};
     wire [29:0] head_rowbit   = {read_entry[29:15], read_valid[0] ? read_entry[14:0] : read_entry[29:15]};
     wire        head_odd_bank = ~read_valid[0];
@@ -149,9 +159,10 @@ module fxu_ret_egress #(
     reg  [29:0] skid_rowbit;
     reg         skid_odd_bank;
     wire        skid_live = skid_valid & ~|read_clear;
+    reg  [12:0] skid_base;
     reg  [29:0] beat_rowbit;
     reg         beat_odd_bank;
-    reg  [12:0] slice_base_q;
+    reg  [12:0] beat_base;
 
     assign read_pop = {2{~skid_valid}} & read_valid;
 
@@ -170,22 +181,29 @@ module fxu_ret_egress #(
     end
 
     always @(posedge fclk) begin
-        slice_base_q <= slice_base;
         if (beat_load) begin
             beat_rowbit   <= skid_live ? skid_rowbit : head_rowbit;
             beat_odd_bank <= skid_live ? skid_odd_bank : head_odd_bank;
+            beat_base     <= skid_live ? skid_base : slice_base;
         end
         if (~skid_valid) begin
             skid_keep     <= head_keep;
             skid_rowbit   <= head_rowbit;
             skid_odd_bank <= head_odd_bank;
+            skid_base     <= slice_base;
         end
     end
 
+    fxu_sync #(.WIDTH(1)) u_skid_sync (
+        .clk (xclk),
+        .d   (skid_valid),
+        .q   (skid_seen)
+    );
+
     wire [2:0] stream_code = STREAM;
 
-    assign ret_id[31:0]  = {slice_base_q, beat_rowbit[14:0], stream_code, beat_odd_bank};
-    assign ret_id[63:32] = {slice_base_q, beat_rowbit[29:15], stream_code, 1'b1};
+    assign ret_id[31:0]  = {beat_base, beat_rowbit[14:0], stream_code, beat_odd_bank};
+    assign ret_id[63:32] = {beat_base, beat_rowbit[29:15], stream_code, 1'b1};
 
 endmodule
 

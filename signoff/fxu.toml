@@ -83,6 +83,12 @@ reason = "Gray-coded FIFO pointers that step by one per transfer"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["g_egress*.u_egress.skid_valid"]
+to     = ["g_egress*.u_egress.u_skid_sync.stage1_q"]
+reason = "level that an ID waits behind a held return beat, read by the idle report beside the synchronized read pointers"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_regs.request_q", "u_regs.acknowledge_q", "u_regs.irq_q", "u_regs.enable_q"]
 reason = "levels: the four-phase request and acknowledge of the register interface, the interrupt and CTRL.ENABLE"
 
