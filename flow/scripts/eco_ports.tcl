@@ -530,6 +530,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set before_worst [eco_worst_excess $deviations]
   eco_apply $moves $round
+
+  # The arrival on a new net can miss its prediction by far more than the
+  # enable margin, so a clock gate whose enable lost setup goes back.
+  set undo {}
+  foreach move $moves {
+    lassign $move head input old_net new_net
+    if {![string match ICG* [[$head getMaster] getName]]} {
+      continue
+    }
+    set enable [$head getName]/ENA
+    set slack [sta::time_sta_ui [get_property [get_pins $enable] slack_max]]
+    set start [expr {[dict exists $setup_start $enable] ? [dict get $setup_start $enable] : 100.0}]
+    if {$slack < min($start, $enable_margin) - 1.0} {
+      lappend undo [list $head $input $new_net $old_net]
+      puts [format "ECO round %d %s back to %s, enable setup %.1f ps against %.1f ps before" \
+              $round [$head getName] [$old_net getName] $slack $start]
+    }
+  }
+  if {[llength $undo] > 0} {
+    eco_apply $undo ${round}_undo
+    incr moved -[llength $undo]
+  }
   set deviations [eco_deviations]
   eco_report "round $round" $deviations
 

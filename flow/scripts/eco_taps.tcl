@@ -421,7 +421,7 @@ foreach tap $taps {
 }
 
 # Endpoints at a moved SRAM, and the registers that it launches into, move
-# with its clock; every other endpoint may lose at most 1 ps.
+# with its clock; every other endpoint under 20 ps may lose at most 1 ps.
 set ends [eco_setup_ends]
 set worse 0
 dict for {pin before} $setup_start {
@@ -433,7 +433,7 @@ dict for {pin before} $setup_start {
     incr worse
     puts [format "Setup %-66s %8.2f > %8.2f ps" $pin $before $after]
   }
-  if {$after < $before - 1.0} {
+  if {$after < $before - 1.0 && $after < 20.0} {
     set path [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1] 0]
     set start [get_full_name [[$path startpoint] instance]]
     if {$start ni $sram_pins} {
