@@ -242,7 +242,8 @@ module fxu_tb;
     int          src_invalid_pct = 0;
     int          src_dup_pct     = 0;
     int          hot_owner       = 0;
-    int          ret_mode        = 0;        // 0 ready, 1 random, 2 held low
+    int          ret_mode        = 0;        // 0 ready, 1 random, 2 held low, 3 ready but ret_stalled, 4 one in four
+    logic [7:0]  ret_stalled     = 8'd0;
     logic [47:0] src_queue [8][$];
     longint      beat_count [8]  = '{default: 0};
     int          remote_next [16];
@@ -380,14 +381,22 @@ module fxu_tb;
     logic [511:0] ret_id_held;
     int           fclk_reset_age = 0;
 
+    // Beats shown while xrst_n is low are valid returns (specification,
+    // section 11.2). Runs that set this judge them too.
+    bit           xrst_returns_judged = 0;
+
     always @(posedge fclk) begin
+        bit watched;
         if (!frst_n || !xrst_n)
             fclk_reset_age = 0;
         else if (fclk_reset_age < 1000)
             fclk_reset_age++;
+        watched = fclk_reset_age > 0 || (xrst_returns_judged && frst_n);
 
         for (int k = 0; k < 8; k++) begin
-            if (ret_valid[k] && fclk_reset_age > 0 && judging) begin
+            if (xrst_returns_judged && judging && watched && ret_hold[k] && !ret_valid[k])
+                fail($sformatf("stream %0d: a beat held with ret_ready low was withdrawn", k));
+            if (ret_valid[k] && watched && judging) begin
                 logic [1:0] keep;
                 keep = ret_keep[2*k +: 2];
                 if (keep != 2'b01 && keep != 2'b11)
@@ -422,7 +431,7 @@ module fxu_tb;
                     end
                 end
             end
-            ret_hold[k] = ret_valid[k] && !ret_ready[k] && fclk_reset_age > 0;
+            ret_hold[k] = ret_valid[k] && !ret_ready[k] && watched;
         end
         ret_keep_held = ret_keep;
         ret_id_held   = ret_id;
@@ -430,6 +439,8 @@ module fxu_tb;
         case (ret_mode)
             0: ret_ready <= 8'hFF;
             1: ret_ready <= 8'(random_number());
+            3: ret_ready <= ~ret_stalled;
+            4: ret_ready <= 8'(random_number() & random_number());
             default: ret_ready <= 8'h00;
         endcase
     end
@@ -464,18 +475,35 @@ module fxu_tb;
     always @(negedge xrst_n)
         xrst_fall_ps = $realtime;
 
+    // A beat already held with ret_ready low stays through xrst_n, unchanged,
+    // so only frst_n may close it.
+    logic [7:0]   ret_kept       = 8'd0;
+    logic [15:0]  ret_keep_last  = 16'd0;
+    logic [511:0] ret_id_last    = 512'd0;
+
     always @(posedge fclk) begin
-        bit closed;
-        closed = (!frst_n && $realtime - frst_fall_ps > 5.0 * fclk_period_ps + 1.0)
-              || (!xrst_n && $realtime - xrst_fall_ps > 5.0 * xclk_period_ps + 5.0 * fclk_period_ps + 1.0);
+        bit         frst_closed;
+        bit         xrst_closed;
+        logic [7:0] ret_open;
+        frst_closed = !frst_n && $realtime - frst_fall_ps > 5.0 * fclk_period_ps + 1.0;
+        xrst_closed = !xrst_n && $realtime - xrst_fall_ps > 5.0 * xclk_period_ps + 5.0 * fclk_period_ps + 1.0;
         if (!frst_n || !xrst_n)
             src_closed_age++;
         else
             src_closed_age = 0;
-        if (closed && src_ready != 8'd0 && judging)
+        for (int k = 0; k < 8; k++)
+            if (ret_kept[k] && (ret_keep[2*k +: 2] != ret_keep_last[2*k +: 2]
+                || (ret_keep[2*k] && ret_id[64*k +: 32] != ret_id_last[64*k +: 32])
+                || (ret_keep[2*k + 1] && ret_id[64*k + 32 +: 32] != ret_id_last[64*k + 32 +: 32])))
+                ret_kept[k] = 1'b0;
+        ret_open = frst_closed ? ret_valid : xrst_closed ? (ret_valid & ~ret_kept) : 8'd0;
+        if ((frst_closed || xrst_closed) && src_ready != 8'd0 && judging)
             fail($sformatf("src_ready %02h while a reset of the source path is asserted", src_ready));
-        if (closed && ret_valid != 8'd0 && judging)
-            fail($sformatf("ret_valid %02h while a reset of the return path is asserted", ret_valid));
+        if (ret_open != 8'd0 && judging)
+            fail($sformatf("ret_valid %02h while a reset of the return path is asserted", ret_open));
+        ret_kept      = ret_valid & ~ret_ready;
+        ret_keep_last = ret_keep;
+        ret_id_last   = ret_id;
     end
 
     for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane_check
@@ -2266,6 +2294,376 @@ module fxu_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Shared by the reset and idle runs below
+    // ------------------------------------------------------------------------
+    // A fresh local ID of the given bank
+    function automatic int fresh_bank_id(int bank);
+        int id;
+        fresh_next = (fresh_next + 15) & ~longint'(15);
+        id = int'(fresh_next % 524288) + bank;
+        fresh_next += 16;
+        return id;
+    endfunction
+
+    // Local IDs queued on one source, two to a beat
+    function automatic void push_local(int source, int_q_t ids);
+        for (int i = 0; i < ids.size(); i += 2)
+            push_beat(source, local_id23(ids[i]), local_id23((i + 1 < ids.size()) ? ids[i + 1] : 0),
+                      (i + 1 < ids.size()) ? 2'b11 : 2'b01);
+    endfunction
+
+    function automatic void ports_may_lose();
+        for (int lane = 0; lane < PORTS; lane++) begin
+            port_cut_ok[lane] = 1;
+            port_lossy[lane]  = 1;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // frst_pulses: frst_n alone, many times, under full source traffic
+    // ------------------------------------------------------------------------
+    // Every ID that a peer receives or a stream returns must have been taken
+    // from a source. Each pulse starts 0 to 40 ns after the last one ended,
+    // so that some meet the source FIFOs full and some while they refill.
+    // Once the sources are closed, every presented beat is withdrawn and
+    // replaced, since a beat that was never taken may be.
+    task automatic withdraw_source_heads();
+        repeat (6) @(posedge fclk);
+        #(INPUT_DELAY_PS);
+        for (int s = 0; s < 8; s++)
+            if (src_queue[s].size() > 0)
+                src_queue[s][0] = make_beat(s);
+    endtask
+
+    task automatic run_frst_pulses();
+        int pulses;
+        pulses = plusarg_int("pulses", 300);
+        start_unit(int'(random_number() % 9), 2);
+        set_enable(1);
+        src_mode       = 1;
+        src_valid_pct  = 100;
+        ret_mode       = 0;
+        enable_sources = 1;
+        wait_xclk(200);
+
+        for (int pulse = 0; pulse < pulses; pulse++) begin
+            #(real'(random_number() % 40_000_000) / 1000.0);
+            src_lossy    = 1;
+            counts_exact = 0;
+            frst_n = 1'b0;
+            fork
+                withdraw_source_heads();
+                #(FRST_MIN_PS);
+            join
+            visit_loss();
+            send_loss();
+            frst_n = 1'b1;
+            src_lossy = 0;
+        end
+        $display("%0d frst_n pulses of %0.1f ns under full source traffic", pulses, FRST_MIN_PS / 1000.0);
+
+        wait_xclk(200);
+        stop_traffic();
+        drain(20000.0);
+        check_counters(0, 0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // xrst_duplicate: xrst_n alone just after a repeated ID was returned
+    // ------------------------------------------------------------------------
+    // Each round gives every stream one repeated ID, whose two copies are a
+    // few cycles apart behind 0 to 23 other IDs of the same bank. xrst_n
+    // falls 0 to 30 ns after the first copy of one stream is returned, which
+    // meets the other streams at every stage of their IDs. The fabric takes
+    // one beat in four until then and every beat after, so that the return
+    // FIFOs hold IDs and are read as the reset arrives. A vertex is returned
+    // at most once, so no second copy may come back, and beats shown while
+    // xrst_n is low count too.
+    int duplicate_copy [8];
+
+    task automatic duplicate_round(int trigger);
+        bit pushed [8];
+        int gap    [8];
+        bit done;
+        int guard;
+        for (int k = 0; k < 8; k++) begin
+            int     bank;
+            int_q_t ids;
+            bank = 2 * k + int'(random_number() % 2);
+            repeat (random_number() % 24)
+                ids.push_back(fresh_bank_id(bank));
+            duplicate_copy[k] = fresh_bank_id(bank);
+            ids.push_back(duplicate_copy[k]);
+            push_local(k, ids);
+            pushed[k] = 0;
+            gap[k] = 1 + int'(random_number() % 6);
+        end
+
+        // second copies once the first has been taken, until the first
+        // copies of the trigger stream, or of every stream, are back
+        guard = 0;
+        do begin
+            @(posedge fclk);
+            done = 1;
+            for (int k = 0; k < 8; k++) begin
+                if (!pushed[k] && src_queue[k].size() == 0) begin
+                    gap[k]--;
+                    if (gap[k] == 0) begin
+                        push_beat(k, local_id23(duplicate_copy[k]), 23'd0, 2'b01);
+                        pushed[k] = 1;
+                    end
+                end
+                if ((trigger < 0 || trigger == k) && (!pushed[k] || !visit_state.exists(duplicate_copy[k])
+                    || visit_state[duplicate_copy[k]] != STATE_DONE))
+                    done = 0;
+            end
+            guard++;
+        end while (!done && guard < 5000);
+        if (!done)
+            fail("xrst_duplicate: a first copy was not returned");
+    endtask
+
+    task automatic run_xrst_duplicate();
+        int rounds;
+        rounds = plusarg_int("rounds", 20);
+        start_unit(0, 16);
+        apb_write(REG_SLICE_BASE, 0);
+        slice_base_old = 13'd0;
+        xrst_returns_judged = 1;
+        src_mode = 0;
+        set_enable(1);
+
+        for (int round = 0; round < rounds; round++) begin
+            ret_mode = 4;
+            duplicate_round(int'(random_number() % 8));
+            #(real'(random_number() % 30_000_000) / 1000.0);
+            ports_may_lose();
+            ret_mode = 0;
+            xrst_n = 1'b0;
+            #(XRST_MIN_PS);
+            for (int s = 0; s < 8; s++)
+                src_queue[s].delete();
+            visit_new_epoch();
+            send_loss();
+            restart_counts();
+            xrst_n = 1'b1;
+            set_enable(1);
+        end
+        $display("%0d repeated IDs, %0d resets of xrst_n", 8 * rounds, rounds);
+
+        // a last round with no reset, which the counters must match
+        duplicate_round(-1);
+        drain(20000.0);
+        wait_xclk(100);
+        check_counters(1, 0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // xrst_held_beat: a beat held with ret_ready low through xrst_n
+    // ------------------------------------------------------------------------
+    // Every stream shows a beat that the fabric holds. xrst_n loses every
+    // other ID in the unit and resets SLICE_BASE, but the held beats keep
+    // their whole value and are taken some cycles after the release.
+    task automatic run_xrst_held_beat();
+        int rounds;
+        rounds = plusarg_int("rounds", 4);
+        start_unit(2, 16);
+        xrst_returns_judged = 1;
+        src_mode = 0;
+        ret_mode = 3;
+
+        for (int round = 0; round < rounds; round++) begin
+            logic [12:0] base;
+            logic [15:0] held_keep;
+            int          returned_before;
+            int          guard;
+            int          wait_cycles;
+
+            // non-zero base, every stream stalled
+            base = 13'(1 + random_number() % 8191);
+            apb_write(REG_SLICE_BASE, 32'(base));
+            slice_base_old = base;
+            ret_stalled = 8'hFF;
+            set_enable(1);
+            for (int k = 0; k < 8; k++) begin
+                int_q_t ids;
+                repeat (1 + random_number() % 4)
+                    ids.push_back(fresh_bank_id(2 * k + int'(random_number() % 2)));
+                push_local(k, ids);
+            end
+            guard = 0;
+            while (ret_valid != 8'hFF && guard < 4000) begin
+                @(posedge fclk);
+                guard++;
+            end
+            if (ret_valid != 8'hFF)
+                fail($sformatf("xrst_held_beat: ret_valid %02h, not a beat on every stream", ret_valid));
+            repeat (random_number() % 20) @(posedge fclk);
+            #(INPUT_DELAY_PS);
+            held_keep = ret_keep;
+            returned_before = visit_returned;
+
+            // xrst_n at its minimum length, ret_ready raised some cycles after it
+            ports_may_lose();
+            xrst_n = 1'b0;
+            #(XRST_MIN_PS);
+            visit_loss();
+            send_loss();
+            xrst_n = 1'b1;
+            wait_cycles = 1 + int'(random_number() % 40);
+            repeat (wait_cycles) @(posedge fclk);
+            ret_stalled = 8'h00;
+            repeat (4) @(posedge fclk);
+            if (visit_returned - returned_before != $countones(held_keep))
+                fail($sformatf("xrst_held_beat: %0d IDs taken from beats of keep %04h held through xrst_n",
+                     visit_returned - returned_before, held_keep));
+            note($sformatf("xrst_held_beat: SLICE_BASE %04h, keep %04h, ret_ready raised %0d fclk cycles after the release",
+                 base, held_keep, wait_cycles));
+
+            // the IDs behind the beats were lost, so nothing more may come
+            visit_new_epoch();
+            restart_counts();
+            wait_clear_done();
+            apb_write(REG_CHIP_ID, 2);
+            wait_xclk(100);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // idle_held_beat: STATUS.IDLE while IDs wait behind a held beat
+    // ------------------------------------------------------------------------
+    // The beat on the pins counts as returned, and the IDs behind it as held,
+    // so IDLE stays low while more IDs were given than the beat shows.
+    task automatic run_idle_held_beat();
+        logic [31:0] status;
+        start_unit(6, 16);
+        set_enable(1);
+        src_mode = 0;
+        ret_mode = 3;
+        apb_read(REG_STATUS, status);
+        if (!status[0])
+            fail($sformatf("STATUS %08h: IDLE low before any ID was given", status));
+
+        for (int round = 0; round < 8; round++) begin
+            int     stream;
+            int     count;
+            int     even;
+            int     odd;
+            int     shown;
+            int     guard;
+            int_q_t ids;
+
+            // three to six IDs, each bank of the stream at least one
+            stream = round;
+            count  = 3 + round % 4;
+            even   = 1 + int'(random_number() % (count - 1));
+            odd    = count - even;
+            for (int i = 0; i < count; i++)
+                if (even > 0 && (i % 2 == 0 || odd == 0)) begin
+                    ids.push_back(fresh_bank_id(2 * stream));
+                    even--;
+                end else begin
+                    ids.push_back(fresh_bank_id(2 * stream + 1));
+                    odd--;
+                end
+            ret_stalled = 8'(1 << stream);
+            repeat (2) @(posedge fclk);
+            push_local(stream, ids);
+
+            guard = 0;
+            while (!ret_valid[stream] && guard < 4000) begin
+                @(posedge fclk);
+                guard++;
+            end
+            wait_xclk(300);
+            apb_read(REG_STATUS, status);
+            shown = ret_valid[stream] ? $countones(ret_keep[2*stream +: 2]) : 0;
+            if (!ret_valid[stream])
+                fail($sformatf("idle_held_beat: no beat held on stream %0d", stream));
+            else if (status[0] && count > shown)
+                fail($sformatf("STATUS %08h: IDLE high with %0d IDs of stream %0d inside, %0d of them shown on the held beat",
+                     status, count, stream, shown));
+
+            // everything taken: IDLE again
+            ret_stalled = 8'h00;
+            guard = 0;
+            while (visit_must_open != 0 && guard < 4000) begin
+                @(posedge fclk);
+                guard++;
+            end
+            wait_xclk(100);
+            apb_read(REG_STATUS, status);
+            if (visit_must_open != 0 || !status[0])
+                fail($sformatf("STATUS %08h: IDLE low after the IDs of stream %0d were taken (%0d not returned)",
+                     status, stream, visit_must_open));
+        end
+
+        drain(5000.0);
+        check_counters(1, 1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // enable_timeout: partial batches leave on the timeout with ENABLE low
+    // ------------------------------------------------------------------------
+    // ENABLE stops only the sources, so the bins and ports still send their
+    // partial rows and batches when BATCH_TIMEOUT runs out. An ID waits for
+    // two timeouts, one in its bin and one in its port, plus the path from
+    // the source pins to the peer: source FIFO and allocator (about 10
+    // cycles), bin write, read and spine (about 10), sort, pack and send
+    // FIFO (about 25), the batch on the lane (up to 5 words) and a lane delay
+    // of up to 43 pclk cycles, about 95 cycles in all, which the allowance
+    // doubles.
+    localparam int SEND_ALLOWANCE = 200;
+
+    task automatic run_enable_timeout();
+        logic [31:0] status;
+        start_unit(3, 300);
+        src_mode = 0;
+        ret_mode = 0;
+
+        for (int round = 0; round < 3; round++) begin
+            int  timeout_cycles;
+            real given;
+            real bound;
+            real taken;
+            timeout_cycles = 300 + int'(random_number() % 200);
+            apb_write(REG_BATCH_TIMEOUT, 32'(timeout_cycles));
+            set_enable(1);
+
+            // 32 remote IDs, four for every port
+            for (int source = 0; source < 8; source++)
+                for (int beat = 0; beat < 2; beat++)
+                    push_beat(source, remote_id23((2 * beat + source) % 8), remote_id23((2 * beat + 1 + source) % 8), 2'b11);
+            given = $realtime;
+            set_enable(0);
+            if ($realtime - given >= timeout_cycles * xclk_period_ps)
+                fail($sformatf("enable_timeout: CTRL written %0.0f xclk cycles after the IDs, past BATCH_TIMEOUT %0d",
+                     ($realtime - given) / xclk_period_ps, timeout_cycles));
+
+            bound = (2 * timeout_cycles + SEND_ALLOWANCE) * xclk_period_ps;
+            while (send_open() != 0 && $realtime - given < bound)
+                wait_xclk(2);
+            taken = ($realtime - given) / xclk_period_ps;
+            if (send_open() != 0) begin
+                fail($sformatf("enable_timeout: %0d of 32 IDs not at their peers %0.0f xclk cycles after ENABLE fell, BATCH_TIMEOUT %0d",
+                     send_open(), taken, timeout_cycles));
+                apb_read(REG_STATUS, status);
+                $display("    STATUS %08h", status);
+                apb_write(REG_CTRL, CTRL_FLUSH);
+                drain(5000.0);
+            end else begin
+                $display("BATCH_TIMEOUT %0d: the last of 32 IDs reached its peer after %0.0f xclk cycles, bound %0d",
+                         timeout_cycles, taken, 2 * timeout_cycles + SEND_ALLOWANCE);
+            end
+            wait_xclk(64);
+            apb_read(REG_STATUS, status);
+            if (!status[0])
+                fail($sformatf("STATUS %08h: IDLE low after every ID reached its peer", status));
+        end
+        check_counters(1, 1);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Watchdog and main
     // ------------------------------------------------------------------------
     real watchdog_us = 60.0;
@@ -2307,6 +2705,11 @@ module fxu_tb;
             "malformed":      run_malformed();
             "flush_clear":    run_flush_clear();
             "apb":            run_apb();
+            "frst_pulses":    run_frst_pulses();
+            "xrst_duplicate": run_xrst_duplicate();
+            "xrst_held_beat": run_xrst_held_beat();
+            "idle_held_beat": run_idle_held_beat();
+            "enable_timeout": run_enable_timeout();
             default:          fail($sformatf("unknown run %s", test_name));
         endcase
         print_latency();
