@@ -15,7 +15,7 @@ SIM_BINARY    := $(SIM_BUILD)/verilator/fxu_tb
 SIM_PORT_BENCH  := $(SIM_ROOT)/tb/fxu_tb_pkg.sv $(SIM_ROOT)/tb/fxu_peer.sv $(SIM_ROOT)/tb/fxu_port_tb.sv
 SIM_PORT_BINARY := $(SIM_BUILD)/verilator_port/fxu_port_tb
 
-# Bench runs, one line each
+# Bench runs, one line each. The sign-off bench list holds the first twelve.
 SIM_RUNS := \
 	+test=workload \
 	+test=random@+seed=11 \
@@ -28,7 +28,12 @@ SIM_RUNS := \
 	+test=rxfull \
 	+test=malformed \
 	+test=flush_clear \
-	+test=apb
+	+test=apb \
+	+test=frst_pulses \
+	+test=xrst_duplicate \
+	+test=xrst_held_beat \
+	+test=idle_held_beat \
+	+test=enable_timeout
 
 # Runs of the partition bench, prefixed port@, and port12@ or port16@ for the
 # bench built with a partition of that batch size
