@@ -61,7 +61,10 @@ them.
      - A synchronous reset never reaches flops behind a closed clock gate. An
        idle bin keeps random pointers and sends SRAM rows as IDs.
      - serious
-     - Every clock-gate enable is forced on while its domain is in reset.
+     - The enable of every clock gate whose flops one domain resets and reads
+       is forced on while that domain is in reset. FIFO storage that another
+       clock reads is never written by a reset, and its words are read only
+       while the synchronized write pointer shows them written.
      - ``test=reset_all`` (random start state), four-state reset simulation
        (``tb/xcheck_tb.sv``)
    * - R5
@@ -106,7 +109,9 @@ them.
      - serious
      - The bound counts from the output cycle of the last word holding a byte
        of the ID's group.
-     - Pin-to-pin latency check (17.7 ns) in ``test=workload``,
+     - Receive latency check (``make check-latency``, run verif-4), which
+       measures the bound itself and reads up to 14 edges, an open item.
+       Pin-to-pin latency check (17.7 ns) in ``test=workload``,
        ``test=random`` and ``test=reset_crossing``
    * - R10
      - A return egress that pairs the two banks' IDs by cycle sends half-empty
@@ -128,7 +133,8 @@ them.
      - minor
      - Bank queues sit at the arbiter, and one ID a bank a cycle goes to the
        bank.
-     - Pin-to-pin latency check, top-place-1, top-place-2
+     - Receive latency check (the part from ``rx_`` to the row write is as
+       tabled, run verif-4), top-place-1, top-place-2
    * - R13
      - An 18-um band between the SRAM rows is a channel wider than 12 um.
      - serious

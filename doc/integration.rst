@@ -562,7 +562,7 @@ The block works as specified only when the chip keeps the following rules.
 * CHIP_ID and SLICE_BASE are written only while CTRL.ENABLE is 0, and
   SLICE_BASE only while no ID is being returned. The block refuses a write to
   either while ENABLE is 1, with ``apb_pslverr``, and applies SLICE_BASE on
-  the fclk side from a static copy.
+  the fclk side from a static copy as each ID leaves its return FIFO.
 * ``src_valid[s]`` does not depend on ``src_ready[s]``.
 * Each reset is held low for at least its minimum length (section 4).
 * Each PHY and its link partner follow the link partner rules of *Anyang-FXU
@@ -578,7 +578,7 @@ The block works as specified only when the chip keeps the following rules.
 ==============
 
 Both levels pass a whole run of the sign-off command on the layouts that
-are handed over (run signoff-10). The project's own checks list three open
+are handed over (run signoff-10). The project's own checks list the open
 items in ``signoff/pending`` with their figures, and ``runs/README.rst``
 gives the table of runs. The following are not yet met:
 
@@ -588,8 +588,5 @@ gives the table of runs. The following are not yet met:
   (section 3.3). A trial ECO brought it to -34.2 ps (run top-eco-5).
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
-* The partition absorbs three beats after ``tx_ready`` falls, where its
-  interface allows four. The top's bins present at most two, so the
-  integrated block loses no ID.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

@@ -41,7 +41,8 @@ A beat of stream s is transferred at a rising fclk edge at which both
 ``src_id[46s+23j+22:46s+23j]``. Within a slot, bits 22:19 hold the owner chip and
 bits 18:0 the slice-local ID. Every keep value is legal. A slot with its keep bit
 low is ignored, and a beat with keep ``00`` is taken and carries nothing.
-``src_valid[s]`` must not depend on ``src_ready[s]``.
+``src_valid[s]`` must not depend on ``src_ready[s]``. A beat that has not been
+taken may change or be withdrawn.
 
 1.2 Return streams
 ------------------
@@ -60,12 +61,13 @@ Port                  Dir    Width  Function
 
 A beat is transferred at a rising fclk edge at which ``ret_valid[k]`` and
 ``ret_ready[k]`` are both high. While ``ret_valid[k]`` is high and
-``ret_ready[k]`` low, the beat of stream k holds its value. Stream k occupies
+``ret_ready[k]`` low, the beat of stream k holds its whole value, through any
+write of SLICE_BASE and through ``xrst_n``. Stream k occupies
 ``ret_id[64k+63:64k]``, and slot j occupies ``ret_id[64k+32j+31:64k+32j]``. The
 vertex number is ``{SLICE_BASE[12:0], local[18:0]}``. A slot whose keep bit is
-low carries no defined value. SLICE_BASE reaches the return streams 3 or 4
-fclk edges after the register is written, so it must be written only while no
-ID is being returned (section 4).
+low carries no defined value. IDs that leave the return FIFOs 3 or 4 fclk edges
+or more after a write of SLICE_BASE carry the new value, so the register must
+be written only while no ID is being returned (section 4).
 
 Stream k returns the new IDs of visited banks 2k and 2k+1, where the bank of an
 ID is ``local[3:0]``. A beat holds at most one ID of each bank. When both banks
@@ -167,7 +169,7 @@ Port                         Dir    Width  Clock  Function
 ``rx_valid[3:0]``            out    4      xclk   Receive group, slot valid bits
 ``rx_ready``                 in     1      xclk   Permission to send
 ``rx_id[75:0]``              out    76     xclk   Four 19-bit local IDs
-``cfg_enable``               in     1      xclk   CTRL.ENABLE
+``cfg_enable``               in     1      xclk   Not read; the top ties it low
 ``cfg_flush``                in     1      xclk   Send partial batches at once
 ``cfg_batch_timeout[15:0]``  in     16     xclk   BATCH_TIMEOUT
 ``stat_link_up``             out    1      xclk   Link is UP (level)
@@ -206,8 +208,8 @@ are permissions to send with a fixed allowance, not handshakes.
 The status strobes are one xclk cycle long, one strobe per event. Events that
 arise in the pclk domain (received batches, discarded words and framing errors)
 are carried to xclk by a counter that steps by one and are re-emitted as
-strobes, so they may appear some cycles after the event but are never merged or
-lost.
+strobes, so they may appear some cycles after the event but are never merged.
+They are lost only when the port is reset before they are counted (section 8).
 
 3. Stream behaviour
 ===================
@@ -247,21 +249,30 @@ cycles.
 
 A bin holds a six-ID staging row and 512 rows of SRAM (3,072 IDs when the rows
 are full). A row is written when it holds six IDs, when the batch timeout
-expires or on a flush. A bin without room for the IDs that its pipeline may
-still deliver takes no grants. IDs for a port whose link is down wait in its
-bin, and once the bin is full, sources whose head beat holds an ID for that bin
-stall. Sources whose heads do not need the full bin go on.
+expires or on a flush. The bin's timeout starts at the xclk edge at which its
+staging row takes the row's first ID, and the partial row is written
+BATCH_TIMEOUT + 1 edges later. A bin without room for the IDs that its pipeline
+may still deliver takes no grants. IDs for a port whose link is down wait in
+its bin, and once the bin is full, sources whose head beat holds an ID for that
+bin stall. Sources whose heads do not need the full bin go on.
 
 3.3 Batching and the link
 -------------------------
 
-A port collects up to BATCH IDs (8 in this design) into a batch, and sends it
-when it is full, when BATCH_TIMEOUT xclk cycles have passed since the first ID
-of the partial batch arrived, or at once while a flush runs. A BATCH_TIMEOUT of 0 sends every batch
-as soon as it holds an ID. The batch is sorted, its duplicate IDs are dropped
-and it is coded as in the specification, section 5. The IDs of one batch
-therefore reach the peer in ascending order, each once. The order of IDs across
-batches and across ports is free.
+A port collects up to BATCH IDs (8 in this design) into a batch. It closes the
+batch when it is full, on its timeout or at once while a flush runs, and sends
+it once it is coded and the port holds credits for it. The port's timeout
+starts at the xclk edge at which the batch takes its first ID and expires
+BATCH_TIMEOUT + 1 edges later. A BATCH_TIMEOUT of 0 closes every batch as soon
+as it holds an ID. A partial batch closes only while no other batch of the
+port waits to be coded, so under back pressure it waits longer. A remote ID
+that meets an empty bin and an empty port waits for the timeout in both, and
+the header of its batch is on ``phyN_tx_data`` at most 2 x BATCH_TIMEOUT + 39
+xclk cycles after the fclk edge at which its source beat is taken, when the
+link is UP with credits (specification, section 8.3). The batch is sorted, its
+duplicate IDs are dropped and it is coded as in the specification, section 5.
+The IDs of one batch therefore reach the peer in ascending order, each once.
+The order of IDs across batches and across ports is free.
 
 3.4 Visited test and return
 ---------------------------
@@ -340,11 +351,12 @@ resource.
    * - APB write while ENABLE is 1
      - Accepted for CTRL, BATCH_TIMEOUT, IRQ_STATUS and IRQ_ENABLE, and
        refused with pslverr for CHIP_ID and SLICE_BASE, which keep their
-       values. The base is added on the fclk side of the return FIFOs from a
-       static copy, which is only allowed to change while the sources are
-       closed. Software writes SLICE_BASE with ENABLE low and no returns
-       pending. A new BATCH_TIMEOUT or FLUSH reaches the bins and ports 2 or 3
-       xclk cycles after the write and applies to the next decision there.
+       values. The base is added to each ID on the fclk side, as the ID leaves
+       its return FIFO, from a static copy, which is only allowed to change
+       while the sources are closed. Software writes SLICE_BASE with ENABLE
+       low and no returns pending. A new BATCH_TIMEOUT or FLUSH reaches the
+       bins and ports 2 or 3 xclk cycles after the write and applies to the
+       next decision there.
    * - CHIP_ID write of 9 to 15
      - Refused with pslverr, the register keeps its value.
    * - IRQ event and W1C write to the same IRQ_STATUS bit in one cycle
@@ -384,9 +396,12 @@ they hold. A figure is counted over a steady window in xclk cycles.
        a group eight different owners while the sources keep pace.
    * - IDs tested per xclk cycle (IDS_NEW plus IDS_SEEN)
      - 8
-     - As above, with every peer sending its batches at 8/9 ID per xclk cycle,
-       the new IDs spread evenly over the 16 banks (each bank one ID every two
-       cycles), and ``ret_ready`` high in every cycle.
+     - The traffic of the first row at the same time, with every ID new and
+       ``ret_ready`` high in every cycle. Every peer sends batches of 16 IDs
+       at 8/9 ID per pclkN cycle (one batch every 18 cycles). The IDs of a
+       batch are 16 consecutive local IDs, so one falls in each bank, and the
+       first may fall in any bank, with no phase relation between the peers.
+       The local IDs from the sources, one in nine, are ascending.
    * - IDs binned per xclk cycle with random owners
      - below 8, reported
      - As the first row, with owners drawn at random. A cycle in which three
@@ -394,12 +409,23 @@ they hold. A figure is counted over a steady window in xclk cycles.
        eight.
    * - IDs tested per xclk cycle with random bank numbers
      - below 8, reported
-     - As above, with bank numbers drawn at random. Bank collisions lose slots
-       that are not recovered. The figure is measured and reported, and has no
-       target.
+     - As the second row, with bank numbers drawn at random. Bank collisions
+       lose slots that are not recovered. The figure is measured and
+       reported, and has no target.
 
+The first two rows are one load and hold together. The eight peers send
+64/9 IDs per cycle and the sources 8/9 local IDs, which makes the 8 tested IDs.
 Eight tested IDs per cycle is the peak of the 16 banks, which complete one
-read-modify-write every two cycles each.
+read-modify-write every two cycles each. The peers' IDs reach the banks in
+groups of four, in cycles that the crossings decide, and the bank queues and
+return FIFOs even out the arrivals.
+
+The top testbench's run ``test=workload`` measures both figures in one window
+of 2,000 xclk cycles after 600 cycles of warm-up, with the traffic above,
+CHIP_ID 4, BATCH_TIMEOUT 32, one-way lane delays of 8 to 43 pclk cycles and
+the remote IDs of each owner ascending in steps of 1 to 3. It counts the IDs
+taken at the ``src_`` pins and the vertices taken at the ``ret_`` pins. The
+rate of 8 is met as an average over the window, not in every cycle.
 
 6. Link partner rules
 =====================
@@ -443,7 +469,9 @@ port itself obeys every rule below.
    72 cycles when every delta takes 3 bytes. A longer round trip works but
    costs throughput.
 
-The port checks what it receives and handles errors as follows.
+The port checks what it receives and handles errors as follows. In QUIET
+every received word is discarded and counted in RX_DISCARDS, and no error is
+counted.
 
 * A header with an unknown type, an ID count of 0 or above 16, or a payload
   count of 0 or above 13 is counted in RX_ERRORS. Every following valid word
@@ -452,14 +480,17 @@ The port checks what it receives and handles errors as follows.
 * A batch cut by a valid-low cycle is counted once in RX_ERRORS. IDs of the
   batch that were already passed on stay.
 * A batch whose payload breaks the coding rules of the specification,
-  section 5.5, is counted once in RX_ERRORS. IDs of the batch before the fault
-  stay, and the rest is dropped.
+  section 5.5, is counted once in RX_ERRORS. IDs of the groups before the
+  faulty group stay, and the rest is dropped.
 * A CREDIT that would take the credits above 64 saturates them at 64 and is
   counted in RX_ERRORS. A CREDIT with a count of 0 is ignored.
 * A batch word that finds the receive FIFO full, because the peer sent beyond
   its credits, is discarded and counted in RX_DISCARDS.
 * Non-zero padding bytes, and bits outside the defined fields of CREDIT, INIT
   and INIT_ACK, are ignored.
+
+Ignored words (a CREDIT of 0, and INIT_ACK while UP) are not counted in
+RX_DISCARDS.
 
 7. Registers
 ============
@@ -473,7 +504,7 @@ them.
 Address      Name                 Access  Reset          Contents
 ===========  ===================  ======  =============  =======================================
 0x000        ID                   RO      0x4658_5501    Block identity
-0x004        CTRL                 RW      0x0000_0000    Bit 0 ENABLE, bit 1 FLUSH, bit 2 CLEAR
+0x004        CTRL                 RW      see text       Bit 0 ENABLE, bit 1 FLUSH, bit 2 CLEAR
 0x008        STATUS               RO      see text       Bit 0 IDLE, bit 1 CLEAR_BUSY,
                                                          bit 2 FLUSH_BUSY, bits 15:8 LINK_UP
 0x00C        CHIP_ID              RW      0x0000_0000    Bits 3:0, this chip's number (0 to 8)
@@ -522,10 +553,13 @@ STATUS.IDLE is high when no ID has been held anywhere in the unit (source
 FIFOs, bins, ports, queues, banks and return FIFOs), every port has been idle
 and no clear has run for 16 consecutive xclk cycles. It therefore rises at
 least 16 xclk cycles after the last ID leaves, and falls a few xclk cycles
-after an ID is taken. STATUS.CLEAR_BUSY and STATUS.FLUSH_BUSY read as
+after an ID is taken. A beat shown on ``ret_valid`` counts as returned, and IDs
+behind it as held. STATUS.CLEAR_BUSY and STATUS.FLUSH_BUSY read as
 CTRL.CLEAR and CTRL.FLUSH. STATUS.LINK_UP[N] is high while port N is UP.
-After ``xrst_n``, STATUS reads IDLE 0 and CLEAR_BUSY 1 while the bitmap clear
-runs, then IDLE 1 and CLEAR_BUSY 0 with all links down until they come UP.
+After ``xrst_n``, CTRL reads 0x0000_0004 (CLEAR 1) while the bitmap clear
+runs and 0x0000_0000 after it. STATUS reads IDLE 0 and CLEAR_BUSY 1 while the
+clear runs, then IDLE 1 and CLEAR_BUSY 0 with all links down until they come
+UP.
 
 The IRQ_STATUS bits are set by these events: FLUSH_DONE at the end of a flush,
 CLEAR_DONE at the end of a clear started through CTRL (not the clear that
@@ -601,6 +635,7 @@ no port whose logic it clears accepts a transfer.
      - The IDs held in port N (its partial batch, its send FIFO, its receive
        FIFO and decoder), and the four beats of the send allowance that were
        in flight to it. The peer's batch that was being received is dropped.
+       Events of the port not yet counted when it is reset are lost.
      - IDs for port N wait in bin N. LINK_UP[N] falls and LINK_DOWN is set.
        Words discarded in QUIET and INIT_WAIT count in RX_DISCARDS. Other
        ports are not affected.

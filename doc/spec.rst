@@ -57,7 +57,10 @@ bank follows from the FIFO. The bank bits and SLICE_BASE are added on the fclk
 side, and SLICE_BASE comes from a copy that is synchronized to fclk by two
 flops and is taken as static. CHIP_ID and SLICE_BASE are therefore written only
 while CTRL.ENABLE is 0, and SLICE_BASE only while no ID is being returned. The
-registers refuse a write to either while ENABLE is 1.
+registers refuse a write to either while ENABLE is 1. The beat register, and
+the skid entry that holds an ID popped behind a held beat, load SLICE_BASE
+together with the ID. A beat held on the pins therefore keeps its whole value
+until it is taken, whatever SLICE_BASE does by a write or by ``xrst_n``.
 
 3. Units and pipelines
 ======================
@@ -209,8 +212,8 @@ the spine, as the following table gives.
 =====================================  =================================================
 Signal                                 Registers on the way
 =====================================  =================================================
-FLUSH and BATCH_TIMEOUT to the bins,   2 for columns 0, 1, 4 and 5, 3 for columns 2, 3,
-with ENABLE to the ports               6 and 7
+FLUSH and BATCH_TIMEOUT to the bins    2 for columns 0, 1, 4 and 5, 3 for columns 2, 3,
+and ports                              6 and 7
 Port status (``stat_``) and bin        3, then the counter or monitor register
 status to the registers and idle
 monitors
@@ -411,6 +414,9 @@ or its payload count is 0 or above 13.
 The framing runs in every link state. In QUIET and INIT_WAIT (section 7) it
 still follows headers and payload counts, but discards and counts the words
 that it would write to the FIFO, so a payload word is never taken for an INIT.
+In QUIET it takes no control word and counts no error, so every word received
+there is discarded and counted in RX_DISCARDS. A malformed header still sends
+the framing to HUNT.
 Because a batch never contains a valid-low cycle, every valid-low cycle lies
 on a batch boundary, and HUNT always ends aligned.
 
@@ -558,16 +564,27 @@ Read, read register and write                        3            3
 Total                                                11           12
 ===================================================  ===========  ===========
 
-The bank's part is three edges, because a conflict-free ID is never the
-second of a pair: an ID is second only when it follows another ID of the same
-bank. The first budget kept four cycles for the bank and one spare. The write
-stage of the bank queue and the spine register, both added to meet the clock,
-have taken that cycle and the spare, so the six ports behind a spine register
-meet the bound with no cycle to spare. The bank registers the result of the
-bit test at the edge at which it writes the row. A new ID then reaches its
-return FIFO at the west end through the FIFO's input register, and for the far
-streams (2, 3, 6 and 7) through one more register at mid-spine, as
-section 8.2 counts.
+The bank's part is three edges, because a conflict-free ID is never the second
+of a pair: an ID is second only when it follows another ID of the same bank.
+The first budget kept four cycles for the bank and one spare. The write stage
+of the bank queue and the spine register, both added to meet the clock, have
+taken that cycle and the spare, so the six ports behind a spine register meet
+the bound with no cycle to spare. The bank registers the result of the bit test
+at the edge at which it writes the row. A new ID then reaches its return FIFO
+at the west end through the FIFO's input register, and for the far streams (2,
+3, 6 and 7) through one more register at mid-spine, as section 8.2 counts.
+
+The table holds for a group that finds the decoder and the receive queue free.
+Two cases add edges in the decoder part, and the bound is missed by up to two
+edges. The receive queue lowers ``rx_ready`` for one cycle after every group
+that it takes, even one that goes straight to its head register, so the decoder
+stalls a cycle when its next group completes then. A group that ends in the
+same receive FIFO word as the group ahead leaves the decoder a cycle after it,
+since the decoder sends one group a cycle. The receive latency check of the
+project (``make check-latency``) measures every conflict-free ID in simulation,
+from the decoder's read of the word to the bank's row write, and reads 11 to 14
+edges (run verif-4). The part from ``rx_`` to the row write is always as
+tabled.
 
 8.2 Pin to pin
 --------------
@@ -602,6 +619,48 @@ The testbench checks every such ID against 17.7 ns. IDs received on ports 1
 and 5 take one xclk cycle less than the bound of section 8.1, and IDs
 returned on the near streams (0, 1, 4 and 5) skip the mid-spine register.
 
+8.3 Lone ID on the send path
+----------------------------
+
+A remote ID that meets an empty bin and an empty port waits for the batch
+timeout twice, once in the bin and once in the port. The bin's timeout starts
+at the edge at which its staging row takes the row's first ID, and the partial
+row is written BATCH_TIMEOUT + 1 edges later. The port's timeout starts at the
+edge at which the collection stores the batch's first ID, and the batch closes
+BATCH_TIMEOUT + 1 edges later, or at that edge for a BATCH_TIMEOUT of 0. The
+following table counts the path register by register in the RTL, from the
+rising fclk edge at which the source beat is taken to the rising pclkN edge at
+which the batch header is on ``phyN_tx_data``, with T for BATCH_TIMEOUT and
+the link UP with credits. Each part is counted as the worst number of edges of
+the clock that ends it, as in section 8.2.
+
+=====================================================  ==========
+Part                                                   Edges
+=====================================================  ==========
+Source FIFO, write pointer through two flops in xclk,  4 xclk
+one edge for a near miss, and the head register
+Allocator, one cycle for the group's turn, take, rank  4 xclk
+and crossbar output register
+Lane and mid-spine registers of the far bins (2, 3,    2 xclk
+6 and 7)
+Bin input register and staging row                     2 xclk
+Bin timeout, to the row write                          T + 1 xclk
+SRAM read, row queue and beat register at the port     3 xclk
+pins
+Port input register and collection                     2 xclk
+Port timeout, to the closed batch                      T + 1 xclk
+Launch register                                        1 xclk
+Sorting network, six layers at BATCH 8                 6 xclk
+Packing stages, batch buffer, group select and         9 xclk
+assembly, header and payload word into the send FIFO
+Write pointer through two flops in pclk, one edge for  4 pclk
+a near miss, and the PHY output register
+Total                                                  2T + 39
+=====================================================  ==========
+
+Because pclkN and xclk differ by 100 ppm at most, the pclk edges count as
+xclk cycles in the total.
+
 9. Partition ports
 ==================
 
@@ -609,7 +668,9 @@ Every data, configuration and status port of the partition is registered
 inside it, with one flop at the pin. Only clocks, resets, ``test_mode``,
 ``scan_en`` and the scan chains are not. Status events of the pclk domain reach
 xclk through an event counter that steps by one and are re-emitted as one-cycle
-strobes.
+strobes. The partition leaves ``cfg_enable`` unconnected, and the top ties it
+low, because CTRL.ENABLE acts only at the source FIFOs (section 3.2), and IDs
+already in a port are sent whatever it is.
 
 Because the ready signals are registered on both sides, they are permissions
 to send with a fixed allowance:
@@ -617,7 +678,12 @@ to send with a fixed allowance:
 * ``tx_ready``. After ``tx_ready`` falls at the partition pins in cycle t, the
   top may still present beats in cycles t to t+3, and none after that while
   ``tx_ready`` stays low. The partition takes every beat with ``tx_valid`` not
-  zero, and lowers ``tx_ready`` early enough to absorb four more beats.
+  zero. The collection decides ``tx_ready`` in the cycle before the pins show
+  it and keeps it high only while it has space for 12 more IDs, the six beats
+  that can follow the arrivals that its decision counted. A partial batch
+  closes on the timeout or a flush only while no other batch waits, so that
+  the unused entries of a closed partial batch never take that space. The
+  partition thus absorbs the four beats at every BATCH from 8 to 16.
 * ``rx_ready``. After ``rx_ready`` falls at the partition pins in cycle t, the
   partition may still present groups in cycles t to t+3, and none after that
   while ``rx_ready`` stays low. The top takes every group with ``rx_valid`` not
@@ -695,10 +761,14 @@ functional mode.
 Clock gates are ASAP7 integrated clock gates behind ``fxu_clock_gate``, with
 their test enable on ``scan_en``. One gate serves each bin (its staging row,
 serializer and both SRAMs) and one each visited bank (its pipeline and its
-SRAM). Every entry of the source, return, receive and bank queues has a gate
-of its own, opened only when the entry is written. A gate's enable is ORed
-with its domain's synchronized reset, so that every gated flop sees the
-synchronous reset.
+SRAM). Every entry of the source and return FIFOs and of the receive and bank
+queues has a gate of its own, opened when the entry is written. Where one
+domain both resets and reads the gated flops (bins, banks, receive and bank
+queues), the gate's enable is ORed with that domain's synchronized reset, so
+that every such flop sees the synchronous reset. The storage of the source and
+return FIFOs is read by the other clock and is never written by a reset. Its
+gates open only on a write to the entry, because the far side may still read
+an entry until the reset has crossed (section 11.2).
 
 11. Resets
 ==========
@@ -726,11 +796,11 @@ reset clears when it acts alone.
 =============  ===================================================================
 Reset          Clears
 =============  ===================================================================
-``xrst_n``     Every xclk register of the top (configuration, counters, bins,
-               arbiter, banks, the xclk sides of every FIFO), every partition in
-               both of its domains, and through the FIFOs the fclk sides of the
-               source and return FIFOs. The aclk side holds APB accesses in wait
-               states while it sees the xclk side in reset. After release the bitmap
+``xrst_n``     The xclk logic of the top (configuration, counters, bins, arbiter,
+               banks and the xclk side of every FIFO), every partition in both of
+               its domains, and through the FIFOs the fclk sides of the source
+               and return FIFOs. The aclk side holds APB accesses in wait states
+               while it sees the xclk side in reset. After release the bitmap
                clear runs and every link starts in QUIET.
 ``frst_n``     The fclk sides of the source and return FIFOs, and through the FIFO
                rule their xclk sides. Bins, banks and configuration are kept.
@@ -748,8 +818,10 @@ Each asynchronous FIFO has a near side, whose domain is reset, and a far side.
 Each side is in clear while its own synchronized reset, or the other side's
 synchronized reset seen through ``fxu_sync``, is high. While a side is in clear
 its port is closed (``w_ready`` low on the write side, ``r_valid`` low on the
-read side) and its pointers are held at zero. The storage is not cleared. A
-reset goes through these steps in order.
+read side) and its pointers are held at zero, and the read side's head
+register, where there is one, is emptied. The storage is neither cleared nor
+loaded by a reset. Its words are read only while the synchronized write
+pointer shows them written. A reset goes through these steps in order.
 
 #. The near side's synchronized reset rises. At that edge the near port closes,
    and at the next edge the near logic and the near pointers are cleared.
@@ -779,18 +851,19 @@ Closing an output takes longer than closing an input. After ``xrst_n`` falls,
 the write side of a return FIFO enters reset within three xclk edges, and its
 fclk side closes within three fclk edges more through its reset synchronizer,
 after which the beat register drops ``ret_valid``. The specified bound is
-``ret_valid`` low at most 5 xclk edges plus 5 fclk edges (about 9.4 ns) after
+``ret_valid`` low at most 5 xclk edges plus 5 fclk edges (about 7.4 ns) after
 ``xrst_n`` falls, and a beat shown before then is a valid return. A beat that
 is already shown while ``ret_ready`` is low is the one exception. It stays on
-the pins until the fabric takes it, because a valid beat is never withdrawn,
-and only ``frst_n`` clears it.
+the pins with its whole value until the fabric takes it, because a valid beat
+is never withdrawn, and only ``frst_n`` clears it.
 
 No port accepts a transfer while the logic behind it is in clear. A transfer
 that a far port completes before it sees the near reset (step 2) lies in the
-FIFO storage and is lost with it. The interface document lists these losses.
-Across the APB handshake, an access that is pending when the xclk side enters
-reset, or that starts while it is in reset, is held in wait states and carried
-out once the xclk side has left reset, so it sees the reset values. A write in
+FIFO storage and is lost when the pointers are cleared. The interface document
+lists these losses. Across the APB handshake, an access that is pending when
+the xclk side enters reset, or that starts while it is in reset, is held in
+wait states and carried out once the xclk side has left reset, so it sees the
+reset values. A write in
 progress when ``arst_n`` is asserted is applied whole or not at all, and a write
 applied before it stays applied. The handshake is a four-phase request and
 acknowledge, which returns to idle when either side alone is reset.
@@ -803,8 +876,9 @@ the far pointers, cleared to zero, have been seen back on the near side. A
 synchronized reset is as long as the pin pulse to within one edge. With three
 edges for each synchronizer (one for a near miss) and one for the clear, the
 near reset must last at least three far edges and four near edges. Synchronous
-resets clear every flop, gated ones included, in one edge. The following table
-gives the derived lengths and the minimum lengths that the design specifies.
+resets clear every flop that they reset, gated ones included, in one edge. The
+following table gives the derived lengths and the minimum lengths that the
+design specifies.
 
 =============  ==========================================  =========  =============
 Reset          Longest chain                               Derived    Minimum
