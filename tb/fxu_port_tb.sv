@@ -3,11 +3,18 @@
 // ----------------------------------------------------------------------------
 `timescale 1ps/1fs
 
-module fxu_port_tb #(
-    parameter int BATCH = 8
-);
+module fxu_port_tb;
 
     import fxu_tb_pkg::*;
+
+    // The project's runs build the bench with other batch sizes of the
+    // partition. The sign-off checks read the partition as synthesized, with
+    // its own batch size and no parameter to set.
+`ifdef FXU_PORT_BATCH
+    localparam int BATCH = `FXU_PORT_BATCH;
+`else
+    localparam int BATCH = 8;
+`endif
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -60,9 +67,13 @@ module fxu_port_tb #(
     wire         stat_rx_discard;
     wire  [3:0]  scan_out;
 
+`ifdef FXU_PORT_BATCH
     fxu_port #(
         .BATCH (BATCH)
     ) dut (
+`else
+    fxu_port dut (
+`endif
         .xclk              (xclk),
         .xrst_n            (xrst_n),
         .pclk              (pclk),
