@@ -79,7 +79,7 @@ $(SIM_PORT_BINARY): $(SIM_RTL) $(SIM_CELLS) $(SIM_PORT_BENCH)
 $(SIM_BUILD)/verilator_port%/fxu_port_tb: $(SIM_RTL) $(SIM_CELLS) $(SIM_PORT_BENCH)
 	mkdir -p $(@D)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --x-initial unique --x-assign unique -GBATCH=$* \
+	    --x-initial unique --x-assign unique +define+FXU_PORT_BATCH=$* \
 	    --top-module fxu_port_tb --Mdir $(@D) -o fxu_port_tb \
 	    $(SIM_CELLS) $(SIM_RTL) $(SIM_PORT_BENCH) > $(@D)/build.log 2>&1 \
 	    || (tail -40 $(@D)/build.log; false)
