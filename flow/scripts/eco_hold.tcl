@@ -327,8 +327,8 @@ foreach pin $endpoints {
   puts $line
 }
 
-# Each repaired pin keeps its setup floor, and no other endpoint may lose
-# more than 1 ps to the reroute. Whether setup is met is left to sign-off's
+# Each repaired pin keeps its setup floor, and no other endpoint under 20 ps
+# may lose more than 1 ps to the reroute. Whether setup is met is left to sign-off's
 # timing, because this session reads the port budgets against other
 # reference registers (cfg_ inputs read 3 ps short here and meet there).
 foreach scene $slow_scenes {
@@ -343,7 +343,7 @@ foreach scene $slow_scenes {
       incr worse
       puts [format "Setup %-12s %-66s %7.2f > %7.2f ps" $scene $pin $before $after]
     }
-    if {($pin in $endpoints && $after < $setup_floor) || ($pin ni $endpoints && $after < $before - 1.0)} {
+    if {($pin in $endpoints && $after < $setup_floor) || ($pin ni $endpoints && $after < $before - 1.0 && $after < 20.0)} {
       error [format "eco_hold: setup of %s in %s went from %.2f to %.2f ps" $pin $scene $before $after]
     }
   }

@@ -467,8 +467,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set input [eco_input $head]
     set input_net [$input getNet]
     set input_arrival [eco_mid [eco_pin $input]]
+    # A branch below a clock gate may move only within that gate's own tree,
+    # so that its registers stay gated.
     set path [eco_clock_path_of $head]
     set root [[eco_input [lindex $path end]] getNet]
+    foreach cell [lrange $path 1 end] {
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        set root [[eco_output $cell] getNet]
+        break
+      }
+    }
     if {![dict exists $trees [$root getName]]} {
       dict set trees [$root getName] [eco_tree_nets $root]
     }
@@ -539,8 +547,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {![string match ICG* [[$head getMaster] getName]]} {
       continue
     }
-    set enable [$head getName]/ENA
-    set slack [sta::time_sta_ui [get_property [get_pins $enable] slack_max]]
+    set enable [get_full_name [get_pins [$head getName]/ENA]]
+    set paths [find_timing_paths -path_delay max -to [get_pins [$head getName]/ENA] -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      error "eco_ports: the enable of [$head getName] is not timed after the move"
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
     set start [expr {[dict exists $setup_start $enable] ? [dict get $setup_start $enable] : 100.0}]
     if {$slack < min($start, $enable_margin) - 1.0} {
       lappend undo [list $head $input $new_net $old_net]
