@@ -57,6 +57,10 @@ size-1        netlists   n/a       n/a       n/a        n/a       n/a  n/a (size
 handoff-1     views      n/a       n/a       n/a        n/a       n/a  n/a (hand-off folder)
 top-eco-5     ECO trial  n/a       n/a       +7.6       n/a       0    n/a (SRAM hold buffers)
 signoff-10    sign-off   +13.9     0         +7.5       n/a       0    n/a (59.8% by sign-off)
+verif-4       RTL        n/a       n/a       n/a        n/a       n/a  n/a (defect runs, latency)
+route-5 port  GDS        +4.2      0         +10.0      0         0    5,294 (65%)
+route-5 top   GDS        +7.9      0         +5.0       155       0    135,710 (60%)
+signoff-11    sign-off   +11.5     0         +3.8       n/a       0    n/a (59.8% by sign-off)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -189,6 +193,19 @@ All                 322,507      90,299      35,376    404,895      444,184
   check, the hand-off folder of the same build, and the CI trial ci-7
   (82.3 minutes).
 
-The pictures ``fxu_port_place.png`` and ``fxu_place.png`` show the placed
-partition and top of run top-route-3, and ``fxu_final.png`` the final top
-of run top-eco-4, with the units in colour. ``make pictures`` draws them again.
+- ``verif-4.rst``: six defects at the ports (FIFO storage written by a
+  reset, a held beat changed by ``xrst_n``, IDLE high behind a held beat,
+  the batch timeout stopped by ENABLE, framing lost across QUIET, three
+  beats absorbed where four are allowed), their mends and the runs that
+  fail on the old RTL, and the receive latency bench, which finds the bound
+  of 12 cycles missed by up to two.
+- ``route-5.rst``: both levels laid out again on the mended RTL, with the
+  fixes to the scan inputs' budget and buffers and to the port, tap and
+  hold ECOs that the new layouts needed.
+- ``signoff-11.rst``: whole sign-off runs of both levels on the layouts of
+  run route-5, the final timing, every project check and the tables of the
+  specification.
+
+The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
+``fxu_final.png`` show the placed partition and top and the final top of
+run route-5, with the units in colour. ``make pictures`` draws them again.
