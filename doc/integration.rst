@@ -109,26 +109,25 @@ with the kit's extraction rules. The kit gives one set of rules for every
 corner, and sign-off takes that set at the slow, typical and fast corners
 alike, so the three SPEF files of a level hold the same extraction. Via
 resistance is the kit's figure for each cut layer. Each SPEF covers its own
-level only, and every driver with a load is annotated (157,705 nets at the
-top, 32,106 in the partition, run handoff-1).
+level only, and every driver with a load is annotated (160,860 nets at the
+top, 32,385 in the partition, run handoff-2).
 
 The SPEF files are extracted by the layout tool with the rules of the
 flow's own extraction, which the timing views and the project's timing
 checks read. Sign-off extracts the same layouts again with its own
 extraction, which reads less capacitance, as the following table gives.
 
-=========  ========================  ===========================  ========================
-Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference, total and
-                                                                  median net
-=========  ========================  ===========================  ========================
-Top        297.26 (handoff-1)        275.93 (signoff-9)           +7.7%, +10.7%
-Partition  24.49 (handoff-1)         21.79 (signoff-8)            +12.4%, +13.8%
-=========  ========================  ===========================  ========================
+=========  ========================  ===========================  ============
+Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference
+=========  ========================  ===========================  ============
+Top        302.22 (handoff-2)        279.94 (signoff-11)          +8.0%
+Partition  25.21 (handoff-2)         22.47 (signoff-11)           +12.2%
+=========  ========================  ===========================  ============
 
 Wires therefore read somewhat slower on the hand-off SPEF than in
 sign-off. The project's flat timing check, which reads the flow's own
-extraction of these layouts, passes in both modes at SS and FF (run
-top-eco-4), as sign-off does on its own extraction.
+extraction of these layouts, passes in the functional mode at SS and FF,
+and fails hold in shift mode on the top's own output ports (section 11).
 
 1.5 Checks
 ----------
@@ -151,55 +150,49 @@ is written for a folder that has one.
 The manifest is written again on every call. Its commit is that of the
 checkout, with ``+modified`` where tracked files differ from it.
 
-1.6 Manifest of run handoff-1
+1.6 Manifest of run handoff-2
 -----------------------------
 
-Run handoff-1 was made on the final layouts of run top-eco-4, whose
-partition is that of run signoff-8, from a checkout of commit 777f666 with
-the hand-off rules not yet committed (``+modified``). From an empty folder it
-took 67 s on two threads, and a second run gave the same files, sizes and
-hashes. The following table lists its manifest, with the first 16
-characters of each SHA-256.
+Run handoff-2 was made on the final layouts of run route-5 from a checkout
+of commit 20c5075 with documents being edited (``+modified``). The following
+table lists its manifest, with the first 16 characters of each SHA-256.
 
 ==================================  ===========  ================
 File                                Bytes        SHA-256
 ==================================  ===========  ================
-``constraints/fxu.func.sdc``        12,316       b0d7758af49c29d5
-``constraints/fxu.shift.sdc``       10,055       f83aabae57ed0350
-``constraints/fxu_port.func.sdc``   8,329        ddb8985501a90c89
+``constraints/fxu.func.sdc``        12,743       d1959a2d9ff05a1b
+``constraints/fxu.shift.sdc``       10,482       54be9b282a8219c6
+``constraints/fxu_port.func.sdc``   8,689        202d21a71f5d67e3
 ``constraints/fxu_port.shift.sdc``  2,849        8b7689bce27f7fdd
 ``design.json``                     2,327        1c7a5fc09c7c9e31
 ``designs/fxu_port.json``           1,779        ef06df2176c4d373
-``fxu.FF.lib``                      4,092,865    a6bb75de42759f3c
-``fxu.FF.spef``                     244,684,059  3acae0b6b52daeec
-``fxu.SS.lib``                      4,145,182    2d69c3216f7e4132
-``fxu.SS.spef``                     244,684,059  3acae0b6b52daeec
-``fxu.TT.lib``                      4,082,806    185c7ecba66f3a98
-``fxu.TT.spef``                     244,684,059  3acae0b6b52daeec
-``fxu.gds``                         277,754,042  5666343b47b4611e
-``fxu.lef``                         250,887      cb2a88c82da4d310
-``fxu.v``                           18,501,870   cc5c845b87cfaab2
-``fxu_port.FF.lib``                 646,177      b069cf779724477a
-``fxu_port.FF.spef``                32,461,150   4fe6257414ca165f
-``fxu_port.SS.lib``                 641,344      61030b0f66c63708
-``fxu_port.SS.spef``                32,461,150   4fe6257414ca165f
-``fxu_port.TT.lib``                 637,780      b2368ef9364c3802
-``fxu_port.TT.spef``                32,461,150   4fe6257414ca165f
-``fxu_port.gds``                    41,641,092   5d249594b90f6f05
-``fxu_port.lef``                    39,222       db4214bf23dbcb45
-``fxu_port.v``                      4,142,526    93e0139ea618b8a5
+``fxu.FF.lib``                      4,075,668    5a27542cd5976813
+``fxu.FF.spef``                     244,910,241  2003a3b8b7e53bf4
+``fxu.SS.lib``                      4,185,098    7e7f43cc6d54b0d7
+``fxu.SS.spef``                     244,910,241  2003a3b8b7e53bf4
+``fxu.TT.lib``                      4,213,783    bf44edf1783010f9
+``fxu.TT.spef``                     244,910,241  2003a3b8b7e53bf4
+``fxu.gds``                         282,563,682  094bde77a5569695
+``fxu.lef``                         251,604      87ed82401135f174
+``fxu.v``                           18,764,995   554c0a6db49ea0b1
+``fxu_port.FF.lib``                 634,113      8d7e246886ec4e1e
+``fxu_port.FF.spef``                33,129,962   91e2975a33d092e5
+``fxu_port.SS.lib``                 627,784      fd68a3506cd9ddc8
+``fxu_port.SS.spef``                33,129,962   91e2975a33d092e5
+``fxu_port.TT.lib``                 622,521      e4c78c8289c0bd8d
+``fxu_port.TT.spef``                33,129,962   91e2975a33d092e5
+``fxu_port.gds``                    41,805,540   4b63bd7e29924070
+``fxu_port.lef``                    39,149       e47febe16b9e31a8
+``fxu_port.v``                      4,172,729    aed6c2ce564ee085
 ``signoff/fxu.limits.toml``         1,417        ab347209bc2272de
-``signoff/fxu.toml``                7,025        fc8f4b06940cfc57
+``signoff/fxu.toml``                7,282        fb812c8ac24fb304
 ``signoff/fxu_port.limits.toml``    763          4e69b0f8bd27bf02
-``signoff/fxu_port.toml``           5,260        a1a1f79b29993da9
-``signoff/pending``                 1,468        dcc79f8fa91eb058
+``signoff/fxu_port.toml``           5,770        8aa57b66115afe43
+``signoff/pending``                 2,184        7268fc5ab0d719d7
 ==================================  ===========  ================
 
-The 29 files take 1,188,065,008 bytes. The three SPEF files of each level
-are equal, as section 1.4 explains. The top's LEF of this run was written
-before the view left the M7 bands open, and obstructs M7 over the whole
-die. The view written now from the same layout differs from it on M7 alone,
-and the top's slow Liberty view is unchanged (SHA-256 2d69c3216f7e4132).
+The 29 files take 1,196,133,560 bytes. The three SPEF files of each level
+are equal, as section 1.4 explains.
 
 2. Placement and pins
 =====================
@@ -347,25 +340,25 @@ SRAM plus its scheduled offset.
 
 On the routed top, an ECO measures each tap on the extracted wires and sets
 again every tap more than 8 ps off its plan, as long as 5 ps of setup stay
-at the SRAM's data pins. On the final layout 31 of the 32 SRAMs come within
-10 ps of the planned 30 ps before those registers at SS (run tables-1).
-``g_bin[5].u_bank1`` comes 13.9 ps early, because its write data paths keep
-only 10.5 ps of setup. The offsets are planned and judged at SS. At FF the
-same taps come 7.0 to 22.5 ps early, because every delay of the tree
+at the SRAM's data pins. On the final layout all 32 SRAMs come within 10 ps
+of the planned 30 ps before those registers at SS, from 25.7 to 38.0 ps
+early (run signoff-11). The offsets are planned and judged at SS. At FF the
+same taps come 6.1 to 28.7 ps early, because every delay of the tree
 shrinks, and they are listed but not held to the table. The specification,
 section 16, gives each offset with its paths and slack. Flat timing across
 the hierarchy, which times every path into and out of each SRAM, passes at
-SS and FF in both modes on the final layout (run top-eco-4).
+SS and FF in the functional mode on the final layout. In shift mode it
+fails hold on the top's own output ports (section 11).
 
 3.4 Hold buffers
 ----------------
 
-Hold buffers take 6.91% of the top's cell area and 0.89% of the partition's,
-against a limit of 7% per level (run tables-1). At the top half of that
-area lies on scan chain hops and a third on the SRAM inputs. A change of
-the top's layout has about 21 um2 of hold buffers left before the limit.
-The specification, section 17.2, gives the buffers by class of path and by
-SRAM.
+Hold buffers take 7.24% of the top's cell area and 0.92% of the partition's,
+against a limit of 7% per level (run signoff-11), so the top is over the
+limit by 54.6 um2. At the top 46% of that area lies on the SRAM inputs and
+41% on scan chain hops. The bin SRAMs of ``g_bin[4]`` alone take about
+1,500 buffers each on their write data. The specification, section 17.2,
+gives the buffers by class of path and by SRAM.
 
 4. Resets
 =========
@@ -413,10 +406,12 @@ Item                                   Value
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
                                        the sign-off drop check passes (signoff-3)
-Top drop, VDD / VSS                    1.85% / 1.72% by sign-off on the final
-                                       layout at 354.5 mW, partitions included
-                                       (signoff-8), fed at the M9 pins over the
-                                       whole length of each strap
+Top drop, VDD / VSS                    1.85% / 1.72% by sign-off on the
+                                       previous layout at 354.5 mW, partitions
+                                       included (signoff-8), fed at the M9 pins
+                                       over the whole length of each strap; on
+                                       the final layout 1.03% / 1.17% without
+                                       the partitions' current (signoff-11)
 =====================================  ==============================================
 
 6. Routing
@@ -577,15 +572,30 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-Both levels pass a whole run of the sign-off command on the layouts that
-are handed over (run signoff-10). The project's own checks list the open
-items in ``signoff/pending`` with their figures, and ``runs/README.rst``
-gives the table of runs. The following are not yet met:
+The layouts that are handed over are those of run route-5. The partition
+passes a whole run of the sign-off command (run signoff-11). The top's
+whole run fails its clocks check on ten fclk port registers at SS (below),
+and its levels check, because it judged the partition before the
+partition's own run had ended; that check passes when run again.
+The project's own checks list the open items in ``signoff/pending`` with
+their figures, and ``runs/README.rst`` gives the table of runs. The
+following are not yet met:
 
-* One of the 32 scheduled SRAM offsets, that of ``g_bin[5].u_bank1``, lies
-  more than 10 ps from the table at SS (-13.9 ps against -30 ps, run
-  tables-1), because its write data paths keep only 10.5 ps of setup
-  (section 3.3). A trial ECO brought it to -34.2 ps (run top-eco-5).
+* At SS, 10 of the top's 3,562 fclk port registers lie up to 46.4 ps from
+  the clock's mean arrival, against 41.7 ps (5% of the period). They are
+  entries of the source FIFO of stream 4 behind their own clock gates.
+  Setup and hold of the ``src_`` paths into them pass in sign-off, and TT
+  and FF pass the check.
+* Hold buffers take 7.24% of the top's cell area against 7% (section 3.4).
+* The bound of 12 xclk cycles from the receive FIFO to the visited row is
+  missed by up to two cycles for some conflict-free IDs (13 or 14 edges,
+  run verif-4). The top's receive queue lowers ``rx_ready`` for a cycle
+  after every group, and the partition's decoder sends a group that ends in
+  the same receive FIFO word as the group ahead a cycle later. The level
+  barrier of the traversal must allow two more cycles until this is mended.
+* Flat timing across both levels fails hold in shift mode on the top's own
+  output ports (-18.8 ps at FF, run signoff-11), while the top's timing with
+  the partitions' views passes.
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
 

@@ -691,18 +691,26 @@ to send with a fixed allowance:
   registers.
 
 The xclk period is split between the levels at each port, 30% inside the
-partition and 70% at the top, as the following table gives. The PHY ports carry
+partition and 70% at the top but at the scan inputs, as the following table
+gives. The PHY ports carry
 224 ps of input and output delay against pclk at the pin.
 
 ==========================  ============  ===========  ============
 Ports                       Clock         Inside       Outside
 ==========================  ============  ===========  ============
 ``tx_``, ``rx_``,           xclk 640 ps   192 ps       448 ps
-``cfg_``, ``stat_``
-Same, shift mode            xclk 4 ns     1,200 ps     2,800 ps
+``cfg_``, ``stat_``,
+``scan_out``
+``scan_in``                 xclk 640 ps   416 ps       224 ps
+All, shift mode             xclk 4 ns     1,200 ps     2,800 ps
 ``phy_rx_``                 pclk          416 ps       224 ps
 ``phy_tx_``                 pclk          416 ps       224 ps
 ==========================  ============  ===========  ============
+
+A scan input comes from one register or latch of the top's chain, so the top
+takes 35% of the period there in the functional mode. The rest leaves room
+for the hold delay that the first flop of each chain needs from an input at
+the clock's mean arrival.
 
 The PHY inputs change 224 ps after pclk at the pin, which is less than the
 insertion delay of the partition's pclk tree at SS (about 250 ps). Their capture
@@ -1214,8 +1222,29 @@ SRAMs                             Paths                 Register groups (bits)
                                                         u_xrst_tree.leaf_q (1)
                                   Capture, in module    group_seen_q (8)
                                                         read_q (128)
-``g_bin[N].u_bin.u_bank0`` and    Launch, in module     buffer_data_q (117)
-``u_bank1``, 16                                         buffer_row_q (9)
+``g_bin[N].u_bin.u_bank0``, 8     Launch, in module     buffer_data_q (117)
+                                                        buffer_row_q (9)
+                                                        buffer_valid_q (1)
+                                                        commit_ptr_q (10)
+                                                        form_ptr_q (9)
+                                                        in_id_q (38)
+                                                        in_valid_q (2)
+                                                        issue_valid_q (1)
+                                                        queue_count_q (2)
+                                                        read_ptr_q (10)
+                                                        stage_count_q (3)
+                                                        stage_q (114)
+                                                        timed_out_q (1)
+                                  Launch, from top      g_config[N].u_north_stage.data_q (1), 4 of 8
+                                                        g_config[N].u_south_stage.data_q (1), 4 of 8
+                                                        u_xrst_tree.leaf_q (1)
+                                  Capture, in module    beat_q (2)
+                                                        queue_count_q (2)
+                                                        queue_read_q (1)
+                                                        tx_id_q (38)
+                                                        tx_valid_q (1)
+``g_bin[N].u_bin.u_bank1``, 8     Launch, in module     buffer_data_q (117)
+                                                        buffer_row_q (9)
                                                         buffer_valid_q (1)
                                                         commit_ptr_q (10)
                                                         form_ptr_q (9)
@@ -1238,62 +1267,60 @@ SRAMs                             Paths                 Register groups (bits)
 ================================  ====================  ==================================================
 
 The following table gives each offset on the final routed tree with its
-slack (run tables-1, on the layout of run top-eco-4).
+slack (run signoff-11, on the layout of run route-5).
 
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 SRAM                                  Plan     SS       FF       Setup in, SS     Setup out, SS    Hold in, FF      Result
                                       (ps)     (ps)     (ps)     without / with   without / with   without / with
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
-``g_bank[0].u_bank.u_sram``           -30.0    -30.9    -13.1    160.6 / 129.7    99.3 / 130.2     13.5 / 26.6      PASS
-``g_bank[1].u_bank.u_sram``           -30.0    -32.0    -12.6    120.2 / 88.2     81.1 / 113.1     8.7 / 21.3       PASS
-``g_bank[2].u_bank.u_sram``           -30.0    -30.5    -14.5    124.3 / 93.7     113.1 / 143.6    12.6 / 27.1      PASS
-``g_bank[3].u_bank.u_sram``           -30.0    -28.8    -17.1    155.9 / 127.2    115.4 / 144.2    7.4 / 24.4       PASS
-``g_bank[4].u_bank.u_sram``           -30.0    -30.5    -14.6    122.3 / 91.8     102.3 / 132.8    9.4 / 24.0       PASS
-``g_bank[5].u_bank.u_sram``           -30.0    -33.4    -17.5    115.7 / 82.2     98.6 / 132.0     6.2 / 23.7       PASS
-``g_bank[6].u_bank.u_sram``           -30.0    -34.0    -10.7    133.9 / 100.0    111.4 / 145.3    15.1 / 25.8      PASS
-``g_bank[7].u_bank.u_sram``           -30.0    -32.0    -12.9    158.0 / 126.0    102.1 / 134.1    13.8 / 26.7      PASS
-``g_bank[8].u_bank.u_sram``           -30.0    -30.1    -13.7    77.9 / 47.7      106.8 / 137.0    13.5 / 27.2      PASS
-``g_bank[9].u_bank.u_sram``           -30.0    -32.1    -20.8    135.6 / 103.5    107.8 / 139.9    0.1 / 20.8       PASS
-``g_bank[10].u_bank.u_sram``          -30.0    -24.1    -18.3    102.5 / 78.4     124.1 / 148.2    4.6 / 22.9       PASS
-``g_bank[11].u_bank.u_sram``          -30.0    -30.6    -17.3    137.5 / 106.8    126.3 / 156.9    3.6 / 20.9       PASS
-``g_bank[12].u_bank.u_sram``          -30.0    -34.7    -21.3    137.2 / 102.5    110.7 / 145.4    3.4 / 24.7       PASS
-``g_bank[13].u_bank.u_sram``          -30.0    -33.4    -20.9    117.9 / 84.5     92.4 / 125.7     5.6 / 26.5       PASS
-``g_bank[14].u_bank.u_sram``          -30.0    -25.6    -13.2    150.8 / 125.2    81.2 / 106.8     6.9 / 20.1       PASS
-``g_bank[15].u_bank.u_sram``          -30.0    -32.6    -21.8    161.5 / 128.9    115.4 / 148.0    1.9 / 23.7       PASS
-``g_bin[0].u_bin.u_bank0``            -30.0    -37.3    -22.0    102.5 / 65.3     45.8 / 83.0      1.6 / 23.6       PASS
-``g_bin[0].u_bin.u_bank1``            -30.0    -28.6    -19.2    71.9 / 43.3      54.0 / 82.6      4.3 / 23.5       PASS
-``g_bin[1].u_bin.u_bank0``            -30.0    -30.6    -21.3    89.3 / 58.7      37.5 / 68.1      -0.3 / 20.9      PASS
-``g_bin[1].u_bin.u_bank1``            -30.0    -27.8    -19.7    70.7 / 42.9      35.4 / 63.2      1.8 / 21.4       PASS
-``g_bin[2].u_bin.u_bank0``            -30.0    -24.9    -12.5    64.4 / 39.5      30.7 / 55.6      14.6 / 27.1      PASS
-``g_bin[2].u_bin.u_bank1``            -30.0    -32.7    -19.7    47.6 / 14.9      28.6 / 61.3      7.9 / 27.6       PASS
-``g_bin[3].u_bin.u_bank0``            -30.0    -28.2    -13.9    81.3 / 53.1      53.7 / 81.9      8.1 / 22.0       PASS
-``g_bin[3].u_bin.u_bank1``            -30.0    -29.2    -14.9    80.7 / 51.5      52.0 / 81.2      7.2 / 22.1       PASS
-``g_bin[4].u_bin.u_bank0``            -30.0    -26.0    -19.4    82.8 / 56.9      36.6 / 62.6      4.5 / 23.8       PASS
-``g_bin[4].u_bin.u_bank1``            -30.0    -29.0    -22.5    71.6 / 42.6      34.3 / 63.3      1.2 / 23.7       PASS
-``g_bin[5].u_bin.u_bank0``            -30.0    -27.7    -17.1    60.9 / 33.2      38.8 / 66.5      6.3 / 23.4       PASS
-``g_bin[5].u_bin.u_bank1``            -30.0    -13.9    -7.0     24.4 / 10.5      36.6 / 50.5      20.8 / 27.9      FAIL
-``g_bin[6].u_bin.u_bank0``            -30.0    -27.7    -21.7    95.2 / 67.5      33.1 / 60.9      2.3 / 23.9       PASS
-``g_bin[6].u_bin.u_bank1``            -30.0    -27.6    -21.5    86.0 / 58.4      30.5 / 58.1      0.5 / 22.0       PASS
-``g_bin[7].u_bin.u_bank0``            -30.0    -28.8    -14.3    87.9 / 59.1      73.2 / 102.0     5.1 / 19.4       PASS
-``g_bin[7].u_bin.u_bank1``            -30.0    -30.2    -15.2    72.6 / 42.5      71.2 / 101.4     3.9 / 19.2       PASS
+``g_bank[0].u_bank.u_sram``           -30.0    -31.3    -12.6    90.9 / 59.7      64.2 / 95.5      24.7 / 37.4      PASS
+``g_bank[1].u_bank.u_sram``           -30.0    -36.3    -26.5    140.0 / 103.7    75.9 / 112.2     -4.7 / 21.8      PASS
+``g_bank[2].u_bank.u_sram``           -30.0    -32.2    -10.8    77.3 / 45.1      70.2 / 102.4     36.7 / 47.6      PASS
+``g_bank[3].u_bank.u_sram``           -30.0    -25.7    -13.4    109.0 / 83.3     119.6 / 145.3    5.9 / 19.4       PASS
+``g_bank[4].u_bank.u_sram``           -30.0    -31.5    -12.5    127.8 / 96.3     92.5 / 124.0     5.3 / 17.8       PASS
+``g_bank[5].u_bank.u_sram``           -30.0    -30.9    -18.3    157.5 / 126.6    82.4 / 113.3     8.1 / 26.4       PASS
+``g_bank[6].u_bank.u_sram``           -30.0    -28.4    -18.7    162.8 / 134.4    92.0 / 120.4     7.4 / 26.1       PASS
+``g_bank[7].u_bank.u_sram``           -30.0    -36.6    -12.3    144.1 / 107.5    100.2 / 136.7    15.2 / 27.5      PASS
+``g_bank[8].u_bank.u_sram``           -30.0    -25.9    -28.3    116.6 / 90.7     98.4 / 124.3     -7.5 / 20.8      PASS
+``g_bank[9].u_bank.u_sram``           -30.0    -28.9    -11.1    143.9 / 115.0    75.0 / 103.9     13.1 / 24.2      PASS
+``g_bank[10].u_bank.u_sram``          -30.0    -29.7    -10.9    127.0 / 97.3     74.2 / 103.9     16.5 / 27.4      PASS
+``g_bank[11].u_bank.u_sram``          -30.0    -32.5    -17.5    102.4 / 69.9     112.5 / 145.0    14.7 / 32.2      PASS
+``g_bank[12].u_bank.u_sram``          -30.0    -27.2    -15.0    114.1 / 87.0     101.3 / 128.5    2.9 / 17.9       PASS
+``g_bank[13].u_bank.u_sram``          -30.0    -33.2    -13.5    133.2 / 100.1    105.9 / 139.1    11.9 / 25.4      PASS
+``g_bank[14].u_bank.u_sram``          -30.0    -28.7    -18.3    112.8 / 84.1     90.1 / 118.9     6.5 / 24.7       PASS
+``g_bank[15].u_bank.u_sram``          -30.0    -26.3    -18.3    142.9 / 116.6    78.9 / 105.2     2.3 / 20.6       PASS
+``g_bin[0].u_bin.u_bank0``            -30.0    -29.3    -19.0    71.0 / 41.7      64.9 / 94.2      4.4 / 23.4       PASS
+``g_bin[0].u_bin.u_bank1``            -30.0    -30.5    -20.3    68.5 / 38.0      63.1 / 93.5      -1.5 / 18.8      PASS
+``g_bin[1].u_bin.u_bank0``            -30.0    -25.8    -16.8    68.9 / 43.1      56.9 / 82.6      2.7 / 19.4       PASS
+``g_bin[1].u_bin.u_bank1``            -30.0    -33.3    -9.9     48.3 / 15.0      41.4 / 74.6      9.1 / 19.0       PASS
+``g_bin[2].u_bin.u_bank0``            -30.0    -28.2    -16.8    45.0 / 16.8      42.4 / 70.5      7.2 / 24.0       PASS
+``g_bin[2].u_bin.u_bank1``            -30.0    -27.0    -17.4    40.1 / 13.1      40.4 / 67.4      4.9 / 22.4       PASS
+``g_bin[3].u_bin.u_bank0``            -30.0    -30.1    -20.8    97.5 / 67.4      44.7 / 74.9      5.2 / 26.1       PASS
+``g_bin[3].u_bin.u_bank1``            -30.0    -27.4    -17.9    59.6 / 32.1      42.7 / 70.2      6.2 / 24.2       PASS
+``g_bin[4].u_bin.u_bank0``            -30.0    -32.3    -6.1     56.2 / 23.9      43.5 / 75.8      15.5 / 21.6      PASS
+``g_bin[4].u_bin.u_bank1``            -30.0    -33.7    -9.1     73.1 / 39.4      41.4 / 75.1      16.8 / 25.9      PASS
+``g_bin[5].u_bin.u_bank0``            -30.0    -34.9    -28.7    53.4 / 18.5      23.0 / 57.9      -1.7 / 27.0      PASS
+``g_bin[5].u_bin.u_bank1``            -30.0    -32.9    -27.6    44.3 / 11.5      21.0 / 53.9      0.4 / 27.9       PASS
+``g_bin[6].u_bin.u_bank0``            -30.0    -32.8    -16.8    78.2 / 45.3      40.4 / 73.3      12.9 / 29.7      PASS
+``g_bin[6].u_bin.u_bank1``            -30.0    -38.0    -20.8    53.6 / 15.5      38.7 / 76.7      11.5 / 32.3      PASS
+``g_bin[7].u_bin.u_bank0``            -30.0    -35.8    -24.8    105.8 / 70.0     56.4 / 92.2      -1.5 / 23.3      PASS
+``g_bin[7].u_bin.u_bank1``            -30.0    -33.3    -24.4    74.7 / 41.4      60.5 / 93.8      -5.5 / 18.9      PASS
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 
-At SS, 31 of the 32 offsets lie within 10 ps of the table.
-``g_bin[5].u_bank1`` comes 13.9 ps early, because its write data paths keep
-only 10.5 ps of setup at SS, and the tap ECO does not move a tap that would
-leave less than 5 ps (run top-eco-4). At FF the offsets lie between -22.5
-and -7.0 ps, and 23 of the 32 lie more than 10 ps from the table, as
-expected where every delay of the tree shrinks. With the offsets the worst
-SRAM input hold slack at FF is +19.2 ps (``g_bin[7].u_bank1``), and without
-them it would be -0.3 ps (``g_bin[1].u_bank0``). The offsets leave at
-least +10.5 ps of input setup and +50.5 ps of read setup at SS. The table
-is written and checked by ``make check-offset-table``.
+At SS all 32 offsets lie within 10 ps of the table, from -38.0 to
+-25.7 ps. At FF they lie between -28.7 and -6.1 ps, and 23 of the 32
+lie more than 10 ps from the table, as expected where every delay of the
+tree shrinks. With the offsets the worst SRAM input hold slack at FF is
++17.8 ps (``g_bank[4]``), and without them it would be
+-7.5 ps (``g_bank[8]``). The offsets leave at least
++11.5 ps of input setup and +53.9 ps of read setup at SS. The
+table is written and checked by ``make check-offset-table``.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
 register, which a clock offset cannot help, and it closes with no offset, with
 77 ps to spare at placement in run port-place-2. The final partition layout
-meets setup at SS with +0.9 ps (run signoff-3).
+meets setup at SS with +4.2 ps in the flow's final timing (run route-5).
 
 17. Timing targets
 ==================
@@ -1345,108 +1372,95 @@ following classes that fits.
 #. Register to register, for any other path inside one clock.
 
 The following table gives the hold buffers of each level on the final
-layouts (run tables-1). The delay is the mean delay of one buffer, at FF for
-hold and at SS for setup.
+layouts (run signoff-11, on the layouts of run route-5). The delay is the
+mean delay of one buffer at FF.
 
-===============  ========  ===========  =========  ==========  =======  ==========  ==========
-Level            Buffers   Of them      Area       Cell area   Share    Delay FF    Delay SS
-                           ECO          (um2)      (um2)                (ps)        (ps)
-===============  ========  ===========  =========  ==========  =======  ==========  ==========
-``fxu``          19,132    6            1,571.37   22,754.20   6.91%    14.7        38.4
-``fxu_port``     584       3            46.48      5,250.45    0.89%    14.0        37.6
-===============  ========  ===========  =========  ==========  =======  ==========  ==========
+===============  ========  ===========  =========  ==========  =======
+Level            Buffers   Of them      Area       Cell area   Share
+                           ECO          (um2)      (um2)
+===============  ========  ===========  =========  ==========  =======
+``fxu``          20,224    16           1,648.98   22,776.28   7.24%
+``fxu_port``     581       0            48.33      5,266.05    0.92%
+===============  ========  ===========  =========  ==========  =======
 
-The following table gives the top's hold buffers by class of path.
+The top is over the limit of 7% by 54.6 um2. The following table gives the
+top's hold buffers by class of path.
 
-====================  ========  =========  ===========  ==========  ==========
-Class                 Buffers   Area       Of hold      Delay FF    Delay SS
-                                (um2)      buffers      (ps)        (ps)
-====================  ========  =========  ===========  ==========  ==========
-Scan shift            9,327     778.91     49.6%        14.8        39.7
-SRAM inputs           6,756     534.04     34.0%        15.8        40.3
+====================  ========  =========  ===========  ==========
+Class                 Buffers   Area       Of hold      Delay FF
+                                (um2)      buffers      (ps)
+====================  ========  =========  ===========  ==========
+Scan shift            8,168     673.22     40.8%        14.6
+SRAM inputs           9,569     762.29     46.2%        14.8
 Crossings             0         0.00       0.0%
-Level ports           8         0.64       0.0%         14.1        36.4
-Partition pins        2,074     178.23     11.3%        11.6        29.0
-Register to register  967       79.56      5.1%         13.1        33.7
-====================  ========  =========  ===========  ==========  ==========
+Level ports           13        0.95       0.1%         17.5
+Partition pins        1,194     107.67     6.5%         14.1
+Register to register  1,280     104.86     6.4%         13.7
+====================  ========  =========  ===========  ==========
 
-The scan buffers lie on chain hops of every unit, most of them in the
-visited arbiter (2,991), the source ingress FIFOs (2,507) and the visited
-banks (1,688). Of the SRAM input buffers, 4,204 lie on the write data of the
-visited SRAMs and 2,168 on that of the bin SRAMs, and 6,189 stand in chains
-right at the SRAM pins. The partition pin buffers lie mostly on the receive
-outputs of the partitions into the visited arbiter and its spine stages
-(1,913), 1,426 of them from ``u_port5`` and ``u_port1``.
+The SRAM inputs take the most. Their buffers hold FF hold at the SRAM pins
+under the planned offset of 30 ps, and the bin SRAMs of ``g_bin[4]`` alone
+take 1,522 and 1,488 buffers (below). The scan buffers lie on chain hops of
+every unit, and the partition pin buffers mostly on the receive outputs of
+``u_port6`` and ``u_port2`` into their spine stages (986).
 
 The following table gives the partition's hold buffers by class of path.
 
-====================  ========  =========  ===========  ==========  ==========
-Class                 Buffers   Area       Of hold      Delay FF    Delay SS
-                                (um2)      buffers      (ps)        (ps)
-====================  ========  =========  ===========  ==========  ==========
-Scan shift            277       20.28      43.6%        15.1        41.4
-Level ports           305       26.05      56.1%        13.1        34.1
-Crossings             1         0.07       0.2%         12.5        31.0
-Register to register  1         0.07       0.2%         11.8        30.2
-====================  ========  =========  ===========  ==========  ==========
-
-The partition's port buffers lie on ``phy_rx_data`` (165), ``tx_id`` (79)
-and ``cfg_batch_timeout`` (47).
+====================  ========  =========  ===========  ==========
+Class                 Buffers   Area       Of hold      Delay FF
+                                (um2)      buffers      (ps)
+====================  ========  =========  ===========  ==========
+Scan shift            264       19.74      40.8%        15.3
+Level ports           316       28.52      59.0%        13.8
+Register to register  1         0.07       0.2%         12.3
+====================  ========  =========  ===========  ==========
 
 The following table gives the hold buffers whose paths reach each SRAM's
-inputs (run tables-1). A buffer that reaches two SRAMs counts in both rows,
-and one that reaches ``wd_in`` and another pin counts in both columns. The
-buffers at the pins are those in the chains that drive the SRAM pins
-directly. The FF hold slack is that of the SRAM's worst input, with its
-offset.
+inputs. A buffer that reaches two SRAMs counts in both rows, as the write
+data of a bin's two SRAMs do, and one that reaches ``wd_in`` and another pin
+counts in both columns. The FF hold slack is that of the SRAM's worst input,
+with its offset.
 
-============================  ========  =========  ========  ========  ========  ========
-SRAM                          Buffers   Area       On        On other  At the    FF hold
-                                        (um2)      wd_in     pins      pins      (ps)
-============================  ========  =========  ========  ========  ========  ========
-``g_bank[0].u_bank.u_sram``   420       35.60      416       4         392       26.6
-``g_bank[1].u_bank.u_sram``   401       32.09      400       1         396       21.3
-``g_bank[2].u_bank.u_sram``   392       32.72      366       30        382       27.1
-``g_bank[3].u_bank.u_sram``   338       26.62      324       16        319       24.4
-``g_bank[4].u_bank.u_sram``   218       17.41      217       1         215       24.0
-``g_bank[5].u_bank.u_sram``   159       12.29      153       6         156       23.7
-``g_bank[6].u_bank.u_sram``   397       32.50      394       3         388       25.8
-``g_bank[7].u_bank.u_sram``   205       15.94      205       0         199       26.7
-``g_bank[8].u_bank.u_sram``   352       28.81      327       25        307       27.2
-``g_bank[9].u_bank.u_sram``   160       12.25      140       20        155       20.8
-``g_bank[10].u_bank.u_sram``  330       26.04      303       27        324       22.9
-``g_bank[11].u_bank.u_sram``  116       8.75       92        24        109       20.9
-``g_bank[12].u_bank.u_sram``  295       23.81      290       5         285       24.7
-``g_bank[13].u_bank.u_sram``  314       25.52      300       14        281       26.5
-``g_bank[14].u_bank.u_sram``  238       18.90      238       0         230       20.1
-``g_bank[15].u_bank.u_sram``  49        3.60       48        1         48        23.7
-``g_bin[0].u_bin.u_bank0``    41        3.02       32        10        19        23.6
-``g_bin[0].u_bin.u_bank1``    140       10.44      126       15        118       23.5
-``g_bin[1].u_bin.u_bank0``    75        5.99       58        21        36        20.9
-``g_bin[1].u_bin.u_bank1``    164       12.60      146       21        126       21.4
-``g_bin[2].u_bin.u_bank0``    281       21.70      247       36        242       27.1
-``g_bin[2].u_bin.u_bank1``    357       27.34      326       33        318       27.6
-``g_bin[3].u_bin.u_bank0``    120       8.84       109       11        57        22.0
-``g_bin[3].u_bin.u_bank1``    212       16.01      196       18        148       22.1
-``g_bin[4].u_bin.u_bank0``    110       8.43       97        13        64        23.8
-``g_bin[4].u_bin.u_bank1``    186       14.08      177       9         140       23.7
-``g_bin[5].u_bin.u_bank0``    192       14.92      174       21        133       23.4
-``g_bin[5].u_bin.u_bank1``    408       31.78      379       32        308       27.9
-``g_bin[6].u_bin.u_bank0``    127       10.10      114       16        51        23.9
-``g_bin[6].u_bin.u_bank1``    176       14.26      162       17        100       22.0
-``g_bin[7].u_bin.u_bank0``    59        4.42       45        16        38        19.4
-``g_bin[7].u_bin.u_bank1``    126       9.33       112       16        105       19.2
-============================  ========  =========  ========  ========  ========  ========
+============================  ========  =========  ========  ========  ========
+SRAM                          Buffers   Area       On        On other  FF hold
+                                        (um2)      wd_in     pins      (ps)
+============================  ========  =========  ========  ========  ========
+``g_bank[0].u_bank.u_sram``   687       54.81      685       2         37.4
+``g_bank[1].u_bank.u_sram``   314       26.56      314       0         21.8
+``g_bank[2].u_bank.u_sram``   919       72.43      909       10        47.6
+``g_bank[3].u_bank.u_sram``   294       24.23      294       0         19.4
+``g_bank[4].u_bank.u_sram``   306       25.31      305       1         17.8
+``g_bank[5].u_bank.u_sram``   151       11.71      151       0         26.4
+``g_bank[6].u_bank.u_sram``   278       22.42      277       1         26.1
+``g_bank[7].u_bank.u_sram``   408       33.50      407       1         27.5
+``g_bank[8].u_bank.u_sram``   215       17.51      193       24        20.8
+``g_bank[9].u_bank.u_sram``   116       8.91       114       2         24.2
+``g_bank[10].u_bank.u_sram``  354       27.76      354       0         27.4
+``g_bank[11].u_bank.u_sram``  662       52.09      639       25        32.2
+``g_bank[12].u_bank.u_sram``  303       24.77      297       6         17.9
+``g_bank[13].u_bank.u_sram``  372       30.71      367       5         25.4
+``g_bank[14].u_bank.u_sram``  304       25.00      302       2         24.7
+``g_bank[15].u_bank.u_sram``  167       12.98      165       2         20.6
+``g_bin[0].u_bin.u_bank0``    40        2.97       27        13        23.4
+``g_bin[0].u_bin.u_bank1``    111       8.33       98        13        18.8
+``g_bin[1].u_bin.u_bank0``    73        5.90       57        16        19.4
+``g_bin[1].u_bin.u_bank1``    341       27.32      314       29        19.0
+``g_bin[2].u_bin.u_bank0``    126       9.54       106       20        24.0
+``g_bin[2].u_bin.u_bank1``    212       16.07      195       18        22.4
+``g_bin[3].u_bin.u_bank0``    113       8.30       98        18        26.1
+``g_bin[3].u_bin.u_bank1``    221       17.42      209       15        24.2
+``g_bin[4].u_bin.u_bank0``    1522      122.12     1367      172       21.6
+``g_bin[4].u_bin.u_bank1``    1488      118.97     1364      137       25.9
+``g_bin[5].u_bin.u_bank0``    214       16.68      185       38        27.0
+``g_bin[5].u_bin.u_bank1``    344       27.47      319       34        27.9
+``g_bin[6].u_bin.u_bank0``    207       15.88      182       29        29.7
+``g_bin[6].u_bin.u_bank1``    331       25.27      308       27        32.3
+``g_bin[7].u_bin.u_bank0``    12        0.95       4         8         23.3
+``g_bin[7].u_bin.u_bank1``    81        6.04       77        4         18.9
+============================  ========  =========  ========  ========  ========
 
-The chains at the SRAM pins keep 19.2 ps or more of hold slack at FF at
-every SRAM's worst input, where the flow repairs to 5 ps.
-``g_bin[5].u_bank1`` has the most hold buffers of the bin SRAMs. Every one
-of its 127 timed inputs (``wd_in[116:0]``, ``addr_in``, ``we_in`` and
-``ce_in``) is driven through a chain of one to four buffers, 308 in all
-(270 BUFx2 and 38 BUFx4). Its worst input keeps 27.9 ps of hold at FF
-(``wd_in[73]``). Its worst setup path, into ``wd_in[22]``, runs through a
-BUFx2, a BUFx2 and a BUFx4, which add 92.5 ps at SS and 40.7 ps at FF, and
-keeps 10.5 ps of setup at SS and 37.9 ps of hold at FF.
+Every SRAM's worst input keeps 17.8 ps or more of hold slack at FF, where
+the flow repairs to 5 ps.
 
 18. Sizing
 ==========
@@ -1460,9 +1474,11 @@ synthesis the partition had 41,481 cells at a BATCH of 16 and 35,630 at 12
 placed instances in each partition. It costs compression on hot ports, as
 section 6.3 gives, but not binning rate.
 
-The figures of this section come from run size-1, which measured the
-synthesized netlists of both levels and the final layouts of run top-eco-4,
-which holds the partition unchanged. ``make size-table CHECK_SIZE_RUN=NAME``
+The counts of section 18.1 and the layouts of section 18.4 come from run
+size-2, which measured the synthesized netlists and the final layouts of
+run route-5. The unit tables of sections 18.2 and 18.3 come from run size-1,
+on the RTL before the mends of run verif-4, which changed the synthesized
+counts by less than 1% (section 18.1). ``make size-table CHECK_SIZE_RUN=NAME``
 writes them again (``scripts/size_table.py``, output in
 ``build/checks/size``). Cells are counted in the slow-corner netlist with
 registers kept. Areas are cell areas, from Liberty for the netlist and from
@@ -1481,18 +1497,19 @@ Count                                                 Partition  Top      Total
 ====================================================  =========  =======  =======
 Planned placed instances                              33,000     38,000   302,000
 First estimate at synthesis (section 3.1, BATCH 16)   25,500     40,500   244,500
-Synthesized, BATCH 8                                  29,383     86,885   321,949
-Registers (flops) at synthesis                        7,928      26,875   90,299
-Placed cells                                          31,757     151,898  405,954
+Synthesized, BATCH 8                                  29,577     87,010   323,626
+Registers (flops) at synthesis                        7,927      26,989   90,405
+Placed cells                                          32,098     155,044  411,828
 Taps and end caps                                     972        27,667   35,443
 ====================================================  =========  =======  =======
 
-The partition lies within its plan, at 31,757 placed cells against 33,000.
-The top holds 2.1 times its first estimate at synthesis and 4.0 times its
+The partition lies within its plan, at 32,098 placed cells against 33,000.
+The top holds 2.1 times its first estimate at synthesis and 4.1 times its
 planned placed instances. The first estimate of the top was made per unit
 before synthesis, and section 18.2 traces the difference unit by unit. The
 corrected plan of the top is its measured size, about 87,000 synthesized
-and 152,000 placed cells.
+and 155,000 placed cells. Run size-1 counted 29,383 and 86,885 synthesized
+cells and 31,757 and 151,898 placed cells before the mends.
 
 The top's first synthesis gave 129,468 cells (run top-place-1), above the
 114,000 of the sign-off limits. An area pass brought it to 85,980 (run
@@ -1624,36 +1641,35 @@ the names that the flow's steps give them: ``hold<N>`` for hold repair,
 ``max_length``, ``wire`` and ``eco_scan_out`` for repair, ``input<N>`` and
 ``output<N>`` for port buffers and ``remap<N>`` for gates that repair
 rebuilt. The following table gives the
-final layouts by kind (run size-1 on the layouts of run top-eco-4), with
+final layouts by kind (run size-2 on the layouts of run route-5), with
 each kind's share of the level's standard cell area.
 
 ================================  =========  =======  =========  =======
 Kind                              Partition  Share    Top        Share
                                              (%)                 (%)
 ================================  =========  =======  =========  =======
-Synthesized logic                 28,906     94.21    82,408     71.02
-Tie cells                         25         0.02     257        0.05
-Repair buffers, timing            1,298      2.35     30,386     12.86
-Repair buffers, slew and length   0          0.00     10,267     4.15
-Gates rebuilt by repair           434        0.89     6,274      2.81
-Port buffers                      214        0.37     1,091      0.48
-Hold buffers                      584        0.89     19,132     6.91
-Clock tree                        283        1.24     2,050      1.69
-Scan lockup latches and buffers   13         0.04     33         0.03
-Placed cells                      31,757     100.00   151,898    100.00
-Cell area (um2)                   5,250.4             22,754.2
+Synthesized logic                 28,990     93.87    84,711     71.64
+Tie cells                         25         0.02     265        0.05
+Repair buffers, timing            1,525      2.61     30,709     12.36
+Repair buffers, slew and length   1          0.00     12,140     4.68
+Gates rebuilt by repair           456        0.95     3,746      1.72
+Port buffers                      201        0.30     1,185      0.52
+Hold buffers                      581        0.92     20,224     7.24
+Clock tree                        305        1.29     2,031      1.76
+Scan lockup latches and buffers   14         0.04     33         0.03
+Placed cells                      32,098     100.00   155,044    100.00
+Cell area (um2)                   5,266.0             22,776.3
 Taps and end caps                 972                 27,667
-Fill and decap                    30,125              372,334
+Fill and decap                    29,828              371,288
 Macros                            0                   40
 ================================  =========  =======  =========  =======
 
-Of the synthesized cells, 477 in the partition and 4,477 at the top are no
-longer in the layout. They are gates that repair rebuilt or removed, mostly
-AO32 gates and inverters. The top's repair and hold buffers make up 59,785
-cells, 69% of its synthesized count, against 1,882 (6%) in the partition.
-Section 17.2 gives the hold buffers by class of path. Of the top's 27,667
-taps and end caps, 21,734 are end caps, two for each piece of row between
-the macros and partitions.
+Of the synthesized cells, 587 in the partition and 2,299 at the top are no
+longer in the layout. They are gates that repair rebuilt or removed. The
+top's repair and hold buffers make up 63,073 cells, 72% of its synthesized
+count, against 2,107 (7%) in the partition. Section 17.2 gives the hold
+buffers by class of path. Of the top's 27,667 taps and end caps, 21,734 are
+end caps, two for each piece of row between the macros and partitions.
 
 19. Protocol models
 ===================
