@@ -76,7 +76,8 @@ Closed:
   stages, and the flow's final timing in the sign-off method.
 - All 32 SRAM offsets within 10 ps of their plan at SS (run signoff-11).
 
-Open, each in `signoff/pending` with its figure:
+Open. The clocks, hold-buffer, latency, flat timing and channel items stand
+in `signoff/pending` with their figures.
 
 - The top's sign-off clocks check: at SS, 10 of 3,562 fclk port registers,
   entries of the source FIFO of stream 4 behind their own clock gates, lie
@@ -95,8 +96,10 @@ Open, each in `signoff/pending` with its figure:
   decoder sends a second group that ends in the same receive FIFO word a
   cycle later.
 - Flat timing across both levels fails hold in shift mode on the top's own
-  output ports (-18.8 ps at FF), whose budgets count from a mean clock
-  arrival that the flat run takes over the partitions' registers too.
+  output ports (-18.8 ps at FF), while the top's timing with the
+  partitions' views passes. The cause is not yet analysed. These budgets
+  count from a mean clock arrival, which the flat run may take over the
+  partitions' registers too.
 - Two gaps of 120.32 um between SRAM groups, which hold the visited arbiter,
   against 12 um.
 - The static drop is computed with the M9 pins as sources, not bump
