@@ -6,12 +6,14 @@
 # and every register on a port path must lie near that mean. The tree builder
 # balances the gated storage branches of the fabric FIFOs on estimated
 # wires, and on routed wires a branch whose gate hangs at the far end of a
-# long tree net comes up to 55 ps late. This session times the functional
-# mode at SS as sign-off does, and moves the head of each such branch (its
-# clock gate, or the highest buffer whose registers all stray the same way)
-# onto a nearby net of the same tree whose arrival brings the branch to the
-# mean. The moved nets are routed again and the branches measured on the
-# new wires. Branches that no net brings in get larger cells.
+# long tree net, or behind a weak gate, comes up to 55 ps late. This session
+# times the functional mode at SS as sign-off does. It first gives the cells
+# of late branches, up to and including their clock gate, larger sizes where
+# that brings them in. It then moves the head of each branch still outside
+# the aim (its clock gate, or the highest buffer whose registers all stray
+# the same way) onto a nearby net of the same tree whose arrival brings the
+# branch to the mean. The resized and moved nets are routed again and the
+# branches measured on the new wires.
 
 set kit $::env(KIT_DIR)
 set_thread_count $::env(ECO_THREADS)
@@ -369,7 +371,7 @@ set enable_margin  15.0
 
 # A second round of moves followed the first one's predictions less well
 # (a gate moved onto a root net came 30 ps earlier than predicted), so one
-# round is taken and the sizes do the rest.
+# round is taken.
 set rounds 1
 set targets [dict create]
 
@@ -441,6 +443,151 @@ foreach name $port_registers {
 }
 puts "ECO clocks worked on: [lsort [dict keys $acting]]"
 
+# -----------------------------------------------------------------------------
+# Sizes
+# -----------------------------------------------------------------------------
+# A gated branch is driven by its clock gate, which synthesis leaves at the
+# smallest size, and a weak gate that drives a tree of buffers makes the
+# whole branch late (48 FIFO entry registers 31 to 39 ps late at SS; a larger
+# first buffer made them later still, since it loads the gate more). So the
+# latest port register is taken first, each cell from it up to and including
+# its clock gate is tried one size larger on the routed wires, and the trial
+# that brings that register in most is kept if it gains 1 ps and leaves no
+# port register of the clock further out than before. That repeats until
+# every port register lies within the aim, or no size helps the latest
+# remaining one. A size changes no wire, so each trial is exact but for the
+# pin positions, which the routing afterwards settles.
+set ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+proc eco_larger {master_name} {
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind flavour]} {
+    return ""
+  }
+  foreach ladder $::ladders {
+    set index [lsearch -exact $ladder $kind]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]$flavour
+    }
+  }
+  return ""
+}
+
+# The latest port register of a clock worked on, outside the aim and not
+# given up; empty when there is none
+proc eco_latest {deviations given_up} {
+  set latest ""
+  set latest_deviation 0.0
+  foreach name $::port_registers {
+    if {![dict exists $deviations $name] || [dict exists $given_up $name]} {
+      continue
+    }
+    lassign [dict get $deviations $name] clock deviation
+    if {[dict exists $::acting $clock] && $deviation > [eco_aim $clock]
+        && $deviation > $latest_deviation} {
+      set latest $name
+      set latest_deviation $deviation
+    }
+  }
+  return $latest
+}
+
+set ::below_cache [dict create]
+set resized [dict create]
+set given_up [dict create]
+set size_steps 0
+while {$size_steps < 64} {
+  set register [eco_latest $deviations $given_up]
+  if {$register eq ""} {
+    break
+  }
+  set deviation [lindex [dict get $deviations $register] 1]
+  set cells {}
+  foreach inst [eco_clock_path $register] {
+    lappend cells $inst
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  set current [eco_worst_excess $deviations]
+  set best NULL
+  set best_deviation [expr {$deviation - 1.0}]
+  foreach inst $cells {
+    set old [[$inst getMaster] getName]
+    set new [eco_larger $old]
+    if {$new eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    set trial [eco_deviations]
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    set trial_deviation [lindex [dict get $trial $register] 1]
+    if {$trial_deviation < $best_deviation && [eco_worst_excess $trial] <= $current + 0.001} {
+      set best $inst
+      set best_deviation $trial_deviation
+    }
+  }
+  if {$best eq "NULL"} {
+    # Every register below the same clock gate shares the cells tried.
+    puts [format "ECO size %-52s no larger cell brings it in from %.1f ps" $register $deviation]
+    foreach other [eco_below [lindex $cells end]] {
+      dict set given_up $other 1
+    }
+    dict set given_up $register 1
+    continue
+  }
+  set old [[$best getMaster] getName]
+  $best swapMaster [[ord::get_db] findMaster [eco_larger $old]]
+  dict set resized [eco_name $best] $best
+  incr size_steps
+  set deviations [eco_deviations]
+  puts [format "ECO size %-52s %s > %s for %s, %.1f > %.1f ps" [eco_name $best] $old \
+          [[$best getMaster] getName] $register $deviation [lindex [dict get $deviations $register] 1]]
+}
+
+if {[dict size $resized] > 0} {
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [eco_name $inst]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  dict for {name inst} $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set drc_report $::env(ECO_DIR)/eco_ports_drc_sizes.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {![file exists $drc_report] || [file size $drc_report] > 0} {
+    error "eco_ports: the router left violations, or wrote no report ($drc_report)"
+  }
+  eco_extract
+  set deviations [eco_deviations]
+  eco_report sizes $deviations
+}
+
+# -----------------------------------------------------------------------------
+# Moves
+# -----------------------------------------------------------------------------
+# Branches still outside the aim move their head onto a nearby net of the
+# same tree. The prediction leaves out the load that a branch adds to its
+# new net, which slows the branches already there (a leaf moved onto a gate's
+# first net made that gate's other leaves 8 ps later), so a round that makes
+# the clock's worst port register worse is taken back whole.
 for {set round 1} {$round <= $rounds} {incr round} {
   set ::below_cache [dict create]
   set heads [dict create]
@@ -566,115 +713,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set deviations [eco_deviations]
   eco_report "round $round" $deviations
+  incr moved [llength $moves]
 
   # Routing a net again moves its loads by a few ps either way, so a round
-  # that gains nothing ends the moves.
-  incr moved [llength $moves]
+  # that gains nothing ends the moves, and one that loses is taken back.
+  if {[eco_worst_excess $deviations] > $before_worst + 0.001} {
+    set back {}
+    foreach move $moves {
+      lassign $move head input old_net new_net
+      if {[lsearch -exact $undo [list $head $input $new_net $old_net]] < 0} {
+        lappend back [list $head $input $new_net $old_net]
+      }
+    }
+    if {[llength $back] > 0} {
+      eco_apply $back ${round}_back
+      incr moved -[llength $back]
+    }
+    set deviations [eco_deviations]
+    eco_report "round $round back" $deviations
+    break
+  }
   if {[eco_worst_excess $deviations] > $before_worst - 0.01} {
     break
   }
-}
-
-# -----------------------------------------------------------------------------
-# Sizes
-# -----------------------------------------------------------------------------
-# Branches that no net brings in get larger cells from their head down,
-# one size a cell. A size changes no wire, so each trial is timed on the
-# routed wires, and the best one of each branch is kept if it gains 2 ps.
-set ladders {
-  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-}
-proc eco_larger {master_name} {
-  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind flavour]} {
-    return ""
-  }
-  foreach ladder $::ladders {
-    set index [lsearch -exact $ladder $kind]
-    if {$index >= 0 && $index < [llength $ladder] - 1} {
-      return [lindex $ladder [expr {$index + 1}]]$flavour
-    }
-  }
-  return ""
-}
-
-set ::below_cache [dict create]
-set resized [dict create]
-set heads [dict create]
-foreach name $port_registers {
-  if {[dict exists $deviations $name]} {
-    lassign [dict get $deviations $name] clock deviation
-    if {$deviation > [eco_aim $clock] && [dict exists $acting $clock]} {
-      set head [eco_head $name $deviations]
-      if {$head ne "NULL" && ![dict exists $heads [eco_name $head]]} {
-        dict set heads [eco_name $head] [list $head $name]
-      }
-    }
-  }
-}
-dict for {head_name entry} $heads {
-  lassign $entry head register
-  set path [eco_clock_path $register]
-  set cells [lrange $path 0 [lsearch -exact $path $head]]
-  set current [eco_worst_excess $deviations]
-  set best NULL
-  set best_excess [lindex [dict get $deviations $register] 1]
-  foreach inst $cells {
-    set old [[$inst getMaster] getName]
-    set new [eco_larger $old]
-    if {$new eq ""} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $new]
-    set trial [lindex [dict get [eco_deviations] $register] 1]
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    if {$trial < $best_excess - 2.0} {
-      set best $inst
-      set best_excess $trial
-    }
-  }
-  if {$best ne "NULL"} {
-    set old [[$best getMaster] getName]
-    $best swapMaster [[ord::get_db] findMaster [eco_larger $old]]
-    dict set resized [eco_name $best] $best
-    puts [format "ECO size %-52s %s > %s for %s, %.1f > %.1f ps" [eco_name $best] $old \
-            [[$best getMaster] getName] $head_name [lindex [dict get $deviations $register] 1] $best_excess]
-    set deviations [eco_deviations]
-  }
-}
-
-if {[dict size $resized] > 0} {
-  global_route -start_incremental
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [eco_name $inst]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  dict for {name inst} $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  set drc_report $::env(ECO_DIR)/eco_ports_drc_sizes.rpt
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  if {![file exists $drc_report] || [file size $drc_report] > 0} {
-    error "eco_ports: the router left violations, or wrote no report ($drc_report)"
-  }
-  eco_extract
-  set deviations [eco_deviations]
-  eco_report sizes $deviations
 }
 
 if {[check_antennas] > 0} {
