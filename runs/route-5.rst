@@ -96,38 +96,9 @@ estimate, 22 of them beyond the limit of 41.7 ps, which sign-off's clocks
 check judges (run signoff-11). The project's equivalence check of the
 routed top against the RTL passes on it in 80 s.
 
-
-The top has 60% utilization after routing (135,708 um2 with the partitions
-by their outline), 155 tracks of global routing overflow before detailed
-routing, and no router violation.
-
-The whole sign-off run of that layout failed its equivalence check on 48
-registers of ``g_ingress[4]``'s FIFO entry 1, and was stopped. The port ECO
-had moved a clock buffer below that entry's clock gate onto a net of the
-ungated fclk tree, so the entry's registers lost their gating: a branch
-below a gate took its candidate nets from the tree above the gate. The
-candidates of such a branch now come from the gate's own output net and the
-buffers under it. The check that sends a moved gate back now times the
-enable's paths (a property had given -4.1e12 ps), and the hold ECO's 1 ps
-rule, like the tap ECO's, holds for endpoints under 20 ps, since it had
-stopped on an endpoint that went from 69.4 to 68.1 ps. The seventh build is
-the final one (commit 20c5075). Its port ECO moved one branch within its
-gate's tree, sent the clock gate of ``g_ingress[4]`` entry 2 back (its
-enable fell to -4.1 ps on the new net) and resized three gates. The tap ECO
-set the taps of ``g_bank[2]`` and ``g_bin[1].u_bank1`` again, and the hold
-ECO added cells on 15 endpoints and then on one. It left
-port registers of fclk up to 47.1 ps from the mean at SS by its own
-estimate, 22 of them beyond the limit of 41.7 ps, which sign-off's clocks
-check judges (run signoff-11). The project's equivalence check of the
-routed top against the RTL passes on it in 80 s.
-
-
 The top has 60% utilization after routing (135,710 um2 with the partitions
 by their outline), 155 tracks of global routing overflow before detailed
-routing, and no router violation. The port ECO moved 5 branch heads and
-resized 3 clock gates, the tap ECO set the taps of ``g_bank[2]`` and
-``g_bin[1].u_bank1`` again, and the hold ECO added cells on 43 endpoints and
-then on one.
+routing, and no router violation.
 
 The flow's final timing of the final top, with the partition's views, one
 mode and corner a session, reads:

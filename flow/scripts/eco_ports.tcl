@@ -493,64 +493,75 @@ proc eco_latest {deviations given_up} {
   return $latest
 }
 
-set ::below_cache [dict create]
 set resized [dict create]
-set given_up [dict create]
-set size_steps 0
-while {$size_steps < 64} {
-  set register [eco_latest $deviations $given_up]
-  if {$register eq ""} {
-    break
-  }
-  set deviation [lindex [dict get $deviations $register] 1]
-  set cells {}
-  foreach inst [eco_clock_path $register] {
-    lappend cells $inst
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+
+# A routed wire differs from the one the trials were timed on by up to
+# 10 ps at a gate, so the sizes are tried again on the new wires, in up to
+# three passes.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set ::below_cache [dict create]
+  set resized_now [dict create]
+  set given_up [dict create]
+  set size_steps 0
+  while {$size_steps < 64} {
+    set register [eco_latest $deviations $given_up]
+    if {$register eq ""} {
       break
     }
-  }
-  set current [eco_worst_excess $deviations]
-  set best NULL
-  set best_deviation [expr {$deviation - 1.0}]
-  foreach inst $cells {
-    set old [[$inst getMaster] getName]
-    set new [eco_larger $old]
-    if {$new eq ""} {
+    set deviation [lindex [dict get $deviations $register] 1]
+    set cells {}
+    foreach inst [eco_clock_path $register] {
+      lappend cells $inst
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        break
+      }
+    }
+    set current [eco_worst_excess $deviations]
+    set best NULL
+    set best_deviation [expr {$deviation - 1.0}]
+    foreach inst $cells {
+      set old [[$inst getMaster] getName]
+      set new [eco_larger $old]
+      if {$new eq ""} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      set trial [eco_deviations]
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      set trial_deviation [lindex [dict get $trial $register] 1]
+      if {$trial_deviation < $best_deviation && [eco_worst_excess $trial] <= $current + 0.001} {
+        set best $inst
+        set best_deviation $trial_deviation
+      }
+    }
+    if {$best eq "NULL"} {
+      # Every register below the same clock gate shares the cells tried.
+      puts [format "ECO size %-52s no larger cell brings it in from %.1f ps" $register $deviation]
+      foreach other [eco_below [lindex $cells end]] {
+        dict set given_up $other 1
+      }
+      dict set given_up $register 1
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $new]
-    set trial [eco_deviations]
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    set trial_deviation [lindex [dict get $trial $register] 1]
-    if {$trial_deviation < $best_deviation && [eco_worst_excess $trial] <= $current + 0.001} {
-      set best $inst
-      set best_deviation $trial_deviation
-    }
+    set old [[$best getMaster] getName]
+    $best swapMaster [[ord::get_db] findMaster [eco_larger $old]]
+    dict set resized [eco_name $best] $best
+    dict set resized_now [eco_name $best] $best
+    incr size_steps
+    set deviations [eco_deviations]
+    puts [format "ECO size %-52s %s > %s for %s, %.1f > %.1f ps" [eco_name $best] $old \
+            [[$best getMaster] getName] $register $deviation [lindex [dict get $deviations $register] 1]]
   }
-  if {$best eq "NULL"} {
-    # Every register below the same clock gate shares the cells tried.
-    puts [format "ECO size %-52s no larger cell brings it in from %.1f ps" $register $deviation]
-    foreach other [eco_below [lindex $cells end]] {
-      dict set given_up $other 1
-    }
-    dict set given_up $register 1
-    continue
-  }
-  set old [[$best getMaster] getName]
-  $best swapMaster [[ord::get_db] findMaster [eco_larger $old]]
-  dict set resized [eco_name $best] $best
-  incr size_steps
-  set deviations [eco_deviations]
-  puts [format "ECO size %-52s %s > %s for %s, %.1f > %.1f ps" [eco_name $best] $old \
-          [[$best getMaster] getName] $register $deviation [lindex [dict get $deviations $register] 1]]
-}
 
-if {[dict size $resized] > 0} {
+  if {[dict size $resized_now] == 0} {
+    break
+  }
+
+  # The resized cells are legalized and their nets routed again.
   global_route -start_incremental
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [eco_name $inst]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized_now [eco_name $inst]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -560,7 +571,7 @@ if {[dict size $resized] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  dict for {name inst} $resized {
+  dict for {name inst} $resized_now {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -569,7 +580,7 @@ if {[dict size $resized] > 0} {
     }
   }
   global_route -end_incremental
-  set drc_report $::env(ECO_DIR)/eco_ports_drc_sizes.rpt
+  set drc_report $::env(ECO_DIR)/eco_ports_drc_sizes_$pass.rpt
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   if {![file exists $drc_report] || [file size $drc_report] > 0} {
@@ -577,7 +588,7 @@ if {[dict size $resized] > 0} {
   }
   eco_extract
   set deviations [eco_deviations]
-  eco_report sizes $deviations
+  eco_report "sizes $pass" $deviations
 }
 
 # -----------------------------------------------------------------------------
@@ -587,7 +598,22 @@ if {[dict size $resized] > 0} {
 # same tree. The prediction leaves out the load that a branch adds to its
 # new net, which slows the branches already there (a leaf moved onto a gate's
 # first net made that gate's other leaves 8 ps later), so a round that makes
-# the clock's worst port register worse is taken back whole.
+# the clock's worst port register worse is taken back whole. Rerouting the
+# nets of a round that is taken back does not give the old wires back (a
+# branch came 6 ps later), so moves are made only where the sizes left a
+# port register outside the limit.
+set outside_sizes 0
+foreach name $port_registers {
+  if {[dict exists $deviations $name]} {
+    lassign [dict get $deviations $name] clock deviation
+    if {abs($deviation) > [eco_limit $clock]} {
+      incr outside_sizes
+    }
+  }
+}
+if {$outside_sizes == 0} {
+  set rounds 0
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   set ::below_cache [dict create]
   set heads [dict create]

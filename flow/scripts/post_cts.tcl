@@ -508,7 +508,17 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Where the level names delay cells for hold, setup is repaired first with
+# the usual buffers, and the delay cells are free for the hold repair alone.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 
