@@ -1,11 +1,15 @@
 # -----------------------------------------------------------------------------
-# eco_shift.tcl  Repeaters on long scan hops of the routed top
+# eco_shift.tcl  Repeaters on long hops of the routed top
 # -----------------------------------------------------------------------------
 
 # The functional constraints never time a scan hop between asynchronous
 # trees, so the flow buffers such a hop for slew alone. This session times
-# shift mode at SS as sign-off does, takes the buffers off every hop that
-# misses setup and lays a chain of strong repeaters along it instead.
+# one mode at SS as sign-off does, takes the buffers off every hop that
+# misses setup and lays a chain of strong repeaters along it instead. In
+# shift mode these are the scan hops. In the functional mode the flow's
+# repair buffers a long net for its length, with a strong buffer every
+# 25 um, and such a net into a clock gate 140 um from its bank's logic
+# missed setup by 9.5 ps.
 
 set kit $::env(KIT_DIR)
 set_thread_count $::env(ECO_THREADS)
@@ -53,6 +57,15 @@ proc eco_setup_ends {} {
   return $ends
 }
 
+proc eco_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco_shift: net [$net getName] has no driving cell"
+}
+
 proc eco_location {inst} {
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -72,7 +85,14 @@ dict for {pin slack} $setup_start {
   if {$slack >= 0.0} {
     continue
   }
+  # In the functional mode the scan outputs are the scan-out ECO's, and
+  # this session's port budgets count from another reference register than
+  # sign-off's, so ports are only reported there.
   if {[llength [get_pins -quiet $pin]] == 0} {
+    if {[info exists ::env(ECO_PORTS_REPORTED)] && $::env(ECO_PORTS_REPORTED)} {
+      puts [format "ECO port %s: %.2f ps, left to sign-off's timing" $pin $slack]
+      continue
+    }
     error "eco_shift: port $pin misses setup, and only hops between cells are repaired here"
   }
   set path  [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1] 0]
@@ -107,11 +127,15 @@ dict for {pin slack} $setup_start {
   if {[llength $data_buffers] == 0} {
     error "eco_shift: $pin misses setup and its path holds no buffer to take off"
   }
-  lappend hops [list $start $pin $data_buffers]
+  # The chain starts at the cell that drives the first buffer taken off,
+  # which on a scan hop is the startpoint itself.
+  set first [$block findInst [lindex $data_buffers 0]]
+  set source [[eco_driver_of [[$first findITerm A] getNet]] getInst]
+  lappend hops [list $start $pin $data_buffers [$source getName]]
 }
 
 if {[llength $hops] == 0} {
-  puts "ECO no shift endpoint misses setup, the layout is passed on unchanged"
+  puts "ECO no endpoint between cells misses setup, the layout is passed on unchanged"
   file delete $spef
   write_db $::env(ECO_OUTPUT)
   exit
@@ -120,10 +144,10 @@ if {[llength $hops] == 0} {
 # -----------------------------------------------------------------------------
 # Repeater chains
 # -----------------------------------------------------------------------------
-# Each chain runs from the startpoint along the west or east column of the
+# Each chain runs from its source cell along the west or east column of the
 # hop to the endpoint's row and then along that row, which for the west-end
 # lockup latches is the centre channel of the spine. The first repeater sits
-# at the startpoint, because a lockup latch is an x1 cell and must not drive
+# at the source, because a lockup latch is an x1 cell and must not drive
 # the long wire itself. Cell and spacing are chosen per hop on estimated
 # wires.
 set cells   {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
@@ -142,8 +166,8 @@ proc eco_point {from to distance} {
 
 # Lays the chain from the endpoint back to the startpoint and returns its
 # cells.
-proc eco_chain {start end cell step} {
-  set from [eco_location [$::block findInst [get_full_name [[get_pins $start] instance]]]]
+proc eco_chain {source end cell step} {
+  set from [eco_location [$::block findInst $source]]
   set to   [eco_location [$::block findInst [get_full_name [[get_pins $end] instance]]]]
   set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
   set count  [expr {max(1, int(ceil($length / $step)))}]
@@ -170,14 +194,14 @@ global_route -start_incremental
 
 set added {}
 foreach hop $hops {
-  lassign $hop start end buffers
+  lassign $hop start end buffers source
   remove_buffers [get_cells $buffers]
   estimate_parasitics -placement
 
   set best {}
   foreach cell $cells {
     foreach step $spacing {
-      set chain [eco_chain $start $end $cell $step]
+      set chain [eco_chain $source $end $cell $step]
       estimate_parasitics -placement
       set slack [eco_slack $end]
       puts [format "Trial %-66s %-20s %4d um %3d cells %8.2f ps" $end $cell $step [llength $chain] $slack]
@@ -188,7 +212,7 @@ foreach hop $hops {
     }
   }
   lassign $best slack cell step
-  set chain [eco_chain $start $end $cell $step]
+  set chain [eco_chain $source $end $cell $step]
   lappend added {*}$chain
   puts [format "ECO %s: %d %s every %d um, %.2f ps on estimated wires" $end [llength $chain] $cell $step $slack]
 }
@@ -245,11 +269,11 @@ check_placement
 eco_extract
 set ends [eco_setup_ends]
 foreach hop $hops {
-  lassign $hop start end buffers
+  lassign $hop start end buffers source
   set slack [eco_slack $end]
   puts [format "Setup %-66s %8.2f > %8.2f ps" $end [dict get $setup_start $end] $slack]
   if {$slack < 0.0} {
-    error [format "eco_shift: %s still misses setup in shift mode by %.2f ps" $end [expr {-$slack}]]
+    error [format "eco_shift: %s still misses setup by %.2f ps" $end [expr {-$slack}]]
   }
 }
 set worse 0
