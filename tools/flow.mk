@@ -128,12 +128,13 @@ $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 # Clock, shift-mode and hold ECOs on the routed top
 # -----------------------------------------------------------------------------
 # As for the partition, the ECOs read the router's own result and their
-# layout takes the place of 5_route.odb. Five sessions follow one another,
+# layout takes the place of 5_route.odb. Six sessions follow one another,
 # each at SS with the partition's slow view: the functional mode brings the
 # port registers of each clock to their mean arrival, shift mode brings the
 # west-end clock roots' port registers to the mean of scan_clk, shift mode
 # repairs setup on long scan hops, and the functional mode lays new
-# repeaters from the partitions' scan outputs to the top's and sets the
+# repeaters from the partitions' scan outputs to the top's, repairs setup on
+# long nets between cells in the same way as the scan hops, and sets the
 # SRAM clock taps again on the routed wires. The hold ECO of the partition then
 # repairs every endpoint under 5 ps in any mode and corner, which the moved
 # clock branches can leave, in two rounds, because the cells of the first
@@ -159,12 +160,12 @@ ECO_TOP_TAPS    := ECO_OFFSETS=flow/fxu/offsets.csv ECO_TAP_WINDOW=8 ECO_TAP_SET
                    ECO_TAP_DRIVERS='BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
                    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R'
 
-# $(call eco_top,script,input,output,sdc,settings)
+# $(call eco_top,script,input,output,sdc,settings[,log name])
 define eco_top
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
 	  ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=$(4) ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' $(5) \
-	  $(call pnr_script,flow/scripts/$(1).tcl,$(ECO_TOP_DIR)/$(1).log)
-	@grep -h "^ECO \|^Setup \|^Ports \|^Arrival " $(ECO_TOP_DIR)/$(1).log
+	  $(call pnr_script,flow/scripts/$(1).tcl,$(ECO_TOP_DIR)/$(or $(6),$(1)).log)
+	@grep -h "^ECO \|^Setup \|^Ports \|^Arrival " $(ECO_TOP_DIR)/$(or $(6),$(1)).log
 
 endef
 
@@ -182,7 +183,8 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	$(call eco_top,eco_scan_clock,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,constraints/fxu.shift.sdc)
 	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,constraints/fxu.shift.sdc)
 	$(call eco_top,eco_scan_out,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,constraints/fxu.func.sdc)
-	$(call eco_top,eco_taps,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,constraints/fxu.func.sdc,$(ECO_TOP_TAPS))
+	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,$(ECO_TOP_RESULTS)/5_4_eco_setup.odb,constraints/fxu.func.sdc,ECO_PORTS_REPORTED=1,eco_setup)
+	$(call eco_top,eco_taps,$(ECO_TOP_RESULTS)/5_4_eco_setup.odb,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,constraints/fxu.func.sdc,$(ECO_TOP_TAPS))
 	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
 	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_taps.odb ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb \
