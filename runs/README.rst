@@ -61,6 +61,8 @@ verif-4       RTL        n/a       n/a       n/a        n/a       n/a  n/a (defe
 route-5 port  GDS        +4.2      0         +10.0      0         0    5,294 (65%)
 route-5 top   GDS        +7.9      0         +5.0       155       0    135,710 (60%)
 signoff-11    sign-off   +11.5     0         +3.8       n/a       0    n/a (59.8% by sign-off)
+route-6 top   GDS        +11.3     0         +5.4       162       0    135,576 (60%)
+signoff-12    sign-off   +11.4     0         +1.3       n/a       0    n/a (59.8% by sign-off)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -205,7 +207,13 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``signoff-11.rst``: whole sign-off runs of both levels on the layouts of
   run route-5, the final timing, every project check and the tables of the
   specification.
+- ``route-6.rst``: the top laid out again, with the kit's delay cells for
+  hold repair, clock gates sized by the port ECO in passes on the routed
+  wires, and the repeater ECO in the functional mode.
+- ``signoff-12.rst``: whole sign-off runs of both levels on the layouts of
+  run route-6, in order, the final timing, every project check, the cause
+  of the flat shift-mode miss and the hand-off folder handoff-3.
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
 ``fxu_final.png`` show the placed partition and top and the final top of
-run route-5, with the units in colour. ``make pictures`` draws them again.
+run route-6, with the units in colour. ``make pictures`` draws them again.

@@ -5,20 +5,20 @@ fxu,bench_visited_per_cycle,8
 fxu,bench_visited_randombank_per_cycle,6.222
 fxu,bench_window_end_ns,3655.1
 fxu,bench_window_start_ns,2312
-fxu,cell_area_um2,22776.3
+fxu,cell_area_um2,22644.3
 fxu,core_area_um2,226871
 fxu,die_area_um2,231344
 fxu,excepted_endpoints,5370
 fxu,exceptions,74
-fxu,hold_slack_ns,0.003785
+fxu,hold_slack_ns,0.001303
 fxu,max_delays_ns,5.8
 fxu,multicycles,3
 fxu,period_ns,0.64
-fxu,power_mw,181.178
-fxu,setup_slack_ns,0.011507
+fxu,power_mw,353.843
+fxu,setup_slack_ns,0.011422
 fxu,synth_cells,87010
 fxu,timed_endpoints,119782
-fxu,wire_length_um,1.65769e+06
+fxu,wire_length_um,1.65085e+06
 fxu_port,bench_binned_per_cycle,8
 fxu_port,bench_binned_randomowner_per_cycle,6.34
 fxu_port,bench_visited_per_cycle,8
