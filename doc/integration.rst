@@ -110,7 +110,7 @@ corner, and sign-off takes that set at the slow, typical and fast corners
 alike, so the three SPEF files of a level hold the same extraction. Via
 resistance is the kit's figure for each cut layer. Each SPEF covers its own
 level only, and every driver with a load is annotated (160,860 nets at the
-top, 32,385 in the partition, run handoff-2).
+top, 32,385 in the partition, run handoff-3).
 
 The SPEF files are extracted by the layout tool with the rules of the
 flow's own extraction, which the timing views and the project's timing
@@ -120,8 +120,8 @@ extraction, which reads less capacitance, as the following table gives.
 =========  ========================  ===========================  ============
 Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference
 =========  ========================  ===========================  ============
-Top        302.22 (handoff-2)        279.94 (signoff-11)          +8.0%
-Partition  25.21 (handoff-2)         22.47 (signoff-11)           +12.2%
+Top        301.30 (handoff-3)        279.53 (signoff-12)          +7.8%
+Partition  25.21 (handoff-3)         22.47 (signoff-12)           +12.2%
 =========  ========================  ===========================  ============
 
 Wires therefore read somewhat slower on the hand-off SPEF than in
@@ -150,11 +150,11 @@ is written for a folder that has one.
 The manifest is written again on every call. Its commit is that of the
 checkout, with ``+modified`` where tracked files differ from it.
 
-1.6 Manifest of run handoff-2
+1.6 Manifest of run handoff-3
 -----------------------------
 
-Run handoff-2 was made on the final layouts of run route-5 from a checkout
-of commit 20c5075 with documents being edited (``+modified``). The following
+Run handoff-3 was made on the final layouts of run route-6 from a checkout
+of commit e96fb9f with documents being edited (``+modified``). The following
 table lists its manifest, with the first 16 characters of each SHA-256.
 
 ==================================  ===========  ================
@@ -166,32 +166,32 @@ File                                Bytes        SHA-256
 ``constraints/fxu_port.shift.sdc``  2,849        8b7689bce27f7fdd
 ``design.json``                     2,327        1c7a5fc09c7c9e31
 ``designs/fxu_port.json``           1,779        ef06df2176c4d373
-``fxu.FF.lib``                      4,075,668    5a27542cd5976813
-``fxu.FF.spef``                     244,910,241  2003a3b8b7e53bf4
-``fxu.SS.lib``                      4,185,098    7e7f43cc6d54b0d7
-``fxu.SS.spef``                     244,910,241  2003a3b8b7e53bf4
-``fxu.TT.lib``                      4,213,783    bf44edf1783010f9
-``fxu.TT.spef``                     244,910,241  2003a3b8b7e53bf4
-``fxu.gds``                         282,563,682  094bde77a5569695
+``fxu.FF.lib``                      4,103,631    0d9710f09cfd30d0
+``fxu.FF.spef``                     243,372,695  70c99aa84a54d996
+``fxu.SS.lib``                      4,200,983    c100d390d585c9a3
+``fxu.SS.spef``                     243,372,695  70c99aa84a54d996
+``fxu.TT.lib``                      4,218,643    de0a4f518bd9350a
+``fxu.TT.spef``                     243,372,695  70c99aa84a54d996
+``fxu.gds``                         280,928,220  1692cc1d182da810
 ``fxu.lef``                         251,604      87ed82401135f174
-``fxu.v``                           18,764,995   554c0a6db49ea0b1
+``fxu.v``                           18,676,941   f9b1cd0d5badc197
 ``fxu_port.FF.lib``                 634,113      8d7e246886ec4e1e
 ``fxu_port.FF.spef``                33,129,962   91e2975a33d092e5
 ``fxu_port.SS.lib``                 627,784      fd68a3506cd9ddc8
 ``fxu_port.SS.spef``                33,129,962   91e2975a33d092e5
 ``fxu_port.TT.lib``                 622,521      e4c78c8289c0bd8d
 ``fxu_port.TT.spef``                33,129,962   91e2975a33d092e5
-``fxu_port.gds``                    41,805,540   4b63bd7e29924070
+``fxu_port.gds``                    41,805,540   41df05d3e65b1f3a
 ``fxu_port.lef``                    39,149       e47febe16b9e31a8
 ``fxu_port.v``                      4,172,729    aed6c2ce564ee085
 ``signoff/fxu.limits.toml``         1,417        ab347209bc2272de
 ``signoff/fxu.toml``                7,282        fb812c8ac24fb304
 ``signoff/fxu_port.limits.toml``    763          4e69b0f8bd27bf02
 ``signoff/fxu_port.toml``           5,770        8aa57b66115afe43
-``signoff/pending``                 2,184        7268fc5ab0d719d7
+``signoff/pending``                 1,951        e0c50289d8191e1c
 ==================================  ===========  ================
 
-The 29 files take 1,196,133,560 bytes. The three SPEF files of each level
+The 29 files take 1,189,845,881 bytes. The three SPEF files of each level
 are equal, as section 1.4 explains.
 
 2. Placement and pins
@@ -341,9 +341,9 @@ SRAM plus its scheduled offset.
 On the routed top, an ECO measures each tap on the extracted wires and sets
 again every tap more than 8 ps off its plan, as long as 5 ps of setup stay
 at the SRAM's data pins. On the final layout all 32 SRAMs come within 10 ps
-of the planned 30 ps before those registers at SS, from 25.7 to 38.0 ps
-early (run signoff-11). The offsets are planned and judged at SS. At FF the
-same taps come 6.1 to 28.7 ps early, because every delay of the tree
+of the planned 30 ps before those registers at SS, from 25.4 to 38.3 ps
+early (run signoff-12). The offsets are planned and judged at SS. At FF the
+same taps come 5.2 to 30.9 ps early, because every delay of the tree
 shrinks, and they are listed but not held to the table. The specification,
 section 16, gives each offset with its paths and slack. Flat timing across
 the hierarchy, which times every path into and out of each SRAM, passes at
@@ -353,12 +353,11 @@ fails hold on the top's own output ports (section 11).
 3.4 Hold buffers
 ----------------
 
-Hold buffers take 7.24% of the top's cell area and 0.92% of the partition's,
-against a limit of 7% per level (run signoff-11), so the top is over the
-limit by 54.6 um2. At the top 46% of that area lies on the SRAM inputs and
-41% on scan chain hops. The bin SRAMs of ``g_bin[4]`` alone take about
-1,500 buffers each on their write data. The specification, section 17.2,
-gives the buffers by class of path and by SRAM.
+Hold buffers take 6.40% of the top's cell area and 0.92% of the partition's,
+against a limit of 7% per level (run signoff-12). At the top 47% of that
+area lies on the SRAM inputs and 40% on scan chain hops. The top's hold
+repair uses the kit's delay cells HB1xp67 to HB4xp67 as well as buffers.
+The specification, section 17.2, gives the buffers by class of path.
 
 4. Resets
 =========
@@ -405,13 +404,11 @@ Item                                   Value
 =====================================  ==============================================
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
-                                       the sign-off drop check passes (signoff-3)
-Top drop, VDD / VSS                    1.85% / 1.72% by sign-off on the
-                                       previous layout at 354.5 mW, partitions
-                                       included (signoff-8), fed at the M9 pins
-                                       over the whole length of each strap; on
-                                       the final layout 1.03% / 1.17% without
-                                       the partitions' current (signoff-11)
+                                       0.23% by sign-off (signoff-12)
+Top drop, VDD / VSS                    1.86% / 1.73% by sign-off at 353.8 mW,
+                                       partitions included (signoff-12), fed at
+                                       the M9 pins over the whole length of each
+                                       strap
 =====================================  ==============================================
 
 6. Routing
@@ -572,21 +569,16 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The layouts that are handed over are those of run route-5. The partition
-passes a whole run of the sign-off command (run signoff-11). The top's
-whole run fails its clocks check on ten fclk port registers at SS (below),
-and its levels check, because it judged the partition before the
-partition's own run had ended; that check passes when run again.
-The project's own checks list the open items in ``signoff/pending`` with
-their figures, and ``runs/README.rst`` gives the table of runs. The
+The layouts that are handed over are those of run route-6. The partition
+passes a whole run of the sign-off command (run signoff-12). The top's
+whole run passes every check but clocks, which found the fclk port
+registers that ``signoff/pending`` listed as open within the limit at every
+corner and asked that the row be removed. The row is removed, and the check
+passes when run alone, but the top's whole run has not been repeated with
+it. The project's own checks list the open items in ``signoff/pending``
+with their figures, and ``runs/README.rst`` gives the table of runs. The
 following are not yet met:
 
-* At SS, 10 of the top's 3,562 fclk port registers lie up to 46.4 ps from
-  the clock's mean arrival, against 41.7 ps (5% of the period). They are
-  entries of the source FIFO of stream 4 behind their own clock gates.
-  Setup and hold of the ``src_`` paths into them pass in sign-off, and TT
-  and FF pass the check.
-* Hold buffers take 7.24% of the top's cell area against 7% (section 3.4).
 * The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles for some conflict-free IDs (13 or 14 edges,
   run verif-4). The top's receive queue lowers ``rx_ready`` for a cycle
@@ -594,9 +586,14 @@ following are not yet met:
   the same receive FIFO word as the group ahead a cycle later. The level
   barrier of the traversal must allow two more cycles until this is mended.
 * Flat timing across both levels fails hold in shift mode on the top's own
-  output ports (-18.8 ps at FF, run signoff-11), while the top's timing with
-  the partitions' views passes.
+  output ports (-24.3 ps at FF, run signoff-12), while the top's timing with
+  the partitions' views passes. The flat run takes the output budgets from a
+  partition register 30.5 ps later at FF than the top register from which
+  sign-off takes them, and with that reference the worst port reads
+  +6.2 ps.
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
+* The top's hold slack at FF in sign-off is +1.3 ps, on an SRAM write data
+  pin of ``g_bin[3]``.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

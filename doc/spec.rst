@@ -1267,60 +1267,61 @@ SRAMs                             Paths                 Register groups (bits)
 ================================  ====================  ==================================================
 
 The following table gives each offset on the final routed tree with its
-slack (run signoff-11, on the layout of run route-5).
+slack (run signoff-12, on the layout of run route-6).
 
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 SRAM                                  Plan     SS       FF       Setup in, SS     Setup out, SS    Hold in, FF      Result
                                       (ps)     (ps)     (ps)     without / with   without / with   without / with
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
-``g_bank[0].u_bank.u_sram``           -30.0    -31.3    -12.6    90.9 / 59.7      64.2 / 95.5      24.7 / 37.4      PASS
-``g_bank[1].u_bank.u_sram``           -30.0    -36.3    -26.5    140.0 / 103.7    75.9 / 112.2     -4.7 / 21.8      PASS
-``g_bank[2].u_bank.u_sram``           -30.0    -32.2    -10.8    77.3 / 45.1      70.2 / 102.4     36.7 / 47.6      PASS
-``g_bank[3].u_bank.u_sram``           -30.0    -25.7    -13.4    109.0 / 83.3     119.6 / 145.3    5.9 / 19.4       PASS
-``g_bank[4].u_bank.u_sram``           -30.0    -31.5    -12.5    127.8 / 96.3     92.5 / 124.0     5.3 / 17.8       PASS
-``g_bank[5].u_bank.u_sram``           -30.0    -30.9    -18.3    157.5 / 126.6    82.4 / 113.3     8.1 / 26.4       PASS
-``g_bank[6].u_bank.u_sram``           -30.0    -28.4    -18.7    162.8 / 134.4    92.0 / 120.4     7.4 / 26.1       PASS
-``g_bank[7].u_bank.u_sram``           -30.0    -36.6    -12.3    144.1 / 107.5    100.2 / 136.7    15.2 / 27.5      PASS
-``g_bank[8].u_bank.u_sram``           -30.0    -25.9    -28.3    116.6 / 90.7     98.4 / 124.3     -7.5 / 20.8      PASS
-``g_bank[9].u_bank.u_sram``           -30.0    -28.9    -11.1    143.9 / 115.0    75.0 / 103.9     13.1 / 24.2      PASS
-``g_bank[10].u_bank.u_sram``          -30.0    -29.7    -10.9    127.0 / 97.3     74.2 / 103.9     16.5 / 27.4      PASS
-``g_bank[11].u_bank.u_sram``          -30.0    -32.5    -17.5    102.4 / 69.9     112.5 / 145.0    14.7 / 32.2      PASS
-``g_bank[12].u_bank.u_sram``          -30.0    -27.2    -15.0    114.1 / 87.0     101.3 / 128.5    2.9 / 17.9       PASS
-``g_bank[13].u_bank.u_sram``          -30.0    -33.2    -13.5    133.2 / 100.1    105.9 / 139.1    11.9 / 25.4      PASS
-``g_bank[14].u_bank.u_sram``          -30.0    -28.7    -18.3    112.8 / 84.1     90.1 / 118.9     6.5 / 24.7       PASS
-``g_bank[15].u_bank.u_sram``          -30.0    -26.3    -18.3    142.9 / 116.6    78.9 / 105.2     2.3 / 20.6       PASS
-``g_bin[0].u_bin.u_bank0``            -30.0    -29.3    -19.0    71.0 / 41.7      64.9 / 94.2      4.4 / 23.4       PASS
-``g_bin[0].u_bin.u_bank1``            -30.0    -30.5    -20.3    68.5 / 38.0      63.1 / 93.5      -1.5 / 18.8      PASS
-``g_bin[1].u_bin.u_bank0``            -30.0    -25.8    -16.8    68.9 / 43.1      56.9 / 82.6      2.7 / 19.4       PASS
-``g_bin[1].u_bin.u_bank1``            -30.0    -33.3    -9.9     48.3 / 15.0      41.4 / 74.6      9.1 / 19.0       PASS
-``g_bin[2].u_bin.u_bank0``            -30.0    -28.2    -16.8    45.0 / 16.8      42.4 / 70.5      7.2 / 24.0       PASS
-``g_bin[2].u_bin.u_bank1``            -30.0    -27.0    -17.4    40.1 / 13.1      40.4 / 67.4      4.9 / 22.4       PASS
-``g_bin[3].u_bin.u_bank0``            -30.0    -30.1    -20.8    97.5 / 67.4      44.7 / 74.9      5.2 / 26.1       PASS
-``g_bin[3].u_bin.u_bank1``            -30.0    -27.4    -17.9    59.6 / 32.1      42.7 / 70.2      6.2 / 24.2       PASS
-``g_bin[4].u_bin.u_bank0``            -30.0    -32.3    -6.1     56.2 / 23.9      43.5 / 75.8      15.5 / 21.6      PASS
-``g_bin[4].u_bin.u_bank1``            -30.0    -33.7    -9.1     73.1 / 39.4      41.4 / 75.1      16.8 / 25.9      PASS
-``g_bin[5].u_bin.u_bank0``            -30.0    -34.9    -28.7    53.4 / 18.5      23.0 / 57.9      -1.7 / 27.0      PASS
-``g_bin[5].u_bin.u_bank1``            -30.0    -32.9    -27.6    44.3 / 11.5      21.0 / 53.9      0.4 / 27.9       PASS
-``g_bin[6].u_bin.u_bank0``            -30.0    -32.8    -16.8    78.2 / 45.3      40.4 / 73.3      12.9 / 29.7      PASS
-``g_bin[6].u_bin.u_bank1``            -30.0    -38.0    -20.8    53.6 / 15.5      38.7 / 76.7      11.5 / 32.3      PASS
-``g_bin[7].u_bin.u_bank0``            -30.0    -35.8    -24.8    105.8 / 70.0     56.4 / 92.2      -1.5 / 23.3      PASS
-``g_bin[7].u_bin.u_bank1``            -30.0    -33.3    -24.4    74.7 / 41.4      60.5 / 93.8      -5.5 / 18.9      PASS
+``g_bank[0].u_bank.u_sram``           -30.0    -29.2    -12.3    92.3 / 63.1      62.7 / 91.9      22.3 / 34.5      PASS
+``g_bank[1].u_bank.u_sram``           -30.0    -34.1    -24.0    149.8 / 115.7    79.5 / 113.6     -2.1 / 21.9      PASS
+``g_bank[2].u_bank.u_sram``           -30.0    -31.0    -9.5     92.1 / 61.1      62.7 / 93.8      18.9 / 28.4      PASS
+``g_bank[3].u_bank.u_sram``           -30.0    -34.3    -17.3    139.4 / 105.1    122.6 / 156.9    5.1 / 22.3       PASS
+``g_bank[4].u_bank.u_sram``           -30.0    -28.0    -11.1    147.4 / 119.4    92.1 / 120.1     3.0 / 14.1       PASS
+``g_bank[5].u_bank.u_sram``           -30.0    -33.3    -20.1    155.7 / 122.4    84.0 / 117.3     8.6 / 28.7       PASS
+``g_bank[6].u_bank.u_sram``           -30.0    -30.5    -20.3    109.5 / 79.0     94.9 / 125.4     4.5 / 24.9       PASS
+``g_bank[7].u_bank.u_sram``           -30.0    -28.8    -10.1    141.9 / 113.2    97.2 / 126.0     12.9 / 23.0      PASS
+``g_bank[8].u_bank.u_sram``           -30.0    -27.3    -29.2    128.1 / 100.8    99.2 / 126.5     -9.7 / 19.5      PASS
+``g_bank[9].u_bank.u_sram``           -30.0    -26.6    -9.4     121.8 / 95.2     79.3 / 105.9     13.4 / 22.8      PASS
+``g_bank[10].u_bank.u_sram``          -30.0    -29.7    -11.3    125.9 / 96.3     64.0 / 93.6      15.1 / 26.4      PASS
+``g_bank[11].u_bank.u_sram``          -30.0    -32.1    -17.6    101.6 / 69.5     107.4 / 139.5    7.9 / 25.5       PASS
+``g_bank[12].u_bank.u_sram``          -30.0    -27.7    -15.4    135.1 / 107.4    98.2 / 125.9     2.9 / 18.2       PASS
+``g_bank[13].u_bank.u_sram``          -30.0    -31.9    -12.8    126.6 / 94.7     104.1 / 136.0    12.1 / 24.9      PASS
+``g_bank[14].u_bank.u_sram``          -30.0    -29.3    -18.8    119.4 / 90.1     86.4 / 115.8     6.4 / 25.3       PASS
+``g_bank[15].u_bank.u_sram``          -30.0    -29.0    -19.6    162.7 / 133.8    79.0 / 107.9     2.5 / 22.1       PASS
+``g_bin[0].u_bin.u_bank0``            -30.0    -30.8    -19.7    74.9 / 44.1      68.6 / 99.5      1.3 / 21.1       PASS
+``g_bin[0].u_bin.u_bank1``            -30.0    -31.1    -20.4    72.8 / 41.7      66.9 / 98.0      -3.0 / 17.4      PASS
+``g_bin[1].u_bin.u_bank0``            -30.0    -25.4    -16.3    89.5 / 64.1      53.6 / 79.0      2.8 / 19.1       PASS
+``g_bin[1].u_bin.u_bank1``            -30.0    -37.0    -12.9    51.0 / 14.1      37.9 / 74.8      4.7 / 17.7       PASS
+``g_bin[2].u_bin.u_bank0``            -30.0    -26.5    -16.4    73.0 / 46.4      38.9 / 65.4      -0.8 / 15.6      PASS
+``g_bin[2].u_bin.u_bank1``            -30.0    -31.1    -20.6    55.8 / 24.7      37.2 / 68.3      -4.6 / 16.0      PASS
+``g_bin[3].u_bin.u_bank0``            -30.0    -30.3    -21.0    94.6 / 64.4      32.3 / 62.6      -1.4 / 19.6      PASS
+``g_bin[3].u_bin.u_bank1``            -30.0    -26.6    -17.3    81.9 / 55.3      30.3 / 56.9      -10.3 / 7.1      PASS
+``g_bin[4].u_bin.u_bank0``            -30.0    -30.7    -5.2     49.6 / 18.9      42.4 / 73.1      24.0 / 29.2      PASS
+``g_bin[4].u_bin.u_bank1``            -30.0    -31.2    -8.6     53.0 / 21.8      40.3 / 71.5      21.5 / 30.1      PASS
+``g_bin[5].u_bin.u_bank0``            -30.0    -33.9    -30.9    69.3 / 35.4      28.7 / 62.6      -12.0 / 18.9     PASS
+``g_bin[5].u_bin.u_bank1``            -30.0    -31.9    -29.7    60.6 / 28.7      26.7 / 58.6      -10.0 / 19.8     PASS
+``g_bin[6].u_bin.u_bank0``            -30.0    -34.8    -18.9    69.5 / 34.7      52.3 / 87.1      5.6 / 24.5       PASS
+``g_bin[6].u_bin.u_bank1``            -30.0    -38.3    -21.3    63.0 / 24.7      50.4 / 88.8      -0.5 / 20.8      PASS
+``g_bin[7].u_bin.u_bank0``            -30.0    -36.2    -24.9    94.6 / 58.4      44.6 / 80.8      -1.2 / 23.7      PASS
+``g_bin[7].u_bin.u_bank1``            -30.0    -34.5    -24.9    91.8 / 57.3      54.1 / 88.6      -5.3 / 19.7      PASS
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 
-At SS all 32 offsets lie within 10 ps of the table, from -38.0 to
--25.7 ps. At FF they lie between -28.7 and -6.1 ps, and 23 of the 32
+At SS all 32 offsets lie within 10 ps of the table, from -38.3 to
+-25.4 ps. At FF they lie between -30.9 and -5.2 ps, and 20 of the 32
 lie more than 10 ps from the table, as expected where every delay of the
 tree shrinks. With the offsets the worst SRAM input hold slack at FF is
-+17.8 ps (``g_bank[4]``), and without them it would be
--7.5 ps (``g_bank[8]``). The offsets leave at least
-+11.5 ps of input setup and +53.9 ps of read setup at SS. The
++7.1 ps (``g_bin[3].u_bin.u_bank1``), and without them it would be
+-12.0 ps (``g_bin[5].u_bin.u_bank0``). The offsets leave at least
++14.1 ps of input setup and +56.9 ps of read setup at SS. The
 table is written and checked by ``make check-offset-table``.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
 register, which a clock offset cannot help, and it closes with no offset, with
 77 ps to spare at placement in run port-place-2. The final partition layout
-meets setup at SS with +4.2 ps in the flow's final timing (run route-5).
+meets setup at SS with +4.2 ps in the flow's final timing (run route-5,
+whose partition layout run route-6 builds again unchanged).
 
 17. Timing targets
 ==================
@@ -1372,30 +1373,33 @@ following classes that fits.
 #. Register to register, for any other path inside one clock.
 
 The following table gives the hold buffers of each level on the final
-layouts (run signoff-11, on the layouts of run route-5). The delay is the
+layouts (run signoff-12, on the layouts of run route-6). The delay is the
 mean delay of one buffer at FF.
 
 ===============  ========  ===========  =========  ==========  =======
 Level            Buffers   Of them      Area       Cell area   Share
                            ECO          (um2)      (um2)
 ===============  ========  ===========  =========  ==========  =======
-``fxu``          20,224    16           1,648.98   22,776.28   7.24%
+``fxu``          18,686    4            1,448.33   22,644.33   6.40%
 ``fxu_port``     581       0            48.33      5,266.05    0.92%
 ===============  ========  ===========  =========  ==========  =======
 
-The top is over the limit of 7% by 54.6 um2. The following table gives the
-top's hold buffers by class of path.
+Both levels are within the limit of 7%. The top's hold repair may use the
+delay cells HB1xp67 to HB4xp67, which give two to three times the hold
+delay of a BUFx2 for their area, while setup repair and every other step
+keep to the usual buffers. The following table gives the top's hold
+buffers by class of path.
 
 ====================  ========  =========  ===========  ==========
 Class                 Buffers   Area       Of hold      Delay FF
                                 (um2)      buffers      (ps)
 ====================  ========  =========  ===========  ==========
-Scan shift            8,168     673.22     40.8%        14.6
-SRAM inputs           9,569     762.29     46.2%        14.8
+Scan shift            7,810     585.66     40.4%        15.3
+SRAM inputs           8,757     687.80     47.5%        15.8
 Crossings             0         0.00       0.0%
-Level ports           13        0.95       0.1%         17.5
-Partition pins        1,194     107.67     6.5%         14.1
-Register to register  1,280     104.86     6.4%         13.7
+Level ports           4         0.29       0.0%         15.5
+Partition pins        783       67.84      4.7%         15.1
+Register to register  1,332     106.74     7.4%         14.1
 ====================  ========  =========  ===========  ==========
 
 The SRAM inputs take the most. Their buffers hold FF hold at the SRAM pins
@@ -1475,8 +1479,8 @@ placed instances in each partition. It costs compression on hot ports, as
 section 6.3 gives, but not binning rate.
 
 The counts of section 18.1 and the layouts of section 18.4 come from run
-size-2, which measured the synthesized netlists and the final layouts of
-run route-5. The unit tables of sections 18.2 and 18.3 come from run size-1,
+size-3, which measured the synthesized netlists and the final layouts of
+run route-6. The unit tables of sections 18.2 and 18.3 come from run size-1,
 on the RTL before the mends of run verif-4, which changed the synthesized
 counts by less than 1% (section 18.1). ``make size-table CHECK_SIZE_RUN=NAME``
 writes them again (``scripts/size_table.py``, output in
@@ -1499,16 +1503,16 @@ Planned placed instances                              33,000     38,000   302,00
 First estimate at synthesis (section 3.1, BATCH 16)   25,500     40,500   244,500
 Synthesized, BATCH 8                                  29,577     87,010   323,626
 Registers (flops) at synthesis                        7,927      26,989   90,405
-Placed cells                                          32,098     155,044  411,828
+Placed cells                                          32,098     153,805  410,589
 Taps and end caps                                     972        27,667   35,443
 ====================================================  =========  =======  =======
 
 The partition lies within its plan, at 32,098 placed cells against 33,000.
-The top holds 2.1 times its first estimate at synthesis and 4.1 times its
+The top holds 2.1 times its first estimate at synthesis and 4.0 times its
 planned placed instances. The first estimate of the top was made per unit
 before synthesis, and section 18.2 traces the difference unit by unit. The
 corrected plan of the top is its measured size, about 87,000 synthesized
-and 155,000 placed cells. Run size-1 counted 29,383 and 86,885 synthesized
+and 154,000 placed cells. Run size-1 counted 29,383 and 86,885 synthesized
 cells and 31,757 and 151,898 placed cells before the mends.
 
 The top's first synthesis gave 129,468 cells (run top-place-1), above the
@@ -1638,35 +1642,35 @@ name of the synthesized netlist are synthesized logic, and the others carry
 the names that the flow's steps give them: ``hold<N>`` for hold repair,
 ``eco_hold<N>`` for the hold ECO, ``clkbuf_``, ``clock_tap_`` and
 ``scan_clock_`` for the clock trees, ``rebuffer``, ``split``, ``load_slew``,
-``max_length``, ``wire`` and ``eco_scan_out`` for repair, ``input<N>`` and
+``max_length``, ``wire``, ``eco_scan_out`` and ``eco_shift`` for repair, ``input<N>`` and
 ``output<N>`` for port buffers and ``remap<N>`` for gates that repair
 rebuilt. The following table gives the
-final layouts by kind (run size-2 on the layouts of run route-5), with
+final layouts by kind (run size-3 on the layouts of run route-6), with
 each kind's share of the level's standard cell area.
 
 ================================  =========  =======  =========  =======
 Kind                              Partition  Share    Top        Share
                                              (%)                 (%)
 ================================  =========  =======  =========  =======
-Synthesized logic                 28,990     93.87    84,711     71.64
+Synthesized logic                 28,990     93.87    84,791     72.17
 Tie cells                         25         0.02     265        0.05
-Repair buffers, timing            1,525      2.61     30,709     12.36
-Repair buffers, slew and length   1          0.00     12,140     4.68
-Gates rebuilt by repair           456        0.95     3,746      1.72
-Port buffers                      201        0.30     1,185      0.52
-Hold buffers                      581        0.92     20,224     7.24
-Clock tree                        305        1.29     2,031      1.76
+Repair buffers, timing            1,525      2.61     30,546     12.39
+Repair buffers, slew and length   1          0.00     12,326     4.84
+Gates rebuilt by repair           456        0.95     3,961      1.84
+Port buffers                      201        0.30     1,175      0.52
+Hold buffers                      581        0.92     18,686     6.40
+Clock tree                        305        1.29     2,022      1.77
 Scan lockup latches and buffers   14         0.04     33         0.03
-Placed cells                      32,098     100.00   155,044    100.00
-Cell area (um2)                   5,266.0             22,776.3
+Placed cells                      32,098     100.00   153,805    100.00
+Cell area (um2)                   5,266.0             22,644.3
 Taps and end caps                 972                 27,667
-Fill and decap                    29,828              371,288
+Fill and decap                    29,828              373,193
 Macros                            0                   40
 ================================  =========  =======  =========  =======
 
-Of the synthesized cells, 587 in the partition and 2,299 at the top are no
+Of the synthesized cells, 587 in the partition and 2,219 at the top are no
 longer in the layout. They are gates that repair rebuilt or removed. The
-top's repair and hold buffers make up 63,073 cells, 72% of its synthesized
+top's repair and hold buffers make up 61,558 cells, 71% of its synthesized
 count, against 2,107 (7%) in the partition. Section 17.2 gives the hold
 buffers by class of path. Of the top's 27,667 taps and end caps, 21,734 are
 end caps, two for each piece of row between the macros and partitions.
