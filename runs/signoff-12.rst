@@ -34,7 +34,8 @@ every corner, and failed only on the row of ``signoff/pending`` that
 listed the fclk registers of run signoff-11 as open. The row should have
 been removed before the run. It is removed now, and the clocks check run
 alone on the same layout with ``--only clocks``, in a folder of its own,
-gives the result below. The levels check passed, since
+passes (``PASS  clocks  16 of 16 items passed, 3739 s``) with the figures
+below. The levels check passed, since
 the partition's run had ended first, and power and IR count the
 partitions. The top's run took 2 h 58 min (10,661 s), with up to 25 GB in
 swap while two of its proofs ran together.
