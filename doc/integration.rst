@@ -569,15 +569,11 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The layouts that are handed over are those of run route-6. The partition
-passes a whole run of the sign-off command (run signoff-12). The top's
-whole run passes every check but clocks, which found the fclk port
-registers that ``signoff/pending`` listed as open within the limit at every
-corner and asked that the row be removed. The row is removed, and the check
-passes when run alone, but the top's whole run has not been repeated with
-it. The project's own checks list the open items in ``signoff/pending``
-with their figures, and ``runs/README.rst`` gives the table of runs. The
-following are not yet met:
+The layouts that are handed over are those of run route-6. Both levels
+pass a whole run of the sign-off command: the partition in run signoff-12
+and the top in run signoff-13. The project's own checks list the open items
+in ``signoff/pending`` with their figures, and ``runs/README.rst`` gives the
+table of runs. The following are not yet met:
 
 * The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles for some conflict-free IDs (13 or 14 edges,

@@ -63,6 +63,7 @@ route-5 top   GDS        +7.9      0         +5.0       155       0    135,710 (
 signoff-11    sign-off   +11.5     0         +3.8       n/a       0    n/a (59.8% by sign-off)
 route-6 top   GDS        +11.3     0         +5.4       162       0    135,576 (60%)
 signoff-12    sign-off   +11.4     0         +1.3       n/a       0    n/a (59.8% by sign-off)
+signoff-13    sign-off   +11.4     0         +1.3       n/a       0    n/a (top, SIGNOFF PASS)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -213,6 +214,9 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``signoff-12.rst``: whole sign-off runs of both levels on the layouts of
   run route-6, in order, the final timing, every project check, the cause
   of the flat shift-mode miss and the hand-off folder handoff-3.
+- ``signoff-13.rst``: the top's whole sign-off run with the current
+  ``signoff/pending``, SIGNOFF PASS with 29 checks, beside the partition's
+  run of signoff-12.
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
 ``fxu_final.png`` show the placed partition and top and the final top of

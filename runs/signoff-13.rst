@@ -1,0 +1,50 @@
+.. ----------------------------------------------------------------------------
+.. signoff-13.rst  The top's whole sign-off run with the current pending file
+.. ----------------------------------------------------------------------------
+
+======================================================
+signoff-13: the top's whole sign-off run, SIGNOFF PASS
+======================================================
+
+The top was signed off again in one whole run, with ``--record``, on the
+layout of run route-6, from a checkout of commit 27ec626 with no local
+change that read the build of run route-6, and whose
+``signoff/pending`` no longer holds the fclk port-register row that failed
+the clocks check of run signoff-12. The run used ``-j 10``. The partition's
+run of signoff-12 (commit 193b336, SIGNOFF PASS) stood beside it and was not
+repeated: the partition's GDS that the top's run read has the SHA-256
+``41df05d3...`` of that run. The top's inputs were the DEF ``f6e9a38f...``
+and the GDS ``1692cc1d...``, the same files as in run signoff-12. The
+machine's 48 GB swap file was on throughout.
+
+1 Verdict
+=========
+
+::
+
+  SIGNOFF PASS fxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  clocks       16 of 16 items passed, 9624 s
+  PASS  levels       1 of 1 items passed, 0 s
+
+The run took 3 h 1 min (10,850 s). Its process tree reached 46.3 GiB
+resident and 25.5 GiB in swap at its peak, 750 s after the start, while the
+mutant and equivalence proofs ran together.
+
+Every figure that the run wrote to ``runs/signoff.csv`` equals that of run
+signoff-12, so the file did not change: setup +11.4 ps at SS, hold +1.3 ps
+at FF, 353.8 mW at TT with the partitions, 119,782 timed endpoints. The
+clocks check gives these port registers from their clock's mean arrival:
+
+=====================  ===================================  ================
+Clock, corner          Worst port register from the mean    Limit
+=====================  ===================================  ================
+fclk, SS               31.7 ps (``g_ingress[4]`` entry 7)   41.7 ps
+fclk, TT               24.4 ps                              41.7 ps
+fclk, FF               21.8 ps                              41.7 ps
+xclk, SS               24.3 ps                              32.0 ps
+aclk, SS               6.8 ps                               500 ps
+scan_clk, SS (shift)   57.8 ps                              200 ps
+=====================  ===================================  ================
+
+The partition's run and the project's own checks and final timing are
+those of run signoff-12; nothing that they read changed.

@@ -12,16 +12,14 @@ port partition `fxu_port`.
 
 *Final top level, units in colour (run route-6, drawn by `make pictures`).*
 
-**Status: not signed off.** The layouts of run route-6, which `make` builds
-from commit e96fb9f, carry the mended RTL of run verif-4. The partition
-passes a whole run of the sign-off command, SIGNOFF PASS (run signoff-12).
-The top's whole run, started after the partition's had ended, passes 28
-checks and fails one: its clocks check found the fclk port registers of the
-pending row `fxu:clocks:port_skew/func/SS/fclk` within the limit at every
-corner (31.7 ps at SS against 41.7 ps) and asks that the row be removed.
-The row is removed, and the clocks check passes when run alone without it,
-but no whole run of the top has been made since. The project's own checks
-leave three items open. Each open item is listed below and in
+**Status: signed off by the sign-off command; three items of the
+project's own checks stay open.** The layouts of run route-6, which `make` builds
+from commit e96fb9f, carry the mended RTL of run verif-4. Both levels pass a
+whole run of the sign-off command: the partition SIGNOFF PASS with 27
+checks (run signoff-12), and the top, with that partition run beside it,
+SIGNOFF PASS with 29 checks (run signoff-13). The three open items (the
+receive latency bound, flat timing in shift mode and two wide channels)
+come from the project's own checks; each is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -33,7 +31,7 @@ estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 37 min (signoff-12) | SIGNOFF FAIL: 28 checks pass, clocks fails only on the stale pending row of its fclk item, 2 h 58 min (signoff-12, open); clocks alone passes without the row (signoff-12) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 37 min (signoff-12) | SIGNOFF PASS, 29 checks, 3 h 1 min (signoff-13) |
 | Setup WNS, func, SS / FF | >= 0 | +4.7 ps / +87.6 ps (signoff-12) | +11.4 ps / +139.6 ps (signoff-12) |
 | Setup WNS, shift, SS / FF | >= 0 | +493.7 ps / +547.1 ps (signoff-12) | +79.4 ps / +353.0 ps (signoff-12) |
 | Hold WNS, SS / FF, both modes | >= 0 | +28.7 ps / +9.7 ps (signoff-12) | +20.3 ps / +1.3 ps (signoff-12) |
@@ -88,8 +86,6 @@ Closed:
 Open. The latency, flat timing and channel items stand in
 `signoff/pending` with their figures.
 
-- The top's whole sign-off run with the current `signoff/pending` (see the
-  status above).
 - The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles (13 or 14 on some conflict-free IDs): the top's
   receive queue lowers `rx_ready` for a cycle after every group, and the
@@ -144,10 +140,11 @@ rebuild gives the same netlists and layouts.
 (`SIGNOFF_JOBS`). The top's run needs about 75 GB of memory at its peak
 (run signoff-10), and the sign-off command's own process alone reaches
 52 GB, so a machine with 47 GB needs swap space beside it. Runs signoff-10
-to signoff-12 used a 48 GB swap file on the local disk, made by hand
+to signoff-13 used a 48 GB swap file on the local disk, made by hand
 outside the repository (`fallocate`, `mkswap`, `swapon`). In run
-signoff-12 the partition's run took 37 min at `-j 10`, and the top's,
-started after it, 2 h 58 min at `-j 12`, with up to 25 GB in swap. The
+signoff-12 the partition's run took 37 min at `-j 10`; in run signoff-13
+the top's, with that partition run beside it, took 3 h 1 min at
+`-j 10`, with up to 25.5 GB in swap. The
 top's run must start after the partition's has ended, since its levels and
 power checks read the partition's run. A run reads `signoff/pending`, and
 a row whose item passes fails the check. CI (`make ci`) took 82 minutes in
