@@ -216,7 +216,7 @@ All                 322,507      90,299      35,376    404,895      444,184
   of the flat shift-mode miss and the hand-off folder handoff-3.
 - ``signoff-13.rst``: the top's whole sign-off run with the current
   ``signoff/pending``, SIGNOFF PASS with 29 checks, beside the partition's
-  run of signoff-12.
+  run of signoff-12, and the CI trial ci-8 (80.6 minutes).
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
 ``fxu_final.png`` show the placed partition and top and the final top of

@@ -48,3 +48,18 @@ scan_clk, SS (shift)   57.8 ps                              200 ps
 
 The partition's run and the project's own checks and final timing are
 those of run signoff-12; nothing that they read changed.
+
+2 CI trial ci-8
+===============
+
+The CI entry point ran on a fresh clone of commit 27ec626, with an empty
+home folder and a build folder of its own, while the top's sign-off run
+was in its last hour. It passed (exit 0) in 80.6 minutes (4,836 s). The
+function checks of both levels ran from start to end (4,834 s), with the
+simulations and the layouts of both levels beside them. The DEFs that it built from committed files have the
+same SHA-256 as the layouts signed off (top ``f6e9a38f...``, partition
+``c8a41f7d...``). Its build folder took 15 GB of disk.
+
+The CI run on commit 27ec626 had failed at the top's hold ECO stage with
+no space left on the device: old sign-off folders and builds outside the
+repository had filled the disk. They were deleted before this trial.

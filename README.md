@@ -147,8 +147,8 @@ the top's, with that partition run beside it, took 3 h 1 min at
 `-j 10`, with up to 25.5 GB in swap. The
 top's run must start after the partition's has ended, since its levels and
 power checks read the partition's run. A run reads `signoff/pending`, and
-a row whose item passes fails the check. CI (`make ci`) took 82 minutes in
-run ci-7.
+a row whose item passes fails the check. CI (`make ci`) took 81 minutes in
+run ci-8, and its build folder takes about 15 GB of disk.
 
 ## Tools
 
