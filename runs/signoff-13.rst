@@ -6,7 +6,8 @@
 signoff-13: the top's whole sign-off run, SIGNOFF PASS
 ======================================================
 
-The top was signed off again in one whole run, with ``--record``, on the
+The top passed the sign-off command again in one whole run, with
+``--record``, on the
 layout of run route-6, from a checkout of commit 27ec626 with no local
 change that read the build of run route-6, and whose
 ``signoff/pending`` no longer holds the fclk port-register row that failed
@@ -48,6 +49,10 @@ scan_clk, SS (shift)   57.8 ps                              200 ps
 
 The partition's run and the project's own checks and final timing are
 those of run signoff-12; nothing that they read changed.
+
+The design is not signed off by this run: three of the project's own
+checks stay open in ``signoff/pending`` (the receive latency bound, flat
+shift-mode hold on the top's outputs and two wide channels).
 
 2 CI trial ci-8
 ===============

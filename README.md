@@ -12,15 +12,16 @@ port partition `fxu_port`.
 
 *Final top level, units in colour (run route-6, drawn by `make pictures`).*
 
-**Status: signed off by the sign-off command; three items of the
-project's own checks stay open.** The layouts of run route-6, which `make` builds
-from commit e96fb9f, carry the mended RTL of run verif-4. Both levels pass a
-whole run of the sign-off command: the partition SIGNOFF PASS with 27
-checks (run signoff-12), and the top, with that partition run beside it,
-SIGNOFF PASS with 29 checks (run signoff-13). The three open items (the
-receive latency bound, flat timing in shift mode and two wide channels)
-come from the project's own checks; each is listed below and in
-`signoff/pending`.
+**Status: not signed off.** Both levels pass a whole run of the sign-off
+command: the partition SIGNOFF PASS with 27 checks (run signoff-12), and
+the top, with that partition run beside it, SIGNOFF PASS with 29 checks
+(run signoff-13). Three of the project's own checks stay open, so the
+design is not signed off: the receive latency bound of 12 xclk cycles,
+missed by up to two; flat hold in shift mode on the top's outputs,
+-24.3 ps at FF; and two channels of 120.32 um between SRAM groups against
+12 um. Each is listed below and in `signoff/pending`. The layouts are
+those of run route-6, which `make` builds from commit e96fb9f, and carry
+the mended RTL of run verif-4.
 
 ## Targets and results
 
