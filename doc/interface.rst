@@ -254,7 +254,9 @@ staging row takes the row's first ID, and the partial row is written
 BATCH_TIMEOUT + 1 edges later. A bin without room for the IDs that its pipeline
 may still deliver takes no grants. IDs for a port whose link is down wait in
 its bin, and once the bin is full, sources whose head beat holds an ID for that
-bin stall. Sources whose heads do not need the full bin go on.
+bin stall. Sources whose heads do not need the full bin go on. While the
+local queue has no room, no source is granted an ID, so that all sources
+stall together and keep their pace.
 
 3.3 Batching and the link
 -------------------------

@@ -142,7 +142,12 @@ only while it can take two IDs a cycle for at least the next 12 cycles, and
 the loop from its room register through the allocator back to its input
 register is 12 cycles or less for every bin, so the allocator never sends to a
 bin that cannot take the IDs still in flight. The local queue works the same
-way with a loop of 6 cycles or less.
+way with a loop of 6 cycles or less. It holds 32 local IDs, which covers
+the IDs that wait for their bank while the banks run at their peak. While
+the local queue has no room, the allocator grants no ID to any source, and
+not only to those whose head beat holds a local ID. The sources then stall
+together and keep the common pace on which an even spread of owners rests,
+which a stall of some sources alone would lose for good.
 
 A bin writes its six-ID staging row to SRAM when the row is full, when the
 batch timeout expires or during a flush. A row word holds six 19-bit IDs (slot
@@ -195,7 +200,7 @@ one in the spine register. The bank of each ID is decoded as the group enters
 the head register.
 
 The arbiter grants the IDs of a port's head group one at a time into 16 bank
-queues of depth 4, so that one busy bank does not hold the others, and pops the
+queues of depth 8, so that one busy bank does not hold the others, and pops the
 group when all of its IDs are granted. A granted ID is registered in a write
 stage and enters its bank queue in the next cycle. One ID a bank a cycle leaves
 the bank queues through a transport register to its bank, and only when the
@@ -487,8 +492,11 @@ Receive queue at arbiter    4 groups and   ``rx_ready`` is raised only when no g
                             behind a       group of the ready register's own cycle, the four
                             spine          of the receive allowance and the one in the spine
                             register       register
-Bank queue                  4 IDs and a    One ID a bank a cycle in, one every two cycles
-                            write stage    out
+Bank queue                  8 IDs and a    One ID a bank a cycle in, one every two cycles
+                            write stage    out. At the banks' peak the nine streams reach
+                                           a bank with unrelated phases, and 8 IDs keep
+                                           a backlog that covers their spread, so that
+                                           the bank always has a second ID for its pair
 Return FIFO (per bank)      8 IDs of       The bank queue stops at 5 held or on their way,
                             {row, bit}     which leaves room for the four IDs in flight
                                            behind the stall, and 5 cover the pointer round

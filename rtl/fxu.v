@@ -728,7 +728,9 @@ module fxu (
     wire [111:0] xfer_bit;
     wire         arb_idle;
 
-    fxu_local_queue u_local_queue (
+    fxu_local_queue #(
+        .ADDR_BITS (5)
+    ) u_local_queue (
         .xclk      (xclk_root),
         .xrst      (xrst_west),
         .in_valid  (alloc_local_valid),

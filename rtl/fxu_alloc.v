@@ -108,11 +108,14 @@ module fxu_alloc (
         end
     end
 
+    // A local queue without room holds every source and not only those
+    // whose head beat has a local ID, so that the sources keep the common
+    // pace on which the spread of owners rests.
     always @(posedge xclk) begin
         if (xrst)
             room_q <= {DESTS{1'b0}};
         else
-            room_q <= {local_room, bin_room};
+            room_q <= local_room ? {1'b1, bin_room} : {DESTS{1'b0}};
     end
 
     // ------------------------------------------------------------------------

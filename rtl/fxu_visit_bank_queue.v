@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 `default_nettype none
 
-module fxu_visit_bank_queue (
+module fxu_visit_bank_queue #(
+    parameter DEPTH = 8
+) (
     input  wire        xclk,
     input  wire        xrst,
     input  wire        scan_en,
@@ -24,23 +26,28 @@ module fxu_visit_bank_queue (
     localparam [1:0] PHASE_WRITE  = 2'd2;
     localparam [1:0] PHASE_LAST   = 2'd3;
 
+    localparam POINTER_BITS = $clog2(DEPTH);
+    localparam COUNT_BITS   = POINTER_BITS + 1;
+
+    localparam [COUNT_BITS:0] ROOM_LEVEL = DEPTH - 1;
+
     // ------------------------------------------------------------------------
-    // Write stage and four-entry queue
+    // Write stage and queue
     // ------------------------------------------------------------------------
     // The granted entry is registered before it is written, so that the
     // grant and the crossbar end at a register and not at the storage
     // enables. The stage counts against the room like a stored entry.
     reg        stage_valid;
     reg [14:0] stage_entry;
-    wire [14:0] storage [0:3];
-    reg [1:0]  write_pointer;
-    reg [1:0]  read_pointer;
-    reg [2:0]  count;
-    reg        room_q;
+    wire [14:0]            storage [0:DEPTH-1];
+    reg [POINTER_BITS-1:0] write_pointer;
+    reg [POINTER_BITS-1:0] read_pointer;
+    reg [COUNT_BITS-1:0]   count;
+    reg                    room_q;
 
     // Room ignores this cycle's pop to keep the grant path short.
     assign room  = room_q;
-    assign empty = ~stage_valid & (count == 3'd0) & ~xfer_valid;
+    assign empty = ~stage_valid & (count == {COUNT_BITS{1'b0}}) & ~xfer_valid;
 
     // ------------------------------------------------------------------------
     // Pair schedule of the bank
@@ -51,7 +58,7 @@ module fxu_visit_bank_queue (
     reg       hold_seen;
     reg [1:0] phase;
 
-    wire send = (count != 3'd0) & ~hold_seen & ((phase == PHASE_OPEN) | (phase == PHASE_SECOND));
+    wire send = (count != {COUNT_BITS{1'b0}}) & ~hold_seen & ((phase == PHASE_OPEN) | (phase == PHASE_SECOND));
 
     always @(posedge xclk) begin
         if (xrst) begin
@@ -68,8 +75,9 @@ module fxu_visit_bank_queue (
         end
     end
 
-    wire [2:0] count_next = count + {2'd0, stage_valid} - {2'd0, send};
-    wire [3:0] held_next  = {1'b0, count_next} + {3'd0, write_valid};
+    wire [COUNT_BITS-1:0] count_next = count + {{(COUNT_BITS-1){1'b0}}, stage_valid}
+                                             - {{(COUNT_BITS-1){1'b0}}, send};
+    wire [COUNT_BITS:0]   held_next  = {1'b0, count_next} + {{COUNT_BITS{1'b0}}, write_valid};
 
     always @(posedge xclk) begin
         stage_entry <= write_entry;
@@ -78,7 +86,7 @@ module fxu_visit_bank_queue (
     // Each entry has its own clock gate in place of a load multiplexer
     genvar e;
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_entry
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
             wire       entry_clock;
             reg [14:0] entry_q;
 
@@ -100,19 +108,19 @@ module fxu_visit_bank_queue (
     always @(posedge xclk) begin
         if (xrst) begin
             stage_valid   <= 1'b0;
-            write_pointer <= 2'd0;
-            read_pointer  <= 2'd0;
-            count         <= 3'd0;
+            write_pointer <= {POINTER_BITS{1'b0}};
+            read_pointer  <= {POINTER_BITS{1'b0}};
+            count         <= {COUNT_BITS{1'b0}};
             room_q        <= 1'b0;
             xfer_valid    <= 1'b0;
         end else begin
             stage_valid <= write_valid;
             if (stage_valid)
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= write_pointer + 1'b1;
             if (send)
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= read_pointer + 1'b1;
             count      <= count_next;
-            room_q     <= (held_next <= 4'd3);
+            room_q     <= (held_next <= ROOM_LEVEL);
             xfer_valid <= send;
         end
     end
