@@ -259,7 +259,9 @@ foreach hop $hops {
   set base [eco_port_slack $port]
   puts [format "Trial %-12s without repeaters %8.2f ps" $port $base]
 
-  set best {}
+  # The bare wire from the partition's pin to the port buffer is a candidate
+  # too, since a short or fast hop times best without repeaters.
+  set best [list $base none 0 none]
   foreach order {vertical horizontal} {
     foreach cell $trial_cells {
       foreach step $trial_spacing {
@@ -267,7 +269,7 @@ foreach hop $hops {
         estimate_parasitics -placement
         set slack [eco_port_slack $port]
         puts [format "Trial %-12s %-10s %-20s %4d um %3d cells %8.2f ps" $port $order $cell $step [llength $chain] $slack]
-        if {$best eq "" || $slack > [lindex $best 0]} {
+        if {$slack > [lindex $best 0]} {
           set best [list $slack $cell $step $order]
         }
         remove_buffers [get_cells $chain]
@@ -275,6 +277,10 @@ foreach hop $hops {
     }
   }
   lassign $best slack cell step order
+  if {$cell eq "none"} {
+    puts [format "ECO %s: no repeaters, %.2f ps on estimated wires" $port $slack]
+    continue
+  }
   set chain [eco_chain $source $port_buffer $cell $step $order]
   lappend added {*}$chain
   puts [format "ECO %s: %d %s every %d um, %s leg first, %.2f ps on estimated wires" \
@@ -301,7 +307,12 @@ check_placement
 # -----------------------------------------------------------------------------
 # Every net of a new cell loses what is left of the old wires and is routed
 # again. All other wires stay.
-foreach name $added {
+# A hop left without repeaters keeps only the net into its port buffer.
+set rewired $added
+foreach hop $hops {
+  lappend rewired [lindex $hop 2]
+}
+foreach name $rewired {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

@@ -87,7 +87,7 @@ dict for {pin slack} $setup_start {
   }
   # In the functional mode the scan outputs are the scan-out ECO's, and
   # this session's port budgets count from another reference register than
-  # sign-off's, so ports are only reported there.
+  # sign-off's, so paths from or to ports are only reported there.
   if {[llength [get_pins -quiet $pin]] == 0} {
     if {[info exists ::env(ECO_PORTS_REPORTED)] && $::env(ECO_PORTS_REPORTED)} {
       puts [format "ECO port %s: %.2f ps, left to sign-off's timing" $pin $slack]
@@ -97,6 +97,11 @@ dict for {pin slack} $setup_start {
   }
   set path  [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1] 0]
   set start [get_full_name [[$path startpoint] pin]]
+  if {[llength [get_ports -quiet $start]] > 0 &&
+      [info exists ::env(ECO_PORTS_REPORTED)] && $::env(ECO_PORTS_REPORTED)} {
+    puts [format "ECO port %s to %s: %.2f ps, left to sign-off's timing" $start $pin $slack]
+    continue
+  }
 
   # Buffers of the data path that drive nothing else. The pins run from the
   # clock source, so those ahead of the startpoint belong to its clock.
