@@ -207,6 +207,11 @@ module fxu_peer #(
         end else if (peer_gen_mode[LANE] == 4) begin
             for (int i = 0; i < BATCH_MAX; i++)
                 ids.push_back(unused_random_id());
+        end else if (peer_gen_mode[LANE] == 5) begin
+            // consecutive IDs of the peer's own range, the next batch 16 to 31 IDs on
+            for (int i = 0; i < BATCH_MAX; i++)
+                ids.push_back((peer_next_id[LANE] + i) % 524288);
+            peer_next_id[LANE] += BATCH_MAX + int'(random_number() % BATCH_MAX);
         end else if (peer_gen_mode[LANE] == 2) begin
             int count;
             count = 1 + (random_number() % BATCH_MAX);
@@ -499,7 +504,7 @@ module fxu_peer #(
             return 33'd0;
 
         due = due_words();
-        if (due > 0 && (due >= peer_credit_min[LANE] || idle_cycles >= CREDIT_IDLE)) begin
+        if (due > 0 && (due >= peer_credit_min[LANE] || idle_cycles >= peer_credit_idle[LANE])) begin
             limit = (limit + due) & 127;
             return {1'b1, TYPE_CREDIT, 21'd0, 7'(due)};
         end

@@ -236,7 +236,7 @@ module fxu_tb;
     int          seed      = 1;
 
     // Source traffic: 0 queue only, 1 spread, 2 random, 3 hot port, 4 random
-    // banks, 5 random owners
+    // banks, 5 random owners, 6 spread with random remote IDs
     int          src_mode        = 0;
     int          src_valid_pct   = 100;
     int          src_invalid_pct = 0;
@@ -246,8 +246,10 @@ module fxu_tb;
     logic [7:0]  ret_stalled     = 8'd0;
     logic [47:0] src_queue [8][$];
     longint      beat_count [8]  = '{default: 0};
+    longint      beat_count_q [8] = '{default: 0};
     int          remote_next [16];
     int          recent_ids [$];
+    int          local_base      = 0;        // first local ID of mode 6
 
     // Bench counts
     longint      count_binned   = 0;
@@ -263,6 +265,10 @@ module fxu_tb;
     logic [12:0] slice_base_old = 13'd0;
 
     longint      other_beats    = 0;
+    longint      xclk_count     = 0;
+
+    always @(posedge xclk)
+        xclk_count++;
 
     // Latency figures
     real         latency_max_ps = 0.0;
@@ -288,6 +294,33 @@ module fxu_tb;
         return {4'(owner), 19'(local_id)};
     endfunction
 
+    // Local slots of a source in its first beats, with spread owners
+    function automatic longint local_slots(int source, longint beats);
+        longint slots;
+        slots = 0;
+        for (int j = 0; j < 2; j++)
+            slots += (beats + 8 - (chip_id + 18 - 2 * (source / 2) - j) % 9) / 9;
+        return slots;
+    endfunction
+
+    // Mode 6 numbers the local slots in the order in which the beats reach
+    // the pins, sources 0 to 7 within one fclk edge. The other sources' beat
+    // counts are read as they stood before the edge, so that the order does
+    // not depend on the order in which the simulator runs the sources.
+    function automatic int presented_local_id(int source, int slot);
+        longint index;
+        index = 0;
+        for (int s = 0; s < 8; s++) begin
+            index += local_slots(s, beat_count_q[s]);
+            if (s < source && (!src_valid[s] || src_ready[s]))
+                index += local_slots(s, beat_count_q[s] + 1) - local_slots(s, beat_count_q[s]);
+        end
+        for (int j = 0; j < slot; j++)
+            if ((2 * (source / 2) + j + int'(beat_count[source] % 9)) % 9 == chip_id)
+                index++;
+        return int'((local_base + index) % 524288);
+    endfunction
+
     function automatic logic [47:0] make_beat(int source);
         logic [22:0] ids [2];
         logic [1:0]  keep;
@@ -295,7 +328,7 @@ module fxu_tb;
         for (int j = 0; j < 2; j++) begin
             int owner;
             case (src_mode)
-                1: owner = (2 * (source / 2) + j + int'(beat_count[source] % 9)) % 9;
+                1, 6: owner = (2 * (source / 2) + j + int'(beat_count[source] % 9)) % 9;
                 3: owner = (source == 7) ? ((hot_owner + 1 + random_number() % 8) % 9) : hot_owner;
                 4: owner = (2 * (source / 2) + j + int'(beat_count[source] % 9)) % 9;
                 5: owner = random_number() % 9;
@@ -305,6 +338,10 @@ module fxu_tb;
             endcase
             if (src_mode == 2 && recent_ids.size() > 0 && random_number() % 100 < src_dup_pct)
                 ids[j] = 23'(recent_ids[random_number() % recent_ids.size()]);
+            else if (src_mode == 6 && owner == chip_id)
+                ids[j] = {4'(owner), 19'(presented_local_id(source, j))};
+            else if (src_mode == 6)
+                ids[j] = make_id(owner, 1);
             else
                 ids[j] = make_id(owner, src_mode == 4 || (src_mode == 2 && random_number() % 2 == 0));
             if (src_mode == 2) begin
@@ -370,6 +407,7 @@ module fxu_tb;
             end else begin
                 src_valid[source] <= 1'b0;
             end
+            beat_count_q[source] <= beat_count[source];
         end
     end
 
@@ -563,6 +601,7 @@ module fxu_tb;
     // APB master
     // ------------------------------------------------------------------------
     bit apb_busy = 0;
+    bit apb_completed = 0;
     int xrst_seen_at_apb = 0;
 
     // An access that meets xrst_n waits for the xclk side, outside the bound
@@ -600,6 +639,7 @@ module fxu_tb;
         end while (!apb_pready && waits < apb_wait_limit && arst_n);
         rdata = apb_prdata;
         error = apb_pslverr;
+        apb_completed = apb_pready;
         if (!apb_pready && arst_n)
             fail($sformatf("APB access to %03h never completed", address));
         else if (apb_pready && waits > 13 && xrst_n && xrst_seen_at_apb == 0)
@@ -658,6 +698,7 @@ module fxu_tb;
             peer_delay[lane]      = 8 + 5 * lane;
             peer_drain[lane]      = 0;
             peer_credit_min[lane] = 16;
+            peer_credit_idle[lane] = CREDIT_IDLE;
             peer_gen_mode[lane]   = 0;
             peer_rate_num[lane]   = 0;
             peer_rate_den[lane]   = 0;
@@ -1110,6 +1151,209 @@ module fxu_tb;
         stop_traffic();
         drain(20000.0);
         check_counters(1, 1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // phases: the first two throughput rows with peers of unrelated phases
+    // ------------------------------------------------------------------------
+    // Counter windows start at aclk edges 64 aclk cycles apart, which is
+    // 1,000 xclk cycles at the nominal periods, so that each read meets xclk
+    // at the same phase and the counts of a window cover whole cycles.
+    localparam real PHASES_RATE_MIN   = 7.99;
+    localparam int  PHASES_ALONE      = 4800;
+    localparam int  PHASES_WARM       = 600;
+    localparam int  PHASES_WINDOWS    = 8;
+    localparam int  PHASES_ACLK_STEP  = 64;
+    localparam int  PHASES_PERIOD     = 18;
+    localparam int  PHASES_PEER_SPAN  = 24576;
+    localparam int  HALF_SLICE        = 262144;
+
+    // Counts at the window edges
+    longint phases_binned [];
+    longint phases_tested [];
+    longint phases_seen   [];
+    longint phases_src    [];
+    longint phases_ret    [];
+    longint phases_cycle  [];
+    bit     phases_read_ok;
+    bit     phases_edges_ok;
+
+    task automatic read_counter(logic [11:0] address, output longint value);
+        logic [31:0] data;
+        bit          error;
+        apb_access(0, address, 32'd0, data, error);
+        value = longint'(data);
+        if (!apb_completed || error || $isunknown(data)) begin
+            fail($sformatf("counter %03h not read: pslverr %0d, data %h", address, error, data));
+            phases_read_ok = 0;
+        end
+    endtask
+
+    task automatic phases_sample(int windows);
+        real first_edge;
+        real step_ps;
+        phases_binned = new[windows + 1];
+        phases_tested = new[windows + 1];
+        phases_seen   = new[windows + 1];
+        phases_src    = new[windows + 1];
+        phases_ret    = new[windows + 1];
+        phases_cycle  = new[windows + 1];
+        phases_read_ok  = 1;
+        phases_edges_ok = 1;
+        step_ps = PHASES_ACLK_STEP * aclk_period_ps;
+        @(posedge aclk);
+        first_edge = $realtime + aclk_period_ps;
+        for (int w = 0; w <= windows; w++) begin
+            real    target;
+            longint binned;
+            longint new_count;
+            longint seen;
+
+            // pins and cycles 1 ns ahead of the edge at which the reads start
+            target = first_edge + w * step_ps - 1000.0;
+            if ($realtime > target) begin
+                fail($sformatf("counter reads of window %0d ran past its edge", w));
+                phases_read_ok  = 0;
+                phases_edges_ok = 0;
+                break;
+            end
+            #(target - $realtime);
+            phases_cycle[w] = xclk_count;
+            phases_src[w]   = count_binned + count_invalid;
+            phases_ret[w]   = visit_returned;
+
+            read_counter(REG_IDS_BINNED, binned);
+            read_counter(REG_IDS_NEW, new_count);
+            read_counter(REG_IDS_SEEN, seen);
+            phases_binned[w] = binned;
+            phases_tested[w] = new_count + seen;
+            phases_seen[w]   = seen;
+        end
+    endtask
+
+    // Counter difference, with the 32-bit counters wrapping
+    function automatic longint counter_delta(longint later, longint earlier);
+        return longint'(32'(later - earlier));
+    endfunction
+
+    function automatic real per_cycle(longint count, longint cycles);
+        return (cycles > 0) ? real'(count) / real'(cycles) : 0.0;
+    endfunction
+
+    function automatic void print_phases_windows(string label, int windows);
+        for (int w = 0; w < windows; w++) begin
+            longint cycles;
+            cycles = phases_cycle[w + 1] - phases_cycle[w];
+            $display("%s window %0d, %0d xclk cycles: per cycle src_ %0.3f ret_ %0.3f IDS_BINNED %0.3f IDS_NEW+IDS_SEEN %0.3f",
+                     label, w, cycles,
+                     per_cycle(phases_src[w + 1] - phases_src[w], cycles),
+                     per_cycle(phases_ret[w + 1] - phases_ret[w], cycles),
+                     per_cycle(counter_delta(phases_binned[w + 1], phases_binned[w]), cycles),
+                     per_cycle(counter_delta(phases_tested[w + 1], phases_tested[w]), cycles));
+        end
+    endfunction
+
+    // A figure without counts or cycles fails, and so does one below the goal
+    function automatic void judge_rate(string name, longint count, longint cycles, bit present);
+        real rate;
+        if (!present) begin
+            fail($sformatf("figure %s missing: its counts were not read", name));
+            return;
+        end
+        if (cycles <= 0) begin
+            fail($sformatf("figure %s missing: its window has %0d xclk cycles", name, cycles));
+            return;
+        end
+        rate = real'(count) / real'(cycles);
+        $display("FIGURE %s %0.3f", name, rate);
+        if (!(rate >= PHASES_RATE_MIN))
+            fail($sformatf("%s %0.4f a cycle over %0d xclk cycles, goal 8 (checked as %0.2f)",
+                 name, rate, cycles, PHASES_RATE_MIN));
+    endfunction
+
+    task automatic run_phases();
+        int          phase [PORTS];
+        int          range_end [PORTS];
+        longint      alone_start;
+        longint      cycles;
+        logic [31:0] status;
+        logic [31:0] seen;
+        string       phase_list;
+        int          windows;
+
+        // Every pclk runs at its nominal period, so that the peers keep the
+        // phases that they start with.
+        start_unit(8, 16);
+        set_enable(1);
+        for (int lane = 0; lane < PORTS; lane++) begin
+            pclk_period_ps[lane]   = 640.0;
+            peer_delay[lane]       = 0;
+            peer_credit_min[lane]  = 8;
+            peer_credit_idle[lane] = 4;
+        end
+
+        // sources alone
+        local_base    = int'(random_number() % 65536);
+        src_mode      = 6;
+        src_valid_pct = 100;
+        ret_mode      = 0;
+        enable_sources = 1;
+        alone_start   = xclk_count;
+        wait_xclk(PHASES_WARM);
+        phases_sample(4);
+        print_phases_windows("sources alone", 4);
+        while (xclk_count - alone_start < PHASES_ALONE)
+            @(posedge xclk);
+
+        // Peer N sends from its own range, half a slice above the local IDs
+        // of the sources, and starts phase[N] cycles after the first.
+        phase_list = "";
+        for (int lane = 0; lane < PORTS; lane++) begin
+            phase[lane] = int'(random_number() % PHASES_PERIOD);
+            peer_next_id[lane] = local_base + HALF_SLICE + lane * PHASES_PEER_SPAN + int'(random_number() % 16);
+            range_end[lane] = local_base + HALF_SLICE + (lane + 1) * PHASES_PEER_SPAN;
+            phase_list = {phase_list, $sformatf(" %0d", phase[lane])};
+        end
+        $display("peer phases in pclk cycles:%s", phase_list);
+        for (int step = 0; step < PHASES_PERIOD; step++) begin
+            for (int lane = 0; lane < PORTS; lane++)
+                if (phase[lane] == step) begin
+                    peer_gen_mode[lane] = 5;
+                    peer_rate_num[lane] = 8;
+                    peer_rate_den[lane] = 9;
+                end
+            wait_xclk(1);
+        end
+
+        wait_xclk(PHASES_WARM);
+        windows = plusarg_int("windows", PHASES_WINDOWS);
+        if (windows < 0)
+            windows = 0;
+        phases_sample(windows);
+        print_phases_windows("peers and sources", windows);
+        apb_read(REG_STATUS, status);
+        if (status[0] || status[2:1] != 0 || status[15:8] != 8'hFF)
+            fail($sformatf("STATUS %08h during traffic", status));
+
+        cycles = phases_cycle[windows] - phases_cycle[0];
+        judge_rate("phases_binned_per_cycle",
+                   counter_delta(phases_binned[windows], phases_binned[0]), cycles, phases_read_ok);
+        judge_rate("phases_tested_per_cycle",
+                   counter_delta(phases_tested[windows], phases_tested[0]), cycles, phases_read_ok);
+        judge_rate("phases_src_per_cycle", phases_src[windows] - phases_src[0], cycles, phases_edges_ok);
+        judge_rate("phases_ret_per_cycle", phases_ret[windows] - phases_ret[0], cycles, phases_edges_ok);
+        if (phases_seen[windows] != 0)
+            fail($sformatf("IDS_SEEN %0d at the end of the window, every ID was new", phases_seen[windows]));
+
+        stop_traffic();
+        drain(20000.0);
+        check_counters(1, 1);
+        apb_read(REG_IDS_SEEN, seen);
+        if (seen != 0)
+            fail($sformatf("IDS_SEEN %0d after the drain, every ID was new", seen));
+        for (int lane = 0; lane < PORTS; lane++)
+            if (peer_next_id[lane] > range_end[lane])
+                fail($sformatf("peer %0d ran past its ID range to %0d", lane, peer_next_id[lane]));
     endtask
 
     // ------------------------------------------------------------------------
@@ -2697,6 +2941,7 @@ module fxu_tb;
             "random":         run_random();
             "hotport":        run_hotport();
             "randombank":     run_randombank();
+            "phases":         run_phases();
             "reset_each":     run_reset_each();
             "reset_all":      run_reset_all();
             "reset_crossing": run_reset_crossing();

@@ -273,7 +273,9 @@ package fxu_tb_pkg;
     bit          peer_reset      [PORTS] = '{default: 1'b1}; // level, held by the test
     int          peer_drain      [PORTS] = '{default: 0};    // 0 every cycle, 1 stopped, 2 random
     int          peer_credit_min [PORTS] = '{default: 16};   // words due before a CREDIT
-    int          peer_gen_mode   [PORTS] = '{default: 0};    // 0 queue, 1 workload, 2 random, 3 coding mix, 4 random full
+    int          peer_credit_idle [PORTS] = '{default: CREDIT_IDLE}; // cycles without a batch word before a CREDIT
+    int          peer_gen_mode   [PORTS] = '{default: 0};    // 0 queue, 1 workload, 2 random, 3 coding mix, 4 random full, 5 own range
+    int          peer_next_id    [PORTS] = '{default: 0};    // first ID of the next batch in mode 5
     int          peer_rate_num   [PORTS] = '{default: 0};    // IDs per cycle, as num / den
     int          peer_rate_den   [PORTS] = '{default: 0};
     int          peer_drop_init_out [PORTS] = '{default: 0}; // INIT or INIT_ACK words lost toward the unit
