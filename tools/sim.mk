@@ -33,7 +33,11 @@ SIM_RUNS := \
 	+test=xrst_duplicate \
 	+test=xrst_held_beat \
 	+test=idle_held_beat \
-	+test=enable_timeout
+	+test=enable_timeout \
+	+test=phases@+seed=1 \
+	+test=phases@+seed=4 \
+	+test=phases@+seed=6 \
+	+test=phases@+seed=19
 
 # Runs of the partition bench, prefixed port@, and port12@ or port16@ for the
 # bench built with a partition of that batch size
