@@ -1158,20 +1158,28 @@ registers in the west area. Each pclkN runs from its pin straight to its
 partition, with no tree at the top.
 
 The following table gives the routed trees of the final layout at SS (run
-signoff-3), from each root to every register and macro clock pin, those of
-the partitions included. The skew leaves the scheduled offsets out. The
-pclkN trees lie inside the partitions, and their limit is the partition's.
-They were not measured on the final layout, and their figures come from the
-layout of run top-route-2.
+route-7), from each root to every register and macro clock pin, those of the
+partitions included. The skew leaves the scheduled offsets out. The pclkN
+trees lie inside the partitions, and their limits are the partition's. The
+pclkN row gives the worst of the eight clocks.
 
-===========  ===============  ==========  ==========  ===========
-Clock        Insertion (ps)   Skew (ps)   Limit (ps)  Run
-===========  ===============  ==========  ==========  ===========
-``xclk``     640.3            81.5        120         signoff-3
-``fclk``     not recorded     89.8        120         signoff-3
-``aclk``     not recorded     21.2        120         signoff-3
-``pclkN``    256.1            10.5        60          top-route-2
-===========  ===============  ==========  ==========  ===========
+===========  ==============  ==============  ==========  ==========  ========
+Clock        Insertion (ps)  Insertion       Skew (ps)   Skew        Result
+                             limit (ps)                  limit (ps)
+===========  ==============  ==============  ==========  ==========  ========
+``xclk``     711.7           650             76.4        120         missed
+``fclk``     398.8           650             61.3        120         met
+``aclk``     206.9           650             12.7        120         met
+``pclkN``    268.5           380             16.9        60          met
+===========  ==============  ==============  ==========  ==========  ========
+
+The xclk insertion of 711.7 ps misses the limit of 650 ps and is listed as an
+open item of the project's clock tree check. The top's own xclk registers arrive at up to 701 ps. The
+partition xclk pins are tapped so that the partitions' registers meet the
+same reference, and the latest of them, in ``u_port0``, arrives at 711.7 ps.
+The earliest xclk clock pin is that of the early SRAM
+``g_bin[4].u_bin.u_bank1``, at 627.3 ps. The xclk skew of 76.4 ps is within
+its limit.
 
 16. Scheduled offsets
 =====================
@@ -1275,54 +1283,54 @@ SRAMs                             Paths                 Register groups (bits)
 ================================  ====================  ==================================================
 
 The following table gives each offset on the final routed tree with its
-slack (run signoff-12, on the layout of run route-6).
+slack (run route-7).
 
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 SRAM                                  Plan     SS       FF       Setup in, SS     Setup out, SS    Hold in, FF      Result
                                       (ps)     (ps)     (ps)     without / with   without / with   without / with
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
-``g_bank[0].u_bank.u_sram``           -30.0    -29.2    -12.3    92.3 / 63.1      62.7 / 91.9      22.3 / 34.5      PASS
-``g_bank[1].u_bank.u_sram``           -30.0    -34.1    -24.0    149.8 / 115.7    79.5 / 113.6     -2.1 / 21.9      PASS
-``g_bank[2].u_bank.u_sram``           -30.0    -31.0    -9.5     92.1 / 61.1      62.7 / 93.8      18.9 / 28.4      PASS
-``g_bank[3].u_bank.u_sram``           -30.0    -34.3    -17.3    139.4 / 105.1    122.6 / 156.9    5.1 / 22.3       PASS
-``g_bank[4].u_bank.u_sram``           -30.0    -28.0    -11.1    147.4 / 119.4    92.1 / 120.1     3.0 / 14.1       PASS
-``g_bank[5].u_bank.u_sram``           -30.0    -33.3    -20.1    155.7 / 122.4    84.0 / 117.3     8.6 / 28.7       PASS
-``g_bank[6].u_bank.u_sram``           -30.0    -30.5    -20.3    109.5 / 79.0     94.9 / 125.4     4.5 / 24.9       PASS
-``g_bank[7].u_bank.u_sram``           -30.0    -28.8    -10.1    141.9 / 113.2    97.2 / 126.0     12.9 / 23.0      PASS
-``g_bank[8].u_bank.u_sram``           -30.0    -27.3    -29.2    128.1 / 100.8    99.2 / 126.5     -9.7 / 19.5      PASS
-``g_bank[9].u_bank.u_sram``           -30.0    -26.6    -9.4     121.8 / 95.2     79.3 / 105.9     13.4 / 22.8      PASS
-``g_bank[10].u_bank.u_sram``          -30.0    -29.7    -11.3    125.9 / 96.3     64.0 / 93.6      15.1 / 26.4      PASS
-``g_bank[11].u_bank.u_sram``          -30.0    -32.1    -17.6    101.6 / 69.5     107.4 / 139.5    7.9 / 25.5       PASS
-``g_bank[12].u_bank.u_sram``          -30.0    -27.7    -15.4    135.1 / 107.4    98.2 / 125.9     2.9 / 18.2       PASS
-``g_bank[13].u_bank.u_sram``          -30.0    -31.9    -12.8    126.6 / 94.7     104.1 / 136.0    12.1 / 24.9      PASS
-``g_bank[14].u_bank.u_sram``          -30.0    -29.3    -18.8    119.4 / 90.1     86.4 / 115.8     6.4 / 25.3       PASS
-``g_bank[15].u_bank.u_sram``          -30.0    -29.0    -19.6    162.7 / 133.8    79.0 / 107.9     2.5 / 22.1       PASS
-``g_bin[0].u_bin.u_bank0``            -30.0    -30.8    -19.7    74.9 / 44.1      68.6 / 99.5      1.3 / 21.1       PASS
-``g_bin[0].u_bin.u_bank1``            -30.0    -31.1    -20.4    72.8 / 41.7      66.9 / 98.0      -3.0 / 17.4      PASS
-``g_bin[1].u_bin.u_bank0``            -30.0    -25.4    -16.3    89.5 / 64.1      53.6 / 79.0      2.8 / 19.1       PASS
-``g_bin[1].u_bin.u_bank1``            -30.0    -37.0    -12.9    51.0 / 14.1      37.9 / 74.8      4.7 / 17.7       PASS
-``g_bin[2].u_bin.u_bank0``            -30.0    -26.5    -16.4    73.0 / 46.4      38.9 / 65.4      -0.8 / 15.6      PASS
-``g_bin[2].u_bin.u_bank1``            -30.0    -31.1    -20.6    55.8 / 24.7      37.2 / 68.3      -4.6 / 16.0      PASS
-``g_bin[3].u_bin.u_bank0``            -30.0    -30.3    -21.0    94.6 / 64.4      32.3 / 62.6      -1.4 / 19.6      PASS
-``g_bin[3].u_bin.u_bank1``            -30.0    -26.6    -17.3    81.9 / 55.3      30.3 / 56.9      -10.3 / 7.1      PASS
-``g_bin[4].u_bin.u_bank0``            -30.0    -30.7    -5.2     49.6 / 18.9      42.4 / 73.1      24.0 / 29.2      PASS
-``g_bin[4].u_bin.u_bank1``            -30.0    -31.2    -8.6     53.0 / 21.8      40.3 / 71.5      21.5 / 30.1      PASS
-``g_bin[5].u_bin.u_bank0``            -30.0    -33.9    -30.9    69.3 / 35.4      28.7 / 62.6      -12.0 / 18.9     PASS
-``g_bin[5].u_bin.u_bank1``            -30.0    -31.9    -29.7    60.6 / 28.7      26.7 / 58.6      -10.0 / 19.8     PASS
-``g_bin[6].u_bin.u_bank0``            -30.0    -34.8    -18.9    69.5 / 34.7      52.3 / 87.1      5.6 / 24.5       PASS
-``g_bin[6].u_bin.u_bank1``            -30.0    -38.3    -21.3    63.0 / 24.7      50.4 / 88.8      -0.5 / 20.8      PASS
-``g_bin[7].u_bin.u_bank0``            -30.0    -36.2    -24.9    94.6 / 58.4      44.6 / 80.8      -1.2 / 23.7      PASS
-``g_bin[7].u_bin.u_bank1``            -30.0    -34.5    -24.9    91.8 / 57.3      54.1 / 88.6      -5.3 / 19.7      PASS
+``g_bank[0].u_bank.u_sram``           -30.0    -26.5    -25.9    59.8 / 33.4      106.7 / 133.1    -6.2 / 19.7      PASS
+``g_bank[1].u_bank.u_sram``           -30.0    -27.6    -14.6    99.3 / 71.7      119.4 / 147.0    -1.6 / 13.0      PASS
+``g_bank[2].u_bank.u_sram``           -30.0    -31.3    -19.6    122.2 / 90.9     122.1 / 153.4    1.0 / 20.5       PASS
+``g_bank[3].u_bank.u_sram``           -30.0    -26.4    -19.0    110.2 / 83.8     114.0 / 140.5    -0.5 / 18.5      PASS
+``g_bank[4].u_bank.u_sram``           -30.0    -29.7    -13.8    105.5 / 75.8     81.3 / 111.0     10.7 / 24.5      PASS
+``g_bank[5].u_bank.u_sram``           -30.0    -32.8    -17.8    149.9 / 117.0    98.7 / 131.5     5.4 / 23.2       PASS
+``g_bank[6].u_bank.u_sram``           -30.0    -29.2    -15.6    131.4 / 102.2    112.0 / 141.2    6.3 / 21.9       PASS
+``g_bank[7].u_bank.u_sram``           -30.0    -34.0    -22.3    100.7 / 66.7     84.1 / 118.1     1.7 / 24.0       PASS
+``g_bank[8].u_bank.u_sram``           -30.0    -32.3    -23.4    135.5 / 103.3    113.1 / 145.3    -4.8 / 18.6      PASS
+``g_bank[9].u_bank.u_sram``           -30.0    -29.3    -19.5    97.2 / 67.9      106.5 / 135.8    -0.9 / 18.6      PASS
+``g_bank[10].u_bank.u_sram``          -30.0    -29.9    -12.2    134.7 / 104.8    95.6 / 125.5     8.0 / 20.2       PASS
+``g_bank[11].u_bank.u_sram``          -30.0    -33.4    -13.1    58.0 / 24.5      88.8 / 122.2     11.4 / 24.5      PASS
+``g_bank[12].u_bank.u_sram``          -30.0    -30.0    -20.7    158.5 / 128.5    107.9 / 137.9    -0.7 / 20.0      PASS
+``g_bank[13].u_bank.u_sram``          -30.0    -37.2    -25.6    167.3 / 130.1    120.7 / 157.9    1.5 / 27.1       PASS
+``g_bank[14].u_bank.u_sram``          -30.0    -25.4    -14.9    90.2 / 64.9      101.2 / 126.5    8.9 / 23.9       PASS
+``g_bank[15].u_bank.u_sram``          -30.0    -36.0    -19.8    120.2 / 84.3     112.7 / 148.6    2.7 / 22.5       PASS
+``g_bin[0].u_bin.u_bank0``            -30.0    -30.4    -24.6    86.7 / 56.2      39.4 / 69.8      -3.0 / 21.6      PASS
+``g_bin[0].u_bin.u_bank1``            -30.0    -31.1    -22.8    45.8 / 14.8      36.4 / 67.5      -0.4 / 22.4      PASS
+``g_bin[1].u_bin.u_bank0``            -30.0    -35.3    -18.1    43.2 / 7.9       59.8 / 95.1      6.9 / 25.0       PASS
+``g_bin[1].u_bin.u_bank1``            -30.0    -31.6    -24.1    76.5 / 44.9      72.6 / 104.2     -3.5 / 20.6      PASS
+``g_bin[2].u_bin.u_bank0``            -30.0    -32.8    -24.2    98.2 / 65.5      46.3 / 79.1      -3.1 / 21.1      PASS
+``g_bin[2].u_bin.u_bank1``            -30.0    -30.0    -22.6    71.4 / 41.4      44.6 / 74.6      -2.7 / 19.8      PASS
+``g_bin[3].u_bin.u_bank0``            -30.0    -29.6    -12.1    73.8 / 44.3      34.9 / 64.4      2.7 / 14.7       PASS
+``g_bin[3].u_bin.u_bank1``            -30.0    -30.8    -12.9    53.3 / 22.6      33.2 / 64.0      -0.9 / 12.0      PASS
+``g_bin[4].u_bin.u_bank0``            -30.0    -32.8    -21.4    61.4 / 28.6      44.3 / 77.1      1.2 / 22.7       PASS
+``g_bin[4].u_bin.u_bank1``            -30.0    -35.7    -23.9    46.1 / 10.5      41.3 / 77.0      -1.7 / 22.2      PASS
+``g_bin[5].u_bin.u_bank0``            -30.0    -33.1    -24.3    78.3 / 45.2      60.2 / 93.3      -1.1 / 23.2      PASS
+``g_bin[5].u_bin.u_bank1``            -30.0    -31.6    -24.4    44.9 / 13.3      58.4 / 90.0      -2.3 / 22.2      PASS
+``g_bin[6].u_bin.u_bank0``            -30.0    -25.6    -17.7    77.0 / 51.5      65.3 / 90.9      4.6 / 22.3       PASS
+``g_bin[6].u_bin.u_bank1``            -30.0    -28.5    -20.7    84.8 / 56.4      63.3 / 91.7      0.6 / 21.3       PASS
+``g_bin[7].u_bin.u_bank0``            -30.0    -36.7    -23.5    80.5 / 43.7      72.8 / 109.5     -1.9 / 21.6      PASS
+``g_bin[7].u_bin.u_bank1``            -30.0    -30.6    -18.6    46.2 / 15.6      70.8 / 101.4     -0.3 / 18.3      PASS
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 
-At SS all 32 offsets lie within 10 ps of the table, from -38.3 to
--25.4 ps. At FF they lie between -30.9 and -5.2 ps, and 20 of the 32
+At SS all 32 offsets lie within 10 ps of the table, from -37.2 to
+-25.4 ps. At FF they lie between -25.9 and -12.1 ps, and 16 of the 32
 lie more than 10 ps from the table, as expected where every delay of the
 tree shrinks. With the offsets the worst SRAM input hold slack at FF is
-+7.1 ps (``g_bin[3].u_bin.u_bank1``), and without them it would be
--12.0 ps (``g_bin[5].u_bin.u_bank0``). The offsets leave at least
-+14.1 ps of input setup and +56.9 ps of read setup at SS. The
-table is written and checked by ``make check-offset-table``.
++12.0 ps (``g_bin[3].u_bin.u_bank1``), and without them it would be
+-6.2 ps (``g_bank[0].u_bank.u_sram``). The offsets leave at least
++7.9 ps of input setup (``g_bin[1].u_bin.u_bank0``) and +64.0 ps of read
+setup at SS. The table is written and checked by ``make check-offset-table``.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
@@ -1380,43 +1388,46 @@ following classes that fits.
    partition across the partition's pins.
 #. Register to register, for any other path inside one clock.
 
-The following table gives the hold buffers of each level on the final
-layouts (run signoff-12, on the layouts of run route-6). The delay is the
-mean delay of one buffer at FF.
+The following table gives the hold buffers of each level on its final
+layout, with the run that measured them. The partition's layout is that of
+run route-6. The delay is the mean delay of one buffer at FF.
 
-===============  ========  ===========  =========  ==========  =======
-Level            Buffers   Of them      Area       Cell area   Share
+===============  ========  ===========  =========  ==========  =======  ============
+Level            Buffers   Of them      Area       Cell area   Share    Run
                            ECO          (um2)      (um2)
-===============  ========  ===========  =========  ==========  =======
-``fxu``          18,686    4            1,448.33   22,644.33   6.40%
-``fxu_port``     581       0            48.33      5,266.05    0.92%
-===============  ========  ===========  =========  ==========  =======
+===============  ========  ===========  =========  ==========  =======  ============
+``fxu``          16,327    27           1,262.41   23,086.80   5.47%    route-7
+``fxu_port``     581       0            48.33      5,266.05    0.92%    signoff-12
+===============  ========  ===========  =========  ==========  =======  ============
 
 Both levels are within the limit of 7%. The top's hold repair may use the
 delay cells HB1xp67 to HB4xp67, which give two to three times the hold
 delay of a BUFx2 for their area, while setup repair and every other step
 keep to the usual buffers. The following table gives the top's hold
-buffers by class of path.
+buffers by class of path (run route-7).
 
 ====================  ========  =========  ===========  ==========
 Class                 Buffers   Area       Of hold      Delay FF
                                 (um2)      buffers      (ps)
 ====================  ========  =========  ===========  ==========
-Scan shift            7,810     585.66     40.4%        15.3
-SRAM inputs           8,757     687.80     47.5%        15.8
+Scan shift            9,280     706.84     56.0%        15.9
+SRAM inputs           4,226     328.60     26.0%        17.3
 Crossings             0         0.00       0.0%
-Level ports           4         0.29       0.0%         15.5
-Partition pins        783       67.84      4.7%         15.1
-Register to register  1,332     106.74     7.4%         14.1
+Level ports           28        2.04       0.2%         14.2
+Partition pins        1,195     101.56     8.0%         15.5
+Register to register  1,598     123.36     9.8%         13.7
 ====================  ========  =========  ===========  ==========
 
-The SRAM inputs take the most. Their buffers hold FF hold at the SRAM pins
-under the planned offset of 30 ps, and the bin SRAMs of ``g_bin[4]`` alone
-take 1,522 and 1,488 buffers (below). The scan buffers lie on chain hops of
-every unit, and the partition pin buffers mostly on the receive outputs of
-``u_port6`` and ``u_port2`` into their spine stages (986).
+Scan shift takes the most. Its buffers reach the scan inputs of 453
+modules, with at most 278 in one (``u_regs``). The SRAM input buffers hold
+FF hold at the SRAM pins under the planned offset of 30 ps, with at most 281
+on one SRAM (below). The partition pin buffers lie mostly on the receive
+outputs of ``u_port6`` and ``u_port2`` into their spine stages (850), and
+945 of the register to register buffers lie in the receive queues of the
+visited arbiter.
 
-The following table gives the partition's hold buffers by class of path.
+The following table gives the partition's hold buffers by class of path
+(run signoff-12).
 
 ====================  ========  =========  ===========  ==========
 Class                 Buffers   Area       Of hold      Delay FF
@@ -1428,50 +1439,50 @@ Register to register  1         0.07       0.2%         12.3
 ====================  ========  =========  ===========  ==========
 
 The following table gives the hold buffers whose paths reach each SRAM's
-inputs. A buffer that reaches two SRAMs counts in both rows, as the write
-data of a bin's two SRAMs do, and one that reaches ``wd_in`` and another pin
-counts in both columns. The FF hold slack is that of the SRAM's worst input,
-with its offset.
+inputs (run route-7). A buffer that reaches two SRAMs counts in both rows, as
+the write data of a bin's two SRAMs do, and one that reaches pins of two
+buses counts in both columns. The FF hold slack is that of the SRAM's worst
+input, with its offset, as section 16 gives it.
 
-============================  ========  =========  ========  ========  ========
-SRAM                          Buffers   Area       On        On other  FF hold
-                                        (um2)      wd_in     pins      (ps)
-============================  ========  =========  ========  ========  ========
-``g_bank[0].u_bank.u_sram``   687       54.81      685       2         37.4
-``g_bank[1].u_bank.u_sram``   314       26.56      314       0         21.8
-``g_bank[2].u_bank.u_sram``   919       72.43      909       10        47.6
-``g_bank[3].u_bank.u_sram``   294       24.23      294       0         19.4
-``g_bank[4].u_bank.u_sram``   306       25.31      305       1         17.8
-``g_bank[5].u_bank.u_sram``   151       11.71      151       0         26.4
-``g_bank[6].u_bank.u_sram``   278       22.42      277       1         26.1
-``g_bank[7].u_bank.u_sram``   408       33.50      407       1         27.5
-``g_bank[8].u_bank.u_sram``   215       17.51      193       24        20.8
-``g_bank[9].u_bank.u_sram``   116       8.91       114       2         24.2
-``g_bank[10].u_bank.u_sram``  354       27.76      354       0         27.4
-``g_bank[11].u_bank.u_sram``  662       52.09      639       25        32.2
-``g_bank[12].u_bank.u_sram``  303       24.77      297       6         17.9
-``g_bank[13].u_bank.u_sram``  372       30.71      367       5         25.4
-``g_bank[14].u_bank.u_sram``  304       25.00      302       2         24.7
-``g_bank[15].u_bank.u_sram``  167       12.98      165       2         20.6
-``g_bin[0].u_bin.u_bank0``    40        2.97       27        13        23.4
-``g_bin[0].u_bin.u_bank1``    111       8.33       98        13        18.8
-``g_bin[1].u_bin.u_bank0``    73        5.90       57        16        19.4
-``g_bin[1].u_bin.u_bank1``    341       27.32      314       29        19.0
-``g_bin[2].u_bin.u_bank0``    126       9.54       106       20        24.0
-``g_bin[2].u_bin.u_bank1``    212       16.07      195       18        22.4
-``g_bin[3].u_bin.u_bank0``    113       8.30       98        18        26.1
-``g_bin[3].u_bin.u_bank1``    221       17.42      209       15        24.2
-``g_bin[4].u_bin.u_bank0``    1522      122.12     1367      172       21.6
-``g_bin[4].u_bin.u_bank1``    1488      118.97     1364      137       25.9
-``g_bin[5].u_bin.u_bank0``    214       16.68      185       38        27.0
-``g_bin[5].u_bin.u_bank1``    344       27.47      319       34        27.9
-``g_bin[6].u_bin.u_bank0``    207       15.88      182       29        29.7
-``g_bin[6].u_bin.u_bank1``    331       25.27      308       27        32.3
-``g_bin[7].u_bin.u_bank0``    12        0.95       4         8         23.3
-``g_bin[7].u_bin.u_bank1``    81        6.04       77        4         18.9
-============================  ========  =========  ========  ========  ========
+============================  ========  =========  ========  ========  ========  ========  ========
+SRAM                          Buffers   Area       On        On        On        On        FF hold
+                                        (um2)      wd_in     addr_in   ce_in     we_in     (ps)
+============================  ========  =========  ========  ========  ========  ========  ========
+``g_bank[0].u_bank.u_sram``   158       12.28      157       1         0         0         19.7
+``g_bank[1].u_bank.u_sram``   201       16.29      201       0         0         0         13.0
+``g_bank[2].u_bank.u_sram``   153       12.06      140       12        1         0         20.5
+``g_bank[3].u_bank.u_sram``   190       15.05      177       12        1         0         18.5
+``g_bank[4].u_bank.u_sram``   40        3.06       40        0         0         0         24.5
+``g_bank[5].u_bank.u_sram``   218       16.33      218       0         0         0         23.2
+``g_bank[6].u_bank.u_sram``   262       20.98      257       5         0         0         21.9
+``g_bank[7].u_bank.u_sram``   124       9.80       123       0         1         0         24.0
+``g_bank[8].u_bank.u_sram``   142       10.79      142       0         0         0         18.6
+``g_bank[9].u_bank.u_sram``   183       13.60      175       7         0         1         18.6
+``g_bank[10].u_bank.u_sram``  281       22.42      261       19        1         2         20.2
+``g_bank[11].u_bank.u_sram``  211       16.66      183       26        3         3         24.5
+``g_bank[12].u_bank.u_sram``  198       15.78      192       5         1         0         20.0
+``g_bank[13].u_bank.u_sram``  168       13.33      167       0         1         0         27.1
+``g_bank[14].u_bank.u_sram``  186       14.58      186       0         0         0         23.9
+``g_bank[15].u_bank.u_sram``  258       21.07      258       0         0         0         22.5
+``g_bin[0].u_bin.u_bank0``    7         0.51       0         6         0         1         21.6
+``g_bin[0].u_bin.u_bank1``    117       8.53       111       5         0         1         22.4
+``g_bin[1].u_bin.u_bank0``    161       12.32      139       17        3         2         25.0
+``g_bin[1].u_bin.u_bank1``    111       8.09       109       1         1         0         20.6
+``g_bin[2].u_bin.u_bank0``    21        1.53       16        5         0         0         21.1
+``g_bin[2].u_bin.u_bank1``    98        7.14       89        9         0         0         19.8
+``g_bin[3].u_bin.u_bank0``    71        5.32       65        4         2         0         14.7
+``g_bin[3].u_bin.u_bank1``    143       10.86      132       10        1         0         12.0
+``g_bin[4].u_bin.u_bank0``    59        4.36       50        8         1         0         22.7
+``g_bin[4].u_bin.u_bank1``    119       8.73       115       4         0         0         22.2
+``g_bin[5].u_bin.u_bank0``    11        0.80       2         8         1         2         23.2
+``g_bin[5].u_bin.u_bank1``    118       8.60       109       8         1         0         22.2
+``g_bin[6].u_bin.u_bank0``    52        4.02       43        10        1         0         22.3
+``g_bin[6].u_bin.u_bank1``    140       10.47      128       12        2         0         21.3
+``g_bin[7].u_bin.u_bank0``    28        2.07       21        8         1         1         21.6
+``g_bin[7].u_bin.u_bank1``    165       13.19      149       16        2         1         18.3
+============================  ========  =========  ========  ========  ========  ========  ========
 
-Every SRAM's worst input keeps 17.8 ps or more of hold slack at FF, where
+Every SRAM's worst input keeps 12.0 ps or more of hold slack at FF, where
 the flow repairs to 5 ps.
 
 18. Sizing
@@ -1486,11 +1497,13 @@ synthesis the partition had 41,481 cells at a BATCH of 16 and 35,630 at 12
 placed instances in each partition. It costs compression on hot ports, as
 section 6.3 gives, but not binning rate.
 
-The counts of section 18.1 and the layouts of section 18.4 come from run
-size-3, which measured the synthesized netlists and the final layouts of
-run route-6. The unit tables of sections 18.2 and 18.3 come from run size-1,
-on the RTL before the mends of run verif-4, which changed the synthesized
-counts by less than 1% (section 18.1). ``make size-table CHECK_SIZE_RUN=NAME``
+The top's figures in sections 18.1, 18.2 and 18.4 come from run route-7,
+which measured the top's synthesized netlist and final layout. The
+partition's figures in sections 18.1 and 18.4 come from run size-3, which
+measured its synthesized netlist and the final layout of run route-6. The
+partition's unit table in section 18.3 comes from run size-1, on the RTL
+before the mends of run verif-4, which changed its synthesized count by less
+than 1% (section 18.1). ``make size-table CHECK_SIZE_RUN=NAME``
 writes them again (``scripts/size_table.py``, output in
 ``build/checks/size``). Cells are counted in the slow-corner netlist with
 registers kept. Areas are cell areas, from Liberty for the netlist and from
@@ -1502,33 +1515,34 @@ LEF for the layout.
 Placed cells are the standard cells of the final layout, repair, hold and
 clock tree buffers included. Taps and end caps are counted apart, and fill,
 decap and macros are left out. The following table gives the counts of both
-levels against the plan.
+levels against the plan, with the top from run route-7 and the partition from
+run size-3.
 
 ====================================================  =========  =======  =======
 Count                                                 Partition  Top      Total
 ====================================================  =========  =======  =======
 Planned placed instances                              33,000     38,000   302,000
 First estimate at synthesis (section 3.1, BATCH 16)   25,500     40,500   244,500
-Synthesized, BATCH 8                                  29,577     87,010   323,626
-Registers (flops) at synthesis                        7,927      26,989   90,405
-Placed cells                                          32,098     153,805  410,589
+Synthesized, BATCH 8                                  29,577     91,231   327,847
+Registers (flops) at synthesis                        7,927      28,303   91,719
+Placed cells                                          32,098     155,610  412,394
 Taps and end caps                                     972        27,667   35,443
 ====================================================  =========  =======  =======
 
 The partition lies within its plan, at 32,098 placed cells against 33,000.
-The top holds 2.1 times its first estimate at synthesis and 4.0 times its
+The top holds 2.3 times its first estimate at synthesis and 4.1 times its
 planned placed instances. The first estimate of the top was made per unit
 before synthesis, and section 18.2 traces the difference unit by unit. The
-corrected plan of the top is its measured size, about 87,000 synthesized
-and 154,000 placed cells. Run size-1 counted 29,383 and 86,885 synthesized
-cells and 31,757 and 151,898 placed cells before the mends.
+corrected plan of the top is its measured size, about 91,000 synthesized
+and 156,000 placed cells.
 
 The top's first synthesis gave 129,468 cells (run top-place-1), above the
 114,000 of the sign-off limits. An area pass brought it to 85,980 (run
 top-place-2) by shortening the return FIFOs to eight entries of row and bit,
 applying SLICE_BASE on the fclk side, cutting the receive and bank queues to
 the receive allowance, and gating the clock of each queue entry in place of
-a load multiplexer. The stages added for timing since bring it to 86,885.
+a load multiplexer. The stages added for timing since, and the bank queues
+of 8 IDs and the local queue of 32 IDs, bring it to 91,231 (run route-7).
 
 18.2 Top by unit
 ----------------
@@ -1536,30 +1550,32 @@ a load multiplexer. The stages added for timing since bring it to 86,885.
 Registers and wrapper cells keep their hierarchical names in the netlist,
 and every other gate is given to the units whose registers, macros or named
 cells it feeds. A gate that feeds several units is shared equally between
-them, which applies to 6,208 of the top's gates. The following table gives
-the top's synthesized cells by unit (run size-1).
+them, which applies to 6,316 of the top's gates. The following table gives
+the top's synthesized cells by unit (run route-7).
 
 =================================  ======  ========  ===========  ======  ==========
 Unit                               Copies  Estimate  Synthesized  Flops   Area (um2)
 =================================  ======  ========  ===========  ======  ==========
-Visited arbiter                    1       6,000     22,685       6,131   3,568.3
-Visited banks                      16      9,000     18,328       5,504   2,736.2
-Bins                               8       7,000     14,365       3,256   2,236.7
-Return egress                      8       4,000     8,901        3,504   1,559.3
-Source ingress FIFOs               8       5,000     6,619        3,752   1,448.3
-APB registers and counters         1       4,000     6,293        1,477   902.2
-Allocator and crossbar             1       5,000     5,174        1,264   808.5
-Local queue                        1       500       1,558        356     245.5
-Spine stages                       15      0         1,476        965     307.7
-Configuration stages               6       0         494          252     84.1
-Events and idle monitors           3       0         439          162     71.7
+Visited arbiter                    1       6,000     24,831       7,139   3,999.3
+Visited banks                      16      9,000     18,428       5,504   2,740.3
+Bins                               8       7,000     14,375       3,256   2,240.0
+Return egress                      8       4,000     9,529        3,632   1,639.6
+Source ingress FIFOs               8       5,000     6,629        3,752   1,449.6
+APB registers and counters         1       4,000     6,456        1,477   906.0
+Allocator and crossbar             1       5,000     5,123        1,264   809.9
+Local queue                        1       500       2,912        662     458.1
+Spine stages                       15      0         1,478        965     307.8
+Configuration stages               6       0         479          238     80.0
+Events and idle monitors           3       0         441          162     71.9
 Status pipes                       8       0         383          192     67.2
-Resets, synchronizers, clocks      9       0         115          60      21.2
+Configuration synchronizers        2       0         54           28      9.7
+Reset tree and synchronizers       4       0         50           32      10.5
+Clock roots                        3       0         6            0       0.6
 Tie cells at ports                         0         56           0       2.4
-Total                                      40,500    86,885       26,875  14,059.4
+Total                                      40,500    91,231       28,303  14,793.0
 =================================  ======  ========  ===========  ======  ==========
 
-The top's queues and FIFOs are held in flops, 26,875 in all, and each flop
+The top's queues and FIFOs are held in flops, 28,303 in all, and each flop
 comes with its write enable and its share of a clock gate and of a read
 select, so that the top has 3.2 cells for each flop. The size of each large
 unit is therefore set by the registers that the following table gives, with
@@ -1572,7 +1588,7 @@ Visited arbiter             Receive queues, 6 ports of 5 groups and 2 ports of 4
                             79 bits a group (4 IDs and 3 valid bits)
 Visited arbiter             Head registers, pointers and counts of the 8 receive    1,282
                             queues
-Visited arbiter             16 bank queues of 4 entries of 15 bits, with their      1,648
+Visited arbiter             16 bank queues of 8 entries of 15 bits, with their      2,656
                             write stage and transport register
 Visited banks               Read and mask registers, 2 x 128 bits a bank            4,096
 Visited banks               Operation, new entry and clear walk registers           1,408
@@ -1582,37 +1598,37 @@ Bins                        Input and output registers (2 x 38 bits), age and ro
                             pointers
 Return egress               Two FIFOs a stream, 8 entries of 15 bits                1,920
 Return egress               Pointers, counts and synchronizers of the 16 FIFOs      576
-Return egress               Entry, skid and beat registers (3 x 30 bits) and        824
-                            SLICE_BASE
+Return egress               Entry, skid and beat registers (3 x 30 bits), and       928
+                            SLICE_BASE (13 bits) in the skid and beat registers
 Source ingress FIFOs        8 entries of 48 bits (2 IDs and their keep) a stream    3,072
 Source ingress FIFOs        Head register (48 bits), pointers and synchronizers     680
 APB registers and counters  37 counters of 32 bits (5 of the unit, 4 for each       1,184
                             port)
-Local queue                 16 entries of 19 bits                                   304
+Local queue                 32 entries of 19 bits                                   608
 ==========================  ======================================================  ======
 
 The logic beside these registers accounts for the rest, as follows.
 
 * The visited arbiter selects, for each of its 16 bank queues, one of 34
-  candidates (8 ports of 4 IDs and 2 local IDs), with a 15-bit entry. These
-  selects take 10,161 cells, 635 a queue. The eight receive queues, with
-  their read selects over 4 or 5 groups and the bank decode of their head
-  group, take 11,695 cells.
+  candidates (8 ports of 4 IDs and 2 local IDs), with a 15-bit entry. The
+  bank queues with these selects take 12,170 cells, 761 a queue. The eight
+  receive queues, with their read selects over 4 or 5 groups and the bank
+  decode of their head group, take 11,792 cells.
 * Each visited bank decodes its bit number into a 128-bit mask, merges the
   masks of a same-row pair, holds both 128-bit registers at zero for the clear
   walk, ORs them into the write data and tests its bit in eight groups of 16
-  read bits (1,146 cells a bank, 152 of them ahead of the SRAM pins).
+  read bits (1,152 cells a bank, 152 of them ahead of the SRAM pins).
 * Each bin inserts up to two IDs into a six-slot staging row, serializes rows
   into beats of two IDs and selects the 128-bit write data of its two SRAMs
-  from the staging row and the write buffer (1,796 cells a bin, 474 of them
+  from the staging row and the write buffer (1,797 cells a bin, 466 of them
   ahead of the SRAM pins).
 * Each return stream reads two FIFOs through 8-way selects and forms beats of
-  two 32-bit vertex numbers (1,113 cells a stream).
+  two 32-bit vertex numbers (1,191 cells a stream).
 * The APB registers hold an incrementer for each of the 37 counters and a read
   select over every register.
 * The spine, configuration and status stages, the event counting and the idle
   monitors were added after the estimate for timing over the spine and for
-  the idle report. Together they take 2,792 cells.
+  the idle report. Together they take 2,781 cells.
 
 18.3 Partition by unit
 ----------------------
@@ -1653,32 +1669,33 @@ the names that the flow's steps give them: ``hold<N>`` for hold repair,
 ``max_length``, ``wire``, ``eco_scan_out`` and ``eco_shift`` for repair, ``input<N>`` and
 ``output<N>`` for port buffers and ``remap<N>`` for gates that repair
 rebuilt. The following table gives the
-final layouts by kind (run size-3 on the layouts of run route-6), with
-each kind's share of the level's standard cell area.
+final layouts by kind, the top from run route-7 and the partition from run
+size-3 on its layout of run route-6, with each kind's share of the level's
+standard cell area.
 
 ================================  =========  =======  =========  =======
 Kind                              Partition  Share    Top        Share
                                              (%)                 (%)
 ================================  =========  =======  =========  =======
-Synthesized logic                 28,990     93.87    84,791     72.17
+Synthesized logic                 28,990     93.87    86,971     73.15
 Tie cells                         25         0.02     265        0.05
-Repair buffers, timing            1,525      2.61     30,546     12.39
-Repair buffers, slew and length   1          0.00     12,326     4.84
-Gates rebuilt by repair           456        0.95     3,961      1.84
-Port buffers                      201        0.30     1,175      0.52
-Hold buffers                      581        0.92     18,686     6.40
-Clock tree                        305        1.29     2,022      1.77
+Repair buffers, timing            1,525      2.61     30,829     12.04
+Repair buffers, slew and length   1          0.00     12,655     4.83
+Gates rebuilt by repair           456        0.95     5,174      2.25
+Port buffers                      201        0.30     1,153      0.43
+Hold buffers                      581        0.92     16,327     5.47
+Clock tree                        305        1.29     2,203      1.75
 Scan lockup latches and buffers   14         0.04     33         0.03
-Placed cells                      32,098     100.00   153,805    100.00
-Cell area (um2)                   5,266.0             22,644.3
+Placed cells                      32,098     100.00   155,610    100.00
+Cell area (um2)                   5,266.0             23,086.8
 Taps and end caps                 972                 27,667
-Fill and decap                    29,828              373,193
+Fill and decap                    29,828              379,543
 Macros                            0                   40
 ================================  =========  =======  =========  =======
 
-Of the synthesized cells, 587 in the partition and 2,219 at the top are no
+Of the synthesized cells, 587 in the partition and 4,260 at the top are no
 longer in the layout. They are gates that repair rebuilt or removed. The
-top's repair and hold buffers make up 61,558 cells, 71% of its synthesized
+top's repair and hold buffers make up 59,811 cells, 66% of its synthesized
 count, against 2,107 (7%) in the partition. Section 17.2 gives the hold
 buffers by class of path. Of the top's 27,667 taps and end caps, 21,734 are
 end caps, two for each piece of row between the macros and partitions.

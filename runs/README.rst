@@ -64,6 +64,9 @@ signoff-11    sign-off   +11.5     0         +3.8       n/a       0    n/a (59.8
 route-6 top   GDS        +11.3     0         +5.4       162       0    135,576 (60%)
 signoff-12    sign-off   +11.4     0         +1.3       n/a       0    n/a (59.8% by sign-off)
 signoff-13    sign-off   +11.4     0         +1.3       n/a       0    n/a (top, SIGNOFF PASS)
+verif-5       RTL        n/a       n/a       n/a        n/a       n/a  n/a (throughput, phases)
+route-7 top   placement  +20.3     0         n/a        n/a       n/a  n/a
+route-7 top   GDS        +6.6      0         +7.0       299       0    136,018 (60%)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -217,7 +220,12 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``signoff-13.rst``: the top's whole sign-off run with the current
   ``signoff/pending``, SIGNOFF PASS with 29 checks, beside the partition's
   run of signoff-12, and the CI trial ci-8 (80.6 minutes).
+- ``verif-5.rst``: throughput with peer batches of unrelated phases, the
+  bench run that fails on the old RTL, the cause in the bank queues and the
+  local path, and the mend.
+- ``route-7.rst``: the top laid out again with bank queues of 8, the two
+  ECO stages mended on the way, and the xclk insertion of 711.7 ps.
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
-``fxu_final.png`` show the placed partition and top and the final top of
-run route-6, with the units in colour. ``make pictures`` draws them again.
+``fxu_final.png`` show the placed partition (run route-6) and the placed
+and final top of run route-7, with the units in colour. ``make pictures`` draws them again.
