@@ -283,7 +283,7 @@ Insertion delay is counted from the top's clock pin to the register clock
 pins, partition registers included, and skew leaves the scheduled SRAM
 offsets out. The following table gives the budgets and the routed trees at
 SS, those of the top from its final layout (project clock check, run
-signoff-7).
+route-7).
 
 =====================================  ============  ==============  ==================
 Tree                                   Skew limit    Insertion       Built
@@ -291,20 +291,22 @@ Tree                                   Skew limit    Insertion       Built
 Partition, xclk and pclk               60 ps         about 250 ps    214 to 225 ps
                                                                      (xclk,
                                                                      port-route-1)
-Top, root to the partition pins        120 ps        about 400 ps    452.3 to 473.2 ps
-                                                                     (top-clock-3)
-Top xclk, root to every register       120 ps        650 ps          81.5 ps skew,
-                                                                     640.1 ps
-Top fclk, root to every register       120 ps        650 ps          71.2 ps skew,
-                                                                     399.0 ps
-Top aclk, root to every register       120 ps        650 ps          21.2 ps skew,
-                                                                     250.9 ps
+Top, root to the partition pins        120 ps        about 400 ps    469.8 to 500.5 ps
+Top xclk, root to every register       120 ps        650 ps          76.4 ps skew,
+                                                                     711.7 ps (open)
+Top fclk, root to every register       120 ps        650 ps          61.3 ps skew,
+                                                                     398.8 ps
+Top aclk, root to every register       120 ps        650 ps          12.7 ps skew,
+                                                                     206.9 ps
 =====================================  ============  ==============  ==================
 
-The xclk tree meets its insertion limit on the final layout. About 191 ps
-of its insertion lie between the pin and the root multiplexer, which the
-tree builder places at the middle of the top's registers, about 330 um from
-the pin (run top-clock-3).
+The xclk tree misses its insertion limit on the final layout, by 61.7 ps.
+The top's own registers arrive at up to 701 ps, and the partitions' clock
+pins are tapped so that their registers meet the same reference. The path
+to the latest registers passes 167 ps from the pin to the root multiplexer,
+which the tree builder places at the middle of the top's registers, and 11
+tree levels behind it (run route-7). The chip must allow for an xclk
+insertion of 711.7 ps at SS until this is mended.
 
 The fabric and APB budgets count from the mean clock arrival at the block's
 registers, so the chip balances fclk and aclk to the block's registers and
@@ -341,9 +343,9 @@ SRAM plus its scheduled offset.
 On the routed top, an ECO measures each tap on the extracted wires and sets
 again every tap more than 8 ps off its plan, as long as 5 ps of setup stay
 at the SRAM's data pins. On the final layout all 32 SRAMs come within 10 ps
-of the planned 30 ps before those registers at SS, from 25.4 to 38.3 ps
-early (run signoff-12). The offsets are planned and judged at SS. At FF the
-same taps come 5.2 to 30.9 ps early, because every delay of the tree
+of the planned 30 ps before those registers at SS, from 25.4 to 37.2 ps
+early (run route-7). The offsets are planned and judged at SS. At FF the
+same taps come 12.1 to 25.9 ps early, because every delay of the tree
 shrinks, and they are listed but not held to the table. The specification,
 section 16, gives each offset with its paths and slack. Flat timing across
 the hierarchy, which times every path into and out of each SRAM, passes at
@@ -353,9 +355,9 @@ fails hold on the top's own output ports (section 11).
 3.4 Hold buffers
 ----------------
 
-Hold buffers take 6.40% of the top's cell area and 0.92% of the partition's,
-against a limit of 7% per level (run signoff-12). At the top 47% of that
-area lies on the SRAM inputs and 40% on scan chain hops. The top's hold
+Hold buffers take 5.47% of the top's cell area (run route-7) and 0.92% of
+the partition's (run signoff-12), against a limit of 7% per level. At the
+top 56% of that area lies on scan chain hops and 26% on the SRAM inputs. The top's hold
 repair uses the kit's delay cells HB1xp67 to HB4xp67 as well as buffers.
 The specification, section 17.2, gives the buffers by class of path.
 

@@ -420,14 +420,23 @@ The first two rows are one load and hold together. The eight peers send
 Eight tested IDs per cycle is the peak of the 16 banks, which complete one
 read-modify-write every two cycles each. The peers' IDs reach the banks in
 groups of four, in cycles that the crossings decide, and the bank queues and
-return FIFOs even out the arrivals.
+return FIFOs even out the arrivals. A bank queue holds 8 IDs, so that each
+bank keeps a second ID for its pair when the nine streams reach it with
+unrelated phases.
 
 The top testbench's run ``test=workload`` measures both figures in one window
 of 2,000 xclk cycles after 600 cycles of warm-up, with the traffic above,
 CHIP_ID 4, BATCH_TIMEOUT 32, one-way lane delays of 8 to 43 pclk cycles and
 the remote IDs of each owner ascending in steps of 1 to 3. It counts the IDs
 taken at the ``src_`` pins and the vertices taken at the ``ret_`` pins. The
-rate of 8 is met as an average over the window, not in every cycle.
+run ``test=phases`` measures the same figures with peers of unrelated
+phases, each sending batches of 16 consecutive IDs of its own range every
+18 cycles, 0 to 17 cycles apart and each batch 16 to 31 IDs after the last,
+and with the sources' local IDs ascending in the order presented. It reads
+the counters and the pins over 8,000 xclk cycles after 600 cycles of
+warm-up, with CHIP_ID 8 and BATCH_TIMEOUT 16, and holds each figure to 7.99
+a cycle or more. The rate of 8 is met as an average over the window, not in
+every cycle.
 
 6. Link partner rules
 =====================
