@@ -109,8 +109,8 @@ with the kit's extraction rules. The kit gives one set of rules for every
 corner, and sign-off takes that set at the slow, typical and fast corners
 alike, so the three SPEF files of a level hold the same extraction. Via
 resistance is the kit's figure for each cut layer. Each SPEF covers its own
-level only, and every driver with a load is annotated (160,860 nets at the
-top, 32,385 in the partition, run handoff-3).
+level only, and every driver with a load is annotated (161,442 nets at the
+top, run handoff-4, and 32,385 in the partition, run handoff-3).
 
 The SPEF files are extracted by the layout tool with the rules of the
 flow's own extraction, which the timing views and the project's timing
@@ -120,7 +120,7 @@ extraction, which reads less capacitance, as the following table gives.
 =========  ========================  ===========================  ============
 Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference
 =========  ========================  ===========================  ============
-Top        301.30 (handoff-3)        279.53 (signoff-12)          +7.8%
+Top        301.37 (handoff-4)        279.07 (signoff-14)          +8.0%
 Partition  25.21 (handoff-3)         22.47 (signoff-12)           +12.2%
 =========  ========================  ===========================  ============
 
@@ -150,11 +150,11 @@ is written for a folder that has one.
 The manifest is written again on every call. Its commit is that of the
 checkout, with ``+modified`` where tracked files differ from it.
 
-1.6 Manifest of run handoff-3
+1.6 Manifest of run handoff-4
 -----------------------------
 
-Run handoff-3 was made on the final layouts of run route-6 from a checkout
-of commit e96fb9f with documents being edited (``+modified``). The following
+Run handoff-4 was made on the final layouts of run route-7 (the top) and
+route-6 (the partition) from a checkout of commit 27a7fd5. The following
 table lists its manifest, with the first 16 characters of each SHA-256.
 
 ==================================  ===========  ================
@@ -166,15 +166,15 @@ File                                Bytes        SHA-256
 ``constraints/fxu_port.shift.sdc``  2,849        8b7689bce27f7fdd
 ``design.json``                     2,327        1c7a5fc09c7c9e31
 ``designs/fxu_port.json``           1,779        ef06df2176c4d373
-``fxu.FF.lib``                      4,103,631    0d9710f09cfd30d0
-``fxu.FF.spef``                     243,372,695  70c99aa84a54d996
-``fxu.SS.lib``                      4,200,983    c100d390d585c9a3
-``fxu.SS.spef``                     243,372,695  70c99aa84a54d996
-``fxu.TT.lib``                      4,218,643    de0a4f518bd9350a
-``fxu.TT.spef``                     243,372,695  70c99aa84a54d996
-``fxu.gds``                         280,928,220  1692cc1d182da810
-``fxu.lef``                         251,604      87ed82401135f174
-``fxu.v``                           18,676,941   f9b1cd0d5badc197
+``fxu.FF.lib``                      4,193,379    c5bb29d84f9a561b
+``fxu.FF.spef``                     248,573,705  209ea7ce9ba5c372
+``fxu.SS.lib``                      4,177,803    f55a29ac38eb471f
+``fxu.SS.spef``                     248,573,705  209ea7ce9ba5c372
+``fxu.TT.lib``                      4,180,952    bdb5099b97b7129d
+``fxu.TT.spef``                     248,573,705  209ea7ce9ba5c372
+``fxu.gds``                         285,292,508  2ccf82b9e25ce211
+``fxu.lef``                         251,402      cf8cd7ab76fd22c2
+``fxu.v``                           19,109,077   77cfa3b44b4faf62
 ``fxu_port.FF.lib``                 634,113      8d7e246886ec4e1e
 ``fxu_port.FF.spef``                33,129,962   91e2975a33d092e5
 ``fxu_port.SS.lib``                 627,784      fd68a3506cd9ddc8
@@ -188,10 +188,10 @@ File                                Bytes        SHA-256
 ``signoff/fxu.toml``                7,282        fb812c8ac24fb304
 ``signoff/fxu_port.limits.toml``    763          4e69b0f8bd27bf02
 ``signoff/fxu_port.toml``           5,770        8aa57b66115afe43
-``signoff/pending``                 1,951        e0c50289d8191e1c
+``signoff/pending``                 2,398        9475e1e0947ca353
 ==================================  ===========  ================
 
-The 29 files take 1,189,845,881 bytes. The three SPEF files of each level
+The 29 files take 1,210,274,457 bytes. The three SPEF files of each level
 are equal, as section 1.4 explains.
 
 2. Placement and pins
