@@ -407,8 +407,8 @@ Item                                   Value
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
                                        0.23% by sign-off (signoff-12)
-Top drop, VDD / VSS                    1.86% / 1.73% by sign-off at 353.8 mW,
-                                       partitions included (signoff-12), fed at
+Top drop, VDD / VSS                    1.86% / 1.73% by sign-off, partitions
+                                       included (signoff-14), fed at
                                        the M9 pins over the whole length of each
                                        strap
 =====================================  ==============================================
@@ -571,12 +571,18 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The layouts that are handed over are those of run route-6. Both levels
-pass a whole run of the sign-off command: the partition in run signoff-12
-and the top in run signoff-13. The project's own checks list the open items
-in ``signoff/pending`` with their figures, and ``runs/README.rst`` gives the
-table of runs. The following are not yet met:
+The layouts that are handed over are those of run route-7 for the top and
+route-6 for the partition (hand-off run handoff-4). The partition passes a
+whole run of the sign-off command (run signoff-12). The top's whole run on
+this layout (run signoff-14) fails the electrical check on one net, and the
+project's own checks list further open items in ``signoff/pending`` with
+their figures. ``runs/README.rst`` gives the table of runs. The following
+are not yet met:
 
+* One scan enable net of the top (``net2369``, the SE pins of 38 flops of
+  banks 2 and 3 and four buffers) reaches 352.3 ps of slew at SS against
+  320 ps, driven by a BUFx2. It is to be sized up by an ECO.
+* The top's xclk insertion is 711.7 ps at SS against 650 ps (section 3.2).
 * The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles for some conflict-free IDs (13 or 14 edges,
   run verif-4). The top's receive queue lowers ``rx_ready`` for a cycle
@@ -584,14 +590,13 @@ table of runs. The following are not yet met:
   the same receive FIFO word as the group ahead a cycle later. The level
   barrier of the traversal must allow two more cycles until this is mended.
 * Flat timing across both levels fails hold in shift mode on the top's own
-  output ports (-24.3 ps at FF, run signoff-12), while the top's timing with
-  the partitions' views passes. The flat run takes the output budgets from a
-  partition register 30.5 ps later at FF than the top register from which
-  sign-off takes them, and with that reference the worst port reads
-  +6.2 ps.
+  output ports (-17.3 ps at FF, run route-7), while the top's timing with
+  the partitions' views passes. On the layout of run signoff-12 the flat
+  run took the output budgets from a partition register later than the top
+  register from which sign-off takes them.
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
-* The top's hold slack at FF in sign-off is +1.3 ps, on an SRAM write data
-  pin of ``g_bin[3]``.
+* The top's setup slack at SS in sign-off is +1.1 ps, on the enable of bank
+  10's clock gate.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

@@ -67,6 +67,8 @@ signoff-13    sign-off   +11.4     0         +1.3       n/a       0    n/a (top,
 verif-5       RTL        n/a       n/a       n/a        n/a       n/a  n/a (throughput, phases)
 route-7 top   placement  +20.3     0         n/a        n/a       n/a  n/a
 route-7 top   GDS        +6.6      0         +7.0       299       0    136,018 (60%)
+signoff-14    sign-off   +1.1      0         +6.1       n/a       0    n/a (top, FAIL electrical)
+ci-9          CI         n/a       n/a       n/a        n/a       n/a  n/a (exit 0, 101 min)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -225,6 +227,9 @@ All                 322,507      90,299      35,376    404,895      444,184
   local path, and the mend.
 - ``route-7.rst``: the top laid out again with bank queues of 8, the two
   ECO stages mended on the way, and the xclk insertion of 711.7 ps.
+- ``signoff-14.rst``: the top's whole sign-off run on the layout of run
+  route-7, which fails the electrical check on one scan enable net, and the
+  CI trial ci-9 (exit 0 in 101 minutes, the same DEFs as route-7).
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
 ``fxu_final.png`` show the placed partition (run route-6) and the placed

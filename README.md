@@ -10,18 +10,21 @@ port partition `fxu_port`.
 
 <img src="runs/fxu_final.png" alt="Final top level, units in colour" width="480">
 
-*Final top level, units in colour (run route-6, drawn by `make pictures`).*
+*Final top level, units in colour (run route-7, drawn by `make pictures`).*
 
-**Status: not signed off.** Both levels pass a whole run of the sign-off
-command: the partition SIGNOFF PASS with 27 checks (run signoff-12), and
-the top, with that partition run beside it, SIGNOFF PASS with 29 checks
-(run signoff-13). Three of the project's own checks stay open, so the
-design is not signed off: the receive latency bound of 12 xclk cycles,
-missed by up to two; flat hold in shift mode on the top's outputs,
--24.3 ps at FF; and two channels of 120.32 um between SRAM groups against
-12 um. Each is listed below and in `signoff/pending`. The layouts are
-those of run route-6, which `make` builds from commit e96fb9f, and carry
-the mended RTL of run verif-4.
+**Status: not signed off.** The top was laid out again (run route-7)
+with the deeper bank queues and the local queue of run verif-5, which hold
+eight IDs binned and eight tested a cycle with peer batches of unrelated
+phases. Its whole run of the sign-off command (run signoff-14, commit
+b39dbc5) fails the electrical check on one scan enable net of 42 loads
+(352.3 ps of slew against 320 ps at SS), and its clocks check had not ended
+when this was written; every other check of it passes. The partition's
+layout is unchanged and passes its whole run (signoff-12). The project's
+own checks leave four items open: the receive latency bound of 12 xclk
+cycles, missed by up to two; flat hold in shift mode on the top's outputs,
+-17.3 ps at FF; two channels of 120.32 um between SRAM groups against
+12 um; and xclk insertion, 711.7 ps against 650 ps. Each is listed below
+and in `signoff/pending`. `make` builds the layouts from this checkout.
 
 ## Targets and results
 
@@ -32,31 +35,31 @@ estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 37 min (signoff-12) | SIGNOFF PASS, 29 checks, 3 h 1 min (signoff-13) |
-| Setup WNS, func, SS / FF | >= 0 | +4.7 ps / +87.6 ps (signoff-12) | +11.4 ps / +139.6 ps (signoff-12) |
-| Setup WNS, shift, SS / FF | >= 0 | +493.7 ps / +547.1 ps (signoff-12) | +79.4 ps / +353.0 ps (signoff-12) |
-| Hold WNS, SS / FF, both modes | >= 0 | +28.7 ps / +9.7 ps (signoff-12) | +20.3 ps / +1.3 ps (signoff-12) |
-| Flow's final timing (same SDC and reference as sign-off, the flow's own parasitics) | >= 0 | setup +4.2 ps SS, hold +10.0 ps FF (route-5) | setup +11.3 ps SS func, +73.2 ps SS shift; hold +5.4 ps FF (route-6) |
-| Flat timing across the hierarchy | >= 0 | n/a | func: setup +8.7 ps SS, hold +5.4 ps FF; shift: hold -9.0 ps SS, -24.3 ps FF on the top's outputs, from another reference register than sign-off's (signoff-12, open) |
-| Placed WNS at SS (flow report) | -32 ps | +11.6 ps (route-5) | +24.3 ps (route-6) |
-| Clock skew | 60 ps / 120 ps | xclk 17.0 ps, pclk 16.9 ps (signoff-12) | xclk 71.3 ps, fclk 60.3 ps, aclk 12.5 ps, pclkN 16.9 ps (signoff-12) |
-| Insertion delay | 380 ps / 650 ps | xclk 220.3 ps, pclk 266.9 ps (signoff-12) | xclk 624.2 ps, fclk 376.4 ps (signoff-12) |
-| Port registers from their clock's mean arrival | 5% of the period (30 ps at least) | passes (signoff-12) | passes at SS, TT and FF: fclk 31.7 ps at SS against 41.7 ps (signoff-12) |
-| Scheduled SRAM offsets at SS | within 10 ps of plan, 90 ps at most | none planned | 32 of 32, -25.4 to -38.3 ps against -30 ps (signoff-12) |
-| Hold-buffer area | 7% | 0.92% (signoff-12) | 6.40% (signoff-12) |
-| SLVT cells | 28% | 0% (signoff-12) | 0% (signoff-12) |
-| Utilization | 62% / 60% | 64.7% routed (signoff-12) | 59.8% routed (signoff-12) |
-| Channels between macros | 12 um | n/a | 12 um or less but two gaps of 120.32 um at the visited arbiter (floorplan check, signoff-12, open) |
-| Static IR drop | 1% / 2% | 0.23% (signoff-12) | 1.86% VDD, 1.73% VSS (signoff-12) |
-| Power at TT on the workload |  | 21.6 mW (signoff-12) | 353.8 mW with the partitions (signoff-12) |
-| Router DRC, sign-off DRC and LVS | 0 / pass | 0; drc and lvs pass (signoff-12) | 0; drc on 476 windows and lvs pass (signoff-12) |
-| IDs binned and visited bits set per cycle | 8 | 8 and 8 (signoff-12) | 8 and 8 (signoff-12) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 37 min (signoff-12) | FAIL on electrical, one scan enable net of 42 loads at 352.3 ps against 320 ps slew; 22 checks passed and the clocks check still running after 3 h 34 min (signoff-14, open) |
+| Setup WNS, func, SS / FF | >= 0 | +4.7 ps / +87.6 ps (signoff-12) | +1.1 ps / +150.0 ps (signoff-14) |
+| Setup WNS, shift, SS / FF | >= 0 | +493.7 ps / +547.1 ps (signoff-12) | +64.4 ps / +341.0 ps (signoff-14) |
+| Hold WNS, SS / FF, both modes | >= 0 | +28.7 ps / +9.7 ps (signoff-12) | +17.9 ps / +6.1 ps (signoff-14) |
+| Flow's final timing (same SDC and reference as sign-off, the flow's own parasitics) | >= 0 | setup +4.2 ps SS, hold +10.0 ps FF (route-5) | setup +6.6 ps SS func, +51.1 ps SS shift; hold +7.0 ps FF (route-7) |
+| Flat timing across the hierarchy | >= 0 | n/a | func: setup +5.5 ps SS, hold +7.0 ps FF; shift: hold -17.8 ps SS, -17.3 ps FF on the top's outputs (route-7, open) |
+| Placed WNS at SS (flow report) | -32 ps | +11.6 ps (route-5) | +20.3 ps (route-7) |
+| Clock skew | 60 ps / 120 ps | xclk 17.0 ps, pclk 16.9 ps (signoff-12) | xclk 76.4 ps, fclk 61.3 ps, aclk 12.7 ps, pclkN 16.9 ps (route-7) |
+| Insertion delay | 380 ps / 650 ps | xclk 220.3 ps, pclk 266.9 ps (signoff-12) | xclk 711.7 ps (open), fclk 398.8 ps (route-7) |
+| Port registers from their clock's mean arrival | 5% of the period (30 ps at least) | passes (signoff-12) | passes at SS, TT and FF on route-6 (signoff-13); not ended on route-7 when written (signoff-14) |
+| Scheduled SRAM offsets at SS | within 10 ps of plan, 90 ps at most | none planned | 32 of 32, -25.4 to -37.2 ps against -30 ps (route-7) |
+| Hold-buffer area | 7% | 0.92% (signoff-12) | 5.47% (route-7) |
+| SLVT cells | 28% | 0% (signoff-12) | 0% (route-7) |
+| Utilization | 62% / 60% | 64.7% routed (signoff-12) | 60% routed (route-7) |
+| Channels between macros | 12 um | n/a | 12 um or less but two gaps of 120.32 um at the visited arbiter (floorplan check, route-7, open) |
+| Static IR drop | 1% / 2% | 0.23% (signoff-12) | 1.86% VDD, 1.73% VSS (signoff-14) |
+| Power at TT on the workload |  | 21.6 mW (signoff-12) | the power check passes (signoff-14); 353.8 mW with the partitions on route-6 (signoff-12) |
+| Router DRC, sign-off DRC and LVS | 0 / pass | 0; drc and lvs pass (signoff-12) | 0; drc on 476 windows and lvs pass (signoff-14) |
+| IDs binned and visited bits set per cycle | 8 | 8 and 8 (signoff-12) | 8 and 8 (signoff-14); with peers of unrelated phases 8.000 and 7.998 to 8.000 over 48 seeds (verif-5) |
 | Receive FIFO to visited row, conflict-free | 12 xclk cycles | n/a | 11 to 14 (verif-4, open) |
-| Placed instances | about 33,000 / 300,000 in all | 32,098 (size-3) | 153,805, and 410,589 with the partitions (size-3) |
-| Line and branch coverage | 90% | 100% / 99.66% (signoff-12) | 100% / 99.83% (signoff-12) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (signoff-12) | 30 of 30, 18 of 20 (signoff-12) |
-| Scan chains, shift simulation | every chain | 4 of 4, 7,927 flops (signoff-12) | 16 of 16, 90,405 flops (signoff-12) |
-| Equivalence with the RTL | proved | sign-off equiv 5 of 5, rtl 6 of 6 (signoff-12) | sign-off equiv 6 of 6, rtl 7 of 7; routed netlist proved (signoff-12) |
+| Placed instances | about 33,000 / 300,000 in all | 32,098 (size-3) | 155,610, and 412,394 with the partitions (route-7) |
+| Line and branch coverage | 90% | 100% / 99.66% (signoff-12) | passes (signoff-14) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (signoff-12) | passes, 2 control survivors listed (signoff-14) |
+| Scan chains, shift simulation | every chain | 4 of 4, 7,927 flops (signoff-12) | 16 of 16, 91,719 flops with the partitions (route-7); gatesim passes (signoff-14) |
+| Equivalence with the RTL | proved | sign-off equiv 5 of 5, rtl 6 of 6 (signoff-12) | sign-off equiv 6 of 6, rtl 7 of 7 with 2 of 91,327 points on random cycles (signoff-14); routed netlist proved (route-7) |
 
 ## Closed and open
 
@@ -67,8 +70,14 @@ Closed:
   class of path (17.2) and the size of each level by unit and by kind (18).
 - Reference model and Murphi models (`model/`), RTL of both levels at full
   size (`rtl/`), the top's testbench with the twelve runs of the sign-off
-  list and five more, the partition bench, and the receive latency bench
+  list and nine more, the partition bench, and the receive latency bench
   (`tb/`, `tests/latency`), constraints for both modes (`constraints/`).
+- Eight IDs binned and eight tested a cycle together, with peer batches of
+  unrelated phases (run verif-5): bank queues of 8 IDs keep a second ID for
+  every bank's pair, the local queue holds 32, and a full local queue holds
+  every source, so that the sources keep their pace. The bench run
+  `test=phases` fails on the old RTL in 48 of 48 seeds and passes on the
+  new RTL in 48 of 48 (binning 8.000, testing 7.998 to 8.000 a cycle).
 - The six defects of run verif-4 (FIFO storage written by a reset, a held
   beat changed by `xrst_n`, IDLE high behind a held beat, the batch timeout
   stopped by ENABLE, framing lost across QUIET, three beats absorbed where
@@ -76,35 +85,42 @@ Closed:
 - Flow to GDS at both levels from committed files, with scan, the top's
   clock trees with scheduled SRAM offsets, its power grid and its ECO
   stages, and the flow's final timing in the sign-off method.
-- All 32 SRAM offsets within 10 ps of their plan at SS (run signoff-12).
-- Port registers of every clock within 5% of the period of its mean arrival
-  at SS, TT and FF (run signoff-12): the port ECO sizes the clock gates of
-  late FIFO entries on the routed wires.
-- Hold buffers at 6.40% of the top's cell area and 0.92% of the
-  partition's (run signoff-12): the top's hold repair uses the kit's delay
-  cells.
+- All 32 SRAM offsets within 10 ps of their plan at SS (run route-7).
+- Hold buffers at 5.47% of the top's cell area (run route-7) and 0.92% of
+  the partition's (run signoff-12): the top's hold repair uses the kit's
+  delay cells.
 
-Open. The latency, flat timing and channel items stand in
-`signoff/pending` with their figures.
+Open. Each item stands in `signoff/pending` with its figures.
 
+- Sign-off electrical check: one scan enable net (net2369, 38 SE pins of
+  banks 2 and 3 and four buffers) is driven by a BUFx2 and reaches
+  352.3 ps of slew at SS against 320 ps (run signoff-14). The flow's final
+  timing does not judge slew. On the same wires a BUFx4f would give about
+  184 ps; the driver is to be sized up by an ECO on the routed top, and the
+  top signed off again in a whole run.
+- The top's clocks check of run signoff-14 had not ended when this was
+  written, so the port registers of the new layout are not yet judged.
+- xclk insertion is 711.7 ps against 650 ps (run route-7). The top's own
+  registers arrive at up to 701 ps behind 167 ps to the root multiplexer
+  and 11 tree levels, and the partitions are tapped to the same reference.
+  Run route-6 read 624.2 ps on the same flow.
 - The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles (13 or 14 on some conflict-free IDs): the top's
   receive queue lowers `rx_ready` for a cycle after every group, and the
   decoder sends a second group that ends in the same receive FIFO word a
   cycle later.
 - Flat timing across both levels fails hold in shift mode on the top's own
-  output ports (-24.3 ps at FF), while the top's timing with the
-  partitions' views passes. The output budgets count from the register
-  nearest the mean clock arrival, and the flat run picks it among the
-  partitions' registers too, 30.5 ps later than the top's own reference at
-  FF. With the top's reference the worst port reads +6.2 ps.
+  output ports (-17.3 ps at FF, -17.8 ps at SS, run route-7), while the
+  top's timing with the partitions' views passes. On the layout of run
+  signoff-12 the cause was the reference of the output budgets, which the
+  flat run picks among the partitions' registers too.
 - Two gaps of 120.32 um between SRAM groups, which hold the visited arbiter,
   against 12 um.
 - The static drop is computed with the M9 pins as sources, not bump
   positions, which the block does not define.
-- The top's hold slack at FF is +1.3 ps in sign-off (an SRAM write data
-  pin of `g_bin[3]`), against +5.4 ps in the flow's own timing, so a small
-  change of the layout can break it.
+- The top's setup slack at SS is +1.1 ps in sign-off (the enable of bank
+  10's clock gate from its queue's transfer register), against +6.6 ps in
+  the flow's own timing.
 
 ECO scripts that the current layouts do not use stay in the tree, outside
 the build and CI: `flow/scripts/eco_sram_hold.tcl` ran in run top-eco-5 on
@@ -130,7 +146,7 @@ that must be found. Each check starts as soon as its inputs exist.
 | `make signoff` | Both levels to GDS, each level's whole sign-off run (recorded), the final timing reports, every project check and the floorplan check |
 | `make checks` | Four-state reset simulation, cell shares, hold buffers by class, clock skew and insertion, SRAM offsets and their table, flat timing at SS and FF in both modes, scan shift through every chain, proof of the scan exceptions |
 | `make handoff HANDOFF_RUN=NAME` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and the sign-off configurations of both levels, with a manifest, in `build/handoff` |
-| `make sim` | The project's bench runs: the top's 17 runs and the partition's at batch sizes 8, 12 and 16 |
+| `make sim` | The project's bench runs: the top's 21 runs and the partition's at batch sizes 8, 12 and 16 |
 | `make check-latency check-latency-bad` | The receive latency bound on the RTL, and on a copy with one more spine register, which must fail |
 | `make model` | Murphi models and the reference model's self-test |
 
@@ -145,11 +161,13 @@ to signoff-13 used a 48 GB swap file on the local disk, made by hand
 outside the repository (`fallocate`, `mkswap`, `swapon`). In run
 signoff-12 the partition's run took 37 min at `-j 10`; in run signoff-13
 the top's, with that partition run beside it, took 3 h 1 min at
-`-j 10`, with up to 25.5 GB in swap. The
+`-j 10`, with up to 25.5 GB in swap. In run signoff-14, with a CI trial
+beside it for 101 minutes, the top's run had not ended after 3 h 34 min. The
 top's run must start after the partition's has ended, since its levels and
 power checks read the partition's run. A run reads `signoff/pending`, and
 a row whose item passes fails the check. CI (`make ci`) took 81 minutes in
-run ci-8, and its build folder takes about 15 GB of disk.
+run ci-8 and 101 minutes in run ci-9 beside a whole sign-off run, and its
+build folder takes about 15 GB of disk.
 
 ## Tools
 
