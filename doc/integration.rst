@@ -407,8 +407,8 @@ Item                                   Value
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
                                        0.23% by sign-off (signoff-12)
-Top drop, VDD / VSS                    1.86% / 1.73% by sign-off, partitions
-                                       included (signoff-14), fed at
+Top drop, VDD / VSS                    1.86% / 1.73% by sign-off at 354.5 mW,
+                                       partitions included (signoff-14), fed at
                                        the M9 pins over the whole length of each
                                        strap
 =====================================  ==============================================
@@ -574,8 +574,9 @@ The block works as specified only when the chip keeps the following rules.
 The layouts that are handed over are those of run route-7 for the top and
 route-6 for the partition (hand-off run handoff-4). The partition passes a
 whole run of the sign-off command (run signoff-12). The top's whole run on
-this layout (run signoff-14) fails the electrical check on one net, and the
-project's own checks list further open items in ``signoff/pending`` with
+this layout (run signoff-14) fails the electrical check on one net, and its
+levels check because the partition's run is older than the top RTL that the
+partition's bench reads. The project's own checks list further open items in ``signoff/pending`` with
 their figures. ``runs/README.rst`` gives the table of runs. The following
 are not yet met:
 

@@ -15,25 +15,22 @@ beside it; the partition's GDS that the run read has the SHA-256
 and the GDS ``2ccf82b9...``. The CI trial ci-9 ran beside it for 101
 minutes.
 
-1 Checks
-========
+1 Verdict
+=========
 
-When this record was written, 3 h 34 min after the start, the run had not
-ended: its clocks check was still running. The following lines give the
-checks that had ended.
+The run ended after 3 h 38 min (12,915 s of checks):
 
 ::
 
-  PASS  lock, size, design, structure, crossings, placement, bench (26 of 26),
-        coverage, equiv (6 of 6), grid, gatesim (24 of 24), rtl (7 of 7), lvs,
-        mutants, macros, power, drc, ir, parasitics, slack (36 of 36), corners,
-        routing
-  N/A   rebuilt, frozen, antenna
+  SIGNOFF FAIL fxu (not signed off): 27 passed; failed: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
   FAIL  electrical   11 of 13 items passed, 5617 s
         fail slew/func/SS: 43 pins over; worst load_slew74409/A 0.3523 ns (at most 0.32)
         fail slew/shift/SS: 43 pins over; worst load_slew74409/A 0.3523 ns (at most 0.32)
+  PASS  clocks       16 of 16 items passed, 12914 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail fxu_port: build/signoff/fxu_port/report.json says PASS, but changed since: rtl/fxu.v, rtl/fxu_alloc.v, rtl/fxu_visit_bank_queue.v
 
-The run therefore fails. The 43 pins are the driver and the 42 loads of one
+The 43 pins of the electrical check are the driver and the 42 loads of one
 scan enable net, ``net2369``, which a BUFx2 (``rebuffer2529``) drives to the
 SE pins of 38 flops of banks 2 and 3 and to four buffers, 36.6 to 47.1 fF
 in all. The flow's final timing does not judge slew, and the flow's own
@@ -43,6 +40,18 @@ no change of the worst setup or hold slack. The mend, an ECO that sizes up
 the driver of every net over the slew limit on the routed top, was not
 made in this session, and the item stands in ``signoff/pending``
 (``fxu:electrical:slew/*/SS``).
+
+The levels check takes the partition's run of signoff-12 as stale. The
+partition's bench is the top's testbench around ``u_port0``, so its
+configuration reads the top's RTL, and ``rtl/fxu.v``, ``rtl/fxu_alloc.v``
+and ``rtl/fxu_visit_bank_queue.v`` changed after that run. The partition's layout and GDS did not change, but its
+whole run must be made again on this commit before the top's levels check
+can pass. The item stands in ``signoff/pending`` (``fxu:levels``).
+
+The clocks check passed 16 of 16 items, so every port register of the new
+layout lies within 5% of its clock's period of the mean arrival at SS, TT
+and FF. The figures written to ``runs/signoff.csv`` give 354.5 mW at TT with
+the partitions, 125,166 timed endpoints and 91,231 synthesized cells.
 
 The rtl check notes that 2 of its 91,327 compare points
 (``u_alloc.ev_invalid_q[1]`` and ``[2]``) rest on 20,000 random cycles and
@@ -72,13 +81,11 @@ the flow's own final timing. The worst hold path at FF ends at an input of
 the SRAM ``g_bin[3].u_bin.u_bank1``. The static drop reads 1.86% on VDD and
 1.73% on VSS, fed at the M9 pins.
 
-3 Not run or not ended
-======================
+3 Not run
+=========
 
-- The clocks check had not ended when this was written, so the port
-  registers of the new layout are not judged, and neither are the checks
-  that come after it.
-- No whole run of the top has passed on the layout of run route-7.
+- No whole run of the top has passed on the layout of run route-7, and the
+  partition's whole run was not repeated on this commit.
 
 4 CI trial ci-9
 ===============

@@ -16,10 +16,10 @@ port partition `fxu_port`.
 with the deeper bank queues and the local queue of run verif-5, which hold
 eight IDs binned and eight tested a cycle with peer batches of unrelated
 phases. Its whole run of the sign-off command (run signoff-14, commit
-b39dbc5) fails the electrical check on one scan enable net of 42 loads
-(352.3 ps of slew against 320 ps at SS), and its clocks check had not ended
-when this was written; every other check of it passes. The partition's
-layout is unchanged and passes its whole run (signoff-12). The project's
+b39dbc5) fails two checks: electrical, on one scan enable net of 42 loads
+(352.3 ps of slew against 320 ps at SS), and levels, because the
+partition's whole run (signoff-12) is older than the top RTL that its bench
+reads. Its other 27 checks pass. The partition's layout is unchanged. The project's
 own checks leave four items open: the receive latency bound of 12 xclk
 cycles, missed by up to two; flat hold in shift mode on the top's outputs,
 -17.3 ps at FF; two channels of 120.32 um between SRAM groups against
@@ -35,7 +35,7 @@ estimate where SRAM paths bind.
 
 | Target | Limit | fxu_port | fxu (top) |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 37 min (signoff-12) | FAIL on electrical, one scan enable net of 42 loads at 352.3 ps against 320 ps slew; 22 checks passed and the clocks check still running after 3 h 34 min (signoff-14, open) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 37 min (signoff-12) | SIGNOFF FAIL, 27 checks passed; failed electrical (one scan enable net of 42 loads at 352.3 ps against 320 ps slew) and levels (the partition's run is older than the top RTL that its bench reads); 3 h 38 min (signoff-14, open) |
 | Setup WNS, func, SS / FF | >= 0 | +4.7 ps / +87.6 ps (signoff-12) | +1.1 ps / +150.0 ps (signoff-14) |
 | Setup WNS, shift, SS / FF | >= 0 | +493.7 ps / +547.1 ps (signoff-12) | +64.4 ps / +341.0 ps (signoff-14) |
 | Hold WNS, SS / FF, both modes | >= 0 | +28.7 ps / +9.7 ps (signoff-12) | +17.9 ps / +6.1 ps (signoff-14) |
@@ -44,14 +44,14 @@ estimate where SRAM paths bind.
 | Placed WNS at SS (flow report) | -32 ps | +11.6 ps (route-5) | +20.3 ps (route-7) |
 | Clock skew | 60 ps / 120 ps | xclk 17.0 ps, pclk 16.9 ps (signoff-12) | xclk 76.4 ps, fclk 61.3 ps, aclk 12.7 ps, pclkN 16.9 ps (route-7) |
 | Insertion delay | 380 ps / 650 ps | xclk 220.3 ps, pclk 266.9 ps (signoff-12) | xclk 711.7 ps (open), fclk 398.8 ps (route-7) |
-| Port registers from their clock's mean arrival | 5% of the period (30 ps at least) | passes (signoff-12) | passes at SS, TT and FF on route-6 (signoff-13); not ended on route-7 when written (signoff-14) |
+| Port registers from their clock's mean arrival | 5% of the period (30 ps at least) | passes (signoff-12) | passes at SS, TT and FF (signoff-14) |
 | Scheduled SRAM offsets at SS | within 10 ps of plan, 90 ps at most | none planned | 32 of 32, -25.4 to -37.2 ps against -30 ps (route-7) |
 | Hold-buffer area | 7% | 0.92% (signoff-12) | 5.47% (route-7) |
 | SLVT cells | 28% | 0% (signoff-12) | 0% (route-7) |
 | Utilization | 62% / 60% | 64.7% routed (signoff-12) | 60% routed (route-7) |
 | Channels between macros | 12 um | n/a | 12 um or less but two gaps of 120.32 um at the visited arbiter (floorplan check, route-7, open) |
 | Static IR drop | 1% / 2% | 0.23% (signoff-12) | 1.86% VDD, 1.73% VSS (signoff-14) |
-| Power at TT on the workload |  | 21.6 mW (signoff-12) | the power check passes (signoff-14); 353.8 mW with the partitions on route-6 (signoff-12) |
+| Power at TT on the workload |  | 21.6 mW (signoff-12) | 354.5 mW with the partitions (signoff-14) |
 | Router DRC, sign-off DRC and LVS | 0 / pass | 0; drc and lvs pass (signoff-12) | 0; drc on 476 windows and lvs pass (signoff-14) |
 | IDs binned and visited bits set per cycle | 8 | 8 and 8 (signoff-12) | 8 and 8 (signoff-14); with peers of unrelated phases 8.000 and 7.998 to 8.000 over 48 seeds (verif-5) |
 | Receive FIFO to visited row, conflict-free | 12 xclk cycles | n/a | 11 to 14 (verif-4, open) |
@@ -98,8 +98,9 @@ Open. Each item stands in `signoff/pending` with its figures.
   timing does not judge slew. On the same wires a BUFx4f would give about
   184 ps; the driver is to be sized up by an ECO on the routed top, and the
   top signed off again in a whole run.
-- The top's clocks check of run signoff-14 had not ended when this was
-  written, so the port registers of the new layout are not yet judged.
+- Sign-off levels check: the partition's whole run (signoff-12) is older
+  than the top RTL that its bench reads around `u_port0`, so it must be
+  made again on this commit before the top's (run signoff-14).
 - xclk insertion is 711.7 ps against 650 ps (run route-7). The top's own
   registers arrive at up to 701 ps behind 167 ps to the root multiplexer
   and 11 tree levels, and the partitions are tapped to the same reference.
@@ -162,7 +163,7 @@ outside the repository (`fallocate`, `mkswap`, `swapon`). In run
 signoff-12 the partition's run took 37 min at `-j 10`; in run signoff-13
 the top's, with that partition run beside it, took 3 h 1 min at
 `-j 10`, with up to 25.5 GB in swap. In run signoff-14, with a CI trial
-beside it for 101 minutes, the top's run had not ended after 3 h 34 min. The
+beside it for 101 minutes, the top's run took 3 h 38 min. The
 top's run must start after the partition's has ended, since its levels and
 power checks read the partition's run. A run reads `signoff/pending`, and
 a row whose item passes fails the check. CI (`make ci`) took 81 minutes in
