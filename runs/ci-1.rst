@@ -2,9 +2,9 @@
 .. ci-1.rst  First full CI run on a clean checkout
 .. ----------------------------------------------------------------------------
 
-=================================
+==================================
 ci-1: first CI run, clean checkout
-=================================
+==================================
 
 ``.ci/run`` was run on a clean clone of commit 5bbb42b with an empty home
 folder and 4 threads, so that ``make -j 2 ci`` ran the function checks and

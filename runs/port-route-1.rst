@@ -16,16 +16,16 @@ The first pass read a static drop of 1.04% on VDD, over the 1% that the
 partition is allowed. The drop lay in the M2 rails between the M5 straps,
 5.4 um apart. With the straps 2.7 um apart it fell to 0.69%.
 
-==========================  ===========  ==========
-Figure                      5.4-um pitch 2.7-um pitch
-==========================  ===========  ==========
-Static drop VDD / VSS       1.04 / 0.96  0.69 / 0.74
-WNS at SS (ps)              +8.0         +3.4
-TNS at SS (ns)              0            0
-Worst hold at FF (ps)       +9.4         +9.4
-Router DRC markers          0            0
-Utilization                 64%          64%
-==========================  ===========  ==========
+==========================  ============  ============
+Figure                      5.4-um pitch  2.7-um pitch
+==========================  ============  ============
+Static drop VDD / VSS       1.04 / 0.96   0.69 / 0.74
+WNS at SS (ps)              +8.0          +3.4
+TNS at SS (ns)              0             0
+Worst hold at FF (ps)       +9.4          +9.4
+Router DRC markers          0             0
+Utilization                 64%           64%
+==========================  ============  ============
 
 The xclk tree has 214 to 225 ps of insertion and about 10 ps of skew. The
 pclk registers hang below the PHY clock multiplexer, whose test input is

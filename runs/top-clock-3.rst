@@ -2,9 +2,9 @@
 .. top-clock-3.rst  SRAM clock taps set on the routed tree
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 top-clock-3: SRAM clock taps set on the routed tree
-==================================================
+===================================================
 
 The routed top of run top-route-3 was measured first with the project's
 clock and offsets checks (flat, SS, the partitions' routed netlists and
