@@ -15,19 +15,19 @@ afterwards.
 
 The following table gives the steps, their verdicts and their times.
 
-=====================================  ==========  =========  ==========================================
-Step                                   Verdict     Time       Remarks
-=====================================  ==========  =========  ==========================================
-fxu_port lock, design, bench, mutants  PARTIAL     22.5 min   12 of 12 runs, mutants pass, 5 survivors
-fxu lock, design, bench, mutants       FAIL        20 min     mutated netlist does not build (tool)
+=====================================  ==========  ============  ==========================================
+Step                                   Verdict     Time          Remarks
+=====================================  ==========  ============  ==========================================
+fxu_port lock, design, bench, mutants  PARTIAL     22.5 min      12 of 12 runs, mutants pass, 5 survivors
+fxu lock, design, bench, mutants       FAIL        20 min        mutated netlist does not build (tool)
 Partition to GDS and its views         done        about 6 min
 Top to GDS                             done        about 14 min
-Early checks, both placed layouts      PARTIAL     2 min      every judged item passes
-Floorplan and scan check, both levels  pass        1 min      the 120 um gaps are listed
-fxu_port layout checks                 PARTIAL     5 min      routing, grid, slack 30 of 30
-fxu layout checks                      FAIL        79 min     slack 31 of 36, routing 6 of 6 in 24 min
-Equivalence, both levels at once       OPEN        13 min     no answer within 900 s, listed
-=====================================  ==========  =========  ==========================================
+Early checks, both placed layouts      PARTIAL     2 min         every judged item passes
+Floorplan and scan check, both levels  pass        1 min         the 120 um gaps are listed
+fxu_port layout checks                 PARTIAL     5 min         routing, grid, slack 30 of 30
+fxu layout checks                      FAIL        79 min        slack 31 of 36, routing 6 of 6 in 24 min
+Equivalence, both levels at once       OPEN        13 min        no answer within 900 s, listed
+=====================================  ==========  ============  ==========================================
 
 The top's slack check found five items that the list did not hold.
 
