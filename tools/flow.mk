@@ -135,7 +135,9 @@ $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 # repairs setup on long scan hops, and the functional mode lays new
 # repeaters from the partitions' scan outputs to the top's, repairs setup on
 # long nets between cells in the same way as the scan hops, and sets the
-# SRAM clock taps again on the routed wires. The hold ECO of the partition then
+# SRAM clock taps again on the routed wires. A seventh session gives a
+# stronger driver to each net whose slew, judged on every net as sign-off
+# judges it, exceeds 85% of its limit. The hold ECO of the partition then
 # repairs every endpoint under 5 ps in any mode and corner, which the moved
 # clock branches can leave, in two rounds, because the cells of the first
 # change the loads and wires of nearby paths (an output port fell from 10.9
@@ -150,7 +152,7 @@ ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
 ECO_TOP_FAST    := $(BUILD)/fxu_port/abstract/fxu_port_fast.lib
 ECO_TOP_INPUTS  := flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
                    flow/scripts/eco_scan_out.tcl flow/scripts/eco_taps.tcl flow/scripts/eco_hold.tcl \
-                   flow/scripts/eco_hold_slack.tcl flow/scripts/rail_vias.tcl \
+                   flow/scripts/eco_hold_slack.tcl flow/scripts/rail_vias.tcl flow/scripts/eco_slew.tcl \
                    constraints/fxu.func.sdc constraints/fxu.shift.sdc flow/fxu/offsets.csv
 ECO_TOP_HOLD    := ECO_LIBS_SS='$(RAM_LIB) $(ECO_TOP_VIEW)' ECO_LIBS_FF='$(RAM_LIB) $(ECO_TOP_FAST)'
 # SRAM taps: the delay stage and pin buffer sizes of the tree stage, a window
@@ -159,13 +161,16 @@ ECO_TOP_TAPS    := ECO_OFFSETS=flow/fxu/offsets.csv ECO_TAP_WINDOW=8 ECO_TAP_SET
                    ECO_TAP_DELAY=BUFx2_ASAP7_75t_R \
                    ECO_TAP_DRIVERS='BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
                    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R'
+# Slew: 85% of each pin's limit, judged with the ports that the functional
+# mode holds set free
+ECO_TOP_SLEW    := ECO_SLEW_SHARE=0.85 ECO_SLEW_FREE='test_mode=0 scan_en=0 scan_clk=0'
 
 # $(call eco_top,script,input,output,sdc,settings[,log name])
 define eco_top
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
 	  ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=$(4) ECO_LIBS='$(RAM_LIB) $(ECO_TOP_VIEW)' $(5) \
 	  $(call pnr_script,flow/scripts/$(1).tcl,$(ECO_TOP_DIR)/$(or $(6),$(1)).log)
-	@grep -h "^ECO \|^Setup \|^Ports \|^Arrival " $(ECO_TOP_DIR)/$(or $(6),$(1)).log
+	@grep -h "^ECO \|^Setup \|^Ports \|^Arrival \|^Slew " $(ECO_TOP_DIR)/$(or $(6),$(1)).log
 
 endef
 
@@ -185,9 +190,10 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	$(call eco_top,eco_scan_out,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,constraints/fxu.func.sdc)
 	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,$(ECO_TOP_RESULTS)/5_4_eco_setup.odb,constraints/fxu.func.sdc,ECO_PORTS_REPORTED=1,eco_setup)
 	$(call eco_top,eco_taps,$(ECO_TOP_RESULTS)/5_4_eco_setup.odb,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,constraints/fxu.func.sdc,$(ECO_TOP_TAPS))
-	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
+	$(call eco_top,eco_slew,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,$(ECO_TOP_RESULTS)/5_4_eco_slew.odb,constraints/fxu.func.sdc,$(ECO_TOP_SLEW))
+	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_slew.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
-	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_taps.odb ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb \
+	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_slew.odb ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb \
 	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
 	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/before/$(scene).tsv)' \
 	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
