@@ -110,7 +110,7 @@ corner, and sign-off takes that set at the slow, typical and fast corners
 alike, so the three SPEF files of a level hold the same extraction. Via
 resistance is the kit's figure for each cut layer. Each SPEF covers its own
 level only, and every driver with a load is annotated (161,442 nets at the
-top, run handoff-4, and 32,385 in the partition, run handoff-3).
+top, run handoff-5, and 32,385 in the partition, run handoff-3).
 
 The SPEF files are extracted by the layout tool with the rules of the
 flow's own extraction, which the timing views and the project's timing
@@ -120,7 +120,7 @@ extraction, which reads less capacitance, as the following table gives.
 =========  ========================  ===========================  ============
 Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference
 =========  ========================  ===========================  ============
-Top        301.37 (handoff-4)        279.07 (signoff-14)          +8.0%
+Top        301.37 (handoff-5)        279.07 (signoff-14)          +8.0%
 Partition  25.21 (handoff-3)         22.47 (signoff-12)           +12.2%
 =========  ========================  ===========================  ============
 
@@ -150,11 +150,11 @@ is written for a folder that has one.
 The manifest is written again on every call. Its commit is that of the
 checkout, with ``+modified`` where tracked files differ from it.
 
-1.6 Manifest of run handoff-4
+1.6 Manifest of run handoff-5
 -----------------------------
 
-Run handoff-4 was made on the final layouts of run route-7 (the top) and
-route-6 (the partition) from a checkout of commit 27a7fd5. The following
+Run handoff-5 was made on the final layouts of run route-8 (the top) and
+route-6 (the partition) from a checkout of commit 177b87d. The following
 table lists its manifest, with the first 16 characters of each SHA-256.
 
 ==================================  ===========  ================
@@ -166,15 +166,15 @@ File                                Bytes        SHA-256
 ``constraints/fxu_port.shift.sdc``  2,849        8b7689bce27f7fdd
 ``design.json``                     2,327        1c7a5fc09c7c9e31
 ``designs/fxu_port.json``           1,779        ef06df2176c4d373
-``fxu.FF.lib``                      4,193,379    c5bb29d84f9a561b
-``fxu.FF.spef``                     248,573,705  209ea7ce9ba5c372
-``fxu.SS.lib``                      4,177,803    f55a29ac38eb471f
-``fxu.SS.spef``                     248,573,705  209ea7ce9ba5c372
-``fxu.TT.lib``                      4,180,952    bdb5099b97b7129d
-``fxu.TT.spef``                     248,573,705  209ea7ce9ba5c372
-``fxu.gds``                         285,292,508  2ccf82b9e25ce211
+``fxu.FF.lib``                      4,193,380    831e170206dca9d7
+``fxu.FF.spef``                     248,571,811  881304c017d138da
+``fxu.SS.lib``                      4,177,788    e91489dcc205d99b
+``fxu.SS.spef``                     248,571,811  881304c017d138da
+``fxu.TT.lib``                      4,180,954    f9619732422f467e
+``fxu.TT.spef``                     248,571,811  881304c017d138da
+``fxu.gds``                         285,297,326  f0d82d397ac06841
 ``fxu.lef``                         251,402      cf8cd7ab76fd22c2
-``fxu.v``                           19,109,077   77cfa3b44b4faf62
+``fxu.v``                           19,109,077   caf6cb5d3175dd49
 ``fxu_port.FF.lib``                 634,113      8d7e246886ec4e1e
 ``fxu_port.FF.spef``                33,129,962   91e2975a33d092e5
 ``fxu_port.SS.lib``                 627,784      fd68a3506cd9ddc8
@@ -191,7 +191,7 @@ File                                Bytes        SHA-256
 ``signoff/pending``                 2,398        9475e1e0947ca353
 ==================================  ===========  ================
 
-The 29 files take 1,210,274,457 bytes. The three SPEF files of each level
+The 29 files take 1,210,273,581 bytes. The three SPEF files of each level
 are equal, as section 1.4 explains.
 
 2. Placement and pins
@@ -283,7 +283,7 @@ Insertion delay is counted from the top's clock pin to the register clock
 pins, partition registers included, and skew leaves the scheduled SRAM
 offsets out. The following table gives the budgets and the routed trees at
 SS, those of the top from its final layout (project clock check, run
-route-7).
+route-8).
 
 =====================================  ============  ==============  ==================
 Tree                                   Skew limit    Insertion       Built
@@ -305,7 +305,7 @@ The top's own registers arrive at up to 701 ps, and the partitions' clock
 pins are tapped so that their registers meet the same reference. The path
 to the latest registers passes 167 ps from the pin to the root multiplexer,
 which the tree builder places at the middle of the top's registers, and 11
-tree levels behind it (run route-7). The chip must allow for an xclk
+tree levels behind it (run route-8). The chip must allow for an xclk
 insertion of 711.7 ps at SS until this is mended.
 
 The fabric and APB budgets count from the mean clock arrival at the block's
@@ -344,7 +344,7 @@ On the routed top, an ECO measures each tap on the extracted wires and sets
 again every tap more than 8 ps off its plan, as long as 5 ps of setup stay
 at the SRAM's data pins. On the final layout all 32 SRAMs come within 10 ps
 of the planned 30 ps before those registers at SS, from 25.4 to 37.2 ps
-early (run route-7). The offsets are planned and judged at SS. At FF the
+early (run route-8). The offsets are planned and judged at SS. At FF the
 same taps come 12.1 to 25.9 ps early, because every delay of the tree
 shrinks, and they are listed but not held to the table. The specification,
 section 16, gives each offset with its paths and slack. Flat timing across
@@ -355,7 +355,7 @@ fails hold on the top's own output ports (section 11).
 3.4 Hold buffers
 ----------------
 
-Hold buffers take 5.47% of the top's cell area (run route-7) and 0.92% of
+Hold buffers take 5.47% of the top's cell area (run route-8) and 0.92% of
 the partition's (run signoff-12), against a limit of 7% per level. At the
 top 56% of that area lies on scan chain hops and 26% on the SRAM inputs. The top's hold
 repair uses the kit's delay cells HB1xp67 to HB4xp67 as well as buffers.
@@ -591,7 +591,7 @@ are not yet met:
   the same receive FIFO word as the group ahead a cycle later. The level
   barrier of the traversal must allow two more cycles until this is mended.
 * Flat timing across both levels fails hold in shift mode on the top's own
-  output ports (-17.3 ps at FF, run route-7), while the top's timing with
+  output ports (-17.3 ps at FF, run route-8), while the top's timing with
   the partitions' views passes. On the layout of run signoff-12 the flat
   run took the output budgets from a partition register later than the top
   register from which sign-off takes them.

@@ -1158,7 +1158,7 @@ registers in the west area. Each pclkN runs from its pin straight to its
 partition, with no tree at the top.
 
 The following table gives the routed trees of the final layout at SS (run
-route-7), from each root to every register and macro clock pin, those of the
+route-8), from each root to every register and macro clock pin, those of the
 partitions included. The skew leaves the scheduled offsets out. The pclkN
 trees lie inside the partitions, and their limits are the partition's. The
 pclkN row gives the worst of the eight clocks.
@@ -1283,7 +1283,7 @@ SRAMs                             Paths                 Register groups (bits)
 ================================  ====================  ==================================================
 
 The following table gives each offset on the final routed tree with its
-slack (run route-7).
+slack (run route-8).
 
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 SRAM                                  Plan     SS       FF       Setup in, SS     Setup out, SS    Hold in, FF      Result
@@ -1291,7 +1291,7 @@ SRAM                                  Plan     SS       FF       Setup in, SS   
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 ``g_bank[0].u_bank.u_sram``           -30.0    -26.5    -25.9    59.8 / 33.4      106.7 / 133.1    -6.2 / 19.7      PASS
 ``g_bank[1].u_bank.u_sram``           -30.0    -27.6    -14.6    99.3 / 71.7      119.4 / 147.0    -1.6 / 13.0      PASS
-``g_bank[2].u_bank.u_sram``           -30.0    -31.3    -19.6    122.2 / 90.9     122.1 / 153.4    1.0 / 20.5       PASS
+``g_bank[2].u_bank.u_sram``           -30.0    -31.3    -19.6    122.3 / 91.0     122.1 / 153.4    1.0 / 20.5       PASS
 ``g_bank[3].u_bank.u_sram``           -30.0    -26.4    -19.0    110.2 / 83.8     114.0 / 140.5    -0.5 / 18.5      PASS
 ``g_bank[4].u_bank.u_sram``           -30.0    -29.7    -13.8    105.5 / 75.8     81.3 / 111.0     10.7 / 24.5      PASS
 ``g_bank[5].u_bank.u_sram``           -30.0    -32.8    -17.8    149.9 / 117.0    98.7 / 131.5     5.4 / 23.2       PASS
@@ -1396,7 +1396,7 @@ run route-6. The delay is the mean delay of one buffer at FF.
 Level            Buffers   Of them      Area       Cell area   Share    Run
                            ECO          (um2)      (um2)
 ===============  ========  ===========  =========  ==========  =======  ============
-``fxu``          16,327    27           1,262.41   23,086.80   5.47%    route-7
+``fxu``          16,327    27           1,262.41   23,086.83   5.47%    route-8
 ``fxu_port``     581       0            48.33      5,266.05    0.92%    signoff-12
 ===============  ========  ===========  =========  ==========  =======  ============
 
@@ -1404,7 +1404,7 @@ Both levels are within the limit of 7%. The top's hold repair may use the
 delay cells HB1xp67 to HB4xp67, which give two to three times the hold
 delay of a BUFx2 for their area, while setup repair and every other step
 keep to the usual buffers. The following table gives the top's hold
-buffers by class of path (run route-7).
+buffers by class of path (run route-8).
 
 ====================  ========  =========  ===========  ==========
 Class                 Buffers   Area       Of hold      Delay FF
@@ -1439,7 +1439,7 @@ Register to register  1         0.07       0.2%         12.3
 ====================  ========  =========  ===========  ==========
 
 The following table gives the hold buffers whose paths reach each SRAM's
-inputs (run route-7). A buffer that reaches two SRAMs counts in both rows, as
+inputs (run route-8). A buffer that reaches two SRAMs counts in both rows, as
 the write data of a bin's two SRAMs do, and one that reaches pins of two
 buses counts in both columns. The FF hold slack is that of the SRAM's worst
 input, with its offset, as section 16 gives it.
@@ -1497,7 +1497,7 @@ synthesis the partition had 41,481 cells at a BATCH of 16 and 35,630 at 12
 placed instances in each partition. It costs compression on hot ports, as
 section 6.3 gives, but not binning rate.
 
-The top's figures in sections 18.1, 18.2 and 18.4 come from run route-7,
+The top's figures in sections 18.1, 18.2 and 18.4 come from run route-8,
 which measured the top's synthesized netlist and final layout. The
 partition's figures in sections 18.1 and 18.4 come from run size-3, which
 measured its synthesized netlist and the final layout of run route-6. The
@@ -1515,7 +1515,7 @@ LEF for the layout.
 Placed cells are the standard cells of the final layout, repair, hold and
 clock tree buffers included. Taps and end caps are counted apart, and fill,
 decap and macros are left out. The following table gives the counts of both
-levels against the plan, with the top from run route-7 and the partition from
+levels against the plan, with the top from run route-8 and the partition from
 run size-3.
 
 ====================================================  =========  =======  =======
@@ -1542,7 +1542,7 @@ top-place-2) by shortening the return FIFOs to eight entries of row and bit,
 applying SLICE_BASE on the fclk side, cutting the receive and bank queues to
 the receive allowance, and gating the clock of each queue entry in place of
 a load multiplexer. The stages added for timing since, and the bank queues
-of 8 IDs and the local queue of 32 IDs, bring it to 91,231 (run route-7).
+of 8 IDs and the local queue of 32 IDs, bring it to 91,231 (run route-8).
 
 18.2 Top by unit
 ----------------
@@ -1551,7 +1551,7 @@ Registers and wrapper cells keep their hierarchical names in the netlist,
 and every other gate is given to the units whose registers, macros or named
 cells it feeds. A gate that feeds several units is shared equally between
 them, which applies to 6,316 of the top's gates. The following table gives
-the top's synthesized cells by unit (run route-7).
+the top's synthesized cells by unit (run route-8).
 
 =================================  ======  ========  ===========  ======  ==========
 Unit                               Copies  Estimate  Synthesized  Flops   Area (um2)
@@ -1669,7 +1669,7 @@ the names that the flow's steps give them: ``hold<N>`` for hold repair,
 ``max_length``, ``wire``, ``eco_scan_out`` and ``eco_shift`` for repair, ``input<N>`` and
 ``output<N>`` for port buffers and ``remap<N>`` for gates that repair
 rebuilt. The following table gives the
-final layouts by kind, the top from run route-7 and the partition from run
+final layouts by kind, the top from run route-8 and the partition from run
 size-3 on its layout of run route-6, with each kind's share of the level's
 standard cell area.
 
@@ -1689,7 +1689,7 @@ Scan lockup latches and buffers   14         0.04     33         0.03
 Placed cells                      32,098     100.00   155,610    100.00
 Cell area (um2)                   5,266.0             23,086.8
 Taps and end caps                 972                 27,667
-Fill and decap                    29,828              379,543
+Fill and decap                    29,828              379,542
 Macros                            0                   40
 ================================  =========  =======  =========  =======
 

@@ -69,6 +69,7 @@ route-7 top   placement  +20.3     0         n/a        n/a       n/a  n/a
 route-7 top   GDS        +6.6      0         +7.0       299       0    136,018 (60%)
 signoff-14    sign-off   +1.1      0         +6.1       n/a       0    n/a (top, FAIL electrical)
 ci-9          CI         n/a       n/a       n/a        n/a       n/a  n/a (exit 0, 101 min)
+route-8 top   GDS        +6.6      0         +7.0       299       0    136,018 (60%)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -230,7 +231,10 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``signoff-14.rst``: the top's whole sign-off run on the layout of run
   route-7, which fails the electrical check on one scan enable net, and the
   CI trial ci-9 (exit 0 in 101 minutes, the same DEFs as route-7).
+- ``route-8.rst``: the routed top with the slew ECO, which sizes the
+  drivers of two scan enable nets, and a trial on the timer of stronger
+  cells at the xclk root.
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
 ``fxu_final.png`` show the placed partition (run route-6) and the placed
-and final top of run route-7, with the units in colour. ``make pictures`` draws them again.
+and final top of run route-8, with the units in colour. ``make pictures`` draws them again.

@@ -10,7 +10,7 @@ port partition `fxu_port`.
 
 <img src="runs/fxu_final.png" alt="Final top level, units in colour" width="480">
 
-*Final top level, units in colour (run route-7, drawn by `make pictures`).*
+*Final top level, units in colour (run route-8, drawn by `make pictures`).*
 
 **Status: not signed off.** The top was laid out again (run route-7)
 with the deeper bank queues and the local queue of run verif-5, which hold
