@@ -120,7 +120,7 @@ extraction, which reads less capacitance, as the following table gives.
 =========  ========================  ===========================  ============
 Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference
 =========  ========================  ===========================  ============
-Top        301.37 (handoff-5)        279.07 (signoff-14)          +8.0%
+Top        301.37 (handoff-5)        279.07 (signoff-15)          +8.0%
 Partition  25.21 (handoff-3)         22.47 (signoff-12)           +12.2%
 =========  ========================  ===========================  ============
 
@@ -408,7 +408,7 @@ SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
                                        0.23% by sign-off (signoff-12)
 Top drop, VDD / VSS                    1.86% / 1.73% by sign-off at 354.5 mW,
-                                       partitions included (signoff-14), fed at
+                                       partitions included (signoff-15), fed at
                                        the M9 pins over the whole length of each
                                        strap
 =====================================  ==============================================
@@ -571,18 +571,13 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The layouts that are handed over are those of run route-7 for the top and
-route-6 for the partition (hand-off run handoff-4). The partition passes a
-whole run of the sign-off command (run signoff-12). The top's whole run on
-this layout (run signoff-14) fails the electrical check on one net, and its
-levels check because the partition's run is older than the top RTL that the
-partition's bench reads. The project's own checks list further open items in ``signoff/pending`` with
-their figures. ``runs/README.rst`` gives the table of runs. The following
-are not yet met:
+The layouts that are handed over are those of run route-8 for the top and
+route-6 for the partition (hand-off run handoff-5). Both levels pass a
+whole run of the sign-off command on them (run signoff-15). The block is
+not signed off: the project's own checks list open items in
+``signoff/pending`` with their figures. ``runs/README.rst`` gives the table
+of runs. The following are not yet met:
 
-* One scan enable net of the top (``net2369``, the SE pins of 38 flops of
-  banks 2 and 3 and four buffers) reaches 352.3 ps of slew at SS against
-  320 ps, driven by a BUFx2. It is to be sized up by an ECO.
 * The top's xclk insertion is 711.7 ps at SS against 650 ps (section 3.2).
 * The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles for some conflict-free IDs (13 or 14 edges,

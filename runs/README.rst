@@ -70,6 +70,8 @@ route-7 top   GDS        +6.6      0         +7.0       299       0    136,018 (
 signoff-14    sign-off   +1.1      0         +6.1       n/a       0    n/a (top, FAIL electrical)
 ci-9          CI         n/a       n/a       n/a        n/a       n/a  n/a (exit 0, 101 min)
 route-8 top   GDS        +6.6      0         +7.0       299       0    136,018 (60%)
+signoff-15    sign-off   +1.1      0         +6.1       n/a       0    n/a (both levels, PASS)
+ci-10         CI         n/a       n/a       n/a        n/a       n/a  n/a (exit 0, 97 min)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -234,6 +236,10 @@ All                 322,507      90,299      35,376    404,895      444,184
 - ``route-8.rst``: the routed top with the slew ECO, which sizes the
   drivers of two scan enable nets, and a trial on the timer of stronger
   cells at the xclk root.
+- ``signoff-15.rst``: whole sign-off runs of both levels on the layout of
+  run route-8, SIGNOFF PASS for ``fxu_port`` (27 checks) and ``fxu`` (29
+  checks), the CI trial ci-10 (exit 0 in 97 minutes, the same DEFs as
+  route-8) and the protocol models.
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
 ``fxu_final.png`` show the placed partition (run route-6) and the placed

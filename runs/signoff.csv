@@ -20,9 +20,9 @@ fxu,synth_cells,91231
 fxu,timed_endpoints,125166
 fxu,wire_length_um,1.65304e+06
 fxu_port,bench_binned_per_cycle,8
-fxu_port,bench_binned_randomowner_per_cycle,6.34
+fxu_port,bench_binned_randomowner_per_cycle,7.146
 fxu_port,bench_visited_per_cycle,8
-fxu_port,bench_visited_randombank_per_cycle,6.222
+fxu_port,bench_visited_randombank_per_cycle,6.805
 fxu_port,bench_window_end_ns,3655.1
 fxu_port,bench_window_start_ns,2312
 fxu_port,cell_area_um2,5266.05
