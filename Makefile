@@ -146,8 +146,8 @@ TOP_FLOORPLAN := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/floorplan.tcl flow/fxu/macros
                  flow/scripts/pre_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/save_floorplan.tcl
 TOP_PLACE     := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/pins.tcl flow/fxu/port_buffers.tcl flow/scripts/place_repair.tcl \
                  flow/scripts/save_place.tcl flow/scripts/scan_stitch.tcl tools/pnr_top.tcl tools/pnr_top.mk
-TOP_CTS       := $(TOP_CONFIG) $(TOP_SDC) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
-                 flow/fxu/offsets.csv
+TOP_CTS       := $(TOP_CONFIG) $(TOP_SDC) flow/fxu/clock_tree.tcl flow/scripts/pre_cts.tcl \
+                 flow/scripts/post_cts.tcl flow/fxu/offsets.csv
 TOP_ROUTE     := $(TOP_CONFIG) flow/fxu/fastroute.tcl flow/fxu/pre_final.tcl flow/scripts/save_route.tcl \
                  tools/route_top.tcl flow/scripts/clock_taps.tcl flow/fxu/offsets.csv
 

@@ -64,7 +64,7 @@ export HOLD_SLACK_MARGIN      = 5
 # The SRAM inputs and scan hops need hold delay, which the delay cells give
 # at two to three times a BUFx2's delay for their area.
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/fxu/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # SRAM and partition clock pins are tapped into the built tree at their
