@@ -164,6 +164,25 @@ ECO_TOP_TAPS    := ECO_OFFSETS=flow/fxu/offsets.csv ECO_TAP_WINDOW=8 ECO_TAP_SET
 # Slew: 85% of each pin's limit, judged with the ports that the functional
 # mode holds set free
 ECO_TOP_SLEW    := ECO_SLEW_SHARE=0.85 ECO_SLEW_FREE='test_mode=0 scan_en=0 scan_clk=0'
+# Output ports in shift mode: their budgets count from the register nearest
+# the mean scan_clk arrival. Timed flat, the partitions' registers join that
+# mean, and they take scan_clk later than the top's own (on the layout of
+# run route-8 at SS, 780.8 ps on average against 754.3 ps), so the
+# reference came 22 ps later than in the top's own timing and the outputs
+# missed hold by up to 17.8 ps. The hold ECO therefore aims their
+# shift-mode hold 25 ps higher: it reads each round's slack files through a
+# copy in which those slacks are 25 ps lower.
+ECO_TOP_PORT_MARGIN := 25
+
+# $(call eco_port_margin,folder) writes that copy into folder/aim.
+# An endpoint without a '/' in its name is a port.
+define eco_port_margin
+	mkdir -p $(1)/aim
+	$(foreach scene,$(ECO_SCENES),cp $(1)/$(scene).setup.tsv $(1)/aim/$(scene).setup.tsv
+	awk -F'\t' -v OFS='\t' -v margin=$(if $(filter shift_%,$(scene)),$(ECO_TOP_PORT_MARGIN),0) \
+	  '$$1 !~ /\// { $$2 = sprintf("%.3f", $$2 - margin) } { print }' $(1)/$(scene).tsv > $(1)/aim/$(scene).tsv
+	)
+endef
 
 # $(call eco_top,script,input,output,sdc,settings[,log name])
 define eco_top
@@ -192,18 +211,20 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
 	$(call eco_top,eco_taps,$(ECO_TOP_RESULTS)/5_4_eco_setup.odb,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,constraints/fxu.func.sdc,$(ECO_TOP_TAPS))
 	$(call eco_top,eco_slew,$(ECO_TOP_RESULTS)/5_4_eco_taps.odb,$(ECO_TOP_RESULTS)/5_4_eco_slew.odb,constraints/fxu.func.sdc,$(ECO_TOP_SLEW))
 	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_slew.odb,$(scene),$(ECO_TOP_DIR)/before,0,fxu,$(ECO_TOP_HOLD)))
+	$(call eco_port_margin,$(ECO_TOP_DIR)/before)
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
 	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_slew.odb ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb \
 	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
-	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/before/$(scene).tsv)' \
+	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/before/aim/$(scene).tsv)' \
 	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_TOP_DIR)/eco_hold.log)
 	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_TOP_DIR)/eco_hold.log
 	$(foreach scene,$(ECO_SCENES),$(call eco_hold_slack,$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb,$(scene),$(ECO_TOP_DIR)/again,0,fxu,$(ECO_TOP_HOLD)))
+	$(call eco_port_margin,$(ECO_TOP_DIR)/again)
 	env KIT_DIR=$(KIT_DIR) ECO_THREADS=$(FLOW_THREADS) ECO_DIR=$(ECO_TOP_DIR) \
 	  ECO_INPUT=$(ECO_TOP_RESULTS)/5_4_eco_hold_1.odb ECO_OUTPUT=$@ \
 	  ECO_SDCS='constraints/fxu.func.sdc constraints/fxu.shift.sdc' \
-	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/again/$(scene).tsv)' \
+	  ECO_SLACKS='$(foreach scene,$(ECO_SCENES),$(ECO_TOP_DIR)/again/aim/$(scene).tsv)' \
 	  ECO_HOLD_SELECT=5 ECO_HOLD_AIM=7 $(ECO_TOP_HOLD) \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(ECO_TOP_DIR)/eco_hold_2.log)
 	@grep -h "^ECO \|^Hold \|^Setup " $(ECO_TOP_DIR)/eco_hold_2.log
