@@ -283,21 +283,46 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-set old_nets {}
-foreach name $removed {
-  lappend old_nets [[[$block findInst $name] findITerm Y] getNet]
-}
 # remove_buffers without an argument would take every buffer of the design.
 if {[llength $removed] == 0} {
   error "eco_scan_clock: no feed buffer found to replace"
 }
 remove_buffers [get_cells $removed]
 
+# The top holds its root multiplexers against resizing from the tree stage
+# on. Their scan_clk inputs are wired here, so the hold is lifted until the
+# ECO is written.
+foreach root $roots {
+  unset_dont_touch [get_cells $root]
+}
+
 # Both root inputs hang on the pin's net until the chains stand.
 foreach root $roots {
   set input [[$block findInst $root] findITerm A2]
   $input disconnect
   $input connect $port_net
+}
+
+# The buffer removal keeps a feed buffer on the pin's net, as a port buffer.
+# Once the roots hang on that net the buffer drives nothing, and it goes.
+foreach name $removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [llength [$output getBTerms]]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    error "eco_scan_clock: feed buffer $name was kept and still drives $loads loads"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "ECO feed buffer $name, kept by the buffer removal, drives nothing and is deleted"
 }
 
 set pin_box [[[$block findBTerm scan_clk] getBPins] getBBox]
@@ -446,4 +471,7 @@ foreach root $roots {
 puts [format "ECO %d feed buffers replaced by %d cells" [llength $removed] [llength $added]]
 file delete $spef
 
+foreach root $roots {
+  set_dont_touch [get_cells $root]
+}
 write_db $::env(ECO_OUTPUT)
