@@ -128,7 +128,9 @@ $(ECO_PORT_RESULTS)/6_final.gds: $(ECO_PORT_RESULTS)/5_4_eco_hold.odb
 # Clock, shift-mode and hold ECOs on the routed top
 # -----------------------------------------------------------------------------
 # As for the partition, the ECOs read the router's own result and their
-# layout takes the place of 5_route.odb. Six sessions follow one another,
+# layout takes the place of 5_route.odb. First the PHY clock pins are wired
+# straight to their partitions' pclk pins, without the root buffer of the
+# tree stage. Six sessions follow,
 # each at SS with the partition's slow view: the functional mode brings the
 # port registers of each clock to their mean arrival, shift mode brings the
 # west-end clock roots' port registers to the mean of scan_clk, shift mode
@@ -150,7 +152,7 @@ ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/fxu/base
 ECO_TOP_DIR     := $(ECO_TOP_WORK)/eco
 ECO_TOP_VIEW    := $(BUILD)/fxu_port/abstract/fxu_port_slow.lib
 ECO_TOP_FAST    := $(BUILD)/fxu_port/abstract/fxu_port_fast.lib
-ECO_TOP_INPUTS  := flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
+ECO_TOP_INPUTS  := flow/scripts/eco_phy_clocks.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_scan_clock.tcl flow/scripts/eco_shift.tcl \
                    flow/scripts/eco_scan_out.tcl flow/scripts/eco_taps.tcl flow/scripts/eco_hold.tcl \
                    flow/scripts/eco_hold_slack.tcl flow/scripts/rail_vias.tcl flow/scripts/eco_slew.tcl \
                    constraints/fxu.func.sdc constraints/fxu.shift.sdc flow/fxu/offsets.csv
@@ -171,7 +173,9 @@ ECO_TOP_SLEW    := ECO_SLEW_SHARE=0.85 ECO_SLEW_FREE='test_mode=0 scan_en=0 scan
 # reference came 22 ps later than in the top's own timing and the outputs
 # missed hold by up to 17.8 ps. The hold ECO therefore aims their
 # shift-mode hold 25 ps higher: it reads each round's slack files through a
-# copy in which those slacks are 25 ps lower.
+# copy in which those slacks are 25 ps lower. The files list the endpoints
+# under 20 ps, so a port between 20 and 30 ps in the top's own timing gets
+# no cells; flat timing judges those.
 ECO_TOP_PORT_MARGIN := 25
 
 # $(call eco_port_margin,folder) writes that copy into folder/aim.
@@ -203,7 +207,8 @@ $(ECO_TOP_RESULTS)/5_4_eco_hold.odb: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_WO
                                      $(ECO_TOP_VIEW) $(ECO_TOP_FAST)
 	rm -rf $(ECO_TOP_DIR)
 	mkdir -p $(ECO_TOP_DIR)/before $(ECO_TOP_DIR)/again $(ECO_TOP_DIR)/after
-	$(call eco_top,eco_ports,$(ECO_TOP_RESULTS)/5_3_fillcell.odb,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,constraints/fxu.func.sdc)
+	$(call eco_top,eco_phy_clocks,$(ECO_TOP_RESULTS)/5_3_fillcell.odb,$(ECO_TOP_RESULTS)/5_4_eco_phy_clocks.odb,constraints/fxu.func.sdc)
+	$(call eco_top,eco_ports,$(ECO_TOP_RESULTS)/5_4_eco_phy_clocks.odb,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,constraints/fxu.func.sdc)
 	$(call eco_top,eco_scan_clock,$(ECO_TOP_RESULTS)/5_4_eco_ports.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,constraints/fxu.shift.sdc)
 	$(call eco_top,eco_shift,$(ECO_TOP_RESULTS)/5_4_eco_scan_clock.odb,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,constraints/fxu.shift.sdc)
 	$(call eco_top,eco_scan_out,$(ECO_TOP_RESULTS)/5_4_eco_shift.odb,$(ECO_TOP_RESULTS)/5_4_eco_scan_out.odb,constraints/fxu.func.sdc)
