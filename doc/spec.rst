@@ -1123,15 +1123,18 @@ its root to the partition pins, which covers the longest xclk branch of about
 ps meets the insertion limit with no margin, so neither level may exceed its
 share. Skew figures exclude scheduled offsets.
 
-The top's xclk tree starts at the root multiplexer ``u_xclk_mux``, which the
-tree builder places at the middle of the top's registers, about 330 um from
-the xclk pin in the north channel (run top-clock-3). The tree builder builds
-the tree over the top's registers and clock gates, with no skew bound of its
-own, since a bound of 60 ps gained nothing after routing (run top-cts-1),
-and with no copies of gates. Copies of the aclk multiplexer hung at
-different points of the buffered scan_clk net and broke hold in shift mode
-(run top-route-4). The SRAM and partition clock pins are held off the tree
-while it is built, because the tree builder would balance them with the
+The top's xclk tree starts at the root multiplexer ``u_xclk_mux``, an
+AO22x2 in LVT, which repair may not resize. The tree stage places it about
+50 um south of the xclk pin in the north channel, behind an x24 buffer at
+the pin, so that the tree proper starts 73 ps after the pin at SS. The tree
+builder builds the tree over the top's registers and clock gates from LVT
+buffers of x4 to x24, with an x24 at the root, and builds the leaves for
+50 ps of clock slew at their registers. It has no skew bound of its own,
+since a bound gained nothing (runs top-cts-1 and route-9), and makes no
+copies of gates. Copies of the aclk multiplexer hung
+at different points of the buffered scan_clk net and broke hold in shift
+mode (run top-route-4). The SRAM and partition clock pins are held off the
+tree while it is built, because the tree builder would balance them with the
 registers, and the clock tree hooks tap them in afterwards, each at its
 planned arrival:
 
@@ -1153,12 +1156,15 @@ planned arrival:
   xclk registers less the partition's own tree latency. That latency is read
   from the partition's slow timing view (209 ps at a 20 ps input slew).
 
-The fclk and aclk trees are built by the tree builder alone, over their
-registers in the west area. Each pclkN runs from its pin straight to its
-partition, with no tree at the top.
+The fclk and aclk trees are built by the tree builder alone, from the same
+cells, over their registers in the west area, with their multiplexers held
+at AO22x2 in LVT. Each pclkN runs from its pin straight to its partition,
+with no tree at the top: the root buffer that the tree stage hangs on each
+such net is taken out of the routed layout (``flow/scripts/eco_phy_clocks.tcl``),
+since the PHY budgets count from the pin.
 
 The following table gives the routed trees of the final layout at SS (run
-route-8), from each root to every register and macro clock pin, those of the
+route-9), from each root to every register and macro clock pin, those of the
 partitions included. The skew leaves the scheduled offsets out. The pclkN
 trees lie inside the partitions, and their limits are the partition's. The
 pclkN row gives the worst of the eight clocks.
@@ -1167,19 +1173,17 @@ pclkN row gives the worst of the eight clocks.
 Clock        Insertion (ps)  Insertion       Skew (ps)   Skew        Result
                              limit (ps)                  limit (ps)
 ===========  ==============  ==============  ==========  ==========  ========
-``xclk``     711.7           650             76.4        120         missed
-``fclk``     398.8           650             61.3        120         met
-``aclk``     206.9           650             12.7        120         met
-``pclkN``    268.5           380             16.9        60          met
+``xclk``     557.9           650             53.0        120         met
+``fclk``     385.4           650             65.0        120         met
+``aclk``     221.8           650             28.8        120         met
+``pclkN``    268.6           380             16.9        60          met
 ===========  ==============  ==============  ==========  ==========  ========
 
-The xclk insertion of 711.7 ps misses the limit of 650 ps and is listed as an
-open item of the project's clock tree check. The top's own xclk registers arrive at up to 701 ps. The
-partition xclk pins are tapped so that the partitions' registers meet the
-same reference, and the latest of them, in ``u_port0``, arrives at 711.7 ps.
-The earliest xclk clock pin is that of the early SRAM
-``g_bin[4].u_bin.u_bank1``, at 627.3 ps. The xclk skew of 76.4 ps is within
-its limit.
+The latest xclk register, ``g_bin[0].u_bin.read_ptr_q[8]``, arrives at
+557.9 ps, 92.1 ps under the limit. The partition xclk pins are tapped so that
+the partitions' registers meet the mean arrival of the top's own. The
+earliest xclk clock pin is that of the early SRAM
+``g_bin[5].u_bin.u_bank1``, at 491.2 ps.
 
 16. Scheduled offsets
 =====================
@@ -1283,54 +1287,54 @@ SRAMs                             Paths                 Register groups (bits)
 ================================  ====================  ==================================================
 
 The following table gives each offset on the final routed tree with its
-slack (run route-8).
+slack (run route-9).
 
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 SRAM                                  Plan     SS       FF       Setup in, SS     Setup out, SS    Hold in, FF      Result
                                       (ps)     (ps)     (ps)     without / with   without / with   without / with
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
-``g_bank[0].u_bank.u_sram``           -30.0    -26.5    -25.9    59.8 / 33.4      106.7 / 133.1    -6.2 / 19.7      PASS
-``g_bank[1].u_bank.u_sram``           -30.0    -27.6    -14.6    99.3 / 71.7      119.4 / 147.0    -1.6 / 13.0      PASS
-``g_bank[2].u_bank.u_sram``           -30.0    -31.3    -19.6    122.3 / 91.0     122.1 / 153.4    1.0 / 20.5       PASS
-``g_bank[3].u_bank.u_sram``           -30.0    -26.4    -19.0    110.2 / 83.8     114.0 / 140.5    -0.5 / 18.5      PASS
-``g_bank[4].u_bank.u_sram``           -30.0    -29.7    -13.8    105.5 / 75.8     81.3 / 111.0     10.7 / 24.5      PASS
-``g_bank[5].u_bank.u_sram``           -30.0    -32.8    -17.8    149.9 / 117.0    98.7 / 131.5     5.4 / 23.2       PASS
-``g_bank[6].u_bank.u_sram``           -30.0    -29.2    -15.6    131.4 / 102.2    112.0 / 141.2    6.3 / 21.9       PASS
-``g_bank[7].u_bank.u_sram``           -30.0    -34.0    -22.3    100.7 / 66.7     84.1 / 118.1     1.7 / 24.0       PASS
-``g_bank[8].u_bank.u_sram``           -30.0    -32.3    -23.4    135.5 / 103.3    113.1 / 145.3    -4.8 / 18.6      PASS
-``g_bank[9].u_bank.u_sram``           -30.0    -29.3    -19.5    97.2 / 67.9      106.5 / 135.8    -0.9 / 18.6      PASS
-``g_bank[10].u_bank.u_sram``          -30.0    -29.9    -12.2    134.7 / 104.8    95.6 / 125.5     8.0 / 20.2       PASS
-``g_bank[11].u_bank.u_sram``          -30.0    -33.4    -13.1    58.0 / 24.5      88.8 / 122.2     11.4 / 24.5      PASS
-``g_bank[12].u_bank.u_sram``          -30.0    -30.0    -20.7    158.5 / 128.5    107.9 / 137.9    -0.7 / 20.0      PASS
-``g_bank[13].u_bank.u_sram``          -30.0    -37.2    -25.6    167.3 / 130.1    120.7 / 157.9    1.5 / 27.1       PASS
-``g_bank[14].u_bank.u_sram``          -30.0    -25.4    -14.9    90.2 / 64.9      101.2 / 126.5    8.9 / 23.9       PASS
-``g_bank[15].u_bank.u_sram``          -30.0    -36.0    -19.8    120.2 / 84.3     112.7 / 148.6    2.7 / 22.5       PASS
-``g_bin[0].u_bin.u_bank0``            -30.0    -30.4    -24.6    86.7 / 56.2      39.4 / 69.8      -3.0 / 21.6      PASS
-``g_bin[0].u_bin.u_bank1``            -30.0    -31.1    -22.8    45.8 / 14.8      36.4 / 67.5      -0.4 / 22.4      PASS
-``g_bin[1].u_bin.u_bank0``            -30.0    -35.3    -18.1    43.2 / 7.9       59.8 / 95.1      6.9 / 25.0       PASS
-``g_bin[1].u_bin.u_bank1``            -30.0    -31.6    -24.1    76.5 / 44.9      72.6 / 104.2     -3.5 / 20.6      PASS
-``g_bin[2].u_bin.u_bank0``            -30.0    -32.8    -24.2    98.2 / 65.5      46.3 / 79.1      -3.1 / 21.1      PASS
-``g_bin[2].u_bin.u_bank1``            -30.0    -30.0    -22.6    71.4 / 41.4      44.6 / 74.6      -2.7 / 19.8      PASS
-``g_bin[3].u_bin.u_bank0``            -30.0    -29.6    -12.1    73.8 / 44.3      34.9 / 64.4      2.7 / 14.7       PASS
-``g_bin[3].u_bin.u_bank1``            -30.0    -30.8    -12.9    53.3 / 22.6      33.2 / 64.0      -0.9 / 12.0      PASS
-``g_bin[4].u_bin.u_bank0``            -30.0    -32.8    -21.4    61.4 / 28.6      44.3 / 77.1      1.2 / 22.7       PASS
-``g_bin[4].u_bin.u_bank1``            -30.0    -35.7    -23.9    46.1 / 10.5      41.3 / 77.0      -1.7 / 22.2      PASS
-``g_bin[5].u_bin.u_bank0``            -30.0    -33.1    -24.3    78.3 / 45.2      60.2 / 93.3      -1.1 / 23.2      PASS
-``g_bin[5].u_bin.u_bank1``            -30.0    -31.6    -24.4    44.9 / 13.3      58.4 / 90.0      -2.3 / 22.2      PASS
-``g_bin[6].u_bin.u_bank0``            -30.0    -25.6    -17.7    77.0 / 51.5      65.3 / 90.9      4.6 / 22.3       PASS
-``g_bin[6].u_bin.u_bank1``            -30.0    -28.5    -20.7    84.8 / 56.4      63.3 / 91.7      0.6 / 21.3       PASS
-``g_bin[7].u_bin.u_bank0``            -30.0    -36.7    -23.5    80.5 / 43.7      72.8 / 109.5     -1.9 / 21.6      PASS
-``g_bin[7].u_bin.u_bank1``            -30.0    -30.6    -18.6    46.2 / 15.6      70.8 / 101.4     -0.3 / 18.3      PASS
+``g_bank[0].u_bank.u_sram``           -30.0    -29.7    -25.2    87.8 / 58.1      97.5 / 127.2     1.8 / 27.0       PASS
+``g_bank[1].u_bank.u_sram``           -30.0    -22.7    -20.3    102.3 / 79.5     95.8 / 118.5     -0.8 / 19.5      PASS
+``g_bank[2].u_bank.u_sram``           -30.0    -27.7    -21.3    102.3 / 74.7     95.6 / 123.3     0.4 / 21.7       PASS
+``g_bank[3].u_bank.u_sram``           -30.0    -31.0    -29.0    106.0 / 75.0     99.1 / 130.1     -5.6 / 23.4      PASS
+``g_bank[4].u_bank.u_sram``           -30.0    -28.8    -19.7    118.9 / 90.1     63.3 / 92.1      0.6 / 20.3       PASS
+``g_bank[5].u_bank.u_sram``           -30.0    -27.2    -17.6    110.8 / 83.5     92.3 / 119.5     7.1 / 24.7       PASS
+``g_bank[6].u_bank.u_sram``           -30.0    -32.3    -24.2    142.6 / 110.3    82.0 / 114.3     -3.5 / 20.7      PASS
+``g_bank[7].u_bank.u_sram``           -30.0    -33.1    -19.4    128.6 / 95.5     79.8 / 112.9     1.4 / 20.8       PASS
+``g_bank[8].u_bank.u_sram``           -30.0    -27.4    -25.5    129.6 / 102.1    101.0 / 128.4    -3.3 / 22.2      PASS
+``g_bank[9].u_bank.u_sram``           -30.0    -30.8    -24.2    152.0 / 121.2    108.1 / 139.0    -3.0 / 21.2      PASS
+``g_bank[10].u_bank.u_sram``          -30.0    -31.2    -28.5    151.7 / 120.5    84.5 / 115.7     -4.3 / 24.2      PASS
+``g_bank[11].u_bank.u_sram``          -30.0    -26.8    -23.8    114.0 / 87.2     80.8 / 107.6     -2.7 / 21.1      PASS
+``g_bank[12].u_bank.u_sram``          -30.0    -25.2    -13.7    163.9 / 138.7    106.5 / 131.7    7.3 / 20.9       PASS
+``g_bank[13].u_bank.u_sram``          -30.0    -33.2    -24.0    104.0 / 70.8     108.5 / 141.7    4.7 / 28.6       PASS
+``g_bank[14].u_bank.u_sram``          -30.0    -29.7    -21.3    121.2 / 91.6     91.6 / 121.2     2.6 / 23.9       PASS
+``g_bank[15].u_bank.u_sram``          -30.0    -30.5    -28.1    122.9 / 92.4     119.9 / 150.4    -9.0 / 19.1      PASS
+``g_bin[0].u_bin.u_bank0``            -30.0    -32.4    -29.2    118.7 / 86.3     61.7 / 94.1      -5.6 / 23.6      PASS
+``g_bin[0].u_bin.u_bank1``            -30.0    -32.7    -29.4    80.2 / 47.5      59.0 / 91.8      -5.2 / 24.2      PASS
+``g_bin[1].u_bin.u_bank0``            -30.0    -32.3    -30.0    89.8 / 57.6      45.0 / 77.3      -8.8 / 21.1      PASS
+``g_bin[1].u_bin.u_bank1``            -30.0    -31.6    -32.7    73.3 / 41.6      25.3 / 56.9      -9.0 / 23.7      PASS
+``g_bin[2].u_bin.u_bank0``            -30.0    -33.9    -29.2    111.4 / 77.5     54.9 / 88.8      -6.3 / 22.9      PASS
+``g_bin[2].u_bin.u_bank1``            -30.0    -30.3    -34.1    84.5 / 54.3      43.6 / 73.8      -12.3 / 21.8     PASS
+``g_bin[3].u_bin.u_bank0``            -30.0    -32.4    -31.8    130.5 / 98.1     42.0 / 74.4      -9.4 / 22.4      PASS
+``g_bin[3].u_bin.u_bank1``            -30.0    -31.9    -28.9    94.9 / 63.1      40.5 / 72.4      -10.5 / 18.4     PASS
+``g_bin[4].u_bin.u_bank0``            -30.0    -33.9    -38.5    98.5 / 64.7      42.7 / 76.5      -14.0 / 24.5     PASS
+``g_bin[4].u_bin.u_bank1``            -30.0    -26.5    -26.4    68.5 / 42.0      34.3 / 60.7      -8.6 / 17.8      PASS
+``g_bin[5].u_bin.u_bank0``            -30.0    -30.7    -28.7    65.5 / 34.7      78.2 / 108.9     -6.5 / 22.2      PASS
+``g_bin[5].u_bin.u_bank1``            -30.0    -35.3    -34.8    77.4 / 42.1      101.7 / 137.0    -16.4 / 18.4     PASS
+``g_bin[6].u_bin.u_bank0``            -30.0    -28.5    -18.5    66.1 / 37.6      24.9 / 53.5      -0.8 / 17.7      PASS
+``g_bin[6].u_bin.u_bank1``            -30.0    -30.3    -20.0    82.3 / 52.0      22.1 / 52.4      2.2 / 22.2       PASS
+``g_bin[7].u_bin.u_bank0``            -30.0    -29.8    -30.8    99.7 / 70.0      52.6 / 82.4      -8.7 / 22.0      PASS
+``g_bin[7].u_bin.u_bank1``            -30.0    -32.9    -27.6    109.9 / 77.1     63.5 / 96.3      -10.5 / 17.0     PASS
 ====================================  =======  =======  =======  ===============  ===============  ===============  ======
 
-At SS all 32 offsets lie within 10 ps of the table, from -37.2 to
--25.4 ps. At FF they lie between -25.9 and -12.1 ps, and 16 of the 32
-lie more than 10 ps from the table, as expected where every delay of the
-tree shrinks. With the offsets the worst SRAM input hold slack at FF is
-+12.0 ps (``g_bin[3].u_bin.u_bank1``), and without them it would be
--6.2 ps (``g_bank[0].u_bank.u_sram``). The offsets leave at least
-+7.9 ps of input setup (``g_bin[1].u_bin.u_bank0``) and +64.0 ps of read
-setup at SS. The table is written and checked by ``make check-offset-table``.
+At SS all 32 offsets lie within 10 ps of the table, from -35.3 to
+-22.7 ps. At FF they lie between -38.5 and -13.7 ps, and 5 of the 32
+lie more than 10 ps from the table. With the offsets the worst SRAM input
+hold slack at FF is +17.0 ps (``g_bin[7].u_bin.u_bank1``), and without them
+it would be -16.4 ps (``g_bin[5].u_bin.u_bank1``). The offsets leave at
+least +34.7 ps of input setup (``g_bin[5].u_bin.u_bank0``) and +52.4 ps of
+read setup at SS. The table is written and checked by ``make
+check-offset-table``.
 
 The visited update needs no late offset, since its write data is one OR gate
 from the read register. The decoder's group walk is a loop through one
@@ -1396,7 +1400,7 @@ run route-6. The delay is the mean delay of one buffer at FF.
 Level            Buffers   Of them      Area       Cell area   Share    Run
                            ECO          (um2)      (um2)
 ===============  ========  ===========  =========  ==========  =======  ============
-``fxu``          16,327    27           1,262.41   23,086.83   5.47%    route-8
+``fxu``          13,198    4            1,005.80   22,775.17   4.42%    route-9
 ``fxu_port``     581       0            48.33      5,266.05    0.92%    signoff-12
 ===============  ========  ===========  =========  ==========  =======  ============
 
@@ -1404,26 +1408,26 @@ Both levels are within the limit of 7%. The top's hold repair may use the
 delay cells HB1xp67 to HB4xp67, which give two to three times the hold
 delay of a BUFx2 for their area, while setup repair and every other step
 keep to the usual buffers. The following table gives the top's hold
-buffers by class of path (run route-8).
+buffers by class of path (run route-9).
 
 ====================  ========  =========  ===========  ==========
 Class                 Buffers   Area       Of hold      Delay FF
                                 (um2)      buffers      (ps)
 ====================  ========  =========  ===========  ==========
-Scan shift            9,280     706.84     56.0%        15.9
-SRAM inputs           4,226     328.60     26.0%        17.3
+Scan shift            7,587     560.59     55.7%        15.4
+SRAM inputs           4,714     372.87     37.1%        16.4
 Crossings             0         0.00       0.0%
-Level ports           28        2.04       0.2%         14.2
-Partition pins        1,195     101.56     8.0%         15.5
-Register to register  1,598     123.36     9.8%         13.7
+Level ports           5         0.36       0.0%         12.7
+Partition pins        433       36.49      3.6%         19.5
+Register to register  459       35.49      3.5%         13.2
 ====================  ========  =========  ===========  ==========
 
-Scan shift takes the most. Its buffers reach the scan inputs of 453
-modules, with at most 278 in one (``u_regs``). The SRAM input buffers hold
-FF hold at the SRAM pins under the planned offset of 30 ps, with at most 281
+Scan shift takes the most. Its buffers reach the scan inputs of 448
+modules, with at most 177 in one (``u_regs``). The SRAM input buffers hold
+FF hold at the SRAM pins under the planned offset of 30 ps, with at most 343
 on one SRAM (below). The partition pin buffers lie mostly on the receive
-outputs of ``u_port6`` and ``u_port2`` into their spine stages (850), and
-945 of the register to register buffers lie in the receive queues of the
+outputs of ``u_port6`` and ``u_port2`` into their spine stages (382), and
+75 of the register to register buffers lie in the receive queues of the
 visited arbiter.
 
 The following table gives the partition's hold buffers by class of path
@@ -1439,7 +1443,7 @@ Register to register  1         0.07       0.2%         12.3
 ====================  ========  =========  ===========  ==========
 
 The following table gives the hold buffers whose paths reach each SRAM's
-inputs (run route-8). A buffer that reaches two SRAMs counts in both rows, as
+inputs (run route-9). A buffer that reaches two SRAMs counts in both rows, as
 the write data of a bin's two SRAMs do, and one that reaches pins of two
 buses counts in both columns. The FF hold slack is that of the SRAM's worst
 input, with its offset, as section 16 gives it.
@@ -1448,41 +1452,40 @@ input, with its offset, as section 16 gives it.
 SRAM                          Buffers   Area       On        On        On        On        FF hold
                                         (um2)      wd_in     addr_in   ce_in     we_in     (ps)
 ============================  ========  =========  ========  ========  ========  ========  ========
-``g_bank[0].u_bank.u_sram``   158       12.28      157       1         0         0         19.7
-``g_bank[1].u_bank.u_sram``   201       16.29      201       0         0         0         13.0
-``g_bank[2].u_bank.u_sram``   153       12.06      140       12        1         0         20.5
-``g_bank[3].u_bank.u_sram``   190       15.05      177       12        1         0         18.5
-``g_bank[4].u_bank.u_sram``   40        3.06       40        0         0         0         24.5
-``g_bank[5].u_bank.u_sram``   218       16.33      218       0         0         0         23.2
-``g_bank[6].u_bank.u_sram``   262       20.98      257       5         0         0         21.9
-``g_bank[7].u_bank.u_sram``   124       9.80       123       0         1         0         24.0
-``g_bank[8].u_bank.u_sram``   142       10.79      142       0         0         0         18.6
-``g_bank[9].u_bank.u_sram``   183       13.60      175       7         0         1         18.6
-``g_bank[10].u_bank.u_sram``  281       22.42      261       19        1         2         20.2
-``g_bank[11].u_bank.u_sram``  211       16.66      183       26        3         3         24.5
-``g_bank[12].u_bank.u_sram``  198       15.78      192       5         1         0         20.0
-``g_bank[13].u_bank.u_sram``  168       13.33      167       0         1         0         27.1
-``g_bank[14].u_bank.u_sram``  186       14.58      186       0         0         0         23.9
-``g_bank[15].u_bank.u_sram``  258       21.07      258       0         0         0         22.5
-``g_bin[0].u_bin.u_bank0``    7         0.51       0         6         0         1         21.6
-``g_bin[0].u_bin.u_bank1``    117       8.53       111       5         0         1         22.4
-``g_bin[1].u_bin.u_bank0``    161       12.32      139       17        3         2         25.0
-``g_bin[1].u_bin.u_bank1``    111       8.09       109       1         1         0         20.6
-``g_bin[2].u_bin.u_bank0``    21        1.53       16        5         0         0         21.1
-``g_bin[2].u_bin.u_bank1``    98        7.14       89        9         0         0         19.8
-``g_bin[3].u_bin.u_bank0``    71        5.32       65        4         2         0         14.7
-``g_bin[3].u_bin.u_bank1``    143       10.86      132       10        1         0         12.0
-``g_bin[4].u_bin.u_bank0``    59        4.36       50        8         1         0         22.7
-``g_bin[4].u_bin.u_bank1``    119       8.73       115       4         0         0         22.2
-``g_bin[5].u_bin.u_bank0``    11        0.80       2         8         1         2         23.2
-``g_bin[5].u_bin.u_bank1``    118       8.60       109       8         1         0         22.2
-``g_bin[6].u_bin.u_bank0``    52        4.02       43        10        1         0         22.3
-``g_bin[6].u_bin.u_bank1``    140       10.47      128       12        2         0         21.3
-``g_bin[7].u_bin.u_bank0``    28        2.07       21        8         1         1         21.6
-``g_bin[7].u_bin.u_bank1``    165       13.19      149       16        2         1         18.3
+``g_bank[0].u_bank.u_sram``   291       23.02      291       0         0         0         27.0
+``g_bank[1].u_bank.u_sram``   325       26.32      325       0         0         0         19.5
+``g_bank[2].u_bank.u_sram``   343       27.75      329       12        4         2         21.7
+``g_bank[3].u_bank.u_sram``   222       17.71      190       28        4         0         23.4
+``g_bank[4].u_bank.u_sram``   53        4.04       53        0         0         0         20.3
+``g_bank[5].u_bank.u_sram``   312       24.86      312       0         0         0         24.7
+``g_bank[6].u_bank.u_sram``   230       18.87      230       0         0         0         20.7
+``g_bank[7].u_bank.u_sram``   146       11.18      146       0         0         0         20.8
+``g_bank[8].u_bank.u_sram``   202       15.57      202       0         0         0         22.2
+``g_bank[9].u_bank.u_sram``   160       12.39      160       0         0         0         21.2
+``g_bank[10].u_bank.u_sram``  296       23.72      285       9         1         1         24.2
+``g_bank[11].u_bank.u_sram``  95        7.64       71        21        3         0         21.1
+``g_bank[12].u_bank.u_sram``  316       26.00      316       0         0         0         20.9
+``g_bank[13].u_bank.u_sram``  287       22.73      287       0         0         0         28.6
+``g_bank[14].u_bank.u_sram``  197       15.27      197       0         0         0         23.9
+``g_bank[15].u_bank.u_sram``  86        6.68       86        0         0         0         19.1
+``g_bin[0].u_bin.u_bank0``    13        0.98       4         7         0         2         23.6
+``g_bin[0].u_bin.u_bank1``    116       8.63       115       1         0         0         24.2
+``g_bin[1].u_bin.u_bank0``    18        1.31       12        2         2         2         21.1
+``g_bin[1].u_bin.u_bank1``    234       18.49      220       9         3         2         23.7
+``g_bin[2].u_bin.u_bank0``    9         0.66       6         4         1         1         22.9
+``g_bin[2].u_bin.u_bank1``    86        6.27       82        4         0         0         21.8
+``g_bin[3].u_bin.u_bank1``    84        6.12       83        1         0         0         18.4
+``g_bin[4].u_bin.u_bank0``    7         0.51       7         0         0         0         24.5
+``g_bin[4].u_bin.u_bank1``    154       11.84      144       8         2         0         17.8
+``g_bin[5].u_bin.u_bank0``    137       10.44      118       18        1         0         22.2
+``g_bin[5].u_bin.u_bank1``    1         0.15       0         0         1         0         18.4
+``g_bin[6].u_bin.u_bank0``    155       11.82      140       15        1         1         17.7
+``g_bin[6].u_bin.u_bank1``    243       19.14      219       21        2         1         22.2
+``g_bin[7].u_bin.u_bank0``    24        1.75       19        5         0         0         22.0
+``g_bin[7].u_bin.u_bank1``    1         0.07       0         1         0         0         17.0
 ============================  ========  =========  ========  ========  ========  ========  ========
 
-Every SRAM's worst input keeps 12.0 ps or more of hold slack at FF, where
+Every SRAM's worst input keeps 17.0 ps or more of hold slack at FF, where
 the flow repairs to 5 ps.
 
 18. Sizing
@@ -1497,7 +1500,7 @@ synthesis the partition had 41,481 cells at a BATCH of 16 and 35,630 at 12
 placed instances in each partition. It costs compression on hot ports, as
 section 6.3 gives, but not binning rate.
 
-The top's figures in sections 18.1, 18.2 and 18.4 come from run route-8,
+The top's figures in sections 18.1, 18.2 and 18.4 come from run route-9,
 which measured the top's synthesized netlist and final layout. The
 partition's figures in sections 18.1 and 18.4 come from run size-3, which
 measured its synthesized netlist and the final layout of run route-6. The
@@ -1515,7 +1518,7 @@ LEF for the layout.
 Placed cells are the standard cells of the final layout, repair, hold and
 clock tree buffers included. Taps and end caps are counted apart, and fill,
 decap and macros are left out. The following table gives the counts of both
-levels against the plan, with the top from run route-8 and the partition from
+levels against the plan, with the top from run route-9 and the partition from
 run size-3.
 
 ====================================================  =========  =======  =======
@@ -1525,16 +1528,16 @@ Planned placed instances                              33,000     38,000   302,00
 First estimate at synthesis (section 3.1, BATCH 16)   25,500     40,500   244,500
 Synthesized, BATCH 8                                  29,577     91,231   327,847
 Registers (flops) at synthesis                        7,927      28,303   91,719
-Placed cells                                          32,098     155,610  412,394
+Placed cells                                          32,098     149,612  406,396
 Taps and end caps                                     972        27,667   35,443
 ====================================================  =========  =======  =======
 
 The partition lies within its plan, at 32,098 placed cells against 33,000.
-The top holds 2.3 times its first estimate at synthesis and 4.1 times its
+The top holds 2.3 times its first estimate at synthesis and 3.9 times its
 planned placed instances. The first estimate of the top was made per unit
 before synthesis, and section 18.2 traces the difference unit by unit. The
 corrected plan of the top is its measured size, about 91,000 synthesized
-and 156,000 placed cells.
+and 150,000 placed cells.
 
 The top's first synthesis gave 129,468 cells (run top-place-1), above the
 114,000 of the sign-off limits. An area pass brought it to 85,980 (run
@@ -1542,7 +1545,7 @@ top-place-2) by shortening the return FIFOs to eight entries of row and bit,
 applying SLICE_BASE on the fclk side, cutting the receive and bank queues to
 the receive allowance, and gating the clock of each queue entry in place of
 a load multiplexer. The stages added for timing since, and the bank queues
-of 8 IDs and the local queue of 32 IDs, bring it to 91,231 (run route-8).
+of 8 IDs and the local queue of 32 IDs, bring it to 91,231 (run route-9).
 
 18.2 Top by unit
 ----------------
@@ -1551,7 +1554,7 @@ Registers and wrapper cells keep their hierarchical names in the netlist,
 and every other gate is given to the units whose registers, macros or named
 cells it feeds. A gate that feeds several units is shared equally between
 them, which applies to 6,316 of the top's gates. The following table gives
-the top's synthesized cells by unit (run route-8).
+the top's synthesized cells by unit (run route-9).
 
 =================================  ======  ========  ===========  ======  ==========
 Unit                               Copies  Estimate  Synthesized  Flops   Area (um2)
@@ -1669,7 +1672,7 @@ the names that the flow's steps give them: ``hold<N>`` for hold repair,
 ``max_length``, ``wire``, ``eco_scan_out`` and ``eco_shift`` for repair, ``input<N>`` and
 ``output<N>`` for port buffers and ``remap<N>`` for gates that repair
 rebuilt. The following table gives the
-final layouts by kind, the top from run route-8 and the partition from run
+final layouts by kind, the top from run route-9 and the partition from run
 size-3 on its layout of run route-6, with each kind's share of the level's
 standard cell area.
 
@@ -1677,25 +1680,25 @@ standard cell area.
 Kind                              Partition  Share    Top        Share
                                              (%)                 (%)
 ================================  =========  =======  =========  =======
-Synthesized logic                 28,990     93.87    86,971     73.15
+Synthesized logic                 28,990     93.87    87,069     74.41
 Tie cells                         25         0.02     265        0.05
-Repair buffers, timing            1,525      2.61     30,829     12.04
-Repair buffers, slew and length   1          0.00     12,655     4.83
-Gates rebuilt by repair           456        0.95     5,174      2.25
-Port buffers                      201        0.30     1,153      0.43
-Hold buffers                      581        0.92     16,327     5.47
-Clock tree                        305        1.29     2,203      1.75
+Repair buffers, timing            1,525      2.61     30,886     12.26
+Repair buffers, slew and length   1          0.00     9,718      3.78
+Gates rebuilt by repair           456        0.95     4,875      2.15
+Port buffers                      201        0.30     1,181      0.52
+Hold buffers                      581        0.92     13,198     4.42
+Clock tree                        305        1.29     2,387      2.37
 Scan lockup latches and buffers   14         0.04     33         0.03
-Placed cells                      32,098     100.00   155,610    100.00
-Cell area (um2)                   5,266.0             23,086.8
+Placed cells                      32,098     100.00   149,612    100.00
+Cell area (um2)                   5,266.0             22,775.2
 Taps and end caps                 972                 27,667
-Fill and decap                    29,828              379,542
+Fill and decap                    29,828              376,393
 Macros                            0                   40
 ================================  =========  =======  =========  =======
 
-Of the synthesized cells, 587 in the partition and 4,260 at the top are no
+Of the synthesized cells, 587 in the partition and 4,162 at the top are no
 longer in the layout. They are gates that repair rebuilt or removed. The
-top's repair and hold buffers make up 59,811 cells, 66% of its synthesized
+top's repair and hold buffers make up 53,802 cells, 59% of its synthesized
 count, against 2,107 (7%) in the partition. Section 17.2 gives the hold
 buffers by class of path. Of the top's 27,667 taps and end caps, 21,734 are
 end caps, two for each piece of row between the macros and partitions.
