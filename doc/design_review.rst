@@ -253,10 +253,11 @@ them.
        breaks it.
      - serious
      - The partition's tree is kept near 225 ps (port-route-1), which leaves
-       about 425 ps to the top. The top's tree must be built to its budget,
-       with the partitions' insertion taken into account.
-     - port-route-1 and top-route-2, ``scripts/check_clock_tree.tcl`` at both
-       levels: the top's xclk insertion is 500.5 to 623.5 ps from the root,
+       about 425 ps to the top. The top's tree is built from LVT buffers of x4
+       to x24 behind root multiplexers held at AO22x2, with the partitions'
+       insertion taken into account.
+     - port-route-1 and route-9, ``scripts/check_clock_tree.tcl`` at both
+       levels: the top's xclk insertion is at most 557.9 ps from the root,
        partitions included, within the 650 ps.
    * - R27
      - With every delta of 3 bytes, a batch of 8 takes 8 words, 0.89 words a

@@ -109,8 +109,8 @@ with the kit's extraction rules. The kit gives one set of rules for every
 corner, and sign-off takes that set at the slow, typical and fast corners
 alike, so the three SPEF files of a level hold the same extraction. Via
 resistance is the kit's figure for each cut layer. Each SPEF covers its own
-level only, and every driver with a load is annotated (161,442 nets at the
-top, run handoff-5, and 32,385 in the partition, run handoff-3).
+level only, and every driver with a load is annotated (155,441 nets at the
+top, run handoff-6, and 32,385 in the partition, run handoff-3).
 
 The SPEF files are extracted by the layout tool with the rules of the
 flow's own extraction, which the timing views and the project's timing
@@ -120,14 +120,14 @@ extraction, which reads less capacitance, as the following table gives.
 =========  ========================  ===========================  ============
 Level      Hand-off SPEF (pF)        Sign-off extraction (pF)     Difference
 =========  ========================  ===========================  ============
-Top        301.37 (handoff-5)        279.07 (signoff-15)          +8.0%
+Top        296.47 (handoff-6)        274.67 (signoff-16)          +7.9%
 Partition  25.21 (handoff-3)         22.47 (signoff-12)           +12.2%
 =========  ========================  ===========================  ============
 
 Wires therefore read somewhat slower on the hand-off SPEF than in
 sign-off. The project's flat timing check, which reads the flow's own
-extraction of these layouts, passes in the functional mode at SS and FF,
-and fails hold in shift mode on the top's own output ports (section 11).
+extraction of these layouts, passes in both modes at SS and FF (run
+route-9).
 
 1.5 Checks
 ----------
@@ -283,7 +283,7 @@ Insertion delay is counted from the top's clock pin to the register clock
 pins, partition registers included, and skew leaves the scheduled SRAM
 offsets out. The following table gives the budgets and the routed trees at
 SS, those of the top from its final layout (project clock check, run
-route-8).
+route-9).
 
 =====================================  ============  ==============  ==================
 Tree                                   Skew limit    Insertion       Built
@@ -291,22 +291,19 @@ Tree                                   Skew limit    Insertion       Built
 Partition, xclk and pclk               60 ps         about 250 ps    214 to 225 ps
                                                                      (xclk,
                                                                      port-route-1)
-Top, root to the partition pins        120 ps        about 400 ps    469.8 to 500.5 ps
-Top xclk, root to every register       120 ps        650 ps          76.4 ps skew,
-                                                                     711.7 ps (open)
-Top fclk, root to every register       120 ps        650 ps          61.3 ps skew,
-                                                                     398.8 ps
-Top aclk, root to every register       120 ps        650 ps          12.7 ps skew,
-                                                                     206.9 ps
+Top, root to the partition pins        120 ps        about 400 ps    319.3 to 342.9 ps
+Top xclk, root to every register       120 ps        650 ps          53.0 ps skew,
+                                                                     557.9 ps
+Top fclk, root to every register       120 ps        650 ps          65.0 ps skew,
+                                                                     385.4 ps
+Top aclk, root to every register       120 ps        650 ps          28.8 ps skew,
+                                                                     221.8 ps
 =====================================  ============  ==============  ==================
 
-The xclk tree misses its insertion limit on the final layout, by 61.7 ps.
-The top's own registers arrive at up to 701 ps, and the partitions' clock
-pins are tapped so that their registers meet the same reference. The path
-to the latest registers passes 167 ps from the pin to the root multiplexer,
-which the tree builder places at the middle of the top's registers, and 11
-tree levels behind it (run route-8). The chip must allow for an xclk
-insertion of 711.7 ps at SS until this is mended.
+The latest xclk register arrives at 557.9 ps at SS, and the partitions'
+clock pins are tapped so that their registers meet the mean arrival of the
+top's own. The tree proper starts 73 ps after the xclk pin, at the root
+multiplexer beside the pins.
 
 The fabric and APB budgets count from the mean clock arrival at the block's
 registers, so the chip balances fclk and aclk to the block's registers and
@@ -328,8 +325,10 @@ scan_clk (run top-eco-2).
 3.3 Clock tree
 --------------
 
-The top's tree is built over its registers and clock gates, with the SRAM
-and partition clock pins held off it. The partitions' xclk pins get a
+The top's tree is built over its registers and clock gates from LVT
+buffers of x4 to x24, behind root multiplexers held at AO22x2 in LVT, with
+its leaves built for 50 ps of clock slew, and with the SRAM and partition
+clock pins held off it. The partitions' xclk pins get a
 branch of their own from the root, balanced over the eight pins and timed
 to the mean register arrival less the partition's own tree latency from
 its slow timing view. Each SRAM is clocked through a copy of its bin or
@@ -343,21 +342,20 @@ SRAM plus its scheduled offset.
 On the routed top, an ECO measures each tap on the extracted wires and sets
 again every tap more than 8 ps off its plan, as long as 5 ps of setup stay
 at the SRAM's data pins. On the final layout all 32 SRAMs come within 10 ps
-of the planned 30 ps before those registers at SS, from 25.4 to 37.2 ps
-early (run route-8). The offsets are planned and judged at SS. At FF the
-same taps come 12.1 to 25.9 ps early, because every delay of the tree
-shrinks, and they are listed but not held to the table. The specification,
+of the planned 30 ps before those registers at SS, from 22.7 to 35.3 ps
+early (run route-9). The offsets are planned and judged at SS. At FF the
+same taps come 13.7 to 38.5 ps early, and they are listed but not held to
+the table. The specification,
 section 16, gives each offset with its paths and slack. Flat timing across
 the hierarchy, which times every path into and out of each SRAM, passes at
-SS and FF in the functional mode on the final layout. In shift mode it
-fails hold on the top's own output ports (section 11).
+SS and FF in both modes on the final layout.
 
 3.4 Hold buffers
 ----------------
 
-Hold buffers take 5.47% of the top's cell area (run route-8) and 0.92% of
+Hold buffers take 4.42% of the top's cell area (run route-9) and 0.92% of
 the partition's (run signoff-12), against a limit of 7% per level. At the
-top 56% of that area lies on scan chain hops and 26% on the SRAM inputs. The top's hold
+top 56% of that area lies on scan chain hops and 37% on the SRAM inputs. The top's hold
 repair uses the kit's delay cells HB1xp67 to HB4xp67 as well as buffers.
 The specification, section 17.2, gives the buffers by class of path.
 
@@ -407,8 +405,8 @@ Item                                   Value
 SRAM power, assumed                    2.5 mW each, 80 mW for the 32
 Partition drop, VDD / VSS              0.79% / 0.78% by the flow (top-route-3), and
                                        0.23% by sign-off (signoff-12)
-Top drop, VDD / VSS                    1.86% / 1.73% by sign-off at 354.5 mW,
-                                       partitions included (signoff-15), fed at
+Top drop, VDD / VSS                    1.86% / 1.73% by sign-off at 356.2 mW,
+                                       partitions included (signoff-16), fed at
                                        the M9 pins over the whole length of each
                                        strap
 =====================================  ==============================================
@@ -571,28 +569,21 @@ The block works as specified only when the chip keeps the following rules.
 11. Open items
 ==============
 
-The layouts that are handed over are those of run route-8 for the top and
-route-6 for the partition (hand-off run handoff-5). Both levels pass a
-whole run of the sign-off command on them (run signoff-15). The block is
+The layouts that are handed over are those of run route-9 for the top and
+route-6 for the partition (hand-off run handoff-6). Both levels pass a
+whole run of the sign-off command on them (runs signoff-16 and
+signoff-15). The block is
 not signed off: the project's own checks list open items in
 ``signoff/pending`` with their figures. ``runs/README.rst`` gives the table
 of runs. The following are not yet met:
 
-* The top's xclk insertion is 711.7 ps at SS against 650 ps (section 3.2).
 * The bound of 12 xclk cycles from the receive FIFO to the visited row is
   missed by up to two cycles for some conflict-free IDs (13 or 14 edges,
   run verif-4). The top's receive queue lowers ``rx_ready`` for a cycle
   after every group, and the partition's decoder sends a group that ends in
   the same receive FIFO word as the group ahead a cycle later. The level
   barrier of the traversal must allow two more cycles until this is mended.
-* Flat timing across both levels fails hold in shift mode on the top's own
-  output ports (-17.3 ps at FF, run route-8), while the top's timing with
-  the partitions' views passes. On the layout of run signoff-12 the flat
-  run took the output budgets from a partition register later than the top
-  register from which sign-off takes them.
 * The 12-um channel rule is broken between the SRAM groups at the middle of
   the spine, where two gaps of 120.32 um hold the visited arbiter.
-* The top's setup slack at SS in sign-off is +1.1 ps, on the enable of bank
-  10's clock gate.
 
 Timing that rests on the SRAM, whose model is typical-only, is an estimate.

@@ -72,6 +72,8 @@ ci-9          CI         n/a       n/a       n/a        n/a       n/a  n/a (exit
 route-8 top   GDS        +6.6      0         +7.0       299       0    136,018 (60%)
 signoff-15    sign-off   +1.1      0         +6.1       n/a       0    n/a (both levels, PASS)
 ci-10         CI         n/a       n/a       n/a        n/a       n/a  n/a (exit 0, 97 min)
+route-9 top   GDS        +11.9     0         +6.4       164       0    135,707 (60%)
+signoff-16    sign-off   +12.0     0         +6.2       n/a       0    n/a (top, SIGNOFF PASS)
 ============  =========  ========  ========  =========  ========  ===  =======================
 
 2 Cell counts
@@ -240,7 +242,16 @@ All                 322,507      90,299      35,376    404,895      444,184
   run route-8, SIGNOFF PASS for ``fxu_port`` (27 checks) and ``fxu`` (29
   checks), the CI trial ci-10 (exit 0 in 97 minutes, the same DEFs as
   route-8) and the protocol models.
+- ``route-9.rst``: the top laid out again with a clock tree of chosen
+  cells (LVT buffers of x4 to x24, root multiplexers held at AO22x2), the
+  trials of tree cells at the tree stage, the ECO stages mended on the way
+  and the PHY clock ECO; xclk insertion 557.9 ps, flat shift-mode hold met.
+- ``signoff-16.rst``: the top's whole sign-off run on the layout of run
+  route-9, SIGNOFF PASS with 29 checks (setup +12.0 ps at SS, hold +6.2 ps
+  at FF), beside the partition's run of signoff-15, and a clean build of
+  the top that gives the same DEF.
 
 The pictures ``fxu_port_place.png``, ``fxu_place.png`` and
-``fxu_final.png`` show the placed partition (run route-6) and the placed
-and final top of run route-8, with the units in colour. ``make pictures`` draws them again.
+``fxu_final.png`` show the placed partition (run route-6), the placed top
+(runs route-8 and route-9, which share one placement) and the final top of
+run route-9, with the units in colour. ``make pictures`` draws them again.

@@ -17,7 +17,10 @@ BUFx2 behind it.
 
 This run lays the top out again from its floorplan, with the RTL,
 constraints and partition of run route-8 (partition GDS ``41df05d3...``).
-It was made with ``make final-top abstract-top`` and checked with
+The placement came out the same as that of run route-8 (the same
+``3_place.odb``, by checksum), since the root multiplexers are held only
+from the tree stage on. It was made with ``make final-top abstract-top``
+and checked with
 ``make -k checks check-floorplan``, ``make size-table-top
 CHECK_SIZE_RUN=route-9`` and ``make timing-top``, at commit a572993.
 

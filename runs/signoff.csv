@@ -5,20 +5,20 @@ fxu,bench_visited_per_cycle,8
 fxu,bench_visited_randombank_per_cycle,6.805
 fxu,bench_window_end_ns,3655.1
 fxu,bench_window_start_ns,2312
-fxu,cell_area_um2,23086.8
+fxu,cell_area_um2,22775.2
 fxu,core_area_um2,226871
 fxu,die_area_um2,231344
 fxu,excepted_endpoints,5370
 fxu,exceptions,74
-fxu,hold_slack_ns,0.006082
+fxu,hold_slack_ns,0.006194
 fxu,max_delays_ns,5.8
 fxu,multicycles,3
 fxu,period_ns,0.64
-fxu,power_mw,354.511
-fxu,setup_slack_ns,0.001149
+fxu,power_mw,356.249
+fxu,setup_slack_ns,0.012048
 fxu,synth_cells,91231
 fxu,timed_endpoints,125166
-fxu,wire_length_um,1.65304e+06
+fxu,wire_length_um,1.63287e+06
 fxu_port,bench_binned_per_cycle,8
 fxu_port,bench_binned_randomowner_per_cycle,7.146
 fxu_port,bench_visited_per_cycle,8
