@@ -150,11 +150,11 @@ is written for a folder that has one.
 The manifest is written again on every call. Its commit is that of the
 checkout, with ``+modified`` where tracked files differ from it.
 
-1.6 Manifest of run handoff-5
+1.6 Manifest of run handoff-6
 -----------------------------
 
-Run handoff-5 was made on the final layouts of run route-8 (the top) and
-route-6 (the partition) from a checkout of commit 177b87d. The following
+Run handoff-6 was made on the final layouts of run route-9 (the top) and
+route-6 (the partition) from a checkout of commit 5307bd1. The following
 table lists its manifest, with the first 16 characters of each SHA-256.
 
 ==================================  ===========  ================
@@ -166,15 +166,15 @@ File                                Bytes        SHA-256
 ``constraints/fxu_port.shift.sdc``  2,849        8b7689bce27f7fdd
 ``design.json``                     2,327        1c7a5fc09c7c9e31
 ``designs/fxu_port.json``           1,779        ef06df2176c4d373
-``fxu.FF.lib``                      4,193,380    831e170206dca9d7
-``fxu.FF.spef``                     248,571,811  881304c017d138da
-``fxu.SS.lib``                      4,177,788    e91489dcc205d99b
-``fxu.SS.spef``                     248,571,811  881304c017d138da
-``fxu.TT.lib``                      4,180,954    f9619732422f467e
-``fxu.TT.spef``                     248,571,811  881304c017d138da
-``fxu.gds``                         285,297,326  f0d82d397ac06841
+``fxu.FF.lib``                      4,125,037    7f151a55320aa6a4
+``fxu.FF.spef``                     243,900,509  c97f3836b3836732
+``fxu.SS.lib``                      4,153,718    8a2df8af86936cdf
+``fxu.SS.spef``                     243,900,509  c97f3836b3836732
+``fxu.TT.lib``                      4,190,313    2c481f4b9213b938
+``fxu.TT.spef``                     243,900,509  c97f3836b3836732
+``fxu.gds``                         280,620,418  a89175bf84d39949
 ``fxu.lef``                         251,402      cf8cd7ab76fd22c2
-``fxu.v``                           19,109,077   caf6cb5d3175dd49
+``fxu.v``                           18,624,291   dc7c918a42a3c3e6
 ``fxu_port.FF.lib``                 634,113      8d7e246886ec4e1e
 ``fxu_port.FF.spef``                33,129,962   91e2975a33d092e5
 ``fxu_port.SS.lib``                 627,784      fd68a3506cd9ddc8
@@ -188,10 +188,10 @@ File                                Bytes        SHA-256
 ``signoff/fxu.toml``                7,282        fb812c8ac24fb304
 ``signoff/fxu_port.limits.toml``    763          4e69b0f8bd27bf02
 ``signoff/fxu_port.toml``           5,770        8aa57b66115afe43
-``signoff/pending``                 2,398        9475e1e0947ca353
+``signoff/pending``                 1,109        c4a95d60dddf1eb3
 ==================================  ===========  ================
 
-The 29 files take 1,210,273,581 bytes. The three SPEF files of each level
+The 29 files take 1,191,013,638 bytes. The three SPEF files of each level
 are equal, as section 1.4 explains.
 
 2. Placement and pins
